@@ -1,0 +1,37 @@
+# frl_decoder: bench, flow, sign-off and hand-off views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+CONFIG := signoff/frl_decoder.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci bench mutants coverage early floorplan-check signoff handoff clean
+
+all: signoff handoff
+
+# FUNCTION
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# FLOW
+
+-include flow/flow.mk
+
+# CI
+
+ci: bench place early floorplan-check
+
+# SIGN-OFF
+
+signoff: final
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/flow build/signoff

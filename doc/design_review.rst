@@ -1,0 +1,65 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan and the requirements gave five more cases (S1 to S5). Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their ``+test`` argument (doc/verification.rst).
+
+First review
+============
+
+====  ==========================================================  ========  ==============================================================  =========================================================
+#     failing case                                                severity  fix                                                             test or run
+====  ==========================================================  ========  ==============================================================  =========================================================
+R1    A packet written at clk_div4 edge E is read by the drain    serious   Both pointers defined at the macro pins, with at least one      Assertions on the macro pins of both buffers; bench run
+      before the macro samples ``wen_in`` at E+4, so the old                clk_core cycle between a write and a read of one address,       ``buffers`` fills each buffer from empty and refills it
+      slot content is shipped; a freed slot can be written while            either way round.                                               from full.
+      its last read is still in the macro.
+R2    300 ps and 350 ps insertion targets give 100 ps of skew     serious   One insertion target (320 ps) for every tree, pclk's included,  Own skew script at both corners in both modes, and the
+      at the crossing flops and in the scan_clk domain.                     a matched delay on the clk_core branch, 65 ps skew budget.      crossing report (clock-tree stage, not yet run).
+R3    A video word completed at t is overwritten at t+1 before    serious   clk_core holding register with a toggle flag; the clk_div2      Assertion in ``video_packer``; bench run ``buffers``
+      the next clk_div2 edge takes it.                                      word register takes each held word exactly once.                with gaps of 0 to 3 cycles between video groups.
+R4    With 16 characters of lane skew, a count from the first     serious   The latency counts from the packet's last-arriving character.   Bench run ``latency``, random skew, last character on
+      lane's character exceeds 24 cycles.                                                                                                   lane 1 and on lane 3.
+R5    A toggle handshake is left out of step by a reset of one    serious   Four-phase level handshake, idle equal to reset, a core         Bench runs ``reset_core`` and ``reset_apb``.
+      side: an access is lost, repeated or hangs.                           reset flag that ends accesses with PSLVERR, holding
+                                                                            registers that load only when idle.
+R6    Shift mode leaves about 220 ports without delays and the    serious   Shift SDC gives every data port 2 ns; functional paths          ``signoff run --early`` in both modes in CI; a whole
+      pclk-to-clk_core hold paths unrepaired.                               between the pclk and clk_core trees are cut for hold in shift   sign-off run in shift mode (not yet run).
+                                                                            mode only; the flow repairs with ``test_mode`` and
+                                                                            ``scan_en`` free.
+R7    ``trig_phase`` taken from the phase counter repeats after   serious   ``trig_phase`` bits from toggle registers on the divided        Bench run ``divider_phase``, on the RTL (netlists not
+      every release by construction, so a wrong gate decode                 clocks, registered on clk_core; an assertion holds the gate     yet run); a deliberate fault that moves the clk_div4
+      passes.                                                               enables to the counter.                                         decode (not yet added).
+R8    The middle band is given 88% local density.                 serious   Regions sized from the first synthesis to at most 60%;          CI floorplan check reports and bounds each region's
+                                                                            the outline grows if ``TRIG_PATTERNS`` exceeds 8.               density.
+R9    An APB access in the first pclk cycle after ``presetn``     minor     ``apb_pready`` and ``apb_pslverr`` reset to 0; the bridge       Bench runs ``reset_apb`` and ``reset_core`` (an access
+      is missed or hangs.                                                   starts on ``apb_psel`` whenever idle.                           in the first cycle after each reset).
+R10   A core reset with a packet half presented on the capture    minor     ``rst_core_n`` is the capture interface's reset; the item in    Bench run ``reset_core`` with ``cap_tready`` low.
+      port leaves an unreset consumer appending beats.                      flight is dropped and the first beat after release starts a
+                                                                            new item.
+R11   A 496-bit pattern rewritten under traffic is matched half   minor     Per-pattern enable; value and mask written only while it is     Bench run ``trigger``.
+      old, half new.                                                        0; the sequencer restarts on every enable change.
+R12   The east outputs cannot cross the packet column on M5,      minor     Crossing on M6 and a strap-free strip east of the column.       CI floorplan check of pin sides and layers; the routed
+      which is vertical.                                                                                                                    run (not yet run).
+====  ==========================================================  ========  ==============================================================  =========================================================
+
+Second reading
+==============
+
+====  ==========================================================  ========  ==============================================================  =========================================================
+#     failing case                                                severity  fix                                                             test or run
+====  ==========================================================  ========  ==============================================================  =========================================================
+S1    The start character occurs in payload data. Realigning on   serious   Offsets frozen while locked; while hunting, an alignment is     Bench run ``framing`` with start characters in payload
+      each one breaks locked traffic; aligning once on a false              rejected unless the start group repeats 34 groups later, and    while hunting and while locked.
+      one blocks lock for good.                                             the search resumes from the next character.
+S2    It is undefined whether an island run continues across a    minor     A run ends after payload group 31 and at any other group        Bench run ``framing`` with packets and padding at payload
+      super-block boundary or a gap group, so packets are                   type; start and map groups end it; an incomplete packet of      group 31 and gap groups inside a packet.
+      misaligned or lost.                                                   more than two characters is dropped and counted.
+S3    A core reset shorter than a pclk period is never seen by    serious   The core reset flag stays set until the bridge answers that     Bench run ``reset_core`` with a one- and two-cycle core
+      the bridge, and the idle core repeats the pending write               it saw it with ``req`` low; the core accepts no request         reset during a pattern-enable write.
+      after the reset with PSLVERR 0.                                       before then.
+S4    A packet with an uncorrectable error can be turned into a   minor     A pattern never matches a packet with an uncorrectable header   Bench run ``trigger`` with errors in masked and unmasked
+      false match.                                                          or an uncorrectable subpacket that its mask selects.            subpackets.
+S5    The width of ``trig_out`` is undefined, so adjacent         minor     ``trig_out`` is one clk_core cycle high per event, rising one   Bench run ``trigger`` with matches in adjacent clk_div4
+      triggers merge or count four times.                                   cycle after a change of ``trig_phase[1]``.                      cycles.
+====  ==========================================================  ========  ==============================================================  =========================================================
