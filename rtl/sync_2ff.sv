@@ -1,0 +1,24 @@
+// Two-flop synchronizer for one level signal.
+module sync_2ff (
+  input  logic clk,
+  input  logic reset,
+  input  logic d,
+  output logic q
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end else begin
+      stage_1 <= d;
+      stage_2 <= stage_1;
+    end
+  end
+
+  assign q = stage_2;
+
+endmodule
