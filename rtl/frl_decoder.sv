@@ -177,6 +177,7 @@ module frl_decoder #(
   framer u_framer (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
+    .test_mode      (test_mode),
     .group_valid    (group_valid),
     .group_data     (group_data),
     .realign        (realign),
