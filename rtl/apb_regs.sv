@@ -135,9 +135,7 @@ module apb_regs #(
   logic        div2_snapshot_clk;
   logic        div4_snapshot_clk;
 
-  // ===========================================================================
   // APB BRIDGE
-  // ===========================================================================
 
   sync_2ff u_sync_ack (
     .clk   (apb_clk),
@@ -237,9 +235,7 @@ module apb_regs #(
     end
   end
 
-  // ===========================================================================
   // CORE ACCESS ENGINE
-  // ===========================================================================
 
   sync_2ff u_sync_req (
     .clk   (core_clk),
@@ -417,9 +413,7 @@ module apb_regs #(
     end
   end
 
-  // ===========================================================================
   // STROBES TO THE DIVIDED DOMAINS
-  // ===========================================================================
 
   // A strobe registered now ends at a divided edge when the coming cycle is
   // the last before that edge: div2 when the phase is now even, div4 when the
@@ -462,9 +456,7 @@ module apb_regs #(
     end
   end
 
-  // ===========================================================================
   // COUNTERS AND SNAPSHOTS
-  // ===========================================================================
 
   // Counter order follows the register map from LOCK_LOSS to TRIGGERS.
   assign amount[0] = {2'b00, lock_loss};
