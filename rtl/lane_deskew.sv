@@ -1,0 +1,181 @@
+// Input registers, lane FIFOs and start-character alignment of the four lanes.
+module lane_deskew (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        test_mode,
+  input  logic [63:0] frl_data,
+  input  logic [3:0]  frl_valid,
+  input  logic        realign,
+  output logic        group_valid,
+  output logic [63:0] group_data,
+  output logic [2:0]  overflow_count
+);
+
+  localparam logic [15:0] START_CHARACTER = 16'h5CE3;
+  localparam int          SKEW            = 16;
+
+  logic [63:0] input_data;
+  logic [3:0]  input_valid;
+  logic [3:0]  lane_write;
+  logic [3:0]  lane_drop;
+  logic [3:0]  lane_filled;
+  logic [3:0]  lane_pop;
+  logic [3:0]  head_start;
+  logic [63:0] head_data;
+  logic [5:0]  lane_fill [4];
+  logic [3:0]  behind_next;
+  logic [3:0]  behind_far_next;
+  logic [3:0]  lane_behind;     // head behind another lane's head
+  logic [3:0]  lane_behind_far; // the same for a head that advanced since
+  logic [3:0]  lane_moved;      // head advanced in the last cycle
+  logic [3:0]  lane_late;
+  logic        aligned;
+  logic        all_filled;
+  logic        all_start;
+  logic        group_pop;
+
+  // INPUT REGISTERS
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      input_valid <= 4'b0;
+    end else begin
+      input_valid <= frl_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    input_data <= frl_data;
+  end
+
+  // LANE FIFOS
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
+    logic [15:0] character;
+    logic [16:0] storage [32];   // start flag and character
+    logic [16:0] head;
+    logic [5:0]  write_pointer;
+    logic [5:0]  read_pointer;
+    logic        full;
+    logic        fifo_clk;
+
+    assign character = input_data[16*lane +: 16];
+    assign full = (write_pointer[4:0] == read_pointer[4:0]) && (write_pointer[5] != read_pointer[5]);
+    assign lane_filled[lane] = (write_pointer != read_pointer);
+    assign lane_fill[lane] = write_pointer - read_pointer;
+    assign lane_write[lane] = input_valid[lane] && !full;
+    assign lane_drop[lane] = input_valid[lane] && full;
+
+    // Storage
+    clock_gate u_fifo_gate (
+      .clk         (core_clk),
+      .enable      (lane_write[lane] || core_rst),
+      .test_enable (test_mode),
+      .gated_clk   (fifo_clk)
+    );
+
+    // The gate passes only write edges, so the addressed entry loads at each of them.
+    always_ff @(posedge fifo_clk) begin
+      storage[write_pointer[4:0]] <= {character == START_CHARACTER, character};
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        write_pointer <= 6'd0;
+      end else if (lane_write[lane]) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+    end
+
+    // Head
+    assign head = storage[read_pointer[4:0]];
+    assign head_data[16*lane +: 16] = head[15:0];
+
+    // A start character waits for the other lanes unless another lane's head has
+    // already passed it.
+    assign lane_late[lane] = lane_moved[lane] ? lane_behind_far[lane] : lane_behind[lane];
+    assign head_start[lane] = lane_filled[lane] && head[16] && !lane_late[lane];
+
+    assign lane_pop[lane] = group_pop
+                         || (lane_filled[lane] && realign)
+                         || (lane_filled[lane] && !aligned && !head_start[lane]);
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        read_pointer <= 6'd0;
+      end else if (lane_pop[lane]) begin
+        read_pointer <= read_pointer + 6'd1;
+      end
+    end
+  end
+
+  // HEAD ORDER
+  // Lanes differ by at most SKEW characters at their inputs, so a lane that holds
+  // more than SKEW characters beyond another lane's fill has its head behind that
+  // lane's head. Its start character can never be aligned with the other lanes',
+  // and waiting on it would let a lane lock one super-block late or overflow.
+  // The order is registered, so a head that advanced in the last cycle is judged
+  // from its previous fill, with a margin of one.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      behind_next[lane] = 1'b0;
+      behind_far_next[lane] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if ({1'b0, lane_fill[lane]} > {1'b0, lane_fill[other]} + 7'(SKEW)) begin
+          behind_next[lane] = 1'b1;
+        end
+        if ({1'b0, lane_fill[lane]} > {1'b0, lane_fill[other]} + 7'(SKEW + 1)) begin
+          behind_far_next[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      lane_behind <= 4'b0;
+      lane_behind_far <= 4'b0;
+      lane_moved <= 4'b0;
+    end else begin
+      lane_behind <= behind_next;
+      lane_behind_far <= behind_far_next;
+      lane_moved <= lane_pop;
+    end
+  end
+
+  // ALIGNMENT
+  assign all_filled = &lane_filled;
+  assign all_start = &head_start;
+  assign group_pop = !realign && all_filled && (aligned || all_start);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      aligned <= 1'b0;
+    end else if (realign) begin
+      aligned <= 1'b0;
+    end else if (all_start) begin
+      aligned <= 1'b1;
+    end
+  end
+
+  // GROUP OUTPUT
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= group_pop;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    group_data <= head_data;
+  end
+
+  // OVERFLOW COUNT
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      overflow_count <= 3'd0;
+    end else begin
+      overflow_count <= {2'b0, lane_drop[0]} + {2'b0, lane_drop[1]} + {2'b0, lane_drop[2]} + {2'b0, lane_drop[3]};
+    end
+  end
+
+endmodule
