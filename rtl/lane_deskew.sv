@@ -24,11 +24,7 @@ module lane_deskew (
   logic [63:0] head_data;
   logic [5:0]  lane_fill [4];
   logic [3:0]  behind_next;
-  logic [3:0]  behind_far_next;
-  logic [3:0]  lane_behind;     // head behind another lane's head
-  logic [3:0]  lane_behind_far; // the same for a head that advanced since
-  logic [3:0]  lane_moved;      // head advanced in the last cycle
-  logic [3:0]  lane_late;
+  logic [3:0]  lane_behind;    // head behind another lane's head
   logic        aligned;
   logic        all_filled;
   logic        all_start;
@@ -91,8 +87,7 @@ module lane_deskew (
 
     // A start character waits for the other lanes unless another lane's head has
     // already passed it.
-    assign lane_late[lane] = lane_moved[lane] ? lane_behind_far[lane] : lane_behind[lane];
-    assign head_start[lane] = lane_filled[lane] && head[16] && !lane_late[lane];
+    assign head_start[lane] = lane_filled[lane] && head[16] && !lane_behind[lane];
 
     assign lane_pop[lane] = group_pop
                          || (lane_filled[lane] && realign)
@@ -112,18 +107,15 @@ module lane_deskew (
   // more than SKEW characters beyond another lane's fill has its head behind that
   // lane's head. Its start character can never be aligned with the other lanes',
   // and waiting on it would let a lane lock one super-block late or overflow.
-  // The order is registered, so a head that advanced in the last cycle is judged
-  // from its previous fill, with a margin of one.
+  // The order is registered, and a head may have advanced by one since, so the
+  // margin is one character more. One super-block apart, lanes still differ by
+  // more than that.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       behind_next[lane] = 1'b0;
-      behind_far_next[lane] = 1'b0;
       for (int other = 0; other < 4; other++) begin
-        if ({1'b0, lane_fill[lane]} > {1'b0, lane_fill[other]} + 7'(SKEW)) begin
-          behind_next[lane] = 1'b1;
-        end
         if ({1'b0, lane_fill[lane]} > {1'b0, lane_fill[other]} + 7'(SKEW + 1)) begin
-          behind_far_next[lane] = 1'b1;
+          behind_next[lane] = 1'b1;
         end
       end
     end
@@ -132,12 +124,8 @@ module lane_deskew (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       lane_behind <= 4'b0;
-      lane_behind_far <= 4'b0;
-      lane_moved <= 4'b0;
     end else begin
       lane_behind <= behind_next;
-      lane_behind_far <= behind_far_next;
-      lane_moved <= lane_pop;
     end
   end
 
