@@ -73,16 +73,17 @@ module capture_drain (
   logic [63:0] queue_data [3];
   logic [2:0]  queue_last;
   logic [2:0]  queue_packet;
-  logic [2:0]  queue_valid;
-  logic [63:0] shift_data [3];
-  logic [2:0]  shift_last;
-  logic [2:0]  shift_packet;
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [1:0]  queue_count;
+  logic        queue_empty;
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_last;
+  logic        head_packet;
   logic        accept;
   logic        output_free;
-  logic        queue_pop;
-  logic        queue_push;
-  logic [2:0]  kept_valid;
-  logic [2:0]  push_slot;
+  logic        take;
 
   // ITEM SELECTION
   assign video_ready = (stream_next != stream_wptr);
@@ -251,39 +252,39 @@ module capture_drain (
   end
 
   // OUTPUT QUEUE
-  // The output register takes the queue head first, else the arriving beat.
-  assign output_free = !cap_tvalid || cap_tready;
-  assign queue_pop = output_free && queue_valid[0];
-  assign queue_push = beat_valid && !(output_free && !queue_valid[0]);
-  assign kept_valid = queue_pop ? {1'b0, queue_valid[2:1]} : queue_valid;
-  assign push_slot = queue_push ? (~kept_valid & {kept_valid[1:0], 1'b1}) : 3'b000;
-
+  // Every arriving beat is written at the write pointer, also when it goes
+  // straight to the output register, so cap_tready steers only the output
+  // register and the read side of the queue.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      queue_valid <= 3'b000;
-    end else begin
-      queue_valid <= kept_valid | push_slot;
+    if (beat_valid) begin
+      queue_data[queue_write] <= beat_data;
+      queue_last[queue_write] <= beat_last;
+      queue_packet[queue_write] <= beat_packet;
     end
   end
 
-  // The last entry shifts onto itself, which leaves it unchanged.
-  assign shift_data[0] = queue_data[1];
-  assign shift_data[1] = queue_data[2];
-  assign shift_data[2] = queue_data[2];
-  assign shift_last = {queue_last[2], queue_last[2:1]};
-  assign shift_packet = {queue_packet[2], queue_packet[2:1]};
+  assign queue_empty = (queue_count == 2'd0);
+  assign head_valid = !queue_empty || beat_valid;
+  assign head_data = queue_empty ? beat_data : queue_data[queue_read];
+  assign head_last = queue_empty ? beat_last : queue_last[queue_read];
+  assign head_packet = queue_empty ? beat_packet : queue_packet[queue_read];
 
-  for (genvar i = 0; i < 3; i++) begin : g_queue
-    always_ff @(posedge core_clk) begin
-      if (push_slot[i]) begin
-        queue_data[i] <= beat_data;
-        queue_last[i] <= beat_last;
-        queue_packet[i] <= beat_packet;
-      end else if (queue_pop) begin
-        queue_data[i] <= shift_data[i];
-        queue_last[i] <= shift_last[i];
-        queue_packet[i] <= shift_packet[i];
+  assign output_free = !cap_tvalid || cap_tready;
+  assign take = output_free && head_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 2'd0;
+    end else begin
+      if (beat_valid) begin
+        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
       end
+      if (take) begin
+        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
+      end
+      queue_count <= queue_count + 2'(beat_valid) - 2'(take);
     end
   end
 
@@ -294,15 +295,15 @@ module capture_drain (
       cap_tlast <= 1'b0;
       cap_tid <= 1'b0;
     end else if (output_free) begin
-      cap_tvalid <= queue_valid[0] || beat_valid;
-      cap_tlast <= queue_valid[0] ? queue_last[0] : beat_last;
-      cap_tid <= queue_valid[0] ? queue_packet[0] : beat_packet;
+      cap_tvalid <= head_valid;
+      cap_tlast <= head_last;
+      cap_tid <= head_packet;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (output_free) begin
-      cap_tdata <= queue_valid[0] ? queue_data[0] : beat_data;
+      cap_tdata <= head_data;
     end
   end
 
@@ -315,7 +316,7 @@ module capture_drain (
         else $error("capture_drain: stream slot %0d read before its write", stream_next);
       assert (!issue_packet || (7'(packet_wptr - packet_next) - 7'd1) < 7'd64)
         else $error("capture_drain: packet slot %0d read before its write", packet_next);
-      assert (!(queue_push && kept_valid[2]))
+      assert (!(beat_valid && !take && queue_count == 2'd3))
         else $error("capture_drain: output queue overflow");
       assert (outstanding <= 3'(CREDITS))
         else $error("capture_drain: more beats outstanding than credits");
