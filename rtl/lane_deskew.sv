@@ -18,7 +18,8 @@ module lane_deskew (
   logic [3:0]  input_valid;
   logic [3:0]  lane_write;
   logic [3:0]  lane_drop;
-  logic [3:0]  lane_filled;
+  logic [3:0]  lane_filled;    // lane FIFO holds a character
+  logic [3:0]  lane_room;      // lane FIFO can step back by two
   logic [3:0]  lane_pop;
   logic [3:0]  head_start;
   logic [63:0] head_data;
@@ -50,12 +51,13 @@ module lane_deskew (
     logic [16:0] head;
     logic [5:0]  write_pointer;
     logic [5:0]  read_pointer;
+    logic [31:0] read_select;    // one-hot copy of the read address
+    logic        rewind;
     logic        full;
     logic        fifo_clk;
 
     assign character = input_data[16*lane +: 16];
     assign full = (write_pointer[4:0] == read_pointer[4:0]) && (write_pointer[5] != read_pointer[5]);
-    assign lane_filled[lane] = (write_pointer != read_pointer);
     assign lane_fill[lane] = write_pointer - read_pointer;
     assign lane_write[lane] = input_valid[lane] && !full;
     assign lane_drop[lane] = input_valid[lane] && full;
@@ -82,22 +84,70 @@ module lane_deskew (
     end
 
     // Head
-    assign head = storage[read_pointer[4:0]];
+    // The head is read through the one-hot copy of the read address, to keep the
+    // read, the alignment and the pop within one cycle.
+    always_comb begin
+      head = 17'd0;
+      for (int entry = 0; entry < 32; entry++) begin
+        head = head | (storage[entry] & {17{read_select[entry]}});
+      end
+    end
+
     assign head_data[16*lane +: 16] = head[15:0];
 
     // A start character waits for the other lanes unless another lane's head has
     // already passed it.
     assign head_start[lane] = lane_filled[lane] && head[16] && !lane_behind[lane];
 
-    assign lane_pop[lane] = group_pop
-                         || (lane_filled[lane] && realign)
-                         || (lane_filled[lane] && !aligned && !head_start[lane]);
+    assign lane_pop[lane] = group_pop || (lane_filled[lane] && !aligned && !realign && !head_start[lane]);
+
+    // Realign
+    // The rejected group left the lanes in the cycle before realign, and one more
+    // group when group_valid is high. Each lane steps back to its character of the
+    // rejected group and hunts again from there, so the start characters of the
+    // lanes that were right are found again. A lane too full to step back hunts on.
+    assign rewind = realign && lane_room[lane];
 
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
         read_pointer <= 6'd0;
+        read_select <= 32'd1;
+      end else if (rewind && group_valid) begin
+        read_pointer <= read_pointer - 6'd2;
+        read_select <= {read_select[1:0], read_select[31:2]};
+      end else if (rewind) begin
+        read_pointer <= read_pointer - 6'd1;
+        read_select <= {read_select[0], read_select[31:1]};
       end else if (lane_pop[lane]) begin
         read_pointer <= read_pointer + 6'd1;
+        read_select <= {read_select[30:0], read_select[31]};
+      end
+    end
+
+    // Registered fill flags, to keep the pointer compare off the pop path. Room
+    // for a step back of two still holds after one more write.
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        lane_room[lane] <= 1'b1;
+      end else begin
+        lane_room[lane] <= (lane_fill[lane] <= 6'd28);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        lane_filled[lane] <= 1'b0;
+      end else begin
+        lane_filled[lane] <= lane_write[lane] || rewind || (lane_filled[lane] && !(lane_pop[lane] && (lane_fill[lane] == 6'd1)));
+      end
+    end
+
+    always @(posedge core_clk) begin
+      if (!core_rst) begin
+        assert (read_select == (32'd1 << read_pointer[4:0]))
+          else $error("lane_deskew: lane %0d read select differs from read pointer %0d", lane, read_pointer[4:0]);
+        assert (lane_filled[lane] == (write_pointer != read_pointer))
+          else $error("lane_deskew: lane %0d fill flag differs from its pointers", lane);
       end
     end
   end
