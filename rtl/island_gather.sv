@@ -17,6 +17,7 @@ module island_gather (
 );
 
   logic [31:0]  time_count;
+  logic         time_carry;      // lower half wraps at the next edge
   logic         select;          // entry of the packet in assembly
   logic         shift;           // packet starts at character 2 of a group
   logic [2:0]   group_count;     // next group of the packet
@@ -29,11 +30,15 @@ module island_gather (
   // TIME
   // The hand-off write comes four cycles after the packet's last group leaves the lane FIFOs,
   // so the counter starts at minus four and the stored value is TIME of that cycle.
+  // The upper half counts on a registered carry, to keep the increment short.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       time_count <= 32'hFFFF_FFFC;
+      time_carry <= 1'b0;
     end else begin
-      time_count <= time_count + 32'd1;
+      time_count[15:0] <= time_count[15:0] + 16'd1;
+      time_count[31:16] <= time_count[31:16] + {15'd0, time_carry};
+      time_carry <= (time_count[15:0] == 16'hFFFE);
     end
   end
 
