@@ -99,7 +99,9 @@ An access ends with PSLVERR:
 - at an address that maps no register, or a pattern index of ``TRIG_PATTERNS`` or more (a read then returns 0, a write has no effect);
 - a write to a read-only register (no effect);
 - a write to the value or mask of an enabled pattern (no effect);
-- while the core is in reset, or until the bridge has seen that it left reset (a read returns 0, a write has no effect). An access that was in flight when the core reset asserted ends with PSLVERR, and has taken effect at most once.
+- while the core is in reset, or until the bridge has seen that it left reset (a read returns 0, a write has no effect).
+
+An access that is in flight when the core reset asserts takes effect at most once, and never after the reset. It ends with PSLVERR if the bridge sees the core reset flag before the core's answer, which holds whenever the reset asserts at least 40 ns before the access would otherwise complete. Closer to the end of the access, the core may already have performed it, and it can then end without PSLVERR; a write has then taken effect before the reset, which clears it.
 
 Registers
 =========
@@ -157,7 +159,7 @@ buffer read against a write                  Never on one address in one cycle: 
 full buffer                                  The whole incoming word or packet is dropped and counted; the buffer's content is kept.
 capture enable changed while items wait      Only the writes are enabled; items already in a buffer are drained.
 counter event at a snapshot edge             Not in the snapshot. It is counted in the new count (with CLEAR) or in the counter.
-core reset against an APB access             PSLVERR, effect at most once and never after the reset.
+core reset against an APB access             Effect at most once and never after the reset; PSLVERR unless the core answered first.
 APB reset against an access                  The access is lost without a response; the core completes it once or not at all.
 two trigger events in adjacent clk_div4      Two pulses on ``trig_out``, four clk_core cycles apart.
 cycles

@@ -236,7 +236,7 @@ APB handshake
 
 The bridge passes each access to clk_core by a four-phase level handshake. ``req`` and ``ack`` are both 0 when idle and after either reset, so a reset on either side returns its half to idle and never looks like a new request. The address, data and direction holding registers load only while ``req`` and ``ack`` are both 0.
 
-A clk_core flag ``core_in_reset`` is set while the core reset is asserted. It stays set after release until the bridge has answered that it has seen the flag with ``req`` low: the bridge raises ``reset_seen`` one pclk cycle after it has dropped ``req``, and the core clears the flag when it sees ``reset_seen``. The bridge lowers ``reset_seen`` when the flag has cleared, and the core accepts a request only while the flag is clear and ``reset_seen`` is low. This order makes a short core reset visible to the bridge however short it is, so an access that overlaps a core reset ends with PSLVERR and takes effect at most once, and never takes effect after the reset. While the bridge sees the flag, it ends every access with PSLVERR and PRDATA 0 and raises no request; if the flag rises while the bridge waits for ``ack``, the bridge drops ``req`` and ends the access with PSLVERR.
+A clk_core flag ``core_in_reset`` is set while the core reset is asserted. It stays set after release until the bridge has answered that it has seen the flag with ``req`` low: the bridge raises ``reset_seen`` one pclk cycle after it has dropped ``req``, and the core clears the flag when it sees ``reset_seen``. The bridge lowers ``reset_seen`` when the flag has cleared, and the core accepts a request only while the flag is clear and ``reset_seen`` is low. This order makes a short core reset visible to the bridge however short it is, so an access that overlaps a core reset takes effect at most once and never after the reset. It ends with PSLVERR unless the core had already answered it when the flag reached the bridge (the flag crosses a two-flop synchronizer, so the bound is about four pclk cycles before the access would complete). While the bridge sees the flag, it ends every access with PSLVERR and PRDATA 0 and raises no request; if the flag rises while the bridge waits for ``ack``, the bridge drops ``req`` and ends the access with PSLVERR.
 
 Test mode
 ---------
