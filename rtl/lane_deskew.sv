@@ -159,12 +159,12 @@ module lane_deskew (
   // and waiting on it would let a lane lock one super-block late or overflow.
   // The order is registered, and a head may have advanced by one since, so the
   // margin is one character more. One super-block apart, lanes still differ by
-  // more than that.
+  // more than that. An empty lane gives no order, so lanes wait on a silent lane.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       behind_next[lane] = 1'b0;
       for (int other = 0; other < 4; other++) begin
-        if ({1'b0, lane_fill[lane]} > {1'b0, lane_fill[other]} + 7'(SKEW + 1)) begin
+        if (lane_filled[other] && ({1'b0, lane_fill[lane]} > {1'b0, lane_fill[other]} + 7'(SKEW + 1))) begin
           behind_next[lane] = 1'b1;
         end
       end
