@@ -76,12 +76,12 @@ Deskew and framing
 
 Each lane has a 32-entry FIFO behind its input register. A character that arrives at a full FIFO is dropped and counted in ``LANE_OVERFLOW``.
 
-While the framer is not locked, each lane whose FIFO head is not the start character discards that head, one per cycle, and a lane whose head is the start character waits. When all four heads are the start character, the four lanes are aligned and leave their FIFOs together from then on, one group per cycle when all four FIFOs hold a character. The aligned offsets absorb up to 16 characters of skew between any two lanes.
+While the framer is not locked, each lane whose FIFO head is not the start character discards that head, one per cycle, and a lane whose head is the start character waits. A waiting lane also discards its start character when it holds more than 17 characters more than another lane that is not empty, because that lane has already passed the same group. When all four heads are the start character, the four lanes are aligned and leave their FIFOs together from then on, one group per cycle when all four FIFOs hold a character. The aligned offsets absorb up to 16 characters of skew between any two lanes, and an empty lane is never passed over, so a silent lane holds the others until their FIFOs overflow.
 
 The framer counts groups from the aligned start group. It expects the next start group 34 groups later:
 
 - Hunting: an aligned start group moves to the first check.
-- First and second check: a start group where expected moves on; anything else rejects the alignment. Each lane then discards its head character and the search resumes from the next character, so a start character in payload data costs one super-block and never blocks lock.
+- First and second check: a start group where expected moves on; anything else rejects the alignment. The search then resumes on each lane from its character of the group that failed the check, so a start character in payload data costs one super-block and never blocks lock.
 - Locked after two super-blocks in a row with the start group where expected. The super-block whose start group completes the lock is the first whose payload is delivered.
 - While locked, the lane offsets are frozen, whatever the lanes carry. A super-block whose start group is missing is dropped whole. Two missing start groups in a row lose lock (``LOCK_LOSS``), and the search starts again as above. A start group where expected clears the miss count.
 
