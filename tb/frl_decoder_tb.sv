@@ -1,0 +1,2393 @@
+`timescale 1ns/1ps
+
+module frl_decoder_tb;
+  import frl_model_pkg::*;
+
+  // PORTS
+
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic [63:0] frl_data = '0;
+  logic [3:0]  frl_valid = '0;
+  logic [63:0] cap_tdata;
+  logic        cap_tvalid;
+  logic        cap_tready = 1'b0;
+  logic        cap_tlast;
+  logic        cap_tid;
+  logic        trig_out;
+  logic [1:0]  trig_phase;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_clk = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  frl_decoder dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .frl_data    (frl_data),
+    .frl_valid   (frl_valid),
+    .cap_tdata   (cap_tdata),
+    .cap_tvalid  (cap_tvalid),
+    .cap_tready  (cap_tready),
+    .cap_tlast   (cap_tlast),
+    .cap_tid     (cap_tid),
+    .trig_out    (trig_out),
+    .trig_phase  (trig_phase),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // REGISTER MAP
+
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_PARAMS = 12'h004;
+  localparam bit [11:0] ADDR_CTRL = 12'h008;
+  localparam bit [11:0] ADDR_STATUS = 12'h00C;
+  localparam bit [11:0] ADDR_SNAPSHOT = 12'h010;
+  localparam bit [11:0] ADDR_COUNTERS = 12'h020;
+  localparam bit [11:0] ADDR_TRIG_ENABLE = 12'h080;
+  localparam bit [11:0] ADDR_SEQ_CTRL = 12'h084;
+  localparam bit [11:0] ADDR_SEQ_STATE = 12'h088;
+  localparam bit [11:0] ADDR_SEQ_STAGE = 12'h090;
+  localparam bit [11:0] ADDR_VALUE = 12'h400;
+  localparam bit [11:0] ADDR_MASK = 12'h420;
+  int pattern_words = 8;          // loop bound the simulator does not unroll
+
+  localparam int COUNTERS = 11;
+  int counter_count = COUNTERS;   // loop bound the simulator does not unroll
+  localparam int C_LOCK_LOSS = 0;
+  localparam int C_RESERVED_GROUPS = 1;
+  localparam int C_ISLAND_TRUNC = 2;
+  localparam int C_LANE_OVERFLOW = 3;
+  localparam int C_VIDEO_WORDS = 4;
+  localparam int C_VIDEO_DROP = 5;
+  localparam int C_PACKETS = 6;
+  localparam int C_PACKET_DROP = 7;
+  localparam int C_CORRECTED = 8;
+  localparam int C_UNCORRECTABLE = 9;
+  localparam int C_TRIGGERS = 10;
+
+  string counter_names[COUNTERS] = '{"LOCK_LOSS", "RESERVED_GROUPS", "ISLAND_TRUNC", "LANE_OVERFLOW",
+                                     "VIDEO_WORDS", "VIDEO_DROP", "PACKETS", "PACKET_DROP", "CORRECTED",
+                                     "UNCORRECTABLE", "TRIGGERS"};
+
+  localparam bit [31:0] ID_VALUE = 32'h4652_4C44;
+
+  // Specification's bound from the last-arriving character to trig_out
+  localparam int TRIGGER_BOUND = 28;
+
+  // RUN SETTINGS
+
+  string test_name;
+  real period_ns = 0.9412;
+  longint unsigned seed = 64'd20261220;
+  string checked[$];
+  int patterns = MAX_PATTERNS;
+  longint cycle = 0;
+  real watchdog_ns = 60000.0;
+
+  frl_random random;
+  mixed_packet_source source;
+  packet_maker maker;
+  trigger_model mirror;
+  frl_receiver receiver;
+
+  function automatic void fail(string message);
+    bench_log::fail($sformatf("cycle %0d: %s", cycle, message));
+  endfunction
+
+  function automatic void report(string message);
+    $display("%s: %s", test_name, message);
+  endfunction
+
+  function automatic void record_check(string message);
+    checked.push_back(message);
+  endfunction
+
+  task automatic finish_run();
+    foreach (checked[i])
+      $display("%s checked: %s", test_name, checked[i]);
+    if (bench_log::errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%s: %0d errors", test_name, bench_log::errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // CLOCKS
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial begin
+    #1.7;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  initial begin
+    #1.0;
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail("watchdog: the run did not finish in time");
+        finish_run();
+      end
+    end
+  end
+
+  // LANES
+  // Each lane sends its own queue of characters; the valid pattern decides the cycles.
+
+  localparam int VALID_OFF = 0;
+  localparam int VALID_FULL = 1;
+  localparam int VALID_63 = 2;
+  localparam int VALID_GAPS = 3;
+
+  int valid_mode = VALID_OFF;
+  int valid_phase[4] = '{0, 0, 0, 0};
+  bit lane_hold[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit hold_idle_data = 1'b0;
+  int gap_remaining = 0;
+  bit gaps_valid;
+  bit [15:0] lane_queue[4][$];
+  lane_record lanes;
+  longint chars_sent[4] = '{0, 0, 0, 0};
+  longint starved = 0;
+  bit watch_starving = 1'b0;
+
+  function automatic bit pattern_valid(int lane, longint clock_edge);
+    longint position;
+    case (valid_mode)
+      VALID_FULL: return 1'b1;
+      VALID_63: begin
+        position = clock_edge + valid_phase[lane];
+        return ((position + 1) * 63) / 100 != (position * 63) / 100;
+      end
+      VALID_GAPS: return gaps_valid;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void drive_lanes();
+    bit [63:0] data;
+    bit [3:0] valid;
+    bit [63:0] noise;
+    noise = random.next64();
+    valid = '0;
+    data = '0;
+    if (valid_mode == VALID_GAPS) begin
+      gaps_valid = (gap_remaining == 0);
+      if (gaps_valid)
+        gap_remaining = random.below(4);
+      else
+        gap_remaining--;
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (!lane_hold[n] && pattern_valid(n, cycle + 1)) begin
+        if (lane_queue[n].size() > 0) begin
+          data[16 * n +: 16] = lane_queue[n].pop_front();
+          valid[n] = 1'b1;
+          lanes.sent[n].push_back(cycle + 1);
+          chars_sent[n]++;
+        end
+        else if (watch_starving)
+          starved++;
+      end
+      if (!valid[n])
+        data[16 * n +: 16] = hold_idle_data ? frl_data[16 * n +: 16] : noise[16 * n +: 16];
+    end
+    frl_data <= data;
+    frl_valid <= valid;
+  endfunction
+
+  function automatic int shortest_queue();
+    int shortest;
+    shortest = lane_queue[0].size();
+    for (int n = 1; n < 4; n++)
+      if (lane_queue[n].size() < shortest)
+        shortest = lane_queue[n].size();
+    return shortest;
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int n = 0; n < 4; n++)
+      if (lane_queue[n].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Queued characters are dropped; their places in the lane history stay, marked unsent.
+  function automatic void flush_lanes();
+    for (int n = 0; n < 4; n++)
+      while (lane_queue[n].size() > 0) begin
+        void'(lane_queue[n].pop_front());
+        lanes.sent[n].push_back(-1);
+      end
+  endfunction
+
+  function automatic void push_lane_char(int lane, bit [15:0] value);
+    lane_queue[lane].push_back(value);
+    lanes.history[lane].push_back(value);
+  endfunction
+
+  // EPOCH
+  // One stream from a core reset on: the lane position of its group 0 and the model that follows it.
+
+  int lane_base[4];
+  longint tx_count;
+  longint block_start[$];
+  bit feed_receiver = 1'b1;
+  capture_checker scoreboard;
+  int epoch_number = 0;
+
+  function automatic void push_group(bit [63:0] group);
+    for (int n = 0; n < 4; n++)
+      push_lane_char(n, group[16 * n +: 16]);
+    if (feed_receiver)
+      receiver.feed(group, tx_count);
+    tx_count++;
+  endfunction
+
+  // Starts a stream: per-lane junk of its skew length, then group 0
+  function automatic void begin_epoch(int skew[4]);
+    receiver = new(patterns);
+    receiver.trigger = mirror;
+    receiver.video_enable = mirror_video_enable;
+    receiver.packet_enable = mirror_packet_enable;
+    for (int n = 0; n < 4; n++) begin
+      for (int c = 0; c < skew[n]; c++)
+        push_lane_char(n, random.character());
+      lane_base[n] = lanes.history[n].size();
+    end
+    map_queue.delete();
+    for (int b = 0; b < 2; b++)
+      map_queue.push_back(uniform_map(TYPE_GAP));
+    tx_count = 0;
+    block_start.delete();
+    scoreboard.start(receiver, lane_base);
+    feed_receiver = 1'b1;
+    epoch_number++;
+  endfunction
+
+  // SUPER-BLOCKS
+
+  localparam int PROFILE_FILLER = 0;
+  localparam int PROFILE_WORKLOAD = 1;
+  localparam int PROFILE_VIDEO = 2;
+  localparam int PROFILE_ISLAND = 3;
+  localparam int PROFILE_MIXED = 4;
+
+  bit producer_on = 1'b0;
+  int profile = PROFILE_FILLER;
+  bit [63:0] map_queue[$];
+  int blocks_made = 0;
+  int corrupt_starts = 0;         // next blocks sent without their start group
+
+  function automatic super_block make_block();
+    super_block block;
+    block = new(blocks_made);
+    blocks_made++;
+    if (map_queue.size() > 0)
+      block.map = map_queue.pop_front();
+    else
+      case (profile)
+        PROFILE_WORKLOAD: block.map = workload_map(random);
+        PROFILE_VIDEO: block.map = uniform_map(TYPE_VIDEO);
+        PROFILE_ISLAND: block.map = uniform_map(TYPE_ISLAND);
+        PROFILE_MIXED: block.map = random_map(random, 30, 45, 5, 8);
+        default: block.map = uniform_map(TYPE_GAP);
+      endcase
+    fill_super_block(block, random, source);
+    if (corrupt_starts > 0) begin
+      block.start_group = random.group();
+      corrupt_starts--;
+    end
+    return block;
+  endfunction
+
+  function automatic void append_block(super_block block);
+    block_start.push_back(tx_count);
+    for (int position = 0; position < SUPER_BLOCK_GROUPS; position++)
+      push_group(block.group(position));
+  endfunction
+
+  // Map from a list of runs, each {type, length}
+  function automatic bit [63:0] runs_map(int runs[$]);
+    bit [63:0] map;
+    int g;
+    map = '0;
+    g = 0;
+    for (int r = 0; r + 1 < runs.size(); r += 2)
+      for (int k = 0; k < runs[r + 1]; k++) begin
+        map[2 * g +: 2] = 2'(runs[r]);
+        g++;
+      end
+    if (g != PAYLOAD_GROUPS)
+      fail($sformatf("bench map covers %0d payload groups", g));
+    return map;
+  endfunction
+
+  // CAPTURE STREAM
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_ONE_IN = 3;
+
+  int ready_mode = READY_HIGH;
+  int ready_percent = 100;
+  int ready_period = 4;
+  bit stop_at_packet_beat3 = 1'b0;
+  bit stopped_at_beat3 = 1'b0;
+
+  bit previous_valid = 1'b0;
+  bit previous_ready = 1'b0;
+  bit [63:0] previous_data;
+  bit previous_last;
+  bit previous_id;
+  int beat_count = 0;
+  bit item_tid;
+  bit [63:0] item_words[5];
+  longint beats_total = 0;
+
+  // The consumer is reset with rst_core_n: no beat is taken at an edge that sees the reset.
+  function automatic void sample_capture(bit reset_now, bit after_reset);
+    int length;
+    if (after_reset && cap_tvalid)
+      fail("cap_tvalid high after the first clk_core edge of a core reset");
+    if (reset_now || after_reset) begin
+      beat_count = 0;
+      previous_valid = 1'b0;
+      return;
+    end
+    if (previous_valid && !previous_ready) begin
+      if (!cap_tvalid)
+        fail("cap_tvalid fell before the beat was taken");
+      else if (cap_tdata != previous_data || cap_tlast != previous_last || cap_tid != previous_id)
+        fail("capture beat changed while cap_tready was low");
+    end
+    if (cap_tvalid && cap_tready) begin
+      if (beat_count == 0)
+        item_tid = cap_tid;
+      else if (cap_tid != item_tid)
+        fail("cap_tid changed inside an item");
+      if (beat_count < 5)
+        item_words[beat_count] = cap_tdata;
+      beat_count++;
+      beats_total++;
+      length = item_tid ? 5 : 2;
+      if (cap_tlast != (beat_count == length))
+        fail($sformatf("cap_tlast %0d on beat %0d of a TID %0d item", cap_tlast, beat_count - 1, item_tid));
+      if (beat_count == length || cap_tlast) begin
+        captured_item item;
+        item = new();
+        item.tid = item_tid;
+        item.cycle = cycle;
+        for (int k = 0; k < 5; k++)
+          item.word[k] = (k < beat_count) ? item_words[k] : 64'd0;
+        if (item_tid)
+          scoreboard.packets.push_back(item);
+        else
+          scoreboard.videos.push_back(item);
+        beat_count = 0;
+      end
+      if (stop_at_packet_beat3 && item_tid && beat_count == 3) begin
+        ready_mode = READY_LOW;
+        stop_at_packet_beat3 = 1'b0;
+        stopped_at_beat3 = 1'b1;
+      end
+    end
+    previous_valid = cap_tvalid;
+    previous_ready = cap_tready;
+    previous_data = cap_tdata;
+    previous_last = cap_tlast;
+    previous_id = cap_tid;
+  endfunction
+
+  function automatic void drive_ready();
+    bit ready;
+    case (ready_mode)
+      READY_LOW: ready = 1'b0;
+      READY_RANDOM: ready = random.below(100) < ready_percent;
+      READY_ONE_IN: ready = (cycle % ready_period) == 0;
+      default: ready = 1'b1;
+    endcase
+    cap_tready <= ready;
+  endfunction
+
+  // TRIGGER AND PHASE
+
+  bit core_reset_event = 1'b0;
+  bit release_event = 1'b0;
+  bit reset_edge = 1'b1;          // previous edge saw the core reset
+  bit [1:0] previous_phase = 2'b00;
+  bit previous_trig = 1'b0;
+  bit previous_change1 = 1'b0;
+  longint last_change0 = -1;
+  longint last_change1 = -1;
+  longint edges_since_release = 0;
+  bit measuring = 1'b0;
+  int first_change0;
+  int first_change1;
+  int reference_change0 = -1;
+  int reference_change1 = -1;
+  int releases_measured = 0;
+  int phase_counts[$];
+
+  always @(negedge rst_core_n)
+    core_reset_event = 1'b1;
+
+  always @(posedge rst_core_n)
+    release_event = 1'b1;
+
+  // A sample shows the state after the previous edge.
+  function automatic void sample_trigger(bit after_reset);
+    bit change0;
+    bit change1;
+
+    if (release_event) begin
+      release_event = 1'b0;
+      edges_since_release = 1;
+      measuring = 1'b1;
+      first_change0 = -1;
+      first_change1 = -1;
+      last_change0 = -1;
+      last_change1 = -1;
+
+      // After a pulse shorter than a cycle this sample still shows the state before it
+      if (!after_reset)
+        return;
+    end
+    else
+      edges_since_release++;
+
+    if (after_reset) begin
+      if (trig_phase != 2'b00)
+        fail($sformatf("trig_phase %b during core reset", trig_phase));
+      if (trig_out)
+        fail("trig_out high during core reset");
+      previous_phase = 2'b00;
+      previous_trig = 1'b0;
+      previous_change1 = 1'b0;
+      return;
+    end
+
+    change0 = trig_phase[0] != previous_phase[0];
+    change1 = trig_phase[1] != previous_phase[1];
+    if (change1 && !change0)
+      fail("trig_phase[1] changed in a cycle in which trig_phase[0] did not");
+
+    if (change0) begin
+      if (last_change0 >= 0 && cycle - last_change0 != 2)
+        fail($sformatf("trig_phase[0] changed %0d cycles after its last change", cycle - last_change0));
+      last_change0 = cycle;
+      if (measuring && first_change0 < 0)
+        first_change0 = int'(edges_since_release) - 1;
+    end
+    else if (last_change0 >= 0 && cycle - last_change0 > 2)
+      fail("trig_phase[0] stopped changing");
+
+    if (change1) begin
+      if (last_change1 >= 0 && cycle - last_change1 != 4)
+        fail($sformatf("trig_phase[1] changed %0d cycles after its last change", cycle - last_change1));
+      last_change1 = cycle;
+      if (measuring && first_change1 < 0)
+        first_change1 = int'(edges_since_release) - 1;
+    end
+    else if (last_change1 >= 0 && cycle - last_change1 > 4)
+      fail("trig_phase[1] stopped changing");
+
+    if (measuring && first_change0 >= 0 && first_change1 >= 0) begin
+      measuring = 1'b0;
+      releases_measured++;
+      phase_counts.push_back(first_change0);
+      phase_counts.push_back(first_change1);
+      if (reference_change0 < 0) begin
+        reference_change0 = first_change0;
+        reference_change1 = first_change1;
+      end
+      else if (first_change0 != reference_change0 || first_change1 != reference_change1)
+        fail($sformatf("after release %0d the first phase changes came %0d and %0d cycles after it, before %0d and %0d",
+                       releases_measured, first_change0, first_change1, reference_change0, reference_change1));
+      if (first_change1 - first_change0 != 2)
+        fail($sformatf("clk_div4 first edge %0d cycles after clk_div2's, the specification gives 2",
+                       first_change1 - first_change0));
+    end
+    else if (measuring && edges_since_release > 24)
+      fail("trig_phase did not start after the core reset");
+
+    if (trig_out && !previous_trig) begin
+      if (!previous_change1)
+        fail("trig_out rose other than one cycle after a change of trig_phase[1]");
+      scoreboard.trig_edges.push_back(cycle - 1);
+    end
+    if (trig_out && previous_trig)
+      fail("trig_out high for more than one cycle");
+
+    previous_change1 = change1;
+    previous_phase = trig_phase;
+    previous_trig = trig_out;
+  endfunction
+
+  // CLOCK EDGE
+  // Outputs are sampled before the edge updates them; inputs change after it.
+
+  always @(posedge clk_core) begin
+    bit reset_now;
+    bit after_reset;
+    cycle++;
+    reset_now = core_reset_event || !rst_core_n;
+    core_reset_event = 1'b0;
+    after_reset = reset_edge;
+    reset_edge = reset_now;
+    sample_capture(reset_now, after_reset);
+    sample_trigger(after_reset);
+    if (scan_out != 8'h00)
+      fail("scan_out not 0 with test_mode low");
+    drive_lanes();
+    drive_ready();
+    if (producer_on && shortest_queue() < 100)
+      append_block(make_block());
+  end
+
+  // APB MASTER
+
+  bit apb_abort = 1'b0;
+  int apb_accesses = 0;
+
+  // One process drives the bus; callers hand it a request and wait for the answer.
+  bit request_valid = 1'b0;
+  bit request_write;
+  bit [11:0] request_address;
+  bit [31:0] request_data;
+  bit request_immediate;
+  bit [31:0] answer_data;
+  bit answer_error;
+  bit answer_completed;
+  event request_event;
+  event answer_event;
+
+  // Setup phase at the next pclk edge, or at once (immediate) to meet the first edge
+  initial begin
+    forever begin
+      int waited;
+      while (!request_valid)
+        @(request_event);
+      answer_completed = 1'b0;
+      answer_data = '0;
+      answer_error = 1'b0;
+      if (request_immediate) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = request_write;
+        apb_paddr = request_address;
+        apb_pwdata = request_data;
+      end
+      else begin
+        @(posedge pclk);
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= request_write;
+        apb_paddr <= request_address;
+        apb_pwdata <= request_data;
+      end
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_abort)
+          break;
+        if (apb_pready) begin
+          answer_data = apb_prdata;
+          answer_error = apb_pslverr;
+          answer_completed = 1'b1;
+          apb_accesses++;
+          break;
+        end
+        waited++;
+        if (waited > 40) begin
+          fail($sformatf("APB access to 0x%03x got no PREADY", request_address));
+          break;
+        end
+      end
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      request_valid = 1'b0;
+      ->answer_event;
+    end
+  end
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit error, output bit completed,
+                            input bit immediate = 1'b0);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_immediate = immediate;
+    request_valid = 1'b1;
+    ->request_event;
+    while (request_valid)
+      @(answer_event);
+    read_data = answer_data;
+    error = answer_error;
+    completed = answer_completed;
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] data, input bit expect_error = 1'b0);
+    bit [31:0] unused;
+    bit error;
+    bit completed;
+    apb_access(1'b1, address, data, unused, error, completed);
+    if (completed && error != expect_error)
+      fail($sformatf("write 0x%08x to 0x%03x: PSLVERR %0d, expected %0d", data, address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    bit completed;
+    apb_access(1'b0, address, 32'd0, data, error, completed);
+    if (completed && error != expect_error)
+      fail($sformatf("read of 0x%03x: PSLVERR %0d, expected %0d", address, error, expect_error));
+    if (completed && error && data != 0)
+      fail($sformatf("read of 0x%03x with PSLVERR returned 0x%08x, not 0", address, data));
+  endtask
+
+  task automatic apb_check(input bit [11:0] address, input bit [31:0] expected, input string name,
+                           input bit expect_error = 1'b0);
+    bit [31:0] data;
+    apb_read(address, data, expect_error);
+    if (data != expected)
+      fail($sformatf("%s (0x%03x) reads 0x%08x, expected 0x%08x", name, address, data, expected));
+  endtask
+
+  // After a core reset the bridge answers with PSLVERR until it has seen the release.
+  task automatic wait_core_ready();
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      apb_access(1'b0, ADDR_ID, 32'd0, data, error, completed);
+      if (completed && !error) begin
+        if (data != ID_VALUE)
+          fail($sformatf("ID reads 0x%08x", data));
+        return;
+      end
+    end
+    fail("APB still answers with PSLVERR long after the core reset");
+  endtask
+
+  // CONFIGURATION
+  // Every write is mirrored into the model, at a time when no packet is in flight.
+
+  bit mirror_video_enable = 1'b0;
+  bit mirror_packet_enable = 1'b0;
+
+  task automatic write_ctrl(bit video, bit packet);
+    apb_write(ADDR_CTRL, {30'd0, packet, video});
+    mirror_video_enable = video;
+    mirror_packet_enable = packet;
+    receiver.video_enable = video;
+    receiver.packet_enable = packet;
+  endtask
+
+  task automatic write_pattern(int p, bit [247:0] value, bit [247:0] mask, bit every_word = 1'b0);
+    bit [7:0][31:0] value_words;
+    bit [7:0][31:0] mask_words;
+    bit [7:0][31:0] old_value_words;
+    bit [7:0][31:0] old_mask_words;
+    value_words = {8'd0, value};
+    mask_words = {8'd0, mask};
+    old_value_words = {8'd0, mirror.value[p]};
+    old_mask_words = {8'd0, mirror.mask[p]};
+    for (int w = 0; w < pattern_words; w++) begin
+      if (every_word || value_words[w] != old_value_words[w])
+        apb_write(ADDR_VALUE + 12'(64 * p + 4 * w), value_words[w]);
+      if (every_word || mask_words[w] != old_mask_words[w])
+        apb_write(ADDR_MASK + 12'(64 * p + 4 * w), mask_words[w]);
+    end
+    mirror.value[p] = value;
+    mirror.mask[p] = mask;
+  endtask
+
+  task automatic write_enable(bit [MAX_PATTERNS-1:0] enable);
+    apb_write(ADDR_TRIG_ENABLE, 32'(enable));
+    mirror.enable = enable;
+    mirror.stage = 0;
+  endtask
+
+  task automatic write_sequencer(int last, bit [MAX_PATTERNS-1:0] stage0, bit [MAX_PATTERNS-1:0] stage1,
+                                 bit [MAX_PATTERNS-1:0] stage2, bit [MAX_PATTERNS-1:0] stage3);
+    apb_write(ADDR_SEQ_CTRL, 32'(last));
+    apb_write(ADDR_SEQ_STAGE + 12'd0, 32'(stage0));
+    apb_write(ADDR_SEQ_STAGE + 12'd4, 32'(stage1));
+    apb_write(ADDR_SEQ_STAGE + 12'd8, 32'(stage2));
+    apb_write(ADDR_SEQ_STAGE + 12'd12, 32'(stage3));
+    mirror.last = 2'(last);
+    mirror.stage_select[0] = stage0;
+    mirror.stage_select[1] = stage1;
+    mirror.stage_select[2] = stage2;
+    mirror.stage_select[3] = stage3;
+    mirror.stage = 0;
+  endtask
+
+  task automatic read_params();
+    bit [31:0] data;
+    apb_read(ADDR_PARAMS, data);
+    patterns = int'(data[3:0]);
+    if (patterns < 4 || patterns > 12) begin
+      fail($sformatf("PARAMS gives TRIG_PATTERNS %0d, outside 4 to 12", patterns));
+      patterns = 4;
+    end
+    mirror = new(patterns);
+    if (receiver != null)
+      receiver.trigger = mirror;
+  endtask
+
+  // RESETS
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Core reset asserted and released between clk_core edges
+  task automatic core_reset(int cycles, real fraction_in = 0.3, real fraction_out = 0.6);
+    @(posedge clk_core);
+    #(period_ns * fraction_in);
+    rst_core_n = 1'b0;
+    repeat (cycles) @(posedge clk_core);
+    #(period_ns * fraction_out);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Mirror of what a core reset clears
+  function automatic void core_reset_model();
+    producer_on = 1'b0;
+    flush_lanes();
+    mirror.reset();
+    mirror_video_enable = 1'b0;
+    mirror_packet_enable = 1'b0;
+  endfunction
+
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    mirror = new(patterns);
+    receiver = new(patterns);
+    repeat (3) @(posedge pclk);
+    #2.1;
+    presetn = 1'b1;
+    wait_core_cycles(5);
+    #(period_ns * 0.45);
+    rst_core_n = 1'b1;
+    wait_core_ready();
+    read_params();
+    receiver = new(patterns);
+    receiver.trigger = mirror;
+  endtask
+
+  // EXPECTED AGAINST CAPTURED
+
+  int total_videos = 0;
+  int total_packets = 0;
+  int total_triggers = 0;
+
+  // Compares a finished stream; returns lost video words and packets
+  task automatic end_epoch(input string where, output int video_lost, output int packet_lost,
+                           input bit allow_skips = 1'b0, input bit allow_tail = 1'b0);
+    scoreboard.receiver = receiver;
+    video_lost = scoreboard.compare_videos(where, allow_skips, allow_tail);
+    packet_lost = scoreboard.compare_packets(where, allow_skips, allow_tail);
+    scoreboard.compare_triggers(where, allow_tail);
+    total_videos += scoreboard.videos.size();
+    total_packets += scoreboard.packets.size();
+    total_triggers += scoreboard.trig_edges.size();
+    report($sformatf("%s: %0d video words and %0d packets captured of %0d and %0d, %0d triggers of %0d",
+                     where, scoreboard.videos.size(), scoreboard.packets.size(), receiver.videos.size(),
+                     receiver.packets.size(), scoreboard.trig_edges.size(), receiver.triggers.size()));
+  endtask
+
+  task automatic check_epoch(string where);
+    int video_lost;
+    int packet_lost;
+    end_epoch(where, video_lost, packet_lost);
+  endtask
+
+  // Waits for the lanes to empty and the capture stream to deliver every expected item
+  task automatic drain(int limit = 3000);
+    int expected_packets;
+    int waited;
+    producer_on = 1'b0;
+    waited = 0;
+    while (!lanes_empty() && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_core_cycles(80);
+    waited = 0;
+    forever begin
+      scoreboard.receiver = receiver;
+      expected_packets = scoreboard.expected_packet_count();
+      if (scoreboard.videos.size() >= receiver.videos.size() && scoreboard.packets.size() >= expected_packets)
+        break;
+      if (waited >= limit)
+        break;
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_core_cycles(40);
+  endtask
+
+  // Switches the stream to gap-only super-blocks and waits until every packet sent has passed
+  task automatic quiesce();
+    longint last;
+    profile = PROFILE_FILLER;
+    map_queue.delete();
+    last = tx_count - 1;
+    for (int n = 0; n < 4; n++)
+      while (lanes.sent[n].size() <= lane_base[n] + last)
+        @(posedge clk_core);
+    wait_core_cycles(60);
+  endtask
+
+  // COUNTERS
+
+  task automatic take_snapshot(bit clear = 1'b0);
+    apb_write(ADDR_SNAPSHOT, {30'd0, clear, 1'b1});
+  endtask
+
+  task automatic read_counters(output int unsigned value[COUNTERS]);
+    for (int i = 0; i < counter_count; i++) begin
+      bit [31:0] data;
+      apb_read(ADDR_COUNTERS + 12'(4 * i), data);
+      value[i] = data;
+    end
+  endtask
+
+  int unsigned counters_seen[COUNTERS];
+
+  task automatic check_counters(string where, int unsigned overflow = 0, int unsigned video_drop = 0,
+                                int unsigned packet_drop = 0);
+    bit [10:0][31:0] expected;
+    string text;
+    take_snapshot();
+    read_counters(counters_seen);
+    expected = receiver.counter_values(overflow, video_drop, packet_drop);
+    text = "";
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counters_seen[i] != expected[i])
+        fail($sformatf("%s: %s reads %0d, the model gives %0d", where, counter_names[i], counters_seen[i], expected[i]));
+      text = {text, $sformatf(" %s %0d", counter_names[i], counters_seen[i])};
+    end
+    report({where, " counters:", text});
+  endtask
+
+  // WORKLOAD
+  // Sustained mixed traffic at 63% valid on every lane, cap_tready mostly high.
+
+  localparam int WORKLOAD_CYCLES = 12000;
+
+  task automatic run_workload();
+    longint sent_start[4];
+    longint sent_end[4];
+    realtime time_start;
+    realtime time_end;
+    longint characters;
+    real gbps;
+    int video_lost;
+    int packet_lost;
+
+    watchdog_ns = 40000.0;
+    reset_all();
+    write_ctrl(1'b1, 1'b1);
+    write_pattern(0, 248'h08, 248'hF8);
+    write_sequencer(0, 1, 0, 0, 0);
+    write_enable(1);
+
+    source.audio_percent = 40;
+    source.single_error_percent = 4;
+    source.double_error_percent = 2;
+    valid_mode = VALID_63;
+    valid_phase = '{0, 3, 6, 9};
+    hold_idle_data = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 94;
+    begin_epoch('{0, 4, 9, 13});
+    profile = PROFILE_WORKLOAD;
+    producer_on = 1'b1;
+
+    // Measured window
+    wait_core_cycles(600);
+    sent_start = chars_sent;
+    time_start = $realtime;
+    starved = 0;
+    watch_starving = 1'b1;
+    wait_core_cycles(WORKLOAD_CYCLES);
+    sent_end = chars_sent;
+    time_end = $realtime;
+    watch_starving = 1'b0;
+    if (starved != 0)
+      fail($sformatf("the lanes ran out of characters %0d times in the measured window", starved));
+
+    quiesce();
+    drain();
+    end_epoch("workload", video_lost, packet_lost, 1'b1, 1'b1);
+    check_counters("workload", 0, video_lost, packet_lost);
+    if (video_lost + packet_lost != 0)
+      fail($sformatf("%0d video words and %0d packets sent with capture enabled were not captured",
+                     video_lost, packet_lost));
+
+    characters = 0;
+    for (int n = 0; n < 4; n++)
+      characters += sent_end[n] - sent_start[n];
+    characters -= counters_seen[C_LANE_OVERFLOW];
+    gbps = 16.0 * real'(characters) / (time_end - time_start);
+    $display("FIGURE line_gbps %0.3f", gbps);
+    $display("FIGURE lost_items %0d", video_lost + packet_lost);
+    if (receiver.videos.size() < 1000 || receiver.packets.size() < 500 || receiver.triggers.size() < 50)
+      fail("workload too light to measure");
+    record_check($sformatf("%0d cycles at 63%% valid per lane (skew up to 14), %0d video words, %0d packets and %0d triggers equal to the model in order per TID, timestamps, AXI4-Stream rules, counters",
+                           WORKLOAD_CYCLES, scoreboard.videos.size(), scoreboard.packets.size(), scoreboard.trig_edges.size()));
+    record_check($sformatf("line rate %0.3f Gb/s accepted over %0.1f ns, %0d items lost",
+                           gbps, time_end - time_start, video_lost + packet_lost));
+  endtask
+
+  // ERRORS
+  // Every single and double error of both codes from the generated cases, through the block.
+
+  bit [127:0] cases32[0:1023];
+  bit [255:0] cases64[0:4095];
+  bit [575:0] case_packets[0:255];
+
+  task automatic run_errors();
+    int count32;
+    int count64;
+    int count_packets;
+    int mismatches;
+    int kinds32[3];
+    int kinds64[3];
+
+    watchdog_ns = 30000.0;
+    $readmemh("tests/cases/bch32.hex", cases32);
+    $readmemh("tests/cases/bch64.hex", cases64);
+    $readmemh("tests/cases/packets.hex", case_packets);
+    count32 = int'(cases32[0]);
+    count64 = int'(cases64[0]);
+    count_packets = int'(case_packets[0]);
+    if (count32 < 500 || count64 < 2000 || count_packets < 16)
+      fail($sformatf("case files hold %0d, %0d and %0d records", count32, count64, count_packets));
+
+    // Model against the generated cases
+    mismatches = 0;
+    kinds32 = '{0, 0, 0};
+    kinds64 = '{0, 0, 0};
+    for (int i = 1; i <= count32; i++) begin
+      bit [31:0] clean;
+      bit [31:0] pattern;
+      bit [31:0] received;
+      bit [7:0] flags;
+      bit [23:0] data;
+      bit [55:0] decoded;
+      bit corrected;
+      bit uncorrectable;
+      {clean, pattern, received, flags, data} = cases32[i];
+      bch_decode({32'd0, received}, 32, decoded, corrected, uncorrectable);
+      if (bch32_encode(clean[23:0]) != clean || decoded[23:0] != data || {uncorrectable, corrected} != flags[1:0])
+        mismatches++;
+      kinds32[$countones(pattern) > 2 ? 2 : $countones(pattern)]++;
+    end
+    for (int i = 1; i <= count64; i++) begin
+      bit [63:0] clean;
+      bit [63:0] pattern;
+      bit [63:0] received;
+      bit [7:0] flags;
+      bit [55:0] data;
+      bit [55:0] decoded;
+      bit corrected;
+      bit uncorrectable;
+      {clean, pattern, received, flags, data} = cases64[i];
+      bch_decode(received, 64, decoded, corrected, uncorrectable);
+      if (bch64_encode(clean[55:0]) != clean || decoded != data || {uncorrectable, corrected} != flags[1:0])
+        mismatches++;
+      kinds64[$countones(pattern) > 2 ? 2 : $countones(pattern)]++;
+    end
+    for (int i = 1; i <= count_packets; i++) begin
+      bit [287:0] bits;
+      bit [3:0][63:0] subpacket;
+      bit [31:0] header;
+      {bits, subpacket[3], subpacket[2], subpacket[1], subpacket[0], header} = case_packets[i];
+      if (interleave(header, subpacket) != bits)
+        mismatches++;
+    end
+    if (mismatches != 0)
+      fail($sformatf("the model disagrees with %0d generated cases", mismatches));
+
+    reset_all();
+    write_ctrl(1'b1, 1'b1);
+    write_sequencer(0, 1, 0, 0, 0);
+    write_enable(1);
+
+    // Packets carrying the cases: header case i, subpacket cases 4i to 4i+3
+    for (int i = 0; i < count32 || 4 * i < count64; i++) begin
+      island_packet packet;
+      bit [31:0] header;
+      bit [3:0][63:0] subpacket;
+      if (i < count32)
+        header = cases32[1 + i][63:32];
+      else
+        header = bch32_encode(24'(random.next64()));
+      for (int k = 0; k < 4; k++)
+        if (4 * i + k < count64)
+          subpacket[k] = cases64[1 + 4 * i + k][127:64];
+        else
+          subpacket[k] = bch64_encode(56'(random.next64()));
+      packet = new(header, subpacket, 100000 + i);
+      source.preset.push_back(packet);
+    end
+    for (int i = 1; i <= count_packets; i++) begin
+      island_packet packet;
+      bit [3:0][63:0] subpacket;
+      bit [31:0] header;
+      bit [287:0] bits;
+      {bits, subpacket[3], subpacket[2], subpacket[1], subpacket[0], header} = case_packets[i];
+      packet = new(header, subpacket, 200000 + i);
+      source.preset.push_back(packet);
+    end
+
+    source.audio_percent = 0;
+    valid_mode = VALID_63;
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    begin_epoch('{2, 7, 0, 12});
+    profile = PROFILE_ISLAND;
+    producer_on = 1'b1;
+    while (source.preset.size() != 0)
+      @(posedge clk_core);
+    quiesce();
+    drain();
+    check_epoch("errors");
+    check_counters("errors");
+    if (receiver.packets.size() < count32 + count_packets)
+      fail($sformatf("only %0d packets reached the model", receiver.packets.size()));
+    record_check($sformatf("model against %0d BCH(32,24) cases (%0d clean, %0d single at every bit, %0d double at every pair) and %0d BCH(64,56) cases (%0d, %0d, %0d), %0d interleaved packets",
+                           count32, kinds32[0], kinds32[1], kinds32[2], count64, kinds64[0], kinds64[1], kinds64[2], count_packets));
+    record_check($sformatf("%0d packets carrying every case through the block: corrected data, flags and timestamps per packet, CORRECTED %0d, UNCORRECTABLE %0d, PACKETS %0d, %0d triggers on audio packets with a correctable header",
+                           scoreboard.packets.size(), receiver.corrected, receiver.uncorrectable, receiver.packet_count, scoreboard.trig_edges.size()));
+  endtask
+
+  // FRAMING
+  // Lock, loss and relock, lane skew both ways, island runs at payload 31, start characters in
+  // payload while hunting and while locked, lane slips.
+
+  task automatic restart_core(int cycles = 6);
+    core_reset_model();
+    core_reset(cycles);
+    wait_core_ready();
+  endtask
+
+  // Pushes a block with one lane slipped at one position: an extra character (shift 1) or a
+  // missing one (shift -1)
+  function automatic void append_block_slipped(super_block block, int lane, int position, int shift);
+    block_start.push_back(tx_count);
+    for (int p = 0; p < SUPER_BLOCK_GROUPS; p++) begin
+      bit [63:0] group;
+      group = block.group(p);
+      for (int n = 0; n < 4; n++) begin
+        if (!(n == lane && p == position && shift < 0))
+          push_lane_char(n, group[16 * n +: 16]);
+        if (n == lane && p == position && shift > 0)
+          push_lane_char(n, random.character());
+      end
+      tx_count++;
+    end
+  endfunction
+
+  task automatic settle_capture();
+    int quiet;
+    longint seen;
+    producer_on = 1'b0;
+    while (!lanes_empty())
+      @(posedge clk_core);
+    wait_core_cycles(200);
+    quiet = 0;
+    seen = beats_total;
+    while (quiet < 100) begin
+      @(posedge clk_core);
+      if (beats_total != seen) begin
+        seen = beats_total;
+        quiet = 0;
+      end
+      else
+        quiet++;
+    end
+  endtask
+
+  task automatic check_special(string where, longint split, longint candidates[$], int lane, int shift);
+    int shifted[4];
+    frl_receiver chosen;
+    int chosen_index;
+    shifted = lane_base;
+    shifted[lane] += shift;
+    chosen = null;
+    chosen_index = -1;
+    foreach (candidates[i]) begin
+      frl_receiver model;
+      model = scoreboard.replay(patterns, mirror_video_enable, mirror_packet_enable, split, shifted, candidates[i]);
+      if (scoreboard.silent_match(model)) begin
+        chosen = model;
+        chosen_index = i;
+        break;
+      end
+    end
+    if (chosen == null) begin
+      fail($sformatf("%s: the capture matches no allowed relock point (%0d video words, %0d packets captured)",
+                     where, scoreboard.videos.size(), scoreboard.packets.size()));
+      chosen = scoreboard.replay(patterns, mirror_video_enable, mirror_packet_enable, split, shifted, candidates[0]);
+    end
+    else
+      report($sformatf("%s: delivery resumed with the super-block at group %0d", where, candidates[chosen_index]));
+    receiver = chosen;
+    scoreboard.segment_split = split;
+    scoreboard.segment_base = shifted;
+    check_epoch(where);
+    check_counters(where);
+  endtask
+
+  task automatic run_framing();
+    bit [63:0] maps[$];
+    int blocks_first;
+    int status_checks;
+
+    watchdog_ns = 40000.0;
+    reset_all();
+    write_ctrl(1'b1, 1'b1);
+    source.audio_percent = 30;
+    valid_mode = VALID_63;
+    valid_phase = '{0, 0, 0, 0};
+    ready_mode = READY_HIGH;
+    status_checks = 0;
+
+    // Lock, runs at payload 31, start characters while locked, drops, loss and relock; lane 3 late by 16
+    begin_epoch('{0, 3, 8, 16});
+    map_queue.delete();
+    apb_check(ADDR_STATUS, 32'd0, "STATUS before any stream");
+    maps.delete();
+    maps.push_back(random_map(random, 30, 45, 5, 8));
+    maps.push_back(random_map(random, 30, 45, 5, 8));
+    maps.push_back(runs_map('{1, 5, 0, 2, 2, 5, 3, 1, 2, 4, 0, 1, 2, 14}));
+    maps.push_back(runs_map('{2, 9, 1, 6, 3, 2, 2, 6, 1, 9}));
+    maps.push_back(runs_map('{1, 4, 2, 3, 0, 1, 2, 5, 0, 1, 3, 1, 2, 17}));
+    maps.push_back(runs_map('{2, 5, 1, 27}));
+    maps.push_back(runs_map('{0, 5, 2, 27}));
+    maps.push_back(uniform_map(TYPE_ISLAND));
+    for (int b = 0; b < 24; b++) begin
+      super_block block;
+      block = new(b);
+      block.map = (b < maps.size()) ? maps[b] : random_map(random, 30, 45, 5, 8);
+      if (b == 8 || b == 9 || b == 17) begin
+        source.preset.push_back(maker.with_start_characters());
+        source.preset.push_back(maker.with_start_characters());
+      end
+      fill_super_block(block, random, source);
+      if (b == 8 || b == 9 || b == 17)
+        maker.add_start_characters(block);
+      if (b == 10)
+        block.start_group[32 +: 16] = random.character();
+      if (b == 13 || b == 14 || b >= 20)
+        block.start_group = random.group();
+      append_block(block);
+    end
+    if (receiver.first_delivered != block_start[2])
+      fail("bench: the model does not lock on the third super-block");
+    for (int n = 0; n < 4; n++)
+      while (lanes.sent[n].size() <= lane_base[n] + block_start[6])
+        @(posedge clk_core);
+    apb_check(ADDR_STATUS, 32'd1, "STATUS while locked");
+    settle_capture();
+    apb_check(ADDR_STATUS, 32'd0, "STATUS after lock loss");
+    status_checks += 3;
+    check_epoch("lock and relock, lane 3 late by 16");
+    check_counters("lock and relock");
+    if (receiver.lock_loss != 2 || receiver.dropped_blocks != 3 || receiver.island_trunc < 4 || receiver.padding < 3)
+      fail($sformatf("bench: the framing stream holds %0d losses, %0d dropped super-blocks, %0d cut packets and %0d paddings",
+                     receiver.lock_loss, receiver.dropped_blocks, receiver.island_trunc, receiver.padding));
+    record_check($sformatf("lock on the third super-block, lane skew 0/3/8/16; STATUS.LOCKED; a super-block with one start character missing dropped and lock kept; two missing start groups lose lock and relock two super-blocks later; LOCK_LOSS %0d, RESERVED_GROUPS %0d, ISLAND_TRUNC %0d",
+                           receiver.lock_loss, receiver.reserved_groups, receiver.island_trunc));
+    record_check("island runs ending at payload 31 exactly, with padding and cut; gap and reserved groups inside a packet; runs not continued into the next super-block; start characters and whole start groups inside video, gap, reserved and island data while locked");
+
+    // Lane 0 late by 16
+    restart_core();
+    write_ctrl(1'b1, 1'b1);
+    begin_epoch('{16, 9, 2, 0});
+    map_queue.delete();
+    for (int b = 0; b < 10; b++) begin
+      super_block block;
+      block = new(b);
+      block.map = random_map(random, 30, 45, 5, 8);
+      fill_super_block(block, random, source);
+      if (b == 3)
+        maker.add_start_characters(block);
+      append_block(block);
+    end
+    settle_capture();
+    check_epoch("lock, lane 0 late by 16");
+    check_counters("lane 0 late by 16");
+    record_check("lock on the third super-block with lane skew 16/9/2/0");
+
+    // Whole start group inside data during hunting
+    restart_core();
+    write_ctrl(1'b1, 1'b1);
+    begin_epoch('{0, 0, 0, 0});
+    map_queue.delete();
+    for (int g = 0; g < 20; g++)
+      push_group((g == 10) ? START_GROUP : random.group());
+    for (int b = 0; b < 10; b++) begin
+      super_block block;
+      block = new(b);
+      block.map = random_map(random, 30, 45, 5, 8);
+      fill_super_block(block, random, source);
+      append_block(block);
+    end
+    if (receiver.first_delivered != block_start[3])
+      fail("bench: the model does not lose exactly one super-block to the false start group");
+    settle_capture();
+    check_epoch("start group in data while hunting");
+    record_check("a whole start group in data 24 groups before the first super-block costs one super-block");
+
+    // Single start character on lane 1 while hunting, five characters before the first start group
+    restart_core();
+    write_ctrl(1'b1, 1'b1);
+    begin_epoch('{0, 0, 0, 0});
+    map_queue.delete();
+    feed_receiver = 1'b0;
+    for (int g = 0; g < 20; g++) begin
+      bit [63:0] group;
+      group = random.group();
+      if (g == 15)
+        group[16 +: 16] = START_CHAR;
+      push_group(group);
+    end
+    for (int b = 0; b < 10; b++) begin
+      super_block block;
+      block = new(b);
+      block.map = random_map(random, 30, 45, 5, 8);
+      fill_super_block(block, random, source);
+      append_block(block);
+    end
+    settle_capture();
+    check_special("start character on lane 1 while hunting", -1, '{block_start[3]}, 0, 0);
+    record_check("a start character on one lane five characters before the first start group: lock one super-block later, data exact from there");
+
+    // Lane slips inside an island packet: lane 2 gains or loses a character
+    for (int shift = 1; shift >= -1; shift -= 2) begin
+      restart_core();
+      write_ctrl(1'b1, 1'b1);
+      begin_epoch('{0, 0, 0, 0});
+      map_queue.delete();
+      feed_receiver = 1'b0;
+      for (int b = 0; b < 13; b++) begin
+        super_block block;
+        block = new(b);
+        block.map = (b == 5) ? uniform_map(TYPE_ISLAND) : random_map(random, 30, 45, 5, 8);
+        fill_super_block(block, random, source);
+        if (b == 5)
+          append_block_slipped(block, 2, 12, shift);
+        else
+          append_block(block);
+      end
+      settle_capture();
+      check_special((shift > 0) ? "lane 2 gains a character inside a packet" : "lane 2 loses a character inside a packet",
+                    block_start[7], '{block_start[9], block_start[10], block_start[11]}, 2, shift);
+    end
+    record_check("a lane slip of one character either way inside an island packet: the rest of that super-block delivered as the lanes give it, the next dropped, lock lost at the second and found again within two super-blocks");
+    record_check($sformatf("%0d STATUS reads", status_checks));
+  endtask
+
+  // BUFFERS
+  // Both buffers filled from empty and refilled from full under cap_tready patterns.
+
+  task automatic run_buffers();
+    int video_lost;
+    int packet_lost;
+    int first_skip;
+
+    watchdog_ns = 40000.0;
+    reset_all();
+    write_ctrl(1'b1, 1'b1);
+
+    // Video: groups with 0 to 3 idle cycles between them
+    valid_mode = VALID_GAPS;
+    ready_mode = READY_LOW;
+    begin_epoch('{0, 0, 0, 0});
+    profile = PROFILE_VIDEO;
+    producer_on = 1'b1;
+    while (receiver.videos.size() < 330)
+      @(posedge clk_core);
+    ready_mode = READY_HIGH;
+    wait_core_cycles(700);
+    ready_mode = READY_LOW;
+    wait_core_cycles(1600);
+    ready_mode = READY_ONE_IN;
+    ready_period = 5;
+    wait_core_cycles(1200);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_core_cycles(600);
+    ready_mode = READY_HIGH;
+    quiesce();
+    drain();
+    end_epoch("video buffer", video_lost, packet_lost, 1'b1, 1'b1);
+    first_skip = scoreboard.first_video_skip;
+    check_counters("video buffer", 0, video_lost, 0);
+    if (video_lost == 0)
+      fail("video buffer never overflowed");
+    if (first_skip < 256 || first_skip > 264)
+      fail($sformatf("video buffer from empty held %0d words before the first drop, 256 expected", first_skip));
+    record_check($sformatf("stream buffer filled from empty (%0d words kept), refilled from full, cap_tready low, one in five and random; %0d video words captured in order, %0d dropped and counted, none duplicated or corrupted; gaps of 0 to 3 cycles between video groups",
+                           first_skip, scoreboard.videos.size(), video_lost));
+
+    // Packets, and a stretch with PACKET_EN clear
+    restart_core();
+    write_ctrl(1'b1, 1'b1);
+    valid_mode = VALID_FULL;
+    ready_mode = READY_LOW;
+    source.audio_percent = 20;
+    source.single_error_percent = 5;
+    source.double_error_percent = 3;
+    begin_epoch('{0, 1, 2, 3});
+    profile = PROFILE_ISLAND;
+    producer_on = 1'b1;
+    while (receiver.packets.size() < 90)
+      @(posedge clk_core);
+    ready_mode = READY_ONE_IN;
+    ready_period = 3;
+    wait_core_cycles(900);
+    ready_mode = READY_HIGH;
+    wait_core_cycles(500);
+    ready_mode = READY_LOW;
+    wait_core_cycles(500);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    wait_core_cycles(400);
+    quiesce();
+    write_ctrl(1'b1, 1'b0);
+    profile = PROFILE_ISLAND;
+    wait_core_cycles(300);
+    quiesce();
+    write_ctrl(1'b1, 1'b1);
+    ready_mode = READY_HIGH;
+    drain();
+    end_epoch("packet buffer", video_lost, packet_lost, 1'b1, 1'b1);
+    first_skip = scoreboard.first_packet_skip;
+    check_counters("packet buffer", 0, 0, packet_lost);
+    if (packet_lost == 0)
+      fail("packet buffer never overflowed");
+    if (first_skip < 64 || first_skip > 68)
+      fail($sformatf("packet buffer from empty held %0d packets before the first drop, 64 expected", first_skip));
+    record_check($sformatf("packet buffer filled from empty (%0d packets kept), refilled from full; %0d packets captured in order, %0d dropped and counted in PACKET_DROP, PACKETS %0d with PACKET_EN clear for a stretch (those neither captured nor counted as drops)",
+                           first_skip, scoreboard.packets.size(), packet_lost, receiver.packet_count));
+
+    // Both buffers full, then drained: the drain alternates
+    restart_core();
+    write_ctrl(1'b1, 1'b1);
+    valid_mode = VALID_63;
+    ready_mode = READY_LOW;
+    begin_epoch('{0, 0, 0, 0});
+    profile = PROFILE_MIXED;
+    producer_on = 1'b1;
+    while (receiver.videos.size() < 60 || receiver.packets.size() < 40)
+      @(posedge clk_core);
+    quiesce();
+    ready_mode = READY_HIGH;
+    drain();
+    check_epoch("both buffers");
+    scoreboard.check_alternation("both buffers");
+    check_counters("both buffers");
+    record_check($sformatf("both buffers holding items (%0d video words, %0d packets) drained alternately",
+                           scoreboard.videos.size(), scoreboard.packets.size()));
+  endtask
+
+  // LATENCY
+  // Island packets with random lane skew, to trig_out and through their timestamps.
+
+  task automatic run_latency();
+    int skews[4][4];
+    int last_lane_count[4];
+    int last_lane_worst[4];
+
+    watchdog_ns = 40000.0;
+    reset_all();
+    skews[0] = '{3, 16, 0, 9};
+    skews[1] = '{0, 5, 11, 16};
+    for (int e = 2; e < 4; e++)
+      for (int n = 0; n < 4; n++)
+        skews[e][n] = random.below(17);
+    last_lane_count = '{0, 0, 0, 0};
+    last_lane_worst = '{0, 0, 0, 0};
+
+    for (int e = 0; e < 4; e++) begin
+      if (e > 0)
+        restart_core();
+      write_ctrl(1'b1, 1'b1);
+      write_pattern(0, 248'h02, 248'hFF);
+      write_sequencer(0, 1, 0, 0, 0);
+      write_enable(1);
+      source.audio_percent = 45;
+      source.audio_type = 8'h02;
+      valid_mode = VALID_63;
+      valid_phase = '{0, 0, 0, 0};
+      ready_mode = READY_HIGH;
+      begin_epoch(skews[e]);
+      profile = PROFILE_WORKLOAD;
+      producer_on = 1'b1;
+      wait_core_cycles(2200);
+      quiesce();
+      drain();
+      check_epoch($sformatf("skew %0d/%0d/%0d/%0d", skews[e][0], skews[e][1], skews[e][2], skews[e][3]));
+
+      // Lane of each triggering packet's last-arriving character
+      for (int k = 0; k < scoreboard.trig_edges.size() && k < receiver.triggers.size(); k++) begin
+        longint latest;
+        int lane;
+        latest = scoreboard.packet_arrival(receiver.triggers[k], lane);
+        last_lane_count[lane]++;
+        if (scoreboard.trig_edges[k] - latest > last_lane_worst[lane])
+          last_lane_worst[lane] = int'(scoreboard.trig_edges[k] - latest);
+      end
+    end
+    source.audio_type = 8'h00;
+
+    if (last_lane_count[1] == 0 || last_lane_count[3] == 0)
+      fail("no triggering packet had its last-arriving character on lane 1 or on lane 3");
+    report($sformatf("trigger latency from the last-arriving character: %0d to %0d cycles over %0d packets", scoreboard.latency_min,
+                     scoreboard.latency_max, scoreboard.latency_count));
+    record_check($sformatf("%0d audio packets matched, trig_out %0d to %0d cycles after the packet's last-arriving character (bound %0d); last character on lane 1 in %0d packets (worst %0d), on lane 3 in %0d (worst %0d); skews 3/16/0/9, 0/5/11/16 and two random",
+                           scoreboard.latency_count, scoreboard.latency_min, scoreboard.latency_max, TRIGGER_BOUND, last_lane_count[1], last_lane_worst[1],
+                           last_lane_count[3], last_lane_worst[3]));
+    record_check($sformatf("timestamps of %0d packets: differences equal to differences of their last groups' arrival cycles", total_packets));
+  endtask
+
+  // TRIGGER
+
+  task automatic send_presets();
+    profile = PROFILE_ISLAND;
+    while (source.preset.size() != 0)
+      @(posedge clk_core);
+    quiesce();
+  endtask
+
+  task automatic run_trigger();
+    bit [MAX_PATTERNS-1:0] all;
+    bit [247:0] value_b;
+    bit [247:0] mask_b;
+    bit [247:0] value_a;
+    bit [247:0] mask_a;
+    int x;
+    int y;
+    int edges_before;
+    int adjacent_pairs;
+    int first_adjacent;
+    int kinds[8];
+
+    watchdog_ns = 60000.0;
+    reset_all();
+    write_ctrl(1'b1, 1'b1);
+    all = MAX_PATTERNS'((1 << patterns) - 1);
+    x = patterns - 1;
+    y = patterns - 2;
+    source.audio_percent = 0;
+    valid_mode = VALID_63;
+    ready_mode = READY_HIGH;
+    begin_epoch('{0, 2, 4, 6});
+    profile = PROFILE_FILLER;
+    producer_on = 1'b1;
+
+    // Patterns and masks, one sequencer stage
+    for (int p = 0; p < patterns; p++) begin
+      bit [247:0] value;
+      bit [247:0] mask;
+      value = maker.random_data();
+      mask = maker.random_mask();
+      if (mask[7:0] != 0)
+        value[7:0] = packet_maker::audio_type(random.below(8));
+      write_pattern(p, value, mask);
+    end
+    write_sequencer(0, all, 0, 0, 0);
+    write_enable(all);
+    kinds = '{0, 0, 0, 0, 0, 0, 0, 0};
+    for (int i = 0; i < 12 * patterns; i++) begin
+      int p;
+      int kind;
+      bit [247:0] data;
+      bit [3:0] selected;
+      int code;
+      p = random.below(patterns);
+      kind = i % 8;
+      data = maker.aligned_to(mirror.value[p], mirror.mask[p]);
+      for (int k = 0; k < 4; k++)
+        selected[k] = mirror.mask[p][24 + 56 * k +: 56] != 0;
+      case (kind)
+        2: begin
+          int bit_index;
+          do
+            bit_index = random.below(248);
+          while (!mirror.mask[p][bit_index]);
+          data[bit_index] = ~data[bit_index];
+          source.preset.push_back(maker.from_data(data));
+        end
+        3: begin
+          do
+            data[7:0] = 8'(random.below(256));
+          while (is_audio(data[7:0]));
+          source.preset.push_back(maker.from_data(data));
+        end
+        4: source.preset.push_back(maker.from_data(data, 1, random.below(5)));
+        5: source.preset.push_back(maker.from_data(data, 2, 0));
+        6: begin
+          code = 0;
+          for (int k = 0; k < 4; k++)
+            if (selected[k])
+              code = k + 1;
+          source.preset.push_back(maker.from_data(data, 2, code));
+        end
+        7: begin
+          code = 0;
+          for (int k = 0; k < 4; k++)
+            if (!selected[k])
+              code = k + 1;
+          source.preset.push_back(maker.from_data(data, 2, code));
+        end
+        default: source.preset.push_back(maker.from_data(data));
+      endcase
+      kinds[kind]++;
+    end
+    send_presets();
+    record_check($sformatf("%0d patterns with masks over header and subpacket bytes: matching packets, a masked bit wrong, non-audio types, single errors, double errors in the header, in a selected and in an unselected subpacket (%0d packets)",
+                           patterns, 12 * patterns));
+
+    // Sequencer of 4, 2 and 3 stages
+    for (int round = 0; round < 3; round++) begin
+      int last;
+      last = (round == 0) ? 3 : (round == 1) ? 1 : 2;
+      if (round == 0)
+        write_sequencer(3, MAX_PATTERNS'(1), MAX_PATTERNS'(2), MAX_PATTERNS'(12), MAX_PATTERNS'(1 << 4));
+      else if (round == 1)
+        write_sequencer(1, MAX_PATTERNS'(6), MAX_PATTERNS'(1), 0, 0);
+      else
+        write_sequencer(2, MAX_PATTERNS'(8), MAX_PATTERNS'(17), MAX_PATTERNS'(2), 0);
+      for (int i = 0; i < 60; i++) begin
+        int p;
+        p = random.below(5);
+        if (random.chance(15))
+          source.preset.push_back(maker.from_data(packet_maker::with_type(maker.random_data(), 8'h40)));
+        else
+          source.preset.push_back(maker.from_data(maker.aligned_to(mirror.value[p], mirror.mask[p])));
+      end
+      send_presets();
+      apb_check(ADDR_SEQ_STATE, 32'(mirror.stage), $sformatf("SEQ_STATE after the %0d-stage sequence", last + 1));
+    end
+    record_check("sequencer with 1 (above), 4, 2 and 3 stages, several patterns per stage, SEQ_STATE after each");
+
+    // Disabled pattern rewritten under audio traffic
+    write_sequencer(0, MAX_PATTERNS'(1 << x), 0, 0, 0);
+    write_enable(all & ~(MAX_PATTERNS'(1) << x));
+    value_a = mirror.value[x];
+    mask_a = mirror.mask[x];
+    value_b = maker.random_data();
+    mask_b = '0;
+    mask_b[7:0] = 8'hFF;
+    value_b[7:0] = 8'h07;
+    mask_b[72 +: 8] = 8'hFF;
+    mask_b[136 +: 8] = 8'hFF;
+    mask_b[200 +: 8] = 8'hFF;
+    for (int i = 0; i < 48; i++) begin
+      bit [247:0] data;
+      bit [247:0] other;
+      case (i % 4)
+        0: data = maker.aligned_to(value_a, mask_a);
+        1: data = maker.aligned_to(value_b, mask_b);
+        default: begin
+          data = maker.aligned_to(value_b, mask_b);
+          other = maker.aligned_to(value_a, mask_a);
+          if (i % 4 == 2)
+            data[247:128] = other[247:128];
+          else
+            data[127:0] = other[127:0];
+        end
+      endcase
+      source.preset.push_back(maker.from_data(data));
+    end
+    edges_before = scoreboard.trig_edges.size();
+    profile = PROFILE_ISLAND;
+    write_pattern(x, value_b, mask_b, 1'b1);
+    while (source.preset.size() != 0)
+      @(posedge clk_core);
+    quiesce();
+    if (scoreboard.trig_edges.size() != edges_before)
+      fail($sformatf("%0d trigger pulses while pattern %0d was disabled and rewritten", scoreboard.trig_edges.size() - edges_before, x));
+    write_enable(all);
+    for (int i = 0; i < 48; i++) begin
+      bit [247:0] data;
+      bit [247:0] other;
+      case (i % 4)
+        0: data = maker.aligned_to(value_a, mask_a);
+        1: data = maker.aligned_to(value_b, mask_b);
+        default: begin
+          data = maker.aligned_to(value_b, mask_b);
+          other = maker.aligned_to(value_a, mask_a);
+          if (i % 4 == 2)
+            data[247:128] = other[247:128];
+          else
+            data[127:0] = other[127:0];
+        end
+      endcase
+      source.preset.push_back(maker.from_data(data));
+    end
+    send_presets();
+
+    // Writes to an enabled pattern are refused
+    apb_write(ADDR_VALUE + 12'(64 * x), ~value_b[31:0], 1'b1);
+    apb_check(ADDR_VALUE + 12'(64 * x), value_b[31:0], "value of an enabled pattern after a refused write");
+    apb_write(ADDR_MASK + 12'(64 * x + 8), 32'hFFFF_FFFF, 1'b1);
+    apb_check(ADDR_MASK + 12'(64 * x + 8), mask_b[64 +: 32], "mask of an enabled pattern after a refused write");
+    for (int i = 0; i < 12; i++)
+      source.preset.push_back(maker.from_data(maker.aligned_to(value_b, mask_b)));
+    send_presets();
+    record_check($sformatf("pattern %0d rewritten while disabled under old, new and half-old half-new audio packets: no trigger before the enable, then triggers only on the new value; writes to the enabled pattern end with PSLVERR and change nothing", x));
+
+    // Every packet type against a mask of zero; uncorrectable codes
+    write_enable(0);
+    write_pattern(x, '0, '0);
+    write_enable(MAX_PATTERNS'(1) << x);
+    for (int t = 0; t < 256; t++)
+      source.preset.push_back(maker.from_data(packet_maker::with_type(maker.random_data(), 8'(t))));
+    for (int i = 0; i < 16; i++) begin
+      source.preset.push_back(maker.from_data(packet_maker::with_type(maker.random_data(), packet_maker::audio_type(i)), 2, 0));
+      source.preset.push_back(maker.from_data(packet_maker::with_type(maker.random_data(), packet_maker::audio_type(i)), 2, 1 + random.below(4)));
+      source.preset.push_back(maker.from_data(packet_maker::with_type(maker.random_data(), packet_maker::audio_type(i)), 1, 0));
+    end
+    send_presets();
+
+    write_enable(0);
+    value_a = maker.random_data();
+    mask_a = '0;
+    mask_a[8 * 12 +: 8] = 8'hFF;
+    write_pattern(y, value_a, mask_a);
+    write_sequencer(0, MAX_PATTERNS'(1) << y, 0, 0, 0);
+    write_enable(MAX_PATTERNS'(1) << y);
+    for (int i = 0; i < 40; i++)
+      source.preset.push_back(maker.from_data(maker.aligned_to(value_a, mask_a), (i % 5 == 0) ? 0 : (i % 5 == 4) ? 1 : 2,
+                                               (i % 5 == 1) ? 2 : (i % 5 == 2) ? 3 : (i % 5 == 3) ? 0 : 1));
+    send_presets();
+    record_check("all 256 packet types against a zero mask: only the eight audio types trigger; an uncorrectable header never matches; an uncorrectable subpacket blocks only a pattern whose mask selects it");
+
+    // Matching packets in adjacent clk_div4 cycles
+    valid_mode = VALID_FULL;
+    write_sequencer(0, MAX_PATTERNS'(1) << x, 0, 0, 0);
+    write_enable(MAX_PATTERNS'(1) << x);
+    first_adjacent = receiver.triggers.size();
+    source.audio_percent = 100;
+    for (int b = 0; b < 6; b++)
+      map_queue.push_back(runs_map('{2, 9, 0, 1, 2, 9, 0, 1, 2, 9, 0, 3}));
+    profile = PROFILE_FILLER;
+    while (map_queue.size() != 0)
+      @(posedge clk_core);
+    quiesce();
+    source.audio_percent = 0;
+    valid_mode = VALID_63;
+    drain();
+    check_epoch("trigger");
+    check_counters("trigger");
+    adjacent_pairs = 0;
+    for (int k = first_adjacent; k + 1 < receiver.triggers.size() && k + 1 < scoreboard.trig_edges.size(); k++) begin
+      longint apart;
+      apart = scoreboard.group_arrival(receiver.triggers[k + 1].last_group) - scoreboard.group_arrival(receiver.triggers[k].last_group);
+      if (apart == 4) begin
+        adjacent_pairs++;
+        if (scoreboard.trig_edges[k + 1] - scoreboard.trig_edges[k] != 4)
+          fail($sformatf("packets 4 cycles apart gave pulses %0d cycles apart", scoreboard.trig_edges[k + 1] - scoreboard.trig_edges[k]));
+      end
+    end
+    if (adjacent_pairs < 10)
+      fail($sformatf("only %0d pairs of matching packets in adjacent clk_div4 cycles", adjacent_pairs));
+    record_check($sformatf("%0d pairs of matching packets in adjacent clk_div4 cycles give one-cycle pulses exactly 4 cycles apart", adjacent_pairs));
+    record_check($sformatf("%0d trigger pulses in all, each one cycle wide and one cycle after a change of trig_phase[1], count and order as the model, within %0d cycles of the packet's last character; TRIGGERS counter",
+                           scoreboard.trig_edges.size(), TRIGGER_BOUND));
+  endtask
+
+  // APB
+
+  task automatic run_apb();
+    bit [31:0] data;
+    bit [11:0] unmapped[$];
+    int unsigned first[COUNTERS];
+    int unsigned second[COUNTERS];
+    int register_checks;
+
+    watchdog_ns = 60000.0;
+    reset_all();
+    register_checks = 0;
+
+    // Reset values
+    apb_check(ADDR_ID, ID_VALUE, "ID");
+    apb_check(ADDR_PARAMS, 32'(patterns), "PARAMS");
+    apb_check(ADDR_CTRL, 0, "CTRL");
+    apb_check(ADDR_STATUS, 0, "STATUS");
+    apb_check(ADDR_SNAPSHOT, 0, "SNAPSHOT");
+    for (int i = 0; i < COUNTERS; i++)
+      apb_check(ADDR_COUNTERS + 12'(4 * i), 0, counter_names[i]);
+    apb_check(ADDR_TRIG_ENABLE, 0, "TRIG_ENABLE");
+    apb_check(ADDR_SEQ_CTRL, 0, "SEQ_CTRL");
+    apb_check(ADDR_SEQ_STATE, 0, "SEQ_STATE");
+    for (int s = 0; s < 4; s++)
+      apb_check(ADDR_SEQ_STAGE + 12'(4 * s), 0, "SEQ_STAGE");
+    for (int p = 0; p < patterns; p++)
+      for (int w = 0; w < 8; w++)
+        if (p == 0 || p == patterns - 1 || w == 0 || w == 7) begin
+          apb_check(ADDR_VALUE + 12'(64 * p + 4 * w), 0, "VALUE");
+          apb_check(ADDR_MASK + 12'(64 * p + 4 * w), 0, "MASK");
+          register_checks += 2;
+        end
+    register_checks += 14 + COUNTERS;
+
+    // Byte address bits 1:0 ignored
+    for (int b = 1; b < 4; b++)
+      apb_check(ADDR_ID + 12'(b), ID_VALUE, "ID at a byte address");
+    apb_write(ADDR_CTRL + 12'd3, 32'h0000_0002);
+    apb_check(ADDR_CTRL, 32'h0000_0002, "CTRL written at a byte address");
+
+    // Writable registers and their unused bits
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    apb_check(ADDR_CTRL, 32'h0000_0003, "CTRL");
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_write(ADDR_TRIG_ENABLE, 32'hFFFF_FFFF);
+    apb_check(ADDR_TRIG_ENABLE, 32'((1 << patterns) - 1), "TRIG_ENABLE");
+    apb_write(ADDR_TRIG_ENABLE, 32'h0);
+    apb_write(ADDR_SEQ_CTRL, 32'hFFFF_FFFF);
+    apb_check(ADDR_SEQ_CTRL, 32'h3, "SEQ_CTRL");
+    apb_write(ADDR_SEQ_CTRL, 32'h0);
+    for (int s = 0; s < 4; s++) begin
+      bit [31:0] value;
+      value = 32'(random.next64());
+      apb_write(ADDR_SEQ_STAGE + 12'(4 * s), value);
+      apb_check(ADDR_SEQ_STAGE + 12'(4 * s), value & 32'((1 << patterns) - 1), "SEQ_STAGE");
+      apb_write(ADDR_SEQ_STAGE + 12'(4 * s), 32'h0);
+    end
+    for (int p = 0; p < patterns; p++)
+      for (int w = 0; w < 8; w++)
+        if (p == 0 || p == patterns - 1 || w == 0 || w == 7) begin
+          bit [31:0] value;
+          bit [31:0] mask;
+          value = (w == 7) ? 32'hFFFF_FFFF : 32'(random.next64());
+          mask = 32'(random.next64());
+          apb_write(ADDR_VALUE + 12'(64 * p + 4 * w), value);
+          apb_write(ADDR_MASK + 12'(64 * p + 4 * w), mask);
+          apb_check(ADDR_VALUE + 12'(64 * p + 4 * w), (w == 7) ? {8'd0, value[23:0]} : value, "VALUE");
+          apb_check(ADDR_MASK + 12'(64 * p + 4 * w), (w == 7) ? {8'd0, mask[23:0]} : mask, "MASK");
+          apb_write(ADDR_VALUE + 12'(64 * p + 4 * w), 32'h0);
+          apb_write(ADDR_MASK + 12'(64 * p + 4 * w), 32'h0);
+          register_checks += 2;
+        end
+    register_checks += 8;
+
+    // Read-only registers
+    apb_write(ADDR_ID, 32'h0, 1'b1);
+    apb_write(ADDR_PARAMS, 32'h0, 1'b1);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_SEQ_STATE, 32'hFFFF_FFFF, 1'b1);
+    for (int i = 0; i < COUNTERS; i++)
+      apb_write(ADDR_COUNTERS + 12'(4 * i), 32'hFFFF_FFFF, 1'b1);
+    apb_check(ADDR_ID, ID_VALUE, "ID after a write");
+    apb_check(ADDR_PARAMS, 32'(patterns), "PARAMS after a write");
+    apb_check(ADDR_STATUS, 0, "STATUS after a write");
+    apb_check(ADDR_SEQ_STATE, 0, "SEQ_STATE after a write");
+    for (int i = 0; i < COUNTERS; i++)
+      apb_check(ADDR_COUNTERS + 12'(4 * i), 0, {counter_names[i], " after a write"});
+
+    // Unmapped addresses and pattern indices of TRIG_PATTERNS or more
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h04C, 12'h050, 12'h07C, 12'h08C, 12'h0A0, 12'h0FC, 12'h100,
+                 12'h1F0, 12'h200, 12'h3FC, 12'h7FC, 12'h800, 12'hA04, 12'hFFC};
+    unmapped.push_back(ADDR_VALUE + 12'(64 * patterns));
+    unmapped.push_back(ADDR_MASK + 12'(64 * patterns + 28));
+    unmapped.push_back(ADDR_VALUE + 12'(64 * patterns + 60));
+    foreach (unmapped[i]) begin
+      apb_check(unmapped[i], 0, $sformatf("unmapped 0x%03x", unmapped[i]), 1'b1);
+      apb_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_check(ADDR_CTRL, 0, "CTRL after unmapped writes");
+    apb_check(ADDR_TRIG_ENABLE, 0, "TRIG_ENABLE after unmapped writes");
+    for (int w = 0; w < 8; w++) begin
+      apb_check(ADDR_VALUE + 12'(4 * w), 0, "pattern 0 VALUE after unmapped writes");
+      apb_check(ADDR_MASK + 12'(4 * w), 0, "pattern 0 MASK after unmapped writes");
+    end
+    record_check($sformatf("reset values of every register (%0d reads), read-back of every writable register and its unused bits (word 7 bits 31:24), byte addresses, read-only writes and %0d unmapped addresses with PSLVERR, read 0 and no effect, pattern index %0d and above",
+                           register_checks, unmapped.size(), patterns));
+
+    // Counters: snapshot, snapshot without clear, clear with snapshot, clear alone
+    write_ctrl(1'b1, 1'b1);
+    write_sequencer(0, 1, 0, 0, 0);
+    write_enable(1);
+    source.audio_percent = 30;
+    source.single_error_percent = 10;
+    source.double_error_percent = 5;
+    valid_mode = VALID_63;
+    ready_mode = READY_HIGH;
+    begin_epoch('{0, 1, 2, 3});
+    profile = PROFILE_MIXED;
+    producer_on = 1'b1;
+    wait_core_cycles(800);
+    apb_check(ADDR_STATUS, 1, "STATUS while locked");
+    corrupt_starts = 2;
+    wait_core_cycles(800);
+    quiesce();
+    drain();
+    check_counters("first snapshot");
+    first = counters_seen;
+    if (first[C_LOCK_LOSS] == 0 || first[C_RESERVED_GROUPS] == 0 || first[C_ISLAND_TRUNC] == 0 || first[C_TRIGGERS] == 0 ||
+        first[C_CORRECTED] == 0 || first[C_UNCORRECTABLE] == 0)
+      fail("first snapshot: some counter saw no event");
+
+    profile = PROFILE_MIXED;
+    wait_core_cycles(700);
+    quiesce();
+    drain();
+    read_counters(second);
+    for (int i = 0; i < COUNTERS; i++)
+      if (second[i] != first[i])
+        fail($sformatf("%s reads %0d without a new snapshot, the last snapshot was %0d", counter_names[i], second[i], first[i]));
+    check_counters("second snapshot");
+    take_snapshot(1'b1);
+    read_counters(second);
+    for (int i = 0; i < COUNTERS; i++)
+      if (second[i] != counters_seen[i])
+        fail($sformatf("%s reads %0d after TAKE with CLEAR, %0d expected", counter_names[i], second[i], counters_seen[i]));
+    receiver.clear_counters();
+    check_counters("after clear");
+
+    profile = PROFILE_MIXED;
+    wait_core_cycles(600);
+    quiesce();
+    drain();
+    check_counters("third snapshot");
+    apb_write(ADDR_SNAPSHOT, 32'h2);
+    read_counters(second);
+    for (int i = 0; i < COUNTERS; i++)
+      if (second[i] != counters_seen[i])
+        fail($sformatf("%s reads %0d after CLEAR alone, the snapshot %0d must stay", counter_names[i], second[i], counters_seen[i]));
+    receiver.clear_counters();
+    check_counters("after CLEAR alone");
+
+    // Clear under traffic: no event lost or counted twice
+    profile = PROFILE_MIXED;
+    wait_core_cycles(500);
+    take_snapshot(1'b1);
+    read_counters(first);
+    wait_core_cycles(300);
+    quiesce();
+    drain();
+    take_snapshot();
+    read_counters(second);
+    begin
+      bit [10:0][31:0] expected;
+      expected = receiver.counter_values(0, 0, 0);
+      for (int i = 0; i < COUNTERS; i++)
+        if (first[i] + second[i] != expected[i])
+          fail($sformatf("%s: %0d before and %0d after a clear under traffic, the model counts %0d", counter_names[i],
+                         first[i], second[i], expected[i]));
+    end
+    apb_check(ADDR_SNAPSHOT, 0, "SNAPSHOT");
+    check_epoch("counters");
+    record_check("every counter against the model after TAKE; snapshot kept without TAKE; TAKE with CLEAR; CLEAR alone keeps the snapshot; TAKE with CLEAR under traffic loses and repeats no event; STATUS.LOCKED");
+
+    // Characters at full lane FIFOs: lanes 0 to 2 wait on start characters, lane 3 sends nothing
+    restart_core();
+    begin_epoch('{0, 0, 0, 0});
+    map_queue.delete();
+    valid_mode = VALID_FULL;
+    lane_hold[3] = 1'b1;
+    for (int n = 0; n < 3; n++)
+      for (int c = 0; c < 40; c++)
+        push_lane_char(n, START_CHAR);
+    wait_core_cycles(80);
+    check_counters("lane overflow", 3 * (40 - 32));
+    apb_check(ADDR_STATUS, 0, "STATUS while hunting");
+    lane_hold[3] = 1'b0;
+    record_check("LANE_OVERFLOW: 40 characters on each of three lanes while the fourth is silent, 8 dropped per lane at the 32-entry FIFOs");
+  endtask
+
+  // RESET_CORE
+
+  task automatic configure_trigger_on_type(bit [7:0] kind);
+    write_ctrl(1'b1, 1'b1);
+    write_pattern(0, 248'(kind), 248'hFF);
+    write_sequencer(0, 1, 0, 0, 0);
+    write_enable(1);
+  endtask
+
+  task automatic run_reset_core();
+    int video_lost;
+    int packet_lost;
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    bit first_ok;
+    int nominal;
+    int strict_errors;
+    int late_ok;
+    int late_errors;
+    int short_errors;
+    int short_ok;
+    realtime start_time;
+
+    watchdog_ns = 80000.0;
+    reset_all();
+    configure_trigger_on_type(8'h02);
+    source.audio_percent = 40;
+    valid_mode = VALID_63;
+    ready_mode = READY_HIGH;
+    begin_epoch('{0, 3, 6, 9});
+    profile = PROFILE_WORKLOAD;
+    producer_on = 1'b1;
+    wait_core_cycles(1500);
+
+    // Core reset in mid-traffic with beat 3 of a packet waiting on a low cap_tready
+    stopped_at_beat3 = 1'b0;
+    stop_at_packet_beat3 = 1'b1;
+    for (int i = 0; i < 4000 && !stopped_at_beat3; i++)
+      @(posedge clk_core);
+    wait_core_cycles(3);
+    if (!stopped_at_beat3 || !cap_tvalid || !cap_tid)
+      fail("no packet beat waiting on a low cap_tready before the core reset");
+    producer_on = 1'b0;
+    end_epoch("before the core reset", video_lost, packet_lost, 1'b0, 1'b1);
+    core_reset_model();
+    @(posedge clk_core);
+    #(period_ns * 0.37);
+    rst_core_n = 1'b0;
+
+    // APB while the core reset is held
+    apb_write(ADDR_CTRL, 32'h3, 1'b1);
+    apb_check(ADDR_CTRL, 0, "CTRL read during core reset", 1'b1);
+    apb_check(ADDR_ID, 0, "ID read during core reset", 1'b1);
+
+    // Release with characters in the first cycle after it and an APB access at the first pclk edge
+    @(posedge clk_core);
+    #(period_ns * 0.2);
+    begin_epoch('{0, 3, 6, 9});
+    append_block(make_block());
+    profile = PROFILE_FILLER;
+    producer_on = 1'b1;
+    @(posedge clk_core);
+    #(period_ns * 0.55);
+    rst_core_n = 1'b1;
+    apb_access(1'b1, ADDR_VALUE + 12'd64, 32'h1234_5678, data, error, completed, 1'b1);
+    first_ok = completed && !error;
+    wait_core_ready();
+    apb_check(ADDR_CTRL, 0, "CTRL after a write during core reset");
+    apb_check(ADDR_VALUE + 12'd64, first_ok ? 32'h1234_5678 : 32'h0, "value written in the first pclk cycle after the core reset");
+    if (first_ok)
+      mirror.value[1][31:0] = 32'h1234_5678;
+    configure_trigger_on_type(8'h02);
+    ready_mode = READY_HIGH;
+    profile = PROFILE_WORKLOAD;
+    wait_core_cycles(1500);
+    quiesce();
+    drain();
+    check_epoch("after the core reset");
+    record_check($sformatf("core reset in mid-traffic with beat 3 of a packet waiting on a low cap_tready: cap_tvalid low from the first edge, no item from before the reset after it, the first beat after it beat 0 of a new item; APB write and reads during the reset end with PSLVERR, read 0, no effect; characters from the first cycle and an APB write at the first pclk edge after release (%s)",
+                           first_ok ? "served" : "PSLVERR, no effect"));
+
+    // Nominal access time, in pclk cycles from the setup edge
+    producer_on = 1'b0;
+    while (!lanes_empty())
+      @(posedge clk_core);
+    wait_core_cycles(100);
+    @(posedge pclk);
+    #1.0;
+    start_time = $realtime;
+    apb_access(1'b0, ADDR_ID, 0, data, error, completed, 1'b1);
+    nominal = int'(($realtime - start_time) / 10.0);
+
+    // Core reset asserted during a write. The core-in-reset flag is set at the next clk_core edge and
+    // reaches the bridge through two pclk flops, so a reset three pclk cycles and one clk_core cycle
+    // or more before the PREADY edge must end the access with PSLVERR.
+    strict_errors = 0;
+    late_ok = 0;
+    late_errors = 0;
+    for (int trial = 0; trial < 47; trial++) begin
+      realtime assert_time;
+      realtime done_time;
+      real delay;
+      delay = 1.0 + 1.0 * trial + 0.13 * (trial % 7);
+      @(posedge pclk);
+      #1.0;
+      start_time = $realtime;
+      fork
+        begin
+          apb_access(1'b1, ADDR_VALUE + 12'd132, 32'hA5A5_0000 | 32'(trial), data, error, completed, 1'b1);
+          done_time = $realtime;
+        end
+        begin
+          #(delay);
+          rst_core_n = 1'b0;
+          assert_time = $realtime;
+        end
+      join
+      core_reset_model();
+      wait_core_cycles(12);
+      #(period_ns * 0.4);
+      rst_core_n = 1'b1;
+      if (!completed)
+        fail("access across a core reset did not complete");
+      else if (assert_time < done_time) begin
+        if (!error && assert_time <= done_time - 30.0 - period_ns)
+          fail($sformatf("write ended without PSLVERR at its PREADY edge %0.1f ns after rst_core_n asserted (%0.1f ns into the access)",
+                         done_time - assert_time, delay));
+        if (error)
+          strict_errors++;
+        else
+          late_ok++;
+      end
+      wait_core_ready();
+      apb_check(ADDR_VALUE + 12'd132, 0, "value written across a core reset");
+    end
+    record_check($sformatf("core reset asserted 1 to 47 ns into a write (nominal %0d pclk cycles), 47 times: %0d ended with PSLVERR, %0d served with the reset less than three pclk cycles and a clk_core cycle before PREADY, the value never present after the reset",
+                           nominal, strict_errors, late_ok));
+
+    // Reset of one or two clk_core cycles during a pattern-enable write
+    short_errors = 0;
+    short_ok = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      real delay;
+      int length;
+      delay = 1.5 + 2.05 * trial;
+      length = 1 + trial % 2;
+      @(posedge pclk);
+      #1.0;
+      fork
+        apb_access(1'b1, ADDR_TRIG_ENABLE, 32'h1, data, error, completed, 1'b1);
+        begin
+          #(delay);
+          rst_core_n = 1'b0;
+          #(period_ns * length);
+          rst_core_n = 1'b1;
+        end
+      join
+      core_reset_model();
+      if (!completed)
+        fail("pattern-enable write across a short core reset did not complete");
+      else if (error)
+        short_errors++;
+      else
+        short_ok++;
+      wait_core_ready();
+      apb_check(ADDR_TRIG_ENABLE, 0, $sformatf("TRIG_ENABLE after a %0d-cycle core reset %0.1f ns into its write", length, delay));
+    end
+    record_check($sformatf("core reset of one or two clk_core cycles 1.5 to 49 ns into a TRIG_ENABLE write, 24 times: %0d PSLVERR, %0d served before the reset, TRIG_ENABLE 0 after every one",
+                           short_errors, short_ok));
+  endtask
+
+  // RESET_APB
+
+  task automatic run_reset_apb();
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    int video_lost;
+    int packet_lost;
+
+    watchdog_ns = 60000.0;
+    reset_all();
+    configure_trigger_on_type(8'h02);
+    source.audio_percent = 40;
+    valid_mode = VALID_63;
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    begin_epoch('{2, 0, 5, 1});
+    profile = PROFILE_WORKLOAD;
+    producer_on = 1'b1;
+    wait_core_cycles(1200);
+
+    // APB reset alone in mid-traffic
+    @(posedge pclk);
+    #3.0;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #4.0;
+    presetn = 1'b1;
+    apb_accesses = 0;
+    wait_core_cycles(1500);
+    quiesce();
+    record_check("APB reset in mid-traffic: capture and triggers undisturbed (checked with the epoch below)");
+
+    // APB reset between request and acknowledge, after an odd and after an even number of accesses
+    write_sequencer(3, 1, 1, 1, 1);
+    for (int variant = 0; variant < 2; variant++) begin
+      bit odd;
+      odd = (variant == 0);
+      while ((apb_accesses + 1) % 2 != (odd ? 1 : 0))
+        apb_check(ADDR_ID, ID_VALUE, "ID");
+      take_snapshot(1'b1);
+      receiver.clear_counters();
+      source.preset.push_back(maker.from_data(packet_maker::with_type(maker.random_data(), 8'h02)));
+      if (odd)
+        source.preset.push_back(maker.from_data(packet_maker::with_type(maker.random_data(), 8'h02)));
+      for (int i = 0; i < 6; i++)
+        source.preset.push_back(maker.from_data(packet_maker::with_type(maker.random_data(), 8'h40)));
+      send_presets();
+      fork
+        begin
+          if (odd)
+            apb_access(1'b0, ADDR_PARAMS, 0, data, error, completed);
+          else
+            apb_access(1'b1, ADDR_VALUE + 12'd64, 32'hCAFE_0001, data, error, completed);
+        end
+        begin
+          repeat (2) @(posedge pclk);
+          #2.5;
+          presetn = 1'b0;
+          apb_abort = 1'b1;
+        end
+      join
+      repeat (2) @(posedge pclk);
+      #3.0;
+      presetn = 1'b1;
+      apb_abort = 1'b0;
+      apb_accesses = 0;
+      repeat (4) @(posedge pclk);
+      apb_check(ADDR_SEQ_STATE, 32'(mirror.stage), "SEQ_STATE after an APB reset during an access");
+      if (!odd) begin
+        apb_read(ADDR_VALUE + 12'd64, data);
+        if (data != 0 && data != 32'hCAFE_0001)
+          fail($sformatf("write cut by an APB reset left 0x%08x", data));
+        mirror.value[1][31:0] = data;
+      end
+      check_counters(odd ? "after an APB reset, odd count" : "after an APB reset, even count");
+    end
+    record_check("APB reset between request and acknowledge after an odd and an even number of accesses: no repeated or spurious access (sequencer stage and counters since a TAKE with CLEAR kept), the cut write done once or not at all");
+
+    // Accesses in the first pclk cycle after presetn
+    for (int variant = 0; variant < 2; variant++) begin
+      @(posedge pclk);
+      #2.0;
+      presetn = 1'b0;
+      repeat (2) @(posedge pclk);
+      #6.0;
+      presetn = 1'b1;
+      apb_accesses = 0;
+      if (variant == 0) begin
+        apb_access(1'b1, ADDR_VALUE + 12'd128, 32'hBEEF_0002, data, error, completed, 1'b1);
+        if (!completed || error)
+          fail("write in the first pclk cycle after presetn not served");
+        mirror.value[2][31:0] = 32'hBEEF_0002;
+        apb_check(ADDR_VALUE + 12'd128, 32'hBEEF_0002, "value written in the first pclk cycle after presetn");
+      end
+      else begin
+        apb_access(1'b0, ADDR_ID, 0, data, error, completed, 1'b1);
+        if (!completed || error || data != ID_VALUE)
+          fail($sformatf("read in the first pclk cycle after presetn: PSLVERR %0d, 0x%08x", error, data));
+      end
+    end
+    record_check("a write and a read in the first pclk cycle after presetn served normally");
+
+    profile = PROFILE_WORKLOAD;
+    wait_core_cycles(1000);
+    quiesce();
+    drain();
+    end_epoch("capture across APB resets", video_lost, packet_lost);
+    check_counters("capture across APB resets");
+  endtask
+
+  // DIVIDER_PHASE
+
+  task automatic run_divider_phase();
+    int shortest;
+    int longest;
+
+    watchdog_ns = 30000.0;
+    reset_all();
+    shortest = 1000;
+    longest = 0;
+    for (int r = 0; r < 40; r++) begin
+      real phase_in;
+      real phase_out;
+      int length;
+      wait_core_cycles(10 + random.below(40));
+      length = (r % 8 == 7) ? 0 : 1 + random.below(30);
+      phase_in = 0.05 + 0.9 * real'(random.below(1000)) / 1000.0;
+      phase_out = 0.05 + 0.9 * real'(random.below(1000)) / 1000.0;
+      if (length == 0) begin
+        phase_in = 0.05 + 0.4 * real'(random.below(1000)) / 1000.0;
+        phase_out = 0.1 + 0.35 * real'(random.below(1000)) / 1000.0;
+      end
+      #(period_ns * phase_in);
+      rst_core_n = 1'b0;
+      if (length == 0) begin
+        // Pulse inside one clk_core cycle
+        #(period_ns * phase_out);
+      end
+      else begin
+        repeat (length) @(posedge clk_core);
+        #(period_ns * phase_out);
+      end
+      rst_core_n = 1'b1;
+      if (length < shortest)
+        shortest = length;
+      if (length > longest)
+        longest = length;
+    end
+    wait_core_cycles(40);
+    if (releases_measured < 41)
+      fail($sformatf("only %0d core releases measured", releases_measured));
+    record_check($sformatf("%0d core releases (resets of %0d to %0d clk_core edges, release at random points of the clk_core and pclk periods): first change of trig_phase[0] %0d and of trig_phase[1] %0d cycles after every release; bit 1 changed only with bit 0, every 4 and 2 cycles",
+                           releases_measured, shortest, longest, reference_change0, reference_change1));
+  endtask
+
+  // RUN SELECTION
+  // Each run has its own process, so that the simulator builds each one as a separate function.
+
+  bit [9:0] selected;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    source = new(random);
+    maker = new(random);
+    lanes = new();
+    scoreboard = new(lanes, TRIGGER_BOUND);
+    mirror = new(MAX_PATTERNS);
+    receiver = new(MAX_PATTERNS);
+    case (test_name)
+      "workload": selected = 10'b00_0000_0001;
+      "errors": selected = 10'b00_0000_0010;
+      "framing": selected = 10'b00_0000_0100;
+      "buffers": selected = 10'b00_0000_1000;
+      "latency": selected = 10'b00_0001_0000;
+      "trigger": selected = 10'b00_0010_0000;
+      "apb": selected = 10'b00_0100_0000;
+      "reset_core": selected = 10'b00_1000_0000;
+      "reset_apb": selected = 10'b01_0000_0000;
+      "divider_phase": selected = 10'b10_0000_0000;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  initial begin
+    #0.001;
+    if (selected[0]) begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (selected[1]) begin
+      run_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (selected[2]) begin
+      run_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (selected[3]) begin
+      run_buffers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (selected[4]) begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (selected[5]) begin
+      run_trigger();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (selected[6]) begin
+      run_apb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (selected[7]) begin
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (selected[8]) begin
+      run_reset_apb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (selected[9]) begin
+      run_divider_phase();
+      finish_run();
+    end
+  end
+
+endmodule
