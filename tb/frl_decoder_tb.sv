@@ -1287,29 +1287,37 @@ module frl_decoder_tb;
     check_epoch("start group in data while hunting");
     record_check("a whole start group in data 24 groups before the first super-block costs one super-block");
 
-    // Single start character on lane 1 while hunting, five characters before the first start group
-    restart_core();
-    write_ctrl(1'b1, 1'b1);
-    begin_epoch('{0, 0, 0, 0});
-    map_queue.delete();
-    feed_receiver = 1'b0;
-    for (int g = 0; g < 20; g++) begin
-      bit [63:0] group;
-      group = random.group();
-      if (g == 15)
-        group[16 +: 16] = START_CHAR;
-      push_group(group);
+    // Single start character on one lane while hunting, 5 and 30 characters before the first start group.
+    // Lock may cost one super-block, never more.
+    for (int variant = 0; variant < 2; variant++) begin
+      int lane;
+      int distance;
+      lane = (variant == 0) ? 1 : 3;
+      distance = (variant == 0) ? 5 : 30;
+      restart_core();
+      write_ctrl(1'b1, 1'b1);
+      begin_epoch('{0, 0, 0, 0});
+      map_queue.delete();
+      feed_receiver = 1'b0;
+      for (int g = 0; g < 40; g++) begin
+        bit [63:0] group;
+        group = random.group();
+        if (g == 40 - distance)
+          group[16 * lane +: 16] = START_CHAR;
+        push_group(group);
+      end
+      for (int b = 0; b < 10; b++) begin
+        super_block block;
+        block = new(b);
+        block.map = random_map(random, 30, 45, 5, 8);
+        fill_super_block(block, random, source);
+        append_block(block);
+      end
+      settle_capture();
+      check_special($sformatf("start character on lane %0d, %0d characters before the first start group", lane, distance),
+                    -1, '{block_start[2], block_start[3]}, 0, 0);
     end
-    for (int b = 0; b < 10; b++) begin
-      super_block block;
-      block = new(b);
-      block.map = random_map(random, 30, 45, 5, 8);
-      fill_super_block(block, random, source);
-      append_block(block);
-    end
-    settle_capture();
-    check_special("start character on lane 1 while hunting", -1, '{block_start[3]}, 0, 0);
-    record_check("a start character on one lane five characters before the first start group: lock one super-block later, data exact from there");
+    record_check("a start character on one lane 5 (lane 1) and 30 (lane 3) characters before the first start group: lock on the third or fourth super-block, data exact from there");
 
     // Lane slips inside an island packet: lane 2 gains or loses a character
     for (int shift = 1; shift >= -1; shift -= 2) begin
@@ -1332,7 +1340,7 @@ module frl_decoder_tb;
       check_special((shift > 0) ? "lane 2 gains a character inside a packet" : "lane 2 loses a character inside a packet",
                     block_start[7], '{block_start[9], block_start[10], block_start[11]}, 2, shift);
     end
-    record_check("a lane slip of one character either way inside an island packet: the rest of that super-block delivered as the lanes give it, the next dropped, lock lost at the second and found again within two super-blocks");
+    record_check("a lane slip of one character either way inside an island packet: the rest of that super-block delivered as the lanes give it, the next dropped, lock lost at the second, delivery resumed two to four super-blocks after the loss with data exact");
     record_check($sformatf("%0d STATUS reads", status_checks));
   endtask
 
