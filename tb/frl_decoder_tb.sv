@@ -6,7 +6,7 @@ module frl_decoder_tb;
   // PORTS
 
   logic        clk_core = 1'b0;
-  logic        rst_core_n = 1'b0;
+  logic        rst_core_n = 1'b1;
   logic [63:0] frl_data = '0;
   logic [3:0]  frl_valid = '0;
   logic [63:0] cap_tdata;
@@ -17,7 +17,7 @@ module frl_decoder_tb;
   logic        trig_out;
   logic [1:0]  trig_phase;
   logic        pclk = 1'b0;
-  logic        presetn = 1'b0;
+  logic        presetn = 1'b1;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
   logic        apb_pwrite = 1'b0;
@@ -452,7 +452,7 @@ module frl_decoder_tb;
 
   bit core_reset_event = 1'b0;
   bit release_event = 1'b0;
-  bit reset_edge = 1'b1;          // previous edge saw the core reset
+  bit reset_edge = 1'b0;          // previous edge saw the core reset
   bit [1:0] previous_phase = 2'b00;
   bit previous_trig = 1'b0;
   bit previous_change1 = 1'b0;
@@ -474,9 +474,10 @@ module frl_decoder_tb;
     release_event = 1'b1;
 
   // A sample shows the state after the previous edge.
-  function automatic void sample_trigger(bit after_reset);
+  function automatic void sample_trigger(bit reset_now, bit after_reset);
     bit change0;
     bit change1;
+
 
     if (release_event) begin
       release_event = 1'b0;
@@ -486,13 +487,19 @@ module frl_decoder_tb;
       first_change1 = -1;
       last_change0 = -1;
       last_change1 = -1;
-
-      // After a pulse shorter than a cycle this sample still shows the state before it
-      if (!after_reset)
-        return;
     end
     else
       edges_since_release++;
+
+    // State from before the reset acted, also after a reset pulse shorter than a cycle
+    if (reset_now && !after_reset) begin
+      previous_phase = 2'b00;
+      previous_trig = 1'b0;
+      previous_change1 = 1'b0;
+      last_change0 = -1;
+      last_change1 = -1;
+      return;
+    end
 
     if (after_reset) begin
       if (trig_phase != 2'b00)
@@ -574,7 +581,7 @@ module frl_decoder_tb;
     after_reset = reset_edge;
     reset_edge = reset_now;
     sample_capture(reset_now, after_reset);
-    sample_trigger(after_reset);
+    sample_trigger(reset_now, after_reset);
     if (scan_out != 8'h00)
       fail("scan_out not 0 with test_mode low");
     drive_lanes();
