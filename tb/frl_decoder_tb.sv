@@ -1162,31 +1162,15 @@ module frl_decoder_tb;
     end
   endtask
 
-  task automatic check_special(string where, longint split, longint candidates[$], int lane, int shift);
+  // Stream whose lanes were deskewed as at its start up to group split, then relocked on the
+  // super-block that starts at group first with one lane shifted
+  task automatic check_special(string where, longint split, longint first, int lane, int shift);
     int shifted[4];
-    frl_receiver chosen;
-    int chosen_index;
     shifted = lane_base;
     shifted[lane] += shift;
-    chosen = null;
-    chosen_index = -1;
-    foreach (candidates[i]) begin
-      frl_receiver model;
-      model = scoreboard.replay(patterns, mirror_video_enable, mirror_packet_enable, split, shifted, candidates[i]);
-      if (scoreboard.silent_match(model)) begin
-        chosen = model;
-        chosen_index = i;
-        break;
-      end
-    end
-    if (chosen == null) begin
-      fail($sformatf("%s: the capture matches no allowed relock point (%0d video words, %0d packets captured)",
-                     where, scoreboard.videos.size(), scoreboard.packets.size()));
-      chosen = scoreboard.replay(patterns, mirror_video_enable, mirror_packet_enable, split, shifted, candidates[0]);
-    end
-    else
-      report($sformatf("%s: delivery resumed with the super-block at group %0d", where, candidates[chosen_index]));
-    receiver = chosen;
+    receiver = scoreboard.replay(patterns, mirror_video_enable, mirror_packet_enable, split, shifted, first);
+    if (!scoreboard.silent_match(receiver))
+      fail($sformatf("%s: the capture does not match delivery from the super-block at group %0d", where, first));
     scoreboard.segment_split = split;
     scoreboard.segment_base = shifted;
     check_epoch(where);
@@ -1294,8 +1278,9 @@ module frl_decoder_tb;
     check_epoch("start group in data while hunting");
     record_check("a whole start group in data 24 groups before the first super-block costs one super-block");
 
-    // Single start character on one lane while hunting, 5 and 30 characters before the first start group.
-    // Lock may cost one super-block, never more.
+    // Single start character on one lane while hunting. Five characters before the first start group
+    // the lanes align on it and the check rejects it, so lock comes a super-block later; thirty
+    // characters before, the waiting lane passes over it and lock comes on time.
     for (int variant = 0; variant < 2; variant++) begin
       int lane;
       int distance;
@@ -1322,9 +1307,9 @@ module frl_decoder_tb;
       end
       settle_capture();
       check_special($sformatf("start character on lane %0d, %0d characters before the first start group", lane, distance),
-                    -1, '{block_start[2], block_start[3]}, 0, 0);
+                    -1, block_start[(variant == 0) ? 3 : 2], 0, 0);
     end
-    record_check("a start character on one lane 5 (lane 1) and 30 (lane 3) characters before the first start group: lock on the third or fourth super-block, data exact from there");
+    record_check("a start character on one lane 5 characters before the first start group (lane 1) costs one super-block; 30 characters before (lane 3) it is passed over and costs none; data exact from the lock");
 
     // Lane slips inside an island packet: lane 2 gains or loses a character
     for (int shift = 1; shift >= -1; shift -= 2) begin
@@ -1344,10 +1329,12 @@ module frl_decoder_tb;
           append_block(block);
       end
       settle_capture();
+      // The search resumes from the group that failed. A late lane 2 reaches the start group of that
+      // same super-block, an early one leaves the other lanes to pass over theirs for the next.
       check_special((shift > 0) ? "lane 2 gains a character inside a packet" : "lane 2 loses a character inside a packet",
-                    block_start[7], '{block_start[9], block_start[10], block_start[11]}, 2, shift);
+                    block_start[7], block_start[(shift > 0) ? 9 : 10], 2, shift);
     end
-    record_check("a lane slip of one character either way inside an island packet: the rest of that super-block delivered as the lanes give it, the next dropped, lock lost at the second, delivery resumed two to four super-blocks after the loss with data exact");
+    record_check("a lane slip of one character either way inside an island packet: the rest of that super-block delivered as the lanes give it, the next dropped, lock lost at the second; delivery resumes two super-blocks after the loss when lane 2 is late and three when it is early, data exact");
     record_check($sformatf("%0d STATUS reads", status_checks));
   endtask
 
@@ -2056,9 +2043,8 @@ module frl_decoder_tb;
     apb_access(1'b0, ADDR_ID, 0, data, error, completed, 1'b1);
     nominal = int'(($realtime - start_time) / 10.0);
 
-    // Core reset asserted during a write. The core-in-reset flag is set at the next clk_core edge and
-    // reaches the bridge through two pclk flops, so a reset three pclk cycles and one clk_core cycle
-    // or more before the PREADY edge must end the access with PSLVERR.
+    // Core reset asserted during a write: PSLVERR whenever the reset asserts at least 40 ns before
+    // the access would otherwise complete.
     strict_errors = 0;
     late_ok = 0;
     late_errors = 0;
@@ -2088,7 +2074,7 @@ module frl_decoder_tb;
       if (!completed)
         fail("access across a core reset did not complete");
       else if (assert_time < done_time) begin
-        if (!error && assert_time <= done_time - 30.0 - period_ns)
+        if (!error && assert_time <= done_time - 40.0)
           fail($sformatf("write ended without PSLVERR at its PREADY edge %0.1f ns after rst_core_n asserted (%0.1f ns into the access)",
                          done_time - assert_time, delay));
         if (error)
@@ -2099,7 +2085,7 @@ module frl_decoder_tb;
       wait_core_ready();
       apb_check(ADDR_VALUE + 12'd132, 0, "value written across a core reset");
     end
-    record_check($sformatf("core reset asserted 1 to 47 ns into a write (nominal %0d pclk cycles), 47 times: %0d ended with PSLVERR, %0d served with the reset less than three pclk cycles and a clk_core cycle before PREADY, the value never present after the reset",
+    record_check($sformatf("core reset asserted 1 to 47 ns into a write (nominal %0d pclk cycles), 47 times: %0d ended with PSLVERR, %0d served with the reset less than 40 ns before PREADY, the value never present after the reset",
                            nominal, strict_errors, late_ok));
 
     // Reset of one or two clk_core cycles during a pattern-enable write
