@@ -1,0 +1,151 @@
+============
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``frl_decoder_tb`` (tb/frl_decoder_tb.sv). It was written from the specification (doc/specification.rst) and the interface notes (doc/interface.rst), not from the RTL. Expected results come from a reference model (tb/frl_model_pkg.sv), which is itself checked against known-answer cases from an independent generator (model/gen_cases.tcl). The bench instantiates ``frl_decoder`` once as ``dut`` with its default parameters, drives only its inputs and reads only its outputs. Verilator builds it with ``--binary --timing``. Ten runs are selected by ``+test=NAME``, and each one ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+Bench
+=====
+
+=======================  =================================================================================================
+part                     function
+=======================  =================================================================================================
+clocks                   clk_core from ``+period_ns`` (0.9412 ns), pclk and scan_clk at 10 ns. ``test_mode``, ``scan_en``
+                         and ``scan_in`` are held at 0 and ``scan_out`` is checked to be 0.
+lanes                    One character queue per lane. Valid is given on 63 of every 100 cycles, spread evenly with a
+                         phase per lane, on every cycle, or per group with 0 to 3 idle cycles between groups. Skew is made
+                         by junk characters ahead of a lane's first group. Idle lanes carry random data or hold the last.
+stream                   Super-blocks are built from a map: island runs of whole packets with padding, cut packets, video,
+                         gap and reserved runs. Each super-block is given to the model when it is queued.
+capture consumer         ``cap_tready`` is high, low, random at a set percentage, or high one cycle in N. The AXI4-Stream
+                         rules are checked on every beat (a waiting beat stays, TID is constant inside an item, TLAST on
+                         beat 1 of a video word and beat 4 of a packet). The consumer is reset with ``rst_core_n``.
+trigger and phase        ``trig_out`` is one cycle wide and rises one cycle after a change of ``trig_phase[1]``.
+                         ``trig_phase[0]`` changes every 2 cycles and ``trig_phase[1]`` every 4, only with bit 0, and both
+                         are 0 during a core reset. After every core release the first change of each bit must come after
+                         the same number of cycles as after the first release, bit 1 two cycles after bit 0.
+APB master               One process drives the bus. An access can start at once, to meet the first pclk edge after a
+                         reset, and can be abandoned by an APB reset. An access that gets no PREADY in 40 cycles fails.
+watchdog                 Each run fails if it has not finished within its simulated-time limit.
+=======================  =================================================================================================
+
+Each run is a sequence of streams. A stream starts after a core reset and is compared with the model when it ends: every captured video word and packet in order per TID, every trigger pulse in order, and the counters through ``SNAPSHOT``. Configuration is written to the block and to the model at the same time, while no packet is in flight, so that the model applies it at the same packet boundary as the block.
+
+Model
+-----
+
+The package tb/frl_model_pkg.sv holds:
+
+- BCH(32,24) and BCH(64,56) encoding and decoding with g(x) = x^8 + x^7 + x^6 + 1 and the bit order of the specification (bit 0 the highest power), by long division, and the packet interleave.
+- The receiver, which takes deskewed groups and follows the specification: hunting, two checks and lock, dropped super-blocks and lock loss, the map, video packing into 128-bit words, island runs with padding and cut packets, correction and flags, the packet-buffer words, the counters, the audio filter, the patterns with their rules for uncorrectable codes, and the sequencer.
+- The capture checker, which compares captured items with the receiver per TID, checks timestamps as differences of arrival cycles and measures the trigger latency from each packet's last-arriving character.
+- The super-block builder, the packet sources and a record of every character given to each lane and the cycle in which it was sent.
+
+The receiver works on deskewed groups, which is exact while the lanes stay aligned. Where a run moves one lane against the others (a slip, or a start character on one lane while hunting), the bench rebuilds the groups from the lane record as the deskew aligns them, and the relock point is the one that the deskew rules of the specification give.
+
+Known-answer cases
+------------------
+
+model/gen_cases.tcl computes syndromes as the sum of x^j mod g(x) over the set bits, a different method from the model's long division. It checks that the 64 single-error syndromes are distinct and of odd weight, and writes three files into tests/cases:
+
+=============  =======  ===================================================================
+file           records  content
+=============  =======  ===================================================================
+bch32.hex      536      BCH(32,24): 8 clean words, a single error at each of the 32 bits,
+                        a double error at each of the 496 pairs
+bch64.hex      2088     BCH(64,56): 8 clean words, 64 single errors, 2016 double errors
+packets.hex    48       interleaved packets, 32 of code words and 16 of random bits
+=============  =======  ===================================================================
+
+Each record holds the clean code, the error pattern, the received code, the expected data and the flags. The files are generated and must not be edited; ``tclsh model/gen_cases.tcl`` writes them again. The ``errors`` run checks the model against every record before it sends the cases through the block.
+
+Runs
+====
+
+The R and S numbers are the findings of the design review (doc/design_review.rst).
+
+=================  =============================================================================================  ==============
+run                checks                                                                                         review
+=================  =============================================================================================  ==============
+``workload``       12,000 cycles of mixed gap, video and island traffic at 63% valid on every lane, lanes           R1, R3, R4
+                   skewed by 0, 4, 9 and 13 characters and out of phase, ``cap_tready`` high on 94% of cycles.
+                   Every video word, packet and trigger against the model, timestamps, counters. Prints
+                   ``FIGURE line_gbps`` (characters sent in the window less ``LANE_OVERFLOW``, times 16 bits,
+                   per ns) and ``FIGURE lost_items`` (items written with capture enabled but not captured).
+``errors``         Every generated case through the block: the 536 header cases and 2088 subpacket cases in 536
+                   packets, and the 48 interleaved packets. Corrected data, flags and timestamps per packet;
+                   ``CORRECTED``, ``UNCORRECTABLE``, ``PACKETS``; a trigger on every audio packet whose header is
+                   correctable.
+``framing``        Lock on the third super-block with lane skew 0/3/8/16 and 16/9/2/0; ``STATUS.LOCKED``; a      S1, S2
+                   super-block with one start character missing is dropped and lock kept; two missing start
+                   groups lose lock and delivery resumes two super-blocks later; reserved groups counted;
+                   island runs ending at payload group 31 exactly, with padding and with a cut packet; gap and
+                   reserved groups inside a packet (``ISLAND_TRUNC``); runs not continued into the next
+                   super-block. Start characters and whole start groups in video, gap, reserved and island data
+                   while locked. While hunting: a whole start group in data costs one super-block; a start
+                   character on one lane 5 characters ahead of the first start group costs one super-block,
+                   30 characters ahead it is passed over and costs none. A lane slip of one character either
+                   way inside an island packet: the rest of that super-block as the lanes deliver it, lock lost
+                   at the second missing start group and delivery resumed at the super-block the rules give.
+``buffers``        Stream buffer filled from empty with ``cap_tready`` low, refilled from full under one-in-five  R1, R3
+                   and random ``cap_tready``, video groups with 0 to 3 idle cycles between them; packet buffer
+                   the same way, with a stretch of ``PACKET_EN`` clear. Captured items are an ordered subsequence
+                   of the model's with none duplicated or corrupted, the drops equal ``VIDEO_DROP`` and
+                   ``PACKET_DROP``, and at least 256 words and 64 packets are kept before the first drop. With
+                   both buffers full the drain alternates between them.
+``latency``        Four streams with lane skew 3/16/0/9, 0/5/11/16 and two random, about 80 matching audio         R4
+                   packets each. ``trig_out`` rises at most 28 cycles after the packet's last-arriving character,
+                   with that character on lane 1 and on lane 3; timestamps differ as the arrival cycles of the
+                   packets' last groups.
+``trigger``        Patterns and masks over header and subpacket bytes with matching packets, a wrong masked bit,   R11, S4, S5
+                   non-audio types, single errors and double errors in the header, in a selected and in an
+                   unselected subpacket; sequencer of 1, 4, 2 and 3 stages with ``SEQ_STATE``; a disabled
+                   pattern rewritten under old, new and half-old half-new audio packets (no trigger before the
+                   enable, then only the new value); writes to an enabled pattern refused with PSLVERR; all 256
+                   packet types against a zero mask; matching packets in adjacent clk_div4 cycles give pulses
+                   exactly 4 cycles apart.
+``apb``            Reset value of every register, read-back of every writable register and its unused bits (word
+                   7 of a pattern keeps bits 23:0), byte addresses, PSLVERR with read 0 and no effect for
+                   read-only registers, unmapped addresses and pattern indices of ``TRIG_PATTERNS`` and above.
+                   Counters against the model after ``TAKE``, kept without ``TAKE``, ``TAKE`` with ``CLEAR``,
+                   ``CLEAR`` alone, and ``TAKE`` with ``CLEAR`` under traffic (no event lost or counted twice).
+                   ``LANE_OVERFLOW`` with one lane silent while hunting.
+``reset_core``     ``rst_core_n`` in mid-traffic with beat 3 of a packet waiting on a low ``cap_tready``:          R5, R9, R10,
+                   ``cap_tvalid`` low from the first edge, nothing from before the reset afterwards, the first     S3
+                   beat after it beat 0 of a new item. APB accesses during the reset end with PSLVERR, read 0 and
+                   have no effect. Characters from the first cycle and an APB write at the first pclk edge after
+                   release. The reset asserted at 47 points of a write: PSLVERR whenever it asserts 40 ns or more
+                   before the access would complete, and the value never present after it. A reset of one or two
+                   clk_core cycles at 24 points of a ``TRIG_ENABLE`` write: the enable is 0 after every one.
+``reset_apb``      ``presetn`` in mid-traffic with capture and triggers undisturbed; ``presetn`` between request   R5, R9
+                   and answer after an odd and an even number of accesses, with no repeated or spurious access
+                   (sequencer stage and counters kept) and the cut write done once or not at all; a write and a
+                   read in the first pclk cycle after ``presetn`` served normally.
+``divider_phase``  40 core resets of random length (a pulse inside one clk_core cycle up to 30 cycles) released at  R7
+                   random points of the clk_core and pclk periods: the first change of each ``trig_phase`` bit
+                   comes the same number of cycles after every release, and bit 1 changes only with bit 0.
+=================  =============================================================================================  ==============
+
+The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all ten. A copy of the RTL with the clk_div4 decode moved by one count failed every run at the first clk_div4 edge after reset.
+
+What the ports do not show
+==========================
+
+- The packet-buffer write edge is not visible. The 24-cycle bound from the last character to the write, and the 16-cycle bound from the corrected packet to ``trig_out``, are checked only together, as the 28-cycle bound from the last character to ``trig_out`` for matching audio packets.
+- The pointer gaps at the macro pins (R1) are held by assertions in the RTL. The bench sees that no item is lost, repeated or corrupted, and that at least 256 words and 64 packets are kept. Items already taken into the drain add to that: the first drop came after 258 words and after 66 packets.
+- Timestamps are checked as differences only, because the specification fixes no offset.
+- The rule that a counter event at the snapshot edge goes into the new count is checked only as no event lost or counted twice across a ``TAKE`` with ``CLEAR`` under traffic, not at the edge itself.
+- A core reset clears every register that an overlapping APB access could write, so "effect at most once" cannot be seen. Only "never after the reset" is checked.
+- ``LANE_OVERFLOW`` is checked with one silent lane while hunting, where the count is exact. Overflow while locked is not checked.
+- Configuration is changed only while no packet is in flight, except for the rewrite of a disabled pattern. The packet boundary at which a change takes effect is not checked.
+- The latency runs use 63% valid, the specified line rate. At 100% valid a deskew FIFO backlog left by a hunt never drains, and the trigger latency grows by that backlog. This was seen after a core reset released with characters already arriving: 41 to 43 cycles against 28.
+- Scan shift is not exercised. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+Running the bench
+=================
+
+The sign-off command builds the bench and runs all ten runs::
+
+    signoff run signoff/frl_decoder.toml --only design,bench --out build/tb/bench
+
+All ten runs pass on the current RTL. Together they take about 1.2 s of simulation, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0.
