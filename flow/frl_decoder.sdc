@@ -2,3 +2,8 @@
 # the clock trees get hold repair too. Sign-off times each mode with its own SDC.
 set flow_test_ports_free 1
 source $::env(FRL_ROOT)/constraints/func.sdc
+
+# The test ports are static in function. Their paths are held to what scan shift leaves
+# them (10 ns of scan_clk less the 2 ns port budget), not to a clk_core period.
+set_input_delay 0 -clock clk_core [get_ports {test_mode scan_en}]
+set_max_delay 8000 -from [get_ports {test_mode scan_en}]

@@ -1,0 +1,2 @@
+# Buffers added by placement and repair join the supply nets.
+global_connect

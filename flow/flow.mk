@@ -1,0 +1,116 @@
+FRL_ROOT      ?= $(CURDIR)
+FLOW_BUILD    ?= build/flow
+FLOW_CORES    ?= 6
+FLOW_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+FLOW_STAMPS    = $(FLOW_BUILD)/stamps
+FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/frl_decoder/base
+FLOW_LOGS      = $(FLOW_BUILD)/logs/asap7/frl_decoder/base
+FLOW_REPORTS   = $(FLOW_BUILD)/reports/asap7/frl_decoder/base
+PLACED_ODB     = $(FLOW_RESULTS)/3_place.odb
+
+# RTL FILE LIST
+RTL_FILES ?= $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# OUTLINE
+# The outline is fixed from the first synthesis, with its flops counted as the SDFHx1 that
+# they become at the floorplan: 7,577 um2 of cells and 2,294 um2 of macros at 52%
+# utilization give a core of 107.082 x 177.39 um. The die adds 1.08 um on three sides and a
+# 4 um pin strip on the east side, and stands at 1.6:1.
+FLOW_DIE_AREA  ?= 0 0 112.162 179.55
+FLOW_CORE_AREA ?= 1.08 1.08 108.162 178.47
+
+# DONT_USE_CELLS goes on the command line because the platform overwrites it.
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFHx1.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FRL_ROOT)/flow/config.mk \
+  WORK_HOME=$(FRL_ROOT)/$(FLOW_BUILD) \
+  FRL_ROOT=$(FRL_ROOT) \
+  FRL_RTL_FILES="$(addprefix $(FRL_ROOT)/,$(RTL_FILES))" \
+  FRL_DIE_AREA="$(FLOW_DIE_AREA)" \
+  FRL_CORE_AREA="$(FLOW_CORE_AREA)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  NUM_CORES=$(FLOW_CORES)
+
+# INPUT HASHES
+# Each stage reruns when the content of its inputs changes, and so does every later stage.
+flow_hash = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
+
+SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk
+FLOORPLAN_INPUTS = flow/frl_decoder.sdc constraints/func.sdc flow/pins.tcl flow/scan_flops.tcl flow/macros.tcl flow/pdn.tcl flow/bands.tcl
+PLACE_INPUTS     = flow/regions.tcl flow/release_regions.tcl flow/global_place.tcl flow/detail_place.tcl
+
+SYNTH_HASH     = $(call flow_hash,$(SYNTH_INPUTS),$(RTL_FILES) $(FLOW_DONT_USE))
+FLOORPLAN_HASH = $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(FLOW_DIE_AREA) $(FLOW_CORE_AREA))
+PLACE_HASH     = $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
+
+.PHONY: flow-synth flow-floorplan flow-place place flow-checks early floorplan-check flow-report flow-hashes
+
+flow-synth:
+	@mkdir -p $(FLOW_STAMPS)
+	@test -n "$(RTL_FILES)" || { echo "flow-synth: no RTL files in design.json"; exit 1; }
+	@if [ "$$(cat $(FLOW_STAMPS)/synth 2>/dev/null)" = "$(SYNTH_HASH)" ] && [ -f $(FLOW_RESULTS)/1_synth.odb ]; then \
+	  echo "synth: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/synth $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place && \
+	  $(ORFS) clean_synth && $(ORFS) synth && echo $(SYNTH_HASH) > $(FLOW_STAMPS)/synth; \
+	fi
+
+flow-floorplan: flow-synth
+	@if [ "$$(cat $(FLOW_STAMPS)/floorplan 2>/dev/null)" = "$(FLOORPLAN_HASH)" ] && [ -f $(FLOW_RESULTS)/2_floorplan.odb ]; then \
+	  echo "floorplan: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place && \
+	  cp flow/frl_decoder.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth && \
+	  $(ORFS) clean_floorplan && $(ORFS) do-floorplan && echo $(FLOORPLAN_HASH) > $(FLOW_STAMPS)/floorplan; \
+	fi
+
+place: flow-place flow-checks
+
+flow-place: flow-floorplan
+	@if [ "$$(cat $(FLOW_STAMPS)/place 2>/dev/null)" = "$(PLACE_HASH)" ] && [ -f $(PLACED_ODB) ]; then \
+	  echo "place: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/place && \
+	  $(ORFS) clean_place && $(ORFS) do-place && echo $(PLACE_HASH) > $(FLOW_STAMPS)/place; \
+	fi
+
+# CI CHECKS
+# The placed database is read with each SDC: the flow's, func and shift. A check fails on an
+# unconstrained endpoint, an SDC object that matches nothing, an illegal macro placement or
+# an unconnected supply, and a session that ends without its verdicts fails too.
+FLOW_CHECKS = $(FLOW_BUILD)/checks
+CHECK_SDCS  = flow:flow/frl_decoder.sdc func:constraints/func.sdc shift:constraints/shift.sdc
+
+flow-checks:
+	@mkdir -p $(FLOW_CHECKS)
+	@status=0; \
+	for entry in $(CHECK_SDCS); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; log=$(FLOW_CHECKS)/$$mode.log; \
+	  CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$$sdc CHECK_MODE=$$mode \
+	    openroad -exit -no_init -threads $(FLOW_CORES) flow/ci_checks.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|NOTE) " $$log || { echo "FAIL checks/$$mode: no verdict, see $$log"; status=1; }; \
+	  unmatched=$$(grep -E "\[WARNING STA-[0-9]+\] .*'.*' not found" $$log | sort -u); \
+	  if [ -n "$$unmatched" ]; then \
+	    echo "FAIL unmatched/$$mode $$(echo "$$unmatched" | wc -l) SDC objects match nothing"; echo "$$unmatched" | head -5; status=1; \
+	  else \
+	    echo "PASS unmatched/$$mode every SDC object matches"; \
+	  fi; \
+	done; \
+	exit $$status
+
+early:
+	signoff run signoff/frl_decoder.toml --early $(PLACED_ODB) --out build/signoff_early
+
+floorplan-check:
+	FLOORPLAN_ODB=$(PLACED_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+flow-report:
+	REPORT_ODB=$(PLACED_ODB) openroad -exit -no_init -threads $(FLOW_CORES) flow/report_place.tcl 2>&1 | \
+	  grep -v "STA-1111\|STA-1212\|STA-1140" | tee $(FLOW_BUILD)/place_report.txt
+
+flow-hashes:
+	@echo "synth $(SYNTH_HASH)"
+	@echo "floorplan $(FLOORPLAN_HASH)"
+	@echo "place $(PLACE_HASH)"
