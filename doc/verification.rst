@@ -82,7 +82,8 @@ run                checks                                                       
                    island runs ending at payload group 31 exactly, with padding and with a cut packet; gap and
                    reserved groups inside a packet (``ISLAND_TRUNC``); runs not continued into the next
                    super-block. Start characters and whole start groups in video, gap, reserved and island data
-                   while locked. While hunting: a whole start group in data costs one super-block; a start
+                   while locked. While hunting: a whole start group in data, or two of them 34 groups apart
+                   (the second check rejects them), costs one super-block; a start
                    character on one lane 5 characters ahead of the first start group costs one super-block,
                    30 characters ahead it is passed over and costs none. A lane slip of one character either
                    way inside an island packet: the rest of that super-block as the lanes deliver it, lock lost

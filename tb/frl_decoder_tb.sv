@@ -1258,25 +1258,30 @@ module frl_decoder_tb;
     check_counters("lane 0 late by 16");
     record_check("lock on the third super-block with lane skew 16/9/2/0");
 
-    // Whole start group inside data during hunting
-    restart_core();
-    write_ctrl(1'b1, 1'b1);
-    begin_epoch('{0, 0, 0, 0});
-    map_queue.delete();
-    for (int g = 0; g < 20; g++)
-      push_group((g == 10) ? START_GROUP : random.group());
-    for (int b = 0; b < 10; b++) begin
-      super_block block;
-      block = new(b);
-      block.map = random_map(random, 30, 45, 5, 8);
-      fill_super_block(block, random, source);
-      append_block(block);
+    // Whole start groups inside data while hunting: one, rejected by the first check, and two 34
+    // groups apart, rejected by the second
+    for (int variant = 0; variant < 2; variant++) begin
+      int leading;
+      leading = (variant == 0) ? 20 : 60;
+      restart_core();
+      write_ctrl(1'b1, 1'b1);
+      begin_epoch('{0, 0, 0, 0});
+      map_queue.delete();
+      for (int g = 0; g < leading; g++)
+        push_group((g == 10 || (variant == 1 && g == 44)) ? START_GROUP : random.group());
+      for (int b = 0; b < 10; b++) begin
+        super_block block;
+        block = new(b);
+        block.map = random_map(random, 30, 45, 5, 8);
+        fill_super_block(block, random, source);
+        append_block(block);
+      end
+      if (receiver.first_delivered != block_start[3])
+        fail("bench: the model does not lose exactly one super-block to the false start groups");
+      settle_capture();
+      check_epoch((variant == 0) ? "start group in data while hunting" : "two start groups in data while hunting");
     end
-    if (receiver.first_delivered != block_start[3])
-      fail("bench: the model does not lose exactly one super-block to the false start group");
-    settle_capture();
-    check_epoch("start group in data while hunting");
-    record_check("a whole start group in data 24 groups before the first super-block costs one super-block");
+    record_check("a whole start group in data 10 groups before the first super-block, rejected by the first check, and two of them 50 and 16 groups before it, rejected by the second: each costs one super-block");
 
     // Single start character on one lane while hunting. Five characters before the first start group
     // the lanes align on it and the check rejects it, so lock comes a super-block later; thirty
