@@ -64,68 +64,89 @@ Runs
 
 The R and S numbers are the findings of the design review (doc/design_review.rst).
 
-=================  =============================================================================================  ==============
-run                checks                                                                                         review
-=================  =============================================================================================  ==============
-``workload``       12,000 cycles of mixed gap, video and island traffic at 63% valid on every lane, lanes           R1, R3, R4
-                   skewed by 0, 4, 9 and 13 characters and out of phase, ``cap_tready`` high on 94% of cycles.
-                   Every video word, packet and trigger against the model, timestamps, counters. Prints
-                   ``FIGURE line_gbps`` (characters sent in the window less ``LANE_OVERFLOW``, times 16 bits,
-                   per ns) and ``FIGURE lost_items`` (items written with capture enabled but not captured).
-``errors``         Every generated case through the block: the 536 header cases and 2088 subpacket cases in 536
-                   packets, and the 48 interleaved packets. Corrected data, flags and timestamps per packet;
-                   ``CORRECTED``, ``UNCORRECTABLE``, ``PACKETS``; a trigger on every audio packet whose header is
-                   correctable.
-``framing``        Lock on the third super-block with lane skew 0/3/8/16 and 16/9/2/0; ``STATUS.LOCKED``; a      S1, S2
-                   super-block with one start character missing is dropped and lock kept; two missing start
-                   groups lose lock and delivery resumes two super-blocks later; reserved groups counted;
-                   island runs ending at payload group 31 exactly, with padding and with a cut packet; gap and
-                   reserved groups inside a packet (``ISLAND_TRUNC``); runs not continued into the next
-                   super-block. Start characters and whole start groups in video, gap, reserved and island data
-                   while locked. While hunting: a whole start group in data, or two of them 34 groups apart
-                   (the second check rejects them), costs one super-block; a start
-                   character on one lane 5 characters ahead of the first start group costs one super-block,
-                   30 characters ahead it is passed over and costs none. A lane slip of one character either
-                   way inside an island packet: the rest of that super-block as the lanes deliver it, lock lost
-                   at the second missing start group and delivery resumed at the super-block the rules give.
-``buffers``        Stream buffer filled from empty with ``cap_tready`` low, refilled from full under one-in-five  R1, R3
-                   and random ``cap_tready``, video groups with 0 to 3 idle cycles between them; packet buffer
-                   the same way, with a stretch of ``PACKET_EN`` clear. Captured items are an ordered subsequence
-                   of the model's with none duplicated or corrupted, the drops equal ``VIDEO_DROP`` and
-                   ``PACKET_DROP``, and at least 256 words and 64 packets are kept before the first drop. With
-                   both buffers full the drain alternates between them.
-``latency``        Four streams with lane skew 3/16/0/9, 0/5/11/16 and two random, about 80 matching audio         R4
-                   packets each. ``trig_out`` rises at most 28 cycles after the packet's last-arriving character,
-                   with that character on lane 1 and on lane 3; timestamps differ as the arrival cycles of the
-                   packets' last groups.
-``trigger``        Patterns and masks over header and subpacket bytes with matching packets, a wrong masked bit,   R11, S4, S5
-                   non-audio types, single errors and double errors in the header, in a selected and in an
-                   unselected subpacket; sequencer of 1, 4, 2 and 3 stages with ``SEQ_STATE``; a disabled
-                   pattern rewritten under old, new and half-old half-new audio packets (no trigger before the
-                   enable, then only the new value); writes to an enabled pattern refused with PSLVERR; all 256
-                   packet types against a zero mask; matching packets in adjacent clk_div4 cycles give pulses
-                   exactly 4 cycles apart.
-``apb``            Reset value of every register, read-back of every writable register and its unused bits (word
-                   7 of a pattern keeps bits 23:0), byte addresses, PSLVERR with read 0 and no effect for
-                   read-only registers, unmapped addresses and pattern indices of ``TRIG_PATTERNS`` and above.
-                   Counters against the model after ``TAKE``, kept without ``TAKE``, ``TAKE`` with ``CLEAR``,
-                   ``CLEAR`` alone, and ``TAKE`` with ``CLEAR`` under traffic (no event lost or counted twice).
-                   ``LANE_OVERFLOW`` with one lane silent while hunting.
-``reset_core``     ``rst_core_n`` in mid-traffic with beat 3 of a packet waiting on a low ``cap_tready``:          R5, R9, R10,
-                   ``cap_tvalid`` low from the first edge, nothing from before the reset afterwards, the first     S3
-                   beat after it beat 0 of a new item. APB accesses during the reset end with PSLVERR, read 0 and
-                   have no effect. Characters from the first cycle and an APB write at the first pclk edge after
-                   release. The reset asserted at 47 points of a write: PSLVERR whenever it asserts 40 ns or more
-                   before the access would complete, and the value never present after it. A reset of one or two
-                   clk_core cycles at 24 points of a ``TRIG_ENABLE`` write: the enable is 0 after every one.
-``reset_apb``      ``presetn`` in mid-traffic with capture and triggers undisturbed; ``presetn`` between request   R5, R9
-                   and answer after an odd and an even number of accesses, with no repeated or spurious access
-                   (sequencer stage and counters kept) and the cut write done once or not at all; a write and a
-                   read in the first pclk cycle after ``presetn`` served normally.
-``divider_phase``  40 core resets of random length (a pulse inside one clk_core cycle up to 30 cycles) released at  R7
-                   random points of the clk_core and pclk periods: the first change of each ``trig_phase`` bit
-                   comes the same number of cycles after every release, and bit 1 changes only with bit 0.
-=================  =============================================================================================  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 14 72 14
+
+   * - run
+     - checks
+     - review
+   * - ``workload``
+     - 12,000 cycles of mixed gap, video and island traffic at 63% valid on every lane, lanes skewed by 0,
+       4, 9 and 13 characters and out of phase, ``cap_tready`` high on 94% of cycles. Every video word,
+       packet and trigger against the model, timestamps, counters. Prints ``FIGURE line_gbps`` (characters
+       sent in the window less ``LANE_OVERFLOW``, times 16 bits, per ns) and ``FIGURE lost_items`` (items
+       written with capture enabled but not captured).
+     - R1, R3, R4
+   * - ``errors``
+     - Every generated case through the block: the 536 header cases and 2088 subpacket cases in 536
+       packets, and the 48 interleaved packets. Corrected data, flags and timestamps per packet;
+       ``CORRECTED``, ``UNCORRECTABLE``, ``PACKETS``; a trigger on every audio packet whose header is
+       correctable.
+     -
+   * - ``framing``
+     - Lock on the third super-block with lane skew 0/3/8/16 and 16/9/2/0; ``STATUS.LOCKED``; a super-block
+       with one start character missing is dropped and lock kept; two missing start groups lose lock and
+       delivery resumes two super-blocks later; reserved groups counted; island runs ending at payload
+       group 31 exactly, with padding and with a cut packet; gap and reserved groups inside a packet
+       (``ISLAND_TRUNC``); runs not continued into the next super-block. Start characters and whole start
+       groups in video, gap, reserved and island data while locked. While hunting: a whole start group in
+       data, or two of them 34 groups apart (the second check rejects them), costs one super-block; a start
+       character on one lane 5 characters ahead of the first start group costs one super-block, 30
+       characters ahead it is passed over and costs none. A lane slip of one character either way inside an
+       island packet: the rest of that super-block as the lanes deliver it, lock lost at the second missing
+       start group and delivery resumed at the super-block the rules give.
+     - S1, S2
+   * - ``buffers``
+     - Stream buffer filled from empty with ``cap_tready`` low, refilled from full under one-in-five and
+       random ``cap_tready``, video groups with 0 to 3 idle cycles between them; packet buffer the same
+       way, with a stretch of ``PACKET_EN`` clear. Captured items are an ordered subsequence of the model's
+       with none duplicated or corrupted, the drops equal ``VIDEO_DROP`` and ``PACKET_DROP``, and at least
+       256 words and 64 packets are kept before the first drop. With both buffers full the drain alternates
+       between them.
+     - R1, R3
+   * - ``latency``
+     - Four streams with lane skew 3/16/0/9, 0/5/11/16 and two random, about 80 matching audio packets
+       each. ``trig_out`` rises at most 28 cycles after the packet's last-arriving character, with that
+       character on lane 1 and on lane 3; timestamps differ as the arrival cycles of the packets' last
+       groups.
+     - R4
+   * - ``trigger``
+     - Patterns and masks over header and subpacket bytes with matching packets, a wrong masked bit,
+       non-audio types, single errors and double errors in the header, in a selected and in an unselected
+       subpacket; sequencer of 1, 4, 2 and 3 stages with ``SEQ_STATE``; a disabled pattern rewritten under
+       old, new and half-old half-new audio packets (no trigger before the enable, then only the new
+       value); writes to an enabled pattern refused with PSLVERR; all 256 packet types against a zero mask;
+       matching packets in adjacent clk_div4 cycles give pulses exactly 4 cycles apart.
+     - R11, S4, S5
+   * - ``apb``
+     - Reset value of every register, read-back of every writable register and its unused bits (word 7 of a
+       pattern keeps bits 23:0), byte addresses, PSLVERR with read 0 and no effect for read-only registers,
+       unmapped addresses and pattern indices of ``TRIG_PATTERNS`` and above. Counters against the model
+       after ``TAKE``, kept without ``TAKE``, ``TAKE`` with ``CLEAR``, ``CLEAR`` alone, and ``TAKE`` with
+       ``CLEAR`` under traffic (no event lost or counted twice). ``LANE_OVERFLOW`` with one lane silent
+       while hunting.
+     -
+   * - ``reset_core``
+     - ``rst_core_n`` in mid-traffic with beat 3 of a packet waiting on a low ``cap_tready``:
+       ``cap_tvalid`` low from the first edge, nothing from before the reset afterwards, the first beat
+       after it beat 0 of a new item. APB accesses during the reset end with PSLVERR, read 0 and have no
+       effect. Characters from the first cycle and an APB write at the first pclk edge after release. The
+       reset asserted at 47 points of a write: PSLVERR whenever it asserts 40 ns or more before the access
+       would complete, and the value never present after it. A reset of one or two clk_core cycles at 24
+       points of a ``TRIG_ENABLE`` write: the enable is 0 after every one.
+     - R5, R9, R10, S3
+   * - ``reset_apb``
+     - ``presetn`` in mid-traffic with capture and triggers undisturbed; ``presetn`` between request and
+       answer after an odd and an even number of accesses, with no repeated or spurious access (sequencer
+       stage and counters kept) and the cut write done once or not at all; a write and a read in the first
+       pclk cycle after ``presetn`` served normally.
+     - R5, R9
+   * - ``divider_phase``
+     - 40 core resets of random length (a pulse inside one clk_core cycle up to 30 cycles) released at
+       random points of the clk_core and pclk periods: the first change of each ``trig_phase`` bit comes
+       the same number of cycles after every release, and bit 1 changes only with bit 0.
+     - R7
 
 The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all ten. A copy of the RTL with the clk_div4 decode moved by one count failed every run at the first clk_div4 edge after reset.
 
