@@ -161,6 +161,8 @@ packet-buffer write                                    4
 total (the specification's limit: 24)                  16 to 22
 =====================================================  ================
 
+The figures assume that the latest lane's FIFO holds no backlog. Alignment can leave a backlog of up to 17 characters, and the FIFOs drain one character per cycle faster than the lanes fill them only while the lanes are valid on fewer than all cycles: at the line rate of 63% the backlog is gone within about 50 cycles, while at 100% valid it stays, and the latency grows by the backlog.
+
 The packet-buffer write is the clk_div4 edge at which the macros sample ``wen_in``. A corrected packet reaches ``trig_out`` after the match (4), the sequencer (4) and the retiming to clk_core (2): 10 cycles from the clk_div4 edge that registers the corrected packet, against the specification's limit of 16. From the last-arriving character, ``trig_out`` therefore rises at most 28 cycles later.
 
 Throughput
