@@ -94,7 +94,19 @@ set_max_delay 941.18 -ignore_clock_latency -from [get_clocks pclk] -to [get_cloc
 set_max_delay 941.18 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # The first stage of a synchronizer samples the other clock at any phase, so no hold
-# relation exists on its input.
-set synchronizer_inputs [get_pins -hierarchical */u_sync*/*/D]
-set_false_path -hold -from [get_clocks pclk] -to $synchronizer_inputs
-set_false_path -hold -from [get_clocks clk_core] -to $synchronizer_inputs
+# relation exists on the crossing into it. Its reset path stays timed.
+set core_synchronizers {}
+set pclk_synchronizers {}
+foreach clock_pin [get_pins -hierarchical */u_sync*/stage_1*/CLK] {
+  set data_pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "lib_pin_name == D"]
+  foreach clock [get_property $clock_pin clocks] {
+    switch [get_name $clock] {
+      clk_core { lappend core_synchronizers $data_pin }
+      pclk     { lappend pclk_synchronizers $data_pin }
+    }
+  }
+}
+# Synchronizers on clk_core that sample pclk registers
+set_false_path -hold -from [get_clocks pclk] -to $core_synchronizers
+# Synchronizers on pclk that sample clk_core registers
+set_false_path -hold -from [get_clocks clk_core] -to $pclk_synchronizers
