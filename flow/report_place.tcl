@@ -58,6 +58,8 @@ foreach path [find_timing_paths -corner slow -sort_by_slack -group_path_count 12
 
 # CELLS AND AREA BY UNIT
 puts "\nCELLS BY UNIT"
+set cells {}
+set areas {}
 set total_cells 0
 set total_area 0.0
 foreach inst [$block getInsts] {

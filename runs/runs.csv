@@ -1,0 +1,2 @@
+run,commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+place-1,919a71a,3_place,func,slow,-98.2,-1213.8,-14.9,0.099,,9827.6,46660
