@@ -702,10 +702,13 @@ module frl_decoder_tb;
   endtask
 
   // After a core reset the bridge answers with PSLVERR until it has seen the release.
+  int reset_reads_refused;
+
   task automatic wait_core_ready();
     bit [31:0] data;
     bit error;
     bit completed;
+    reset_reads_refused = 0;
     for (int attempt = 0; attempt < 30; attempt++) begin
       apb_access(1'b0, ADDR_ID, 32'd0, data, error, completed);
       if (completed && !error) begin
@@ -713,6 +716,10 @@ module frl_decoder_tb;
           fail($sformatf("ID reads 0x%08x", data));
         return;
       end
+      if (completed && data != 0)
+        fail($sformatf("read of ID with PSLVERR after a core reset returned 0x%08x, not 0", data));
+      if (completed)
+        reset_reads_refused++;
     end
     fail("APB still answers with PSLVERR long after the core reset");
   endtask
@@ -1764,7 +1771,7 @@ module frl_decoder_tb;
     int unsigned second[COUNTERS];
     int register_checks;
 
-    watchdog_ns = 60000.0;
+    watchdog_ns = 120000.0;
     reset_all();
     register_checks = 0;
 
@@ -1782,12 +1789,11 @@ module frl_decoder_tb;
     for (int s = 0; s < 4; s++)
       apb_check(ADDR_SEQ_STAGE + 12'(4 * s), 0, "SEQ_STAGE");
     for (int p = 0; p < patterns; p++)
-      for (int w = 0; w < 8; w++)
-        if (p == 0 || p == patterns - 1 || w == 0 || w == 7) begin
-          apb_check(ADDR_VALUE + 12'(64 * p + 4 * w), 0, "VALUE");
-          apb_check(ADDR_MASK + 12'(64 * p + 4 * w), 0, "MASK");
-          register_checks += 2;
-        end
+      for (int w = 0; w < 8; w++) begin
+        apb_check(ADDR_VALUE + 12'(64 * p + 4 * w), 0, "VALUE");
+        apb_check(ADDR_MASK + 12'(64 * p + 4 * w), 0, "MASK");
+        register_checks += 2;
+      end
     register_checks += 14 + COUNTERS;
 
     // Byte address bits 1:0 ignored
@@ -1813,22 +1819,47 @@ module frl_decoder_tb;
       apb_check(ADDR_SEQ_STAGE + 12'(4 * s), value & 32'((1 << patterns) - 1), "SEQ_STAGE");
       apb_write(ADDR_SEQ_STAGE + 12'(4 * s), 32'h0);
     end
-    for (int p = 0; p < patterns; p++)
-      for (int w = 0; w < 8; w++)
-        if (p == 0 || p == patterns - 1 || w == 0 || w == 7) begin
-          bit [31:0] value;
-          bit [31:0] mask;
-          value = (w == 7) ? 32'hFFFF_FFFF : 32'(random.next64());
-          mask = 32'(random.next64());
-          apb_write(ADDR_VALUE + 12'(64 * p + 4 * w), value);
-          apb_write(ADDR_MASK + 12'(64 * p + 4 * w), mask);
-          apb_check(ADDR_VALUE + 12'(64 * p + 4 * w), (w == 7) ? {8'd0, value[23:0]} : value, "VALUE");
-          apb_check(ADDR_MASK + 12'(64 * p + 4 * w), (w == 7) ? {8'd0, mask[23:0]} : mask, "MASK");
+    register_checks += 8;
+
+    // Every value and mask word of every pattern: all written, then all read back, once with random
+    // data in ascending order and once with its complement in descending order, so that every bit
+    // is seen at 0 and at 1 and a write that reaches another word is overwritten in neither order.
+    // Word 7 holds bits 23:0 alone.
+    begin
+      bit [31:0] words[2][16][8];
+      for (int p = 0; p < patterns; p++)
+        for (int w = 0; w < 8; w++) begin
+          words[0][p][w] = 32'(random.next64());
+          words[1][p][w] = 32'(random.next64());
+        end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int step = 0; step < 8 * patterns; step++) begin
+          int p;
+          int w;
+          p = (pass == 0) ? step / 8 : patterns - 1 - step / 8;
+          w = (pass == 0) ? step % 8 : 7 - step % 8;
+          apb_write(ADDR_VALUE + 12'(64 * p + 4 * w), (pass == 0) ? words[0][p][w] : ~words[0][p][w]);
+          apb_write(ADDR_MASK + 12'(64 * p + 4 * w), (pass == 0) ? words[1][p][w] : ~words[1][p][w]);
+        end
+        for (int p = 0; p < patterns; p++)
+          for (int w = 0; w < 8; w++) begin
+            bit [31:0] value;
+            bit [31:0] mask;
+            value = (pass == 0) ? words[0][p][w] : ~words[0][p][w];
+            mask = (pass == 0) ? words[1][p][w] : ~words[1][p][w];
+            apb_check(ADDR_VALUE + 12'(64 * p + 4 * w), (w == 7) ? {8'd0, value[23:0]} : value,
+                      $sformatf("pattern %0d VALUE word %0d, pass %0d", p, w, pass));
+            apb_check(ADDR_MASK + 12'(64 * p + 4 * w), (w == 7) ? {8'd0, mask[23:0]} : mask,
+                      $sformatf("pattern %0d MASK word %0d, pass %0d", p, w, pass));
+            register_checks += 2;
+          end
+      end
+      for (int p = 0; p < patterns; p++)
+        for (int w = 0; w < 8; w++) begin
           apb_write(ADDR_VALUE + 12'(64 * p + 4 * w), 32'h0);
           apb_write(ADDR_MASK + 12'(64 * p + 4 * w), 32'h0);
-          register_checks += 2;
         end
-    register_checks += 8;
+    end
 
     // Read-only registers
     apb_write(ADDR_ID, 32'h0, 1'b1);
@@ -1850,7 +1881,9 @@ module frl_decoder_tb;
     unmapped.push_back(ADDR_VALUE + 12'(64 * patterns));
     unmapped.push_back(ADDR_MASK + 12'(64 * patterns + 28));
     unmapped.push_back(ADDR_VALUE + 12'(64 * patterns + 60));
+    // Each failed read follows a read of nonzero data.
     foreach (unmapped[i]) begin
+      apb_check(ADDR_ID, ID_VALUE, "ID before an unmapped read");
       apb_check(unmapped[i], 0, $sformatf("unmapped 0x%03x", unmapped[i]), 1'b1);
       apb_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
     end
@@ -1860,8 +1893,22 @@ module frl_decoder_tb;
       apb_check(ADDR_VALUE + 12'(4 * w), 0, "pattern 0 VALUE after unmapped writes");
       apb_check(ADDR_MASK + 12'(4 * w), 0, "pattern 0 MASK after unmapped writes");
     end
-    record_check($sformatf("reset values of every register (%0d reads), read-back of every writable register and its unused bits (word 7 bits 31:24), byte addresses, read-only writes and %0d unmapped addresses with PSLVERR, read 0 and no effect, pattern index %0d and above",
+    record_check($sformatf("reset values of every register, read-back of every writable register and its unused bits (word 7 bits 31:24), every value and mask word of every pattern with random data and its complement (%0d reads), byte addresses, read-only writes and %0d unmapped addresses with PSLVERR, read 0 and no effect, pattern index %0d and above",
                            register_checks, unmapped.size(), patterns));
+
+    // Failed reads in a core reset and after it, until the bridge has seen the release
+    apb_check(ADDR_ID, ID_VALUE, "ID before a core reset");
+    core_reset_model();
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+    apb_check(ADDR_ID, 0, "ID read during core reset", 1'b1);
+    wait_core_cycles(4);
+    #(period_ns * 0.6);
+    rst_core_n = 1'b1;
+    wait_core_ready();
+    record_check($sformatf("failed reads right after a read of nonzero data return 0: %0d unmapped addresses, a read in a core reset, %0d reads after it before the bridge has seen the release",
+                           unmapped.size(), reset_reads_refused));
 
     // Counters: snapshot, snapshot without clear, clear with snapshot, clear alone
     write_ctrl(1'b1, 1'b1);
