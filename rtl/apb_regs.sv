@@ -14,9 +14,11 @@ module apb_regs #(
 
   // APB
   input  logic                     apb_psel,
-  input  logic                     apb_penable,
   input  logic                     apb_pwrite,
-  input  logic [11:0]              apb_paddr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                     apb_penable,      // not needed
+  input  logic [11:0]              apb_paddr,        // bits 1:0 ignored
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]              apb_pwdata,
   output logic [31:0]              apb_prdata,
   output logic                     apb_pready,
@@ -60,6 +62,7 @@ module apb_regs #(
   localparam logic [2:0] ENGINE_EXECUTE = 3'd2;
   localparam logic [2:0] ENGINE_WAIT    = 3'd3;
   localparam logic [2:0] ENGINE_ACK     = 3'd4;
+  localparam logic [2:0] ENGINE_READ    = 3'd5;
 
   // APB SIDE
   logic [1:0]  bridge_state;
@@ -109,6 +112,7 @@ module apb_regs #(
   logic        error;
   logic        decode_error;
   logic        decode_trigger_write;
+  logic        decode_trigger_read;
   logic        decode_ctrl_write;
   logic        decode_snapshot_write;
   logic [15:0] decode_select;                // ID, PARAMS, CTRL, STATUS, counters, trigger
@@ -279,6 +283,8 @@ module apb_regs #(
         ENGINE_EXECUTE: begin
           if (decode_trigger_write) begin
             engine_state <= ENGINE_WAIT;
+          end else if (decode_trigger_read) begin
+            engine_state <= ENGINE_READ;
           end else begin
             engine_state <= ENGINE_ACK;
             ack <= 1'b1;
@@ -289,6 +295,10 @@ module apb_regs #(
             engine_state <= ENGINE_ACK;
             ack <= 1'b1;
           end
+        end
+        ENGINE_READ: begin
+          engine_state <= ENGINE_ACK;
+          ack <= 1'b1;
         end
         default: begin
           if (!request_core) begin
@@ -345,12 +355,14 @@ module apb_regs #(
     if (core_rst) begin
       decode_error <= 1'b0;
       decode_trigger_write <= 1'b0;
+      decode_trigger_read <= 1'b0;
       decode_ctrl_write <= 1'b0;
       decode_snapshot_write <= 1'b0;
       decode_select <= 16'd0;
     end else if (engine_state == ENGINE_DECODE) begin
       decode_error <= error;
       decode_trigger_write <= access_write && !error && (is_trigger_rw || is_pattern);
+      decode_trigger_read <= !access_write && (is_trigger_rw || is_seq_state || is_pattern);
       decode_ctrl_write <= access_write && !error && is_ctrl;
       decode_snapshot_write <= access_write && !error && is_snapshot;
       decode_select[0] <= is_id;
@@ -377,7 +389,9 @@ module apb_regs #(
   end
 
   // RESPONSE
-  assign response_load = (engine_state == ENGINE_EXECUTE);
+  // The trigger registers its read data in two stages after reg_addr, so a
+  // trigger read takes its response one cycle later, in ENGINE_READ.
+  assign response_load = ((engine_state == ENGINE_EXECUTE) && !decode_trigger_read) || (engine_state == ENGINE_READ);
 
   clock_gate u_response_gate (
     .clk         (core_clk),

@@ -234,31 +234,77 @@ module trigger #(
     end
   end
 
-  // READ MUX
-  // A pattern index of TRIG_PATTERNS or more reads 0.
-  logic [255:0] read_pattern;
+  // READ STAGES
+  // reg_rdata follows reg_addr after two core cycles. Both stages load while
+  // reg_addr selects a trigger register, and hold otherwise. The first stage
+  // has no reset because apb_regs takes reg_rdata only after both have loaded.
+  logic                read_selected;
+  logic                read_clk;
+  logic [31:0]         control_word_now;
+  logic [31:0]         control_word;
+  logic [31:0]         pattern_word [TRIG_PATTERNS];
+  logic [31:0]         read_now;
 
+  assign read_selected = (reg_addr[11:5] == TRIG_ENABLE_ADDR[11:5]) || (reg_addr[11:10] == PATTERN_ADDR[11:10]);
+
+  clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read_selected | core_rst),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  // Stage 1 control word
   always_comb begin
-    read_pattern = '0;
-    for (int p = 0; p < TRIG_PATTERNS; p++) begin
-      if (reg_addr[9:6] == 4'(p)) begin
-        read_pattern[247:0] = reg_addr[5] ? pattern_mask[p] : pattern_value[p];
+    control_word_now = 32'd0;
+    case (reg_addr[4:2])
+      TRIG_ENABLE_ADDR[4:2]: control_word_now[TRIG_PATTERNS-1:0] = pattern_enable;
+      SEQ_CTRL_ADDR[4:2]: control_word_now[1:0] = last_stage;
+      SEQ_STATE_ADDR[4:2]: control_word_now[1:0] = sequencer_stage;
+      3'd4, 3'd5, 3'd6, 3'd7: control_word_now[TRIG_PATTERNS-1:0] = stage_select[reg_addr[3:2]];
+      default: control_word_now = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge read_clk) begin
+    control_word <= control_word_now;
+  end
+
+  // Stage 1 pattern words, 16:1 from the div4 banks
+  for (genvar p = 0; p < TRIG_PATTERNS; p++) begin : g_pattern_read
+    logic [255:0] value_words;
+    logic [255:0] mask_words;
+    logic [31:0]  word_now;
+
+    assign value_words = {8'd0, pattern_value[p]};
+    assign mask_words = {8'd0, pattern_mask[p]};
+    assign word_now = reg_addr[5] ? mask_words[32 * reg_addr[4:2] +: 32] : value_words[32 * reg_addr[4:2] +: 32];
+
+    always_ff @(posedge read_clk) begin
+      pattern_word[p] <= word_now;
+    end
+  end
+
+  // Stage 2 pattern or control word
+  // A pattern index of TRIG_PATTERNS or more reads 0.
+  always_comb begin
+    read_now = 32'd0;
+    if (reg_addr[11:5] == TRIG_ENABLE_ADDR[11:5]) begin
+      read_now = control_word;
+    end else begin
+      for (int p = 0; p < TRIG_PATTERNS; p++) begin
+        if (reg_addr[9:6] == 4'(p)) begin
+          read_now = pattern_word[p];
+        end
       end
     end
   end
 
-  always_comb begin
-    reg_rdata = 32'd0;
-    if (reg_addr[11:2] == TRIG_ENABLE_ADDR[11:2]) begin
-      reg_rdata[TRIG_PATTERNS-1:0] = pattern_enable;
-    end else if (reg_addr[11:2] == SEQ_CTRL_ADDR[11:2]) begin
-      reg_rdata[1:0] = last_stage;
-    end else if (reg_addr[11:2] == SEQ_STATE_ADDR[11:2]) begin
-      reg_rdata[1:0] = sequencer_stage;
-    end else if (reg_addr[11:4] == SEQ_STAGE_ADDR[11:4]) begin
-      reg_rdata[TRIG_PATTERNS-1:0] = stage_select[reg_addr[3:2]];
-    end else if (reg_addr[11:10] == PATTERN_ADDR[11:10]) begin
-      reg_rdata = read_pattern[32 * reg_addr[4:2] +: 32];
+  always_ff @(posedge read_clk) begin
+    if (core_rst) begin
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_rdata <= read_now;
     end
   end
 
