@@ -1,6 +1,6 @@
 // HDMI 2.1 FRL packet decoder and audio-packet trigger.
 module frl_decoder #(
-  parameter int TRIG_PATTERNS = 8
+  parameter int TRIG_PATTERNS = 9
 ) (
   // CHARACTER BUS
   input  logic        clk_core,
