@@ -5,7 +5,7 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench mutants coverage early floorplan-check signoff handoff clean
+.PHONY: all ci function bench mutants coverage signoff handoff clean
 
 all: signoff handoff
 
@@ -17,6 +17,9 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
@@ -26,7 +29,7 @@ coverage:
 
 # CI
 
-ci: bench place early floorplan-check
+ci: function place early floorplan-check
 
 # SIGN-OFF
 
