@@ -122,7 +122,12 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
    * - ``apb``
      - Reset value of every register, read-back of every writable register and its unused bits (word 7 of a
        pattern keeps bits 23:0), byte addresses, PSLVERR with read 0 and no effect for read-only registers,
-       unmapped addresses and pattern indices of ``TRIG_PATTERNS`` and above. Counters against the model
+       unmapped addresses and pattern indices of ``TRIG_PATTERNS`` and above. Every value and mask word of
+       every pattern is written and then read back twice: with random data in ascending order, and with
+       its complement in descending order, so that every bit is seen at 0 and at 1 and a write that also
+       reaches another word shows in one of the orders. Each failed read comes right after a read of
+       nonzero data (``ID``): at an unmapped address or pattern index, during a core reset, and after it
+       until the bridge has seen the release. Counters against the model
        after ``TAKE``, kept without ``TAKE``, ``TAKE`` with ``CLEAR``, ``CLEAR`` alone, and ``TAKE`` with
        ``CLEAR`` under traffic (no event lost or counted twice). ``LANE_OVERFLOW`` with one lane silent
        while hunting.
@@ -148,7 +153,7 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
        the same number of cycles after every release, and bit 1 changes only with bit 0.
      - R7
 
-The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all ten. A copy of the RTL with the clk_div4 decode moved by one count failed every run at the first clk_div4 edge after reset.
+The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all ten. The deliberate fault tests/faults/divider_decode.patch moves the clk_div4 decode from phase count 3 to 2. With it applied and the RTL assertions switched off (``--no-assert``), every run fails at cycle 44, the first clk_div4 edge after reset, with ``trig_phase[1]`` changing in a cycle in which ``trig_phase[0]`` does not. Without it every run passes.
 
 What the ports do not show
 ==========================
@@ -163,6 +168,33 @@ What the ports do not show
 - The latency runs use 63% valid, the specified line rate. At 100% valid a deskew FIFO backlog left by a hunt never drains, and the trigger latency grows by that backlog. This was seen after a core reset released with characters already arriving: 41 to 43 cycles against 28.
 - Scan shift is not exercised. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
+Mutants
+=======
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. In its draw the bench catches 29 of the 30 (one more was proved equivalent) and 18 of the 20 (one more set aside by rule). Two earlier survivors, bit 26 of a pattern 6 value write stuck at 1 and a pattern 3 value word that was never written, are caught by the read-back of every pattern word in the ``apb`` run. The three that survive change nothing that the interface defines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no port shows it
+   * - rtl/apb_regs.sv, the condition that clears ``apb_prdata`` (APB reset, core reset flag, error)
+       stuck at 0
+     - The core's response register is cleared itself by a core reset and by a decode error, and no
+       access is accepted while the core reset flag is set, so every failed read still returns 0 with
+       PREADY. The mutant shows only after an APB reset, where PRDATA keeps the last read data in
+       place of 0 until the next access completes. PRDATA is defined only while PREADY is 1.
+   * - rtl/apb_regs.sv, the enable of the ``VIDEO_DROP`` counter's clock gate stuck at 1
+     - The gate only saves power. At an edge with neither an event nor a clear strobe the counter loads
+       its own value plus 0, so the count and its snapshot are unchanged.
+   * - rtl/island_gather.sv, the timestamp of hand-off entry 1 loaded at every write of the entry, not
+       only when its packet completes
+     - Every write of the entry also loads characters into it, which starts the next packet there. The
+       specification's hand-off never overwrites an entry before it is taken, so a packet's timestamp
+       is taken before it can change. The ``buffers`` run drives packets back to back at 100% valid, the
+       case with the least margin, and every timestamp stays right under the mutant.
+
 Running the bench
 =================
 
@@ -170,4 +202,6 @@ The sign-off command builds the bench and runs all ten runs::
 
     signoff run signoff/frl_decoder.toml --only design,bench --out build/tb/bench
 
-All ten runs pass on the current RTL. Together they take about 1.2 s of simulation, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0.
+All ten runs pass on the current RTL. Together they take about 1.4 s of simulation, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
+
+    signoff run signoff/frl_decoder.toml --only mutants --out build/tb/mutants
