@@ -1,9 +1,8 @@
 # UNIT REGIONS
 # Each unit is placed in its band of the floorplan (flow/bands.tcl) by a region that binds
-# its cells during the first global placement, without the pins. The regions are removed
-# after it (flow/release_regions.tcl), and the placement with pins starts from where the
-# units stand, so that they are guided but not fenced, and repair buffers, the clock tree
-# and legalization are free.
+# its cells during both global placements. The regions are removed after them
+# (flow/release_regions.tcl), so that repair buffers, the clock tree and legalization are
+# free.
 source [file join [file dirname [info script]] bands.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
