@@ -1854,6 +1854,21 @@ module frl_decoder_tb;
             register_checks += 2;
           end
       end
+
+      // Writes refused while every pattern is enabled, one value and one mask word of each
+      apb_write(ADDR_TRIG_ENABLE, 32'((1 << patterns) - 1));
+      for (int p = 0; p < patterns; p++) begin
+        int w;
+        w = p % 7;
+        apb_write(ADDR_VALUE + 12'(64 * p + 4 * w), words[0][p][w], 1'b1);
+        apb_write(ADDR_MASK + 12'(64 * p + 4 * (6 - w)), words[1][p][6 - w], 1'b1);
+        apb_check(ADDR_VALUE + 12'(64 * p + 4 * w), ~words[0][p][w],
+                  $sformatf("pattern %0d VALUE word %0d after a refused write", p, w));
+        apb_check(ADDR_MASK + 12'(64 * p + 4 * (6 - w)), ~words[1][p][6 - w],
+                  $sformatf("pattern %0d MASK word %0d after a refused write", p, 6 - w));
+      end
+      apb_write(ADDR_TRIG_ENABLE, 32'h0);
+
       for (int p = 0; p < patterns; p++)
         for (int w = 0; w < 8; w++) begin
           apb_write(ADDR_VALUE + 12'(64 * p + 4 * w), 32'h0);
@@ -1893,7 +1908,7 @@ module frl_decoder_tb;
       apb_check(ADDR_VALUE + 12'(4 * w), 0, "pattern 0 VALUE after unmapped writes");
       apb_check(ADDR_MASK + 12'(4 * w), 0, "pattern 0 MASK after unmapped writes");
     end
-    record_check($sformatf("reset values of every register, read-back of every writable register and its unused bits (word 7 bits 31:24), every value and mask word of every pattern with random data and its complement (%0d reads), byte addresses, read-only writes and %0d unmapped addresses with PSLVERR, read 0 and no effect, pattern index %0d and above",
+    record_check($sformatf("reset values of every register, read-back of every writable register and its unused bits (word 7 bits 31:24), every value and mask word of every pattern with random data and its complement (%0d reads), a refused write to a value and a mask word of every enabled pattern changes nothing, byte addresses, read-only writes and %0d unmapped addresses with PSLVERR, read 0 and no effect, pattern index %0d and above",
                            register_checks, unmapped.size(), patterns));
 
     // Failed reads in a core reset and after it, until the bridge has seen the release
@@ -2175,10 +2190,18 @@ module frl_decoder_tb;
 
   // RESET_APB
 
+  // Rising pclk edges after a time, up to now; the edges fall at 3.3 ns + 10 ns k.
+  function automatic int pclk_edges_since(realtime start_time);
+    return int'($floor(($realtime - 3.3 + 0.001) / 10.0) - $floor((start_time - 3.3 + 0.001) / 10.0));
+  endfunction
+
   task automatic run_reset_apb();
     bit [31:0] data;
     bit error;
     bit completed;
+    realtime start_time;
+    int nominal[2];
+    int late[2];
     int video_lost;
     int packet_lost;
 
@@ -2252,7 +2275,25 @@ module frl_decoder_tb;
     end
     record_check("APB reset between request and acknowledge after an odd and an even number of accesses: no repeated or spurious access (sequencer stage and counters since a TAKE with CLEAR kept), the cut write done once or not at all");
 
-    // Accesses in the first pclk cycle after presetn
+    // Nominal access time, with the setup phase 6 ns after a pclk edge as below
+    nominal = '{1000, 1000};
+    for (int trial = 0; trial < 16; trial++) begin
+      int variant;
+      variant = trial % 2;
+      @(posedge pclk);
+      #6.0;
+      start_time = $realtime;
+      if (variant == 0)
+        apb_access(1'b1, ADDR_VALUE + 12'd128, 32'hBEEF_0002, data, error, completed, 1'b1);
+      else
+        apb_access(1'b0, ADDR_ID, 0, data, error, completed, 1'b1);
+      if (!completed || error)
+        fail("access before the presetn test not served");
+      nominal[variant] = pclk_edges_since(start_time) > nominal[variant] ? nominal[variant] : pclk_edges_since(start_time);
+    end
+    mirror.value[2][31:0] = 32'hBEEF_0002;
+
+    // Accesses in the first pclk cycle after presetn, served at most two cycles late
     for (int variant = 0; variant < 2; variant++) begin
       @(posedge pclk);
       #2.0;
@@ -2261,20 +2302,27 @@ module frl_decoder_tb;
       #6.0;
       presetn = 1'b1;
       apb_accesses = 0;
+      start_time = $realtime;
       if (variant == 0) begin
-        apb_access(1'b1, ADDR_VALUE + 12'd128, 32'hBEEF_0002, data, error, completed, 1'b1);
+        apb_access(1'b1, ADDR_VALUE + 12'd128, 32'hBEEF_0003, data, error, completed, 1'b1);
+        late[variant] = pclk_edges_since(start_time) - nominal[variant];
         if (!completed || error)
           fail("write in the first pclk cycle after presetn not served");
-        mirror.value[2][31:0] = 32'hBEEF_0002;
-        apb_check(ADDR_VALUE + 12'd128, 32'hBEEF_0002, "value written in the first pclk cycle after presetn");
+        mirror.value[2][31:0] = 32'hBEEF_0003;
+        apb_check(ADDR_VALUE + 12'd128, 32'hBEEF_0003, "value written in the first pclk cycle after presetn");
       end
       else begin
         apb_access(1'b0, ADDR_ID, 0, data, error, completed, 1'b1);
+        late[variant] = pclk_edges_since(start_time) - nominal[variant];
         if (!completed || error || data != ID_VALUE)
           fail($sformatf("read in the first pclk cycle after presetn: PSLVERR %0d, 0x%08x", error, data));
       end
+      if (late[variant] > 2)
+        fail($sformatf("%s in the first pclk cycle after presetn served %0d cycles later than at best otherwise, the interface allows 2",
+                       (variant == 0) ? "write" : "read", late[variant]));
     end
-    record_check("a write and a read in the first pclk cycle after presetn served normally");
+    record_check($sformatf("a write and a read in the first pclk cycle after presetn served normally, %0d and %0d cycles later than the fastest of 8 of each otherwise (%0d and %0d cycles)",
+                           late[0], late[1], nominal[0], nominal[1]));
 
     profile = PROFILE_WORKLOAD;
     wait_core_cycles(1000);
