@@ -4,6 +4,7 @@ export PLATFORM        = asap7
 
 FLOW_DIR  = $(FRL_ROOT)/flow
 MACRO_DIR = $(PLATFORM_DIR)
+export SKIP_REPORT_METRICS = 1
 
 # SYNTHESIS
 export VERILOG_FILES           = $(FRL_RTL_FILES)
@@ -30,26 +31,7 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# FLOORPLAN
-export DIE_AREA  = $(FRL_DIE_AREA)
-export CORE_AREA = $(FRL_CORE_AREA)
-export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_flops.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
-export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M7
-
-# PLACEMENT
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_regions.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
-export PLACE_DENSITY   = 0.62
-# Inside the unit regions the placer diverged with cell inflation for routability and with
-# timing-driven resizing (see runs/place-2.rst). Timing is repaired after placement instead.
-export GPL_ROUTABILITY_DRIVEN = 0
-export GPL_TIMING_DRIVEN = 0
-export MAX_PLACE_STEP_COEF = 1.03
-export HOLD_SLACK_MARGIN = 20
-export SKIP_REPORT_METRICS = 1
+# STAGES
+include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk

@@ -7,17 +7,18 @@ FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/frl_decoder/base
 FLOW_LOGS      = $(FLOW_BUILD)/logs/asap7/frl_decoder/base
 FLOW_REPORTS   = $(FLOW_BUILD)/reports/asap7/frl_decoder/base
 PLACED_ODB     = $(FLOW_RESULTS)/3_place.odb
+CTS_ODB        = $(FLOW_RESULTS)/4_cts.odb
 
 # RTL FILE LIST
 RTL_FILES ?= $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 # OUTLINE
-# The outline is fixed from the first synthesis, with its flops counted as the SDFHx1 that
-# they become at the floorplan: 7,577 um2 of cells and 2,294 um2 of macros at 52%
-# utilization give a core of 107.082 x 177.39 um. The die adds 1.08 um on three sides and a
-# 4 um pin strip on the east side, and stands at 1.6:1.
-FLOW_DIE_AREA  ?= 0 0 112.162 179.55
-FLOW_CORE_AREA ?= 1.08 1.08 108.162 178.47
+# The outline is fixed from the synthesis with TRIG_PATTERNS = 9, with its flops counted as
+# the SDFHx1 that they become at the floorplan: 8,263 um2 of cells and 2,294 um2 of macros
+# at 52% utilization give a core of 110.754 x 183.33 um. The die adds 1.08 um on three
+# sides and a 4 um pin strip on the east side, and stands at 1.6:1.
+FLOW_DIE_AREA  ?= 0 0 115.834 185.49
+FLOW_CORE_AREA ?= 1.08 1.08 111.834 184.41
 
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFHx1.
@@ -38,14 +39,16 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 flow_hash = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk
-FLOORPLAN_INPUTS = flow/frl_decoder.sdc constraints/func.sdc flow/pins.tcl flow/scan_flops.tcl flow/macros.tcl flow/pdn.tcl flow/bands.tcl
-PLACE_INPUTS     = flow/regions.tcl flow/release_regions.tcl flow/global_place.tcl flow/detail_place.tcl
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/frl_decoder.sdc constraints/func.sdc flow/pins.tcl flow/scan_flops.tcl flow/macros.tcl flow/pdn.tcl flow/bands.tcl
+PLACE_INPUTS     = flow/place.mk flow/regions.tcl flow/release_regions.tcl flow/global_place.tcl flow/detail_place.tcl
+CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 
 SYNTH_HASH     = $(call flow_hash,$(SYNTH_INPUTS),$(RTL_FILES) $(FLOW_DONT_USE))
 FLOORPLAN_HASH = $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(FLOW_DIE_AREA) $(FLOW_CORE_AREA))
 PLACE_HASH     = $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
+CTS_HASH       = $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 
-.PHONY: flow-synth flow-floorplan flow-place place flow-checks early floorplan-check flow-report flow-hashes
+.PHONY: flow-synth flow-floorplan flow-place place cts flow-checks early floorplan-check flow-report flow-hashes
 
 flow-synth:
 	@mkdir -p $(FLOW_STAMPS)
@@ -53,7 +56,7 @@ flow-synth:
 	@if [ "$$(cat $(FLOW_STAMPS)/synth 2>/dev/null)" = "$(SYNTH_HASH)" ] && [ -f $(FLOW_RESULTS)/1_synth.odb ]; then \
 	  echo "synth: inputs unchanged"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/synth $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place && \
+	  rm -f $(FLOW_STAMPS)/synth $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place $(FLOW_STAMPS)/cts && \
 	  $(ORFS) clean_synth && $(ORFS) synth && echo $(SYNTH_HASH) > $(FLOW_STAMPS)/synth; \
 	fi
 
@@ -61,7 +64,7 @@ flow-floorplan: flow-synth
 	@if [ "$$(cat $(FLOW_STAMPS)/floorplan 2>/dev/null)" = "$(FLOORPLAN_HASH)" ] && [ -f $(FLOW_RESULTS)/2_floorplan.odb ]; then \
 	  echo "floorplan: inputs unchanged"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place && \
+	  rm -f $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place $(FLOW_STAMPS)/cts && \
 	  cp flow/frl_decoder.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth && \
 	  $(ORFS) clean_floorplan && $(ORFS) do-floorplan && echo $(FLOORPLAN_HASH) > $(FLOW_STAMPS)/floorplan; \
 	fi
@@ -72,8 +75,16 @@ flow-place: flow-floorplan
 	@if [ "$$(cat $(FLOW_STAMPS)/place 2>/dev/null)" = "$(PLACE_HASH)" ] && [ -f $(PLACED_ODB) ]; then \
 	  echo "place: inputs unchanged"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/place && \
+	  rm -f $(FLOW_STAMPS)/place $(FLOW_STAMPS)/cts && \
 	  $(ORFS) clean_place && $(ORFS) do-place && echo $(PLACE_HASH) > $(FLOW_STAMPS)/place; \
+	fi
+
+cts: flow-place
+	@if [ "$$(cat $(FLOW_STAMPS)/cts 2>/dev/null)" = "$(CTS_HASH)" ] && [ -f $(CTS_ODB) ]; then \
+	  echo "cts: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/cts && \
+	  $(ORFS) clean_cts && $(ORFS) do-cts && echo $(CTS_HASH) > $(FLOW_STAMPS)/cts; \
 	fi
 
 # CI CHECKS
@@ -114,3 +125,4 @@ flow-hashes:
 	@echo "synth $(SYNTH_HASH)"
 	@echo "floorplan $(FLOORPLAN_HASH)"
 	@echo "place $(PLACE_HASH)"
+	@echo "cts $(CTS_HASH)"

@@ -1,0 +1,8 @@
+# CLOCK TREE
+# Timing is repaired in the CTS hook, after the port budgets are read at the tree's mean
+# arrival.
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 20
