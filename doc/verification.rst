@@ -125,7 +125,8 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
        unmapped addresses and pattern indices of ``TRIG_PATTERNS`` and above. Every value and mask word of
        every pattern is written and then read back twice: with random data in ascending order, and with
        its complement in descending order, so that every bit is seen at 0 and at 1 and a write that also
-       reaches another word shows in one of the orders. Each failed read comes right after a read of
+       reaches another word shows in one of the orders. A write to a value and a mask word of every enabled
+       pattern ends with PSLVERR and leaves both unchanged. Each failed read comes right after a read of
        nonzero data (``ID``): at an unmapped address or pattern index, during a core reset, and after it
        until the bridge has seen the release. Counters against the model
        after ``TAKE``, kept without ``TAKE``, ``TAKE`` with ``CLEAR``, ``CLEAR`` alone, and ``TAKE`` with
@@ -145,7 +146,8 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
      - ``presetn`` in mid-traffic with capture and triggers undisturbed; ``presetn`` between request and
        answer after an odd and an even number of accesses, with no repeated or spurious access (sequencer
        stage and counters kept) and the cut write done once or not at all; a write and a read in the first
-       pclk cycle after ``presetn`` served normally.
+       pclk cycle after ``presetn`` served normally, at most two cycles later than the fastest of eight
+       equal accesses without the reset.
      - R5, R9
    * - ``divider_phase``
      - 40 core resets of random length (a pulse inside one clk_core cycle up to 30 cycles) released at
@@ -195,6 +197,13 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
        is taken before it can change. The ``buffers`` run drives packets back to back at 100% valid, the
        case with the least margin, and every timestamp stays right under the mutant.
 
+A second draw (``--seed 2``) was run for review, on the same RTL: 26 of 30 and 18 of 20 were caught. One survivor, the ``ack`` synchronizer of the APB bridge resetting to 1, delayed an access in the first pclk cycle after ``presetn`` by a third cycle. The ``reset_apb`` run now requires such an access to complete at most two cycles later than the fastest of eight equal accesses without the reset, which catches it in that mutant's own run (the draw was not repeated). The other survivors show at no port in functional operation, or only where the interface leaves the port undefined:
+
+- The clock-gate enable of the ``ISLAND_TRUNC`` counter stuck at 1, drawn twice, is a power-saving gate like the one above.
+- The enable test in the trigger's pattern bank write stuck at 1 (pattern 0) removes a check that ``apb_regs`` already makes. A write to an enabled pattern is refused there with PSLVERR and never reaches the trigger. Accesses are served one at a time, and the enable is in place before the next access is decoded. The ``apb`` run writes to a value and a mask word of every enabled pattern and reads them back unchanged.
+- ``apb_pslverr`` resetting to 1 shows only while ``presetn`` is asserted, with PREADY low.
+- The scan clock inverted at the core clock mux shows only with ``test_mode`` at 1, which the bench never applies.
+
 Running the bench
 =================
 
@@ -202,6 +211,6 @@ The sign-off command builds the bench and runs all ten runs::
 
     signoff run signoff/frl_decoder.toml --only design,bench --out build/tb/bench
 
-All ten runs pass on the current RTL. Together they take about 1.4 s of simulation, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
+All ten runs pass on the current RTL. Together they take about 1.8 s of simulation, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
 
     signoff run signoff/frl_decoder.toml --only mutants --out build/tb/mutants
