@@ -33,3 +33,9 @@ hold = { test_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# FAULTS
+
+[[fault]]
+patch = "tests/faults/divider_decode.patch"
+fails = "bench"
