@@ -238,12 +238,14 @@ module trigger #(
   // reg_rdata follows reg_addr after two core cycles. Both stages load while
   // reg_addr selects a trigger register, and hold otherwise. The first stage
   // has no reset because apb_regs takes reg_rdata only after both have loaded.
-  logic                read_selected;
-  logic                read_clk;
-  logic [31:0]         control_word_now;
-  logic [31:0]         control_word;
-  logic [31:0]         pattern_word [TRIG_PATTERNS];
-  logic [31:0]         read_now;
+  logic                     read_selected;
+  logic                     read_clk;
+  logic                     control_selected;
+  logic [TRIG_PATTERNS-1:0] pattern_selected;
+  logic [31:0]              control_word_now;
+  logic [31:0]              control_word;
+  logic [31:0]              pattern_word [TRIG_PATTERNS];
+  logic [31:0]              read_now;
 
   assign read_selected = (reg_addr[11:5] == TRIG_ENABLE_ADDR[11:5]) || (reg_addr[11:10] == PATTERN_ADDR[11:10]);
 
@@ -253,6 +255,14 @@ module trigger #(
     .test_enable (test_mode),
     .gated_clk   (read_clk)
   );
+
+  // Stage 1 source select, one-hot for stage 2
+  always_ff @(posedge read_clk) begin
+    control_selected <= (reg_addr[11:5] == TRIG_ENABLE_ADDR[11:5]);
+    for (int p = 0; p < TRIG_PATTERNS; p++) begin
+      pattern_selected[p] <= (reg_addr[11:10] == PATTERN_ADDR[11:10]) && (reg_addr[9:6] == 4'(p));
+    end
+  end
 
   // Stage 1 control word
   always_comb begin
@@ -288,15 +298,9 @@ module trigger #(
   // Stage 2 pattern or control word
   // A pattern index of TRIG_PATTERNS or more reads 0.
   always_comb begin
-    read_now = 32'd0;
-    if (reg_addr[11:5] == TRIG_ENABLE_ADDR[11:5]) begin
-      read_now = control_word;
-    end else begin
-      for (int p = 0; p < TRIG_PATTERNS; p++) begin
-        if (reg_addr[9:6] == 4'(p)) begin
-          read_now = pattern_word[p];
-        end
-      end
+    read_now = {32{control_selected}} & control_word;
+    for (int p = 0; p < TRIG_PATTERNS; p++) begin
+      read_now = read_now | ({32{pattern_selected[p]}} & pattern_word[p]);
     end
   end
 
