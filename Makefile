@@ -5,7 +5,7 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function bench mutants coverage signoff handoff clean
+.PHONY: all ci function bench mutants coverage picture signoff handoff clean
 
 all: signoff handoff
 
@@ -26,6 +26,16 @@ coverage:
 # FLOW
 
 -include flow/flow.mk
+
+# LAYOUT PICTURE
+# doc/layout.png is made by this rule from the placed database (or PICTURE_ODB).
+
+PICTURE_ODB ?= $(PLACED_ODB)
+
+picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/layout.def openroad -exit -no_init scripts/write_def.tcl
+	PICTURE_DEF=build/picture/layout.def PICTURE_PNG=doc/layout.png klayout -zz -r scripts/layout_picture.py
 
 # CI
 

@@ -129,7 +129,7 @@ Trigger
 
 A corrected packet is an audio packet when its header type HB0 is one of the HDMI audio sample types ``0x02``, ``0x07``, ``0x08``, ``0x09``, ``0x0B``, ``0x0C``, ``0x0E`` and ``0x0F``. Only audio packets are matched.
 
-The block has ``TRIG_PATTERNS`` patterns (8; 4 to 12 accepted). Pattern p holds a 248-bit value and mask and an enable. They are compared with the corrected data ``D = {S3[55:0], S2[55:0], S1[55:0], S0[55:0], H[23:0]}``. Pattern p matches a packet when:
+The block has ``TRIG_PATTERNS`` patterns. The specification plans 8 and accepts 4 to 12; the first synthesis counted 47,415 cells at 8, about 2,600 of them per pattern, so the block carries 9, the count that comes nearest the planned 50,000 cells. Pattern p holds a 248-bit value and mask and an enable. They are compared with the corrected data ``D = {S3[55:0], S2[55:0], S1[55:0], S0[55:0], H[23:0]}``. Pattern p matches a packet when:
 
 - the packet is an audio packet and pattern p is enabled,
 - ``((D ^ VALUE_p) & MASK_p) == 0``,
