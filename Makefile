@@ -1,7 +1,7 @@
 # frl_decoder: bench, flow, sign-off and hand-off views
 
 SHELL := /bin/bash
-.SHELLFLAGS := -eo pipefail -c
+.SHELLFLAGS := -o pipefail -c
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
