@@ -56,6 +56,21 @@ foreach inst [$block getInsts] {
   if {[dict exists $unit_region $prefix]} { [dict get $unit_region $prefix] addInst $inst }
 }
 
+# PORT REGISTERS
+# A register that drives an east output, wherever its unit stands, joins the channel, so
+# that the port's budget is not spent on a wire across the die (the trig_phase registers
+# of clock_reset, for one).
+set channel_group [lindex [[$block findRegion channel] getGroups] 0]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(cap|trig)_} [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[$driver getGroup] ne "NULL"} { [$driver getGroup] removeInst $driver }
+    $channel_group addInst $driver
+  }
+}
+
 # CLOCK ROOT
 # The clock muxes and the two divider gates stand at the die centre, where the trees start.
 set root_cells {}
