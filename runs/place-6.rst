@@ -35,5 +35,7 @@ Every region holds 97% or more of its cells at 30 to 55% density, the CI checks 
 floorplan check pass. 53,616 cells, 53.6% utilization with taps, overflow 0.097, SLVT
 18.5%. Hold at FF reads -11.3 ps before the tree.
 
-The flow SDC reads 21.2 ps worse than the func SDC after the repair, on
-``u_packet_ram_0/u_macro/ren_in``; test_mode is free there, and the repair works to it.
+The repair's own last line reads -21.2 ps, on ``u_packet_ram_0/u_macro/ren_in``, while a
+fresh timer session on the saved database reads +62.5 ps on that pin with the flow SDC
+(a path from the core reset synchronizer through nine buffers across the die). The
+difference was not examined.
