@@ -5,9 +5,9 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function bench mutants coverage picture signoff handoff clean
+.PHONY: all ci function bench mutants coverage picture signoff clean
 
-all: signoff handoff
+all: function place early floorplan-check cts
 
 # FUNCTION
 
@@ -43,7 +43,9 @@ ci: function place early floorplan-check
 
 # SIGN-OFF
 
-signoff: final
+# The flow ends at the clock tree for now, so the whole run has no routed database or GDS.
+signoff:
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "signoff: no routed database; routing, fill and GDS are not built yet"; exit 1; }
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
 
 clean:
