@@ -27,9 +27,9 @@ R6    Shift mode leaves about 220 ports without delays and the    serious   Shif
       pclk-to-clk_core hold paths unrepaired.                               between the pclk and clk_core trees are cut for hold in shift   sign-off run in shift mode (not yet run).
                                                                             mode only; the flow repairs with ``test_mode`` and
                                                                             ``scan_en`` free.
-R7    ``trig_phase`` taken from the phase counter repeats after   serious   ``trig_phase`` bits from toggle registers on the divided        Bench run ``divider_phase``, on the RTL (netlists not
-      every release by construction, so a wrong gate decode                 clocks, registered on clk_core; an assertion holds the gate     yet run); a deliberate fault that moves the clk_div4
-      passes.                                                               enables to the counter.                                         decode (not yet added).
+R7    ``trig_phase`` taken from the phase counter repeats after   serious   ``trig_phase`` bits from toggle registers on the divided        Bench run ``divider_phase`` on the RTL (netlists not
+      every release by construction, so a wrong gate decode                 clocks, registered on clk_core; an assertion holds the gate     yet run); the fault tests/faults/divider_decode.patch
+      passes.                                                               enables to the counter.                                         moves the clk_div4 decode and must fail the bench.
 R8    The middle band is given 88% local density.                 serious   Regions sized from the first synthesis to at most 60%;          CI floorplan check reports and bounds each region's
                                                                             the outline grows if ``TRIG_PATTERNS`` exceeds 8.               density.
 R9    An APB access in the first pclk cycle after ``presetn``     minor     ``apb_pready`` and ``apb_pslverr`` reset to 0; the bridge       Bench runs ``reset_apb`` and ``reset_core`` (an access
