@@ -6,8 +6,12 @@ source $::env(FRL_ROOT)/flow/frl_decoder.sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup and hold at both corners, with the dont-use list that keeps flops LVT SDFHx1.
+# Hold at both corners first, then setup, with the dont-use list that keeps flops LVT
+# SDFHx1. The clock-gate enables that the tree leaves short (their gates are clocked a
+# subtree's insertion ahead of the registers) are no matter for sizing, so setup repair
+# works on the worst endpoints only.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+repair_timing_helper -hold
+repair_timing_helper -setup
 detailed_placement
 global_connect

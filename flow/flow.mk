@@ -41,14 +41,14 @@ flow_hash = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/frl_decoder.sdc constraints/func.sdc flow/pins.tcl flow/scan_flops.tcl flow/macros.tcl flow/pdn.tcl flow/bands.tcl
 PLACE_INPUTS     = flow/place.mk flow/regions.tcl flow/release_regions.tcl flow/global_place.tcl flow/detail_place.tcl
-CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/frl_decoder.sdc constraints/func.sdc
 
 SYNTH_HASH     = $(call flow_hash,$(SYNTH_INPUTS),$(RTL_FILES) $(FLOW_DONT_USE))
 FLOORPLAN_HASH = $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(FLOW_DIE_AREA) $(FLOW_CORE_AREA))
 PLACE_HASH     = $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       = $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 
-.PHONY: flow-synth flow-floorplan flow-place place cts flow-checks early floorplan-check flow-report flow-hashes
+.PHONY: flow-synth flow-floorplan flow-place place cts flow-checks early floorplan-check flow-report flow-report-cts flow-hashes
 
 flow-synth:
 	@mkdir -p $(FLOW_STAMPS)
@@ -102,7 +102,7 @@ flow-checks:
 	  CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$$sdc CHECK_MODE=$$mode \
 	    openroad -exit -no_init -threads $(FLOW_CORES) flow/ci_checks.tcl > $$log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|NOTE) " $$log || { echo "FAIL checks/$$mode: no verdict, see $$log"; status=1; }; \
-	  unmatched=$$(grep -E "\[WARNING STA-[0-9]+\] .*'.*' not found" $$log | sort -u); \
+	  unmatched=$$(grep -E "\[WARNING STA-[0-9]+\] .*'.*' not found" $$log | sort -u || true); \
 	  if [ -n "$$unmatched" ]; then \
 	    echo "FAIL unmatched/$$mode $$(echo "$$unmatched" | wc -l) SDC objects match nothing"; echo "$$unmatched" | head -5; status=1; \
 	  else \
@@ -120,6 +120,10 @@ floorplan-check:
 flow-report:
 	REPORT_ODB=$(PLACED_ODB) openroad -exit -no_init -threads $(FLOW_CORES) flow/report_place.tcl 2>&1 | \
 	  grep -v "STA-1111\|STA-1212\|STA-1140" | tee $(FLOW_BUILD)/place_report.txt
+
+flow-report-cts:
+	REPORT_ODB=$(CTS_ODB) openroad -exit -no_init -threads $(FLOW_CORES) flow/report_cts.tcl 2>&1 | \
+	  grep -v "STA-1111\|STA-1212\|STA-1140" | tee $(FLOW_BUILD)/cts_report.txt
 
 flow-hashes:
 	@echo "synth $(SYNTH_HASH)"

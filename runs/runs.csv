@@ -5,3 +5,6 @@ place-3,2032ca2*,3_place,func,slow,0.4,0.0,-2.7,,,10257,49354
 place-4,e11a31d,3_place,func,slow,8.8,0.0,-11.5,0.094,,10822.2,53947
 place-5,e11a31d,3_place,func,slow,-106.6,-1173.9,-11.6,,,10781.8,53596
 place-6,7caad80,3_place,func,slow,2.1,0.0,-11.3,0.097,,10782.8,53616
+cts-1,e11a31d,4_cts (stopped),flow,slow,-470.3,,,,,,
+cts-2,7caad80*,4_cts (stopped),flow,slow,-231.4,,,,,,
+cts-3,7caad80*,4_cts (stopped),flow,fast,,,-949.7,,,,
