@@ -1,5 +1,4 @@
-# Liberty of the flow's two corners: the kit's cells in LVT, RVT and SLVT, and the macros'
-# typical view in both.
+# CORNERS
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 define_corners slow fast
 foreach flavour {LVT RVT SLVT} {
@@ -11,6 +10,8 @@ foreach flavour {LVT RVT SLVT} {
     }
   }
 }
+
+# The macros have a typical view only, which stands in both corners.
 foreach corner {slow fast} {
   read_liberty -corner $corner $library_dir/fakeregfile_128x64.lib
   read_liberty -corner $corner $library_dir/fakeregfile_64x64.lib
