@@ -193,6 +193,8 @@ Both pointers are defined at the macro pins:
 - The read pointer that the writer sees advances on the clk_core edge after the macro has sampled the last read of a slot.
 - A read of an address comes at least one clk_core cycle after its write edge, and a write of an address at least one clk_core cycle after the last read of it.
 
+The packet writer compares against the read pointer through one clk_div4 register, so a slot freed less than one clk_div4 cycle before a packet's write edge is not yet free for that packet, which is then dropped as at a full buffer.
+
 Assertions on the macro pins check both gaps on both buffers. A full buffer drops the whole incoming word or packet, which is counted (``VIDEO_DROP``, ``PACKET_DROP``). A word or packet is written only while its capture enable (``CTRL.VIDEO_EN``, ``CTRL.PACKET_EN``) is set; otherwise it is discarded without being counted as a drop.
 
 Clocks and resets
