@@ -1,5 +1,3 @@
-# frl_decoder: bench, flow, sign-off and hand-off views
-
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 CONFIG := signoff/frl_decoder.toml
