@@ -3,9 +3,9 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function bench mutants coverage picture signoff clean
+.PHONY: all ci function faults bench mutants coverage picture signoff clean
 
-all: function place early floorplan-check cts
+all: function place early floorplan-check faults cts
 
 # FUNCTION
 
@@ -16,7 +16,11 @@ mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,faults --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Each fault of signoff/frl_decoder.toml needs the placed database.
+faults:
+	signoff run $(CONFIG) --only faults --out $(SIGNOFF_OUT)/faults
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
@@ -37,7 +41,7 @@ picture:
 
 # CI
 
-ci: function place early floorplan-check
+ci: function place early floorplan-check faults
 
 # SIGN-OFF
 

@@ -39,3 +39,41 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 [[fault]]
 patch = "tests/faults/divider_decode.patch"
 fails = "bench"
+
+# The flow and floorplan checks of CI, each seen to fail on a placed database or SDC made
+# wrong on purpose.
+
+[[fault]]
+name = "unconstrained_output"
+patch = "tests/faults/flow_unconstrained_output.patch"
+command = "make flow-checks"
+says = "FAIL unconstrained/func"
+needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb"]
+
+[[fault]]
+name = "unmatched_constraint"
+patch = "tests/faults/flow_unmatched_constraint.patch"
+command = "make flow-checks"
+says = "FAIL unmatched/func"
+needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb"]
+
+[[fault]]
+name = "macro_overlap"
+build = "openroad -exit -no_init tests/faults/flow_macro_overlap.tcl"
+command = "make flow-checks"
+says = "FAIL macro placement"
+needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb"]
+
+[[fault]]
+name = "unconnected_supply"
+build = "openroad -exit -no_init tests/faults/flow_unconnected_supply.tcl"
+command = "make flow-checks"
+says = "FAIL supply pins"
+needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb"]
+
+[[fault]]
+name = "macro_orientation"
+build = "openroad -exit -no_init tests/faults/floorplan_macro_orientation.tcl"
+command = "make floorplan-check"
+says = "FAIL macro_orientation"
+needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb"]
