@@ -33,11 +33,13 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench on the RTL through sign-off, the flow through global placement, `signoff run --early` in both modes, and the floorplan check |
+| `make ci` | the test command (`.ci/run`): lock, design, bench and mutants through `signoff`, the flow through placement with its CI checks, `signoff run --early` in both modes, the floorplan check, and the faults that each of these own checks must catch |
 | `make bench` | `signoff run signoff/frl_decoder.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and global placement under build/flow/ |
-| `make signoff` | the whole flow to GDS and the whole sign-off run |
-| `make` | every result, hand-off views included |
+| `make cts` | the clock-tree stage (open: it does not close yet) |
+| `make signoff` | the whole sign-off run; it fails while no routed database exists |
+| `make` | every stage that exists, through the clock tree |
+| `make picture` | doc/layout.png from the placed database |
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
