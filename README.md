@@ -8,7 +8,7 @@ Placed block (place-6): cells by threshold voltage (blue LVT, green RVT, red SLV
 
 ## Status
 
-Not signed off. The RTL, the reference model, the testbench, the constraints of both modes and the flow through placement are in, and placed setup is met at SS on every clock. Clock trees, routing, the GDS and the whole sign-off run are open. Figures come from the runs named in the last column: the bench and mutant runs on RTL commit 72495aa, and place-6 (flow commit 7caad80 on the same RTL, records in runs/).
+Not signed off. The RTL, the reference model, the testbench, the constraints of both modes and the flow through placement are in, and placed setup is met at SS on every clock. Clock trees, routing, the GDS and the whole sign-off run are open. Figures come from the runs named in the last column: the bench, coverage and mutant runs on RTL commit 72495aa, and place-6 (flow commit 7caad80 on the same RTL, records in runs/).
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -24,6 +24,7 @@ Not signed off. The RTL, the reference model, the testbench, the constraints of 
 | insertion delay | 350 ps clk_core, 420 ps divided | open: no tree built | |
 | static IR drop | at most 3% per rail | open: not run | |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants |
+| coverage | 90% of lines and of branches | 776 of 776 lines, 316 of 319 branches | coverage |
 
 The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,767 at 9 (4,856 of them buffers and ties). The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from that synthesis.
 
