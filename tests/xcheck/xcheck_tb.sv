@@ -111,6 +111,27 @@ module xcheck_tb;
     endcase
   endfunction
 
+  function automatic int control_width(input int index);
+    case (index)
+      4: return 2;
+      7: return 8;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic string bit_text(input logic [7:0] value, input int width);
+    string text = "";
+    for (int b = width - 1; b >= 0; b--) begin
+      case (value[b])
+        1'b0: text = {text, "0"};
+        1'b1: text = {text, "1"};
+        1'bz: text = {text, "z"};
+        default: text = {text, "x"};
+      endcase
+    end
+    return text;
+  endfunction
+
   function automatic string data_name(input int index);
     return (index == 0) ? "cap_tdata" : "apb_prdata";
   endfunction
@@ -143,7 +164,8 @@ module xcheck_tb;
         failures++;
         control_unknown[i]++;
         if (printed < PRINT_LIMIT) begin
-          $display("XCHECK unknown %s = %b at %0.3f ns", control_name(i), control_value[i], $realtime);
+          $display("XCHECK unknown %s = %s at %0.3f ns", control_name(i),
+                   bit_text(control_value[i], control_width(i)), $realtime);
           printed++;
         end
       end
