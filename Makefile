@@ -3,9 +3,9 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function faults bench mutants coverage picture signoff clean
+.PHONY: all ci function faults xcheck bench mutants coverage picture signoff clean
 
-all: function place early floorplan-check faults cts
+all: function xcheck place early floorplan-check faults cts
 
 # FUNCTION
 
@@ -17,6 +17,10 @@ mutants:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# No control output is unknown after reset, in a four-state simulation of the RTL.
+xcheck:
+	bash scripts/xcheck.sh
 
 # Each fault of signoff/frl_decoder.toml needs the placed database.
 faults:
@@ -41,7 +45,7 @@ picture:
 
 # CI
 
-ci: function place early floorplan-check faults
+ci: function xcheck place early floorplan-check faults
 
 # SIGN-OFF
 

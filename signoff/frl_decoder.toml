@@ -40,6 +40,12 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 patch = "tests/faults/divider_decode.patch"
 fails = "bench"
 
+[[fault]]
+name = "xcheck_unreset_trigger"
+patch = "tests/faults/xcheck_unreset_trigger.patch"
+command = "bash scripts/xcheck.sh"
+says = "XCHECK FAIL"
+
 # The flow and floorplan checks of CI, each seen to fail on a placed database or SDC made
 # wrong on purpose.
 
