@@ -25,6 +25,7 @@ Not signed off. The RTL, the reference model, the testbench, the constraints of 
 | static IR drop | at most 3% per rail | open: not run | |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants |
 | coverage | 90% of lines and of branches | 776 of 776 lines, 316 of 319 branches | coverage |
+| four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL; netlists not run) | xcheck |
 
 The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,767 at 9 (4,856 of them buffers and ties). The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from that synthesis.
 
@@ -34,7 +35,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): lock, design, bench and mutants through `signoff`, the flow through placement with its CI checks, `signoff run --early` in both modes, the floorplan check, and the faults that each of these own checks must catch |
+| `make ci` | the test command (`.ci/run`): lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the flow through placement with its CI checks, `signoff run --early` in both modes, the floorplan check, and the faults that each of these own checks must catch |
 | `make bench` | `signoff run signoff/frl_decoder.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and global placement under build/flow/ |
 | `make cts` | the clock-tree stage (open: it does not close yet) |
