@@ -8,7 +8,7 @@ Placed block (place-6): cells by threshold voltage (blue LVT, green RVT, red SLV
 
 ## Status
 
-Not signed off. The RTL, the reference model, the testbench, the constraints of both modes and the flow through placement are in, and placed setup is met at SS on every clock. Clock trees, routing, the GDS and the whole sign-off run are open. Figures come from the runs named in the last column: the bench, coverage and mutant runs on RTL commit 72495aa, and place-6 (flow commit 7caad80 on the same RTL, records in runs/).
+Not signed off. The RTL, the reference model, the testbench, the constraints of both modes and the flow through placement are in, and placed setup is met at SS on every clock. Clock trees, scan-chain stitching, routing, the GDS and the whole sign-off run are open: the first tree runs stop on the clock-gate enables, which the tree builder clocks hundreds of ps ahead of the registers (runs/cts-1.rst). Figures come from the runs named in the last column: the bench, coverage and mutant runs on RTL commit 72495aa, and place-6 (flow commit 7caad80 on the same RTL, records in runs/).
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -16,12 +16,12 @@ Not signed off. The RTL, the reference model, the testbench, the constraints of 
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
 | island latency, last character to packet-buffer write | at most 24 clk_core cycles | write edge not seen at the ports; last character to `trig_out` at most 28 (16 to 22 by the pipeline, plus 10) passes | bench, latency |
 | trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 by the pipeline | bench, latency and trigger |
-| setup WNS at SS, placed, ideal clocks | within 5% of each period | clk_core +2.1 ps, clk_div2 +98.4 ps, clk_div4 +7.8 ps, pclk +4,183 ps | place-6 |
+| setup WNS at SS, placed, ideal clocks | 0 at sign-off; at placement within 5% of each period (-47 ps on clk_core) | clk_core +2.1 ps, clk_div2 +98.4 ps, clk_div4 +7.8 ps, pclk +4,183 ps | place-6 |
 | hold WNS at FF, placed | 0 | -11.3 ps before the tree (repaired after it; open) | place-6 |
 | SLVT share | at most 25% of cells | 18.5% | place-6 |
 | utilization at placement, region density | 52% start, 60% per region | 53.6%, regions 30% to 55% | place-6 |
-| skew within a domain and at crossing flops | at most 80 ps | open: no tree built | |
-| insertion delay | 350 ps clk_core, 420 ps divided | open: no tree built | |
+| skew within a domain and at crossing flops | at most 80 ps | open: no tree has closed yet | cts-1 to cts-3 |
+| insertion delay | 350 ps clk_core, 420 ps divided | open: no tree has closed yet | cts-1 to cts-3 |
 | static IR drop | at most 3% per rail | open: not run | |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants |
 | coverage | 90% of lines and of branches | 776 of 776 lines, 316 of 319 branches | coverage |
