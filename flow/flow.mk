@@ -122,8 +122,10 @@ flow-report:
 	  grep -v "STA-1111\|STA-1212\|STA-1140" | tee $(FLOW_BUILD)/place_report.txt
 
 flow-report-cts:
-	REPORT_ODB=$(CTS_ODB) openroad -exit -no_init -threads $(FLOW_CORES) flow/report_cts.tcl 2>&1 | \
-	  grep -v "STA-1111\|STA-1212\|STA-1140" | tee $(FLOW_BUILD)/cts_report.txt
+	for corner in slow fast; do \
+	  REPORT_ODB=$(CTS_ODB) FLOW_CORNER=$$corner openroad -exit -no_init -threads $(FLOW_CORES) flow/report_cts.tcl 2>&1 | \
+	    grep -v "STA-1111\|STA-1212\|STA-1140"; \
+	done | tee $(FLOW_BUILD)/cts_report.txt
 
 flow-hashes:
 	@echo "synth $(SYNTH_HASH)"

@@ -1,8 +1,14 @@
 # CORNERS
+# Both corners, or the one that FLOW_CORNER names. A divided clock's latency mixes the
+# corners in a session that holds both, so reports of the tree read one corner at a time.
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
+set corners {slow SS fast FF}
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corners [list $::env(FLOW_CORNER) [dict get $corners $::env(FLOW_CORNER)]]
+}
+define_corners {*}[dict keys $corners]
 foreach flavour {LVT RVT SLVT} {
-  foreach {corner process} {slow SS fast FF} {
+  dict for {corner process} $corners {
     foreach file [list AO_${flavour}_${process}_nldm_211120.lib.gz INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
                     OA_${flavour}_${process}_nldm_211120.lib.gz SEQ_${flavour}_${process}_nldm_220123.lib \
                     SIMPLE_${flavour}_${process}_nldm_211120.lib.gz] {
@@ -12,7 +18,7 @@ foreach flavour {LVT RVT SLVT} {
 }
 
 # The macros have a typical view only, which stands in both corners.
-foreach corner {slow fast} {
+foreach corner [dict keys $corners] {
   read_liberty -corner $corner $library_dir/fakeregfile_128x64.lib
   read_liberty -corner $corner $library_dir/fakeregfile_64x64.lib
 }

@@ -8,3 +8,4 @@ place-6,7caad80,3_place,func,slow,2.1,0.0,-11.3,0.097,,10782.8,53616
 cts-1,e11a31d,4_cts (stopped),flow,slow,-470.3,,,,,,
 cts-2,7caad80*,4_cts (stopped),flow,slow,-231.4,,,,,,
 cts-3,7caad80*,4_cts (stopped),flow,fast,,,-949.7,,,,
+cts-4,bfdb1a8,4_cts,func,slow,-354.5,-44176.7,-386.6,,,,
