@@ -30,10 +30,11 @@ pclk                   0                     327 to 406       78
 
 Two faults of the tree stand out.
 
-- Setup: every failing clk_core endpoint is a clock-gate enable, worst the capture
-  drain's read gates (``u_packet_writer/packet_wptr[2] -> u_capture_drain/
-  g_packet_read_gate[0].u_read_gate/u_icg/ENA``, -354.5 ps). The builder puts the gates on
-  its macro tree (cts-1), 174 ps into the tree against 425 ps for the launching register.
+- Setup: the failing clk_core endpoints are clock-gate enables, worst the capture
+  drain's read gates fed by the packet write pointer (``u_packet_writer/packet_wptr[2] ->
+  u_capture_drain/g_packet_read_gate[0].u_read_gate/u_icg/ENA``, -354.5 ps). The pointer
+  is a clk_div4 register, launched 1.5 to 1.8 ns into the divided tree, and the gate is
+  clocked 174 ps into clk_core's, where the builder's macro tree puts every gate (cts-1).
 - Hold: the tree builder's latency balancing put a chain of 14 delay buffers
   (``u_clock_reset/delaybuf_75_clk_core`` to ``delaybuf_88``) ahead of the divider gate
   and four more behind it, so the divided trees end 400 ps after clk_core at FF. Every
