@@ -8,7 +8,7 @@ Placed block (place-6): cells by threshold voltage (blue LVT, green RVT, red SLV
 
 ## Status
 
-Not signed off. The RTL, the reference model, the testbench, the constraints of both modes and the flow through placement are in, and placed setup is met at SS on every clock. Clock trees, scan-chain stitching, routing, the GDS and the whole sign-off run are open: the first tree runs stop on the clock-gate enables, which the tree builder clocks hundreds of ps ahead of the registers (runs/cts-1.rst). Figures come from the runs named in the last column: the bench, coverage and mutant runs on RTL commit 72495aa, and place-6 (flow commit 7caad80 on the same RTL, records in runs/).
+Not signed off. The RTL, the reference model, the testbench, the constraints of both modes and the flow through placement are in, and placed setup is met at SS on every clock. Clock trees, scan-chain stitching, routing, the GDS and the whole sign-off run are open: the first complete tree (runs/cts-4.rst) misses setup by 354.5 ps on clock-gate enables and hold by 386.6 ps on the crossings, because the tree builder clocks the gates hundreds of ps ahead of the registers and puts delay chains ahead of the divider gates. The plan's tree needs a clock script of the project's own. Figures come from the runs named in the last column: the bench, coverage and mutant runs on RTL commit 72495aa, and place-6 (flow commit 7caad80 on the same RTL, records in runs/).
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -20,8 +20,8 @@ Not signed off. The RTL, the reference model, the testbench, the constraints of 
 | hold WNS at FF, placed | 0 | -11.3 ps before the tree (repaired after it; open) | place-6 |
 | SLVT share | at most 25% of cells | 18.5% | place-6 |
 | utilization at placement, region density | 52% start, 60% per region | 53.6%, regions 30% to 55% | place-6 |
-| skew within a domain and at crossing flops | at most 80 ps | open: no tree has closed yet | cts-1 to cts-3 |
-| insertion delay | 350 ps clk_core, 420 ps divided | open: no tree has closed yet | cts-1 to cts-3 |
+| skew within a domain and at crossing flops | at most 80 ps | missed: 109 ps on clk_core, 241 and 294 ps on the divided trees, which end about 400 ps after clk_core at FF | cts-4 |
+| insertion delay | 350 ps clk_core, 420 ps divided | missed: 316 to 425 ps on clk_core, 1,510 to 1,804 ps on clk_div4 at SS | cts-4 |
 | static IR drop | at most 3% per rail | open: not run | |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants |
 | coverage | 90% of lines and of branches | 776 of 776 lines, 316 of 319 branches | coverage |
