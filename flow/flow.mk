@@ -88,19 +88,26 @@ cts: flow-place
 	fi
 
 # CI CHECKS
-# The placed database is read with each SDC: the flow's, func and shift. A check fails on an
-# unconstrained endpoint, an SDC object that matches nothing, an illegal macro placement or
-# an unconnected supply, and a session that ends without its verdicts fails too.
+# The placed database is read with each SDC (the flow's, func and shift), in three sessions
+# of two threads side by side. A check fails on an unconstrained endpoint, an SDC object
+# that matches nothing, an illegal macro placement or an unconnected supply, and a session
+# that fails or ends without its verdicts fails too.
 FLOW_CHECKS = $(FLOW_BUILD)/checks
 CHECK_SDCS  = flow:flow/frl_decoder.sdc func:constraints/func.sdc shift:constraints/shift.sdc
 
 flow-checks:
 	@mkdir -p $(FLOW_CHECKS)
-	@status=0; \
+	@for entry in $(CHECK_SDCS); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  ( CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$$sdc CHECK_MODE=$$mode \
+	      openroad -exit -no_init -threads 2 flow/ci_checks.tcl > $(FLOW_CHECKS)/$$mode.log 2>&1; \
+	    echo $$? > $(FLOW_CHECKS)/$$mode.status ) & \
+	done; \
+	wait; \
+	status=0; \
 	for entry in $(CHECK_SDCS); do \
-	  mode=$${entry%%:*}; sdc=$${entry#*:}; log=$(FLOW_CHECKS)/$$mode.log; \
-	  CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$$sdc CHECK_MODE=$$mode \
-	    openroad -exit -no_init -threads $(FLOW_CORES) flow/ci_checks.tcl > $$log 2>&1 || status=1; \
+	  mode=$${entry%%:*}; log=$(FLOW_CHECKS)/$$mode.log; \
+	  [ "$$(cat $(FLOW_CHECKS)/$$mode.status)" = 0 ] || status=1; \
 	  grep -E "^(PASS|FAIL|NOTE) " $$log || { echo "FAIL checks/$$mode: no verdict, see $$log"; status=1; }; \
 	  unmatched=$$(grep -E "\[WARNING STA-[0-9]+\] .*'.*' not found" $$log | sort -u || true); \
 	  if [ -n "$$unmatched" ]; then \
