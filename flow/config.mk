@@ -26,10 +26,11 @@ export ADDITIONAL_LIBS = $(MACRO_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
-# The macros have a typical view only, so it stands in both corners.
+# The macros have a typical view only, so it stands in both corners, under another
+# library name in the fast one (flow/flow.mk).
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(FRL_FAST_MACRO_LIBS)
 
 # STAGES
 include $(FLOW_DIR)/floorplan.mk

@@ -24,6 +24,17 @@ FLOW_CORE_AREA ?= 1.08 1.08 111.834 184.41
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFHx1.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# FAST-CORNER MACRO VIEWS
+# The macros' typical Liberty stands in both corners. Read a second time under its own
+# library name, OpenSTA skips it (STA-1140) and the fast corner loses the macros' checks,
+# so the fast corner reads a copy made here under another library name.
+MACRO_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FAST_MACRO_LIBS = $(FLOW_BUILD)/macros/fakeregfile_128x64_fast.lib $(FLOW_BUILD)/macros/fakeregfile_64x64_fast.lib
+
+$(FLOW_BUILD)/macros/%_fast.lib: $(MACRO_LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/^library *( *$* *)/library($*_fast)/' $< > $@
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FRL_ROOT)/flow/config.mk \
   WORK_HOME=$(FRL_ROOT)/$(FLOW_BUILD) \
@@ -31,6 +42,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FRL_RTL_FILES="$(addprefix $(FRL_ROOT)/,$(RTL_FILES))" \
   FRL_DIE_AREA="$(FLOW_DIE_AREA)" \
   FRL_CORE_AREA="$(FLOW_CORE_AREA)" \
+  FRL_FAST_MACRO_LIBS="$(addprefix $(FRL_ROOT)/,$(FAST_MACRO_LIBS))" \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   NUM_CORES=$(FLOW_CORES)
 
@@ -50,7 +62,7 @@ CTS_HASH       = $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 
 .PHONY: flow-synth flow-floorplan flow-place place cts flow-checks early floorplan-check flow-report flow-report-cts flow-hashes
 
-flow-synth:
+flow-synth: $(FAST_MACRO_LIBS)
 	@mkdir -p $(FLOW_STAMPS)
 	@test -n "$(RTL_FILES)" || { echo "flow-synth: no RTL files in design.json"; exit 1; }
 	@if [ "$$(cat $(FLOW_STAMPS)/synth 2>/dev/null)" = "$(SYNTH_HASH)" ] && [ -f $(FLOW_RESULTS)/1_synth.odb ]; then \
@@ -95,7 +107,7 @@ cts: flow-place
 FLOW_CHECKS = $(FLOW_BUILD)/checks
 CHECK_SDCS  = flow:flow/frl_decoder.sdc func:constraints/func.sdc shift:constraints/shift.sdc
 
-flow-checks:
+flow-checks: $(FAST_MACRO_LIBS)
 	@mkdir -p $(FLOW_CHECKS)
 	@for entry in $(CHECK_SDCS); do \
 	  mode=$${entry%%:*}; sdc=$${entry#*:}; \

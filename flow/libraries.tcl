@@ -17,8 +17,15 @@ foreach flavour {LVT RVT SLVT} {
   }
 }
 
-# The macros have a typical view only, which stands in both corners.
+# The macros have a typical view only, which stands in both corners. With both corners in
+# one session, the fast one reads the flow's copy under another library name, since a
+# second read of the same library is skipped.
 foreach corner [dict keys $corners] {
-  read_liberty -corner $corner $library_dir/fakeregfile_128x64.lib
-  read_liberty -corner $corner $library_dir/fakeregfile_64x64.lib
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+    if {$corner eq "fast" && [llength [dict keys $corners]] > 1} {
+      read_liberty -corner fast build/flow/macros/${macro}_fast.lib
+    } else {
+      read_liberty -corner $corner $library_dir/$macro.lib
+    }
+  }
 }
