@@ -9,3 +9,4 @@ cts-1,e11a31d,4_cts (stopped),flow,slow,-470.3,,,,,,
 cts-2,7caad80*,4_cts (stopped),flow,slow,-231.4,,,,,,
 cts-3,7caad80*,4_cts (stopped),flow,fast,,,-949.7,,,,
 cts-4,bfdb1a8,4_cts,func,slow,-354.5,-44176.7,-386.6,,,,
+cts-5,6a26733,4_cts,func,slow,-75.9,-699.2,-79.8,,,,
