@@ -36,3 +36,4 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(FRL_FAST_MACRO_LIBS)
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
 include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

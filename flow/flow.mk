@@ -8,6 +8,9 @@ FLOW_LOGS      = $(FLOW_BUILD)/logs/asap7/frl_decoder/base
 FLOW_REPORTS   = $(FLOW_BUILD)/reports/asap7/frl_decoder/base
 PLACED_ODB     = $(FLOW_RESULTS)/3_place.odb
 CTS_ODB        = $(FLOW_RESULTS)/4_cts.odb
+ROUTED_ODB     = $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB      = $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS      = $(FLOW_RESULTS)/6_final.gds
 
 # RTL FILE LIST
 RTL_FILES ?= $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -54,13 +57,15 @@ SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/frl_decoder.sdc constraints/func.sdc flow/pins.tcl flow/scan_flops.tcl flow/macros.tcl flow/pdn.tcl flow/bands.tcl
 PLACE_INPUTS     = flow/place.mk flow/regions.tcl flow/release_regions.tcl flow/global_place.tcl flow/detail_place.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/frl_decoder.sdc constraints/func.sdc
+ROUTE_INPUTS     = flow/route.mk flow/route_pre.tcl flow/frl_decoder.sdc constraints/func.sdc
 
 SYNTH_HASH     = $(call flow_hash,$(SYNTH_INPUTS),$(RTL_FILES) $(FLOW_DONT_USE))
 FLOORPLAN_HASH = $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(FLOW_DIE_AREA) $(FLOW_CORE_AREA))
 PLACE_HASH     = $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       = $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
+ROUTE_HASH     = $(call flow_hash,$(ROUTE_INPUTS),$(CTS_HASH))
 
-.PHONY: flow-synth flow-floorplan flow-place place cts flow-checks early floorplan-check flow-report flow-report-cts flow-hashes
+.PHONY: flow-synth flow-floorplan flow-place place cts route final views flow-checks early floorplan-check flow-report flow-report-cts flow-hashes
 
 flow-synth: $(FAST_MACRO_LIBS)
 	@mkdir -p $(FLOW_STAMPS)
@@ -97,6 +102,23 @@ cts: flow-place
 	else \
 	  rm -f $(FLOW_STAMPS)/cts && \
 	  $(ORFS) clean_cts && $(ORFS) do-cts && echo $(CTS_HASH) > $(FLOW_STAMPS)/cts; \
+	fi
+
+route: cts
+	@if [ "$$(cat $(FLOW_STAMPS)/route 2>/dev/null)" = "$(ROUTE_HASH)" ] && [ -f $(ROUTED_ODB) ]; then \
+	  echo "route: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/route $(FLOW_STAMPS)/final && \
+	  $(ORFS) clean_route && $(ORFS) do-route && echo $(ROUTE_HASH) > $(FLOW_STAMPS)/route; \
+	fi
+
+# The final stage writes the database, netlist, SPEF and the report, then the GDS.
+final: route
+	@if [ "$$(cat $(FLOW_STAMPS)/final 2>/dev/null)" = "$(ROUTE_HASH)" ] && [ -f $(FINAL_ODB) ] && [ -f $(FINAL_GDS) ]; then \
+	  echo "final: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/final $(FINAL_ODB) $(FINAL_GDS) && \
+	  $(ORFS) do-finish && $(ORFS) do-gds && echo $(ROUTE_HASH) > $(FLOW_STAMPS)/final; \
 	fi
 
 # CI CHECKS
@@ -151,3 +173,22 @@ flow-hashes:
 	@echo "floorplan $(FLOORPLAN_HASH)"
 	@echo "place $(PLACE_HASH)"
 	@echo "cts $(CTS_HASH)"
+	@echo "route $(ROUTE_HASH)"
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF, the SDC of each mode and a timing model a corner, each
+# corner in a session of its own.
+VIEWS_DIR = build/views
+
+views: final
+	@mkdir -p $(VIEWS_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_GDS=$(FINAL_GDS) VIEWS_DIR=$(VIEWS_DIR) \
+	    FLOW_CORNER=$$corner openroad -exit -no_init -threads $(FLOW_CORES) flow/views.tcl \
+	    > $(VIEWS_DIR)/$$corner.log 2>&1 || { echo "FAIL views/$$corner: see $(VIEWS_DIR)/$$corner.log"; status=1; }; \
+	done; \
+	for view in frl_decoder.gds frl_decoder.lef frl_decoder.v frl_decoder.spef frl_decoder_func.sdc frl_decoder_shift.sdc frl_decoder_slow.lib frl_decoder_fast.lib; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL views: no $$view"; status=1; }; \
+	done; \
+	exit $$status

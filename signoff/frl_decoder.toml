@@ -26,6 +26,56 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# CROSSINGS
+# The APB bridge on pclk passes each access to clk_core by a four-phase level handshake.
+# req, ack, the core-in-reset flag and its acknowledge each cross through sync_2ff. The
+# address, data and direction are held on pclk while req is high and taken on clk_core once
+# the synchronized req is seen; the read data and error are held on clk_core until the
+# synchronized ack is seen on pclk.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack", "u_apb_regs.core_in_reset", "u_apb_regs.req", "u_apb_regs.reset_seen"]
+reason = "handshake levels between pclk and clk_core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clock_reset.core_rst_stage_1", "u_clock_reset.core_rst_stage_2"]
+modes = ["func"]
+reason = "core reset synchronizer: asynchronous assertion, release on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_clock_reset.apb_rst_stage_1", "u_clock_reset.apb_rst_stage_2"]
+modes = ["func"]
+reason = "APB reset synchronizer: asynchronous assertion, release on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_addr", "u_apb_regs.hold_wdata", "u_apb_regs.hold_write"]
+to = ["u_apb_regs.reg_addr", "u_apb_regs.reg_wdata", "u_apb_regs.access_write"]
+reason = "held on pclk from the request until the acknowledge, taken on clk_core after the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
+to = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
+reason = "held on clk_core until the request drops, taken on pclk after the synchronized ack"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts on apb_psel and every answer is registered at or after the end of the setup phase, so the access phase needs no decode"
+
 # SCAN
 
 [[inserted]]
