@@ -88,8 +88,9 @@ proc trace_tree {tree root_name} {
   set others {}
   set pending [list [get_pins $root_name]]
   for {set index 0} {$index < [llength $pending]} {incr index} {
+    # The builder's dummy loads leave outputs without a net.
     set net [get_nets -quiet -of_objects [lindex $pending $index]]
-    if {![llength $net]} continue
+    if {![llength $net] || $net eq "NULL"} continue
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
       set cell_name [get_full_name $cell]
@@ -151,6 +152,8 @@ foreach {tree root} $roots {
     set by_kind {}
     set all_arrivals {}
     set slew_worst 0.0
+    set slew_pin ""
+    set latest_pin ""
     foreach pin $sinks {
       set time [get_property [get_pins $pin] arrival_max_rise]
       if {![string is double -strict $time] || abs($time) > 1e6} {
@@ -159,8 +162,13 @@ foreach {tree root} $roots {
       }
       dict set arrival $pin $time
       dict lappend by_kind $sink_kind($pin) $time
+      if {$latest_pin eq "" || $time > [dict get $arrival $latest_pin]} { set latest_pin $pin }
       lappend all_arrivals $time
-      set slew_worst [expr {max($slew_worst, [get_property [get_pins $pin] slew_max])}]
+      set slew [get_property [get_pins $pin] slew_max]
+      if {$slew > $slew_worst} {
+        set slew_worst $slew
+        set slew_pin $pin
+      }
     }
     verdict [expr {[llength $all_arrivals] > 0 && ![llength $unclocked]}] sinks/$run/$tree \
       "[llength $all_arrivals] clocked, [llength $unclocked] without a clock arrival [lrange $unclocked 0 2]"
@@ -174,7 +182,7 @@ foreach {tree root} $roots {
       lassign [statistics $all_arrivals] low mean high
       puts [format "%-10s %-7s %7d %8.1f %8.1f %8.1f %8.1f %8.1f" $tree all [llength $all_arrivals] \
         $low $mean $high [expr {$high - $low}] $slew_worst]
-      dict set tree_figures $tree [list $low $mean $high $slew_worst]
+      dict set tree_figures $tree [list $low $mean $high $slew_worst $latest_pin $slew_pin]
       lappend scan_arrivals {*}$all_arrivals
     }
   }
@@ -262,14 +270,15 @@ foreach {tree root} $roots {
     verdict 0 insertion/$run/$tree "no clocked sinks"
     continue
   }
-  lassign [dict get $tree_figures $tree] low mean high slew
+  lassign [dict get $tree_figures $tree] low mean high slew latest_pin slew_pin
   set limit [dict get $insertion_limits $tree]
-  verdict [expr {$high <= $limit}] insertion/$run/$tree [format "%.1f <= %.1f ps" $high $limit]
+  verdict [expr {$high <= $limit}] insertion/$run/$tree [format "%.1f <= %.1f ps, latest at %s" $high $limit $latest_pin]
   verdict [expr {$high - $low <= 80.0}] spread/$run/$tree [format "%.1f <= 80.0 ps" [expr {$high - $low}]]
   if {$corner eq "typical"} {
-    verdict [expr {$slew <= 60.0}] slew/$run/$tree [format "%.1f <= 60.0 ps" $slew]
+    verdict [expr {$slew <= 60.0}] slew/$run/$tree [format "%.1f <= 60.0 ps at %s" $slew $slew_pin]
   } else {
-    puts [format "NOTE slew/%s/%s %.1f ps at the %s corner; the 60 ps limit is judged at typical" $run $tree $slew $corner]
+    puts [format "NOTE slew/%s/%s %.1f ps at %s, at the %s corner; the 60 ps limit is judged at typical" \
+      $run $tree $slew $slew_pin $corner]
   }
 }
 
