@@ -37,6 +37,10 @@ if {[setting CROSSING_RST] ne ""} {
     set rows {}
     while {[gets $channel line] >= 0} {
       if {[string match "#*" $line]} {
+        if {![string match "*, $corner corner,*" $line]} {
+          verdict 0 crossing/merge "$file_name was not written at the $corner corner: $line"
+          exit 1
+        }
         lappend sources "$corner: [string trim [string range $line 1 end]]"
       } elseif {$header eq ""} {
         set header [split $line \t]
@@ -137,6 +141,7 @@ if {[setting CROSSING_RST] ne ""} {
     return [join $lines \n]
   }
 
+  file mkdir [file dirname [setting CROSSING_RST]]
   set output [open [setting CROSSING_RST] w]
   puts $output "Crossing report"
   puts $output "==============="
@@ -287,6 +292,7 @@ proc arrival {pin} {
 }
 
 # TABLE
+file mkdir [file dirname $table_file]
 set output [open $table_file w]
 puts $output "# $database, $corner corner, parasitics from $parasitics"
 puts $output [join $columns \t]
