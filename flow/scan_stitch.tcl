@@ -164,27 +164,31 @@ dict for {name tree} $tree_of {
   if {$name in $seconds} continue
   dict lappend tree_members $tree $name
 }
-# Serpentine over vertical stripes, mirrored east-west or flipped north-south, so that the
-# next tree can start near where the last one ended.
+# Serpentine over vertical stripes within horizontal bands, mirrored east-west or flipped
+# north-south, so that the next tree can start near where the last one ended. Bands of
+# 25 um keep a stripe from running across a macro column or a region without the tree's
+# flops in one hop.
 proc scan_serpentine {names position units mirror flip} {
+  set sign [expr {$flip ? -1 : 1}]
   set xs [lmap name $names {lindex [dict get $position $name] 0}]
-  set ys [lmap name $names {lindex [dict get $position $name] 1}]
+  set ys [lmap name $names {expr {$sign * [lindex [dict get $position $name] 1]}}]
   set x_low [tcl::mathfunc::min {*}$xs]
   set x_high [tcl::mathfunc::max {*}$xs]
   set y_low [tcl::mathfunc::min {*}$ys]
   set y_high [tcl::mathfunc::max {*}$ys]
   set area [expr {max(1.0, double($x_high - $x_low)) * max(1.0, double($y_high - $y_low))}]
   set stripe_width [expr {max($units, int(sqrt(3.0 * $area / [llength $names])))}]
+  set band_height [expr {max($stripe_width, 25 * $units)}]
   set last_stripe [expr {($x_high - $x_low) / $stripe_width}]
   set keys {}
-  foreach name $names {
-    lassign [dict get $position $name] x y
+  foreach name $names x $xs y $ys {
+    set band [expr {($y - $y_low) / $band_height}]
     set stripe [expr {($x - $x_low) / $stripe_width}]
-    if {$mirror} { set stripe [expr {$last_stripe - $stripe}] }
-    if {$flip} { set y [expr {-$y}] }
-    lappend keys [list $stripe [expr {$stripe % 2 ? -$y : $y}] $name]
+    if {$mirror ^ ($band % 2)} { set stripe [expr {$last_stripe - $stripe}] }
+    lappend keys [list $band $stripe [expr {$stripe % 2 ? -$y : $y}] $name]
   }
-  return [lmap key [lsort -integer -index 0 [lsort -integer -index 1 $keys]] {lindex $key 2}]
+  set keys [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keys]]]
+  return [lmap key $keys {lindex $key 3}]
 }
 
 set tree_order {}
