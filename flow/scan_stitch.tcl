@@ -1,7 +1,3 @@
-# SCAN CHAINS
-# Eight chains stitched by placement. Flops are grouped by clock tree, each tree is walked in
-# a serpentine of vertical stripes, the trees are laid end to end, and the sequence is cut
-# into eight chains. A lockup latch stands wherever a chain passes from one tree to another.
 # Standalone, the database comes from SCAN_ODB and goes to SCAN_STITCHED_ODB.
 if {[info exists ::env(SCAN_ODB)] && [ord::get_db_block] eq "NULL"} {
   read_db $::env(SCAN_ODB)
@@ -156,9 +152,10 @@ dict for {base name} $by_base {
 set seconds [dict values $partner]
 
 # SERPENTINE ORDER
-# Stripes are as wide as sqrt(3 A / n) for n flops over a tree's box of area A, which
-# balances the hop along a stripe against the turns at its ends. Trees follow each other
-# from west to east by their mean position.
+# Each tree is walked on its own and the trees are laid end to end, west to east by their
+# mean position, so that the chains change tree only where one tree ends and the next
+# begins. Stripes are as wide as sqrt(3 A / n) for n flops over a tree's box of area A,
+# which balances the hop along a stripe against the turns at its ends.
 set tree_members [dict create]
 dict for {name tree} $tree_of {
   if {$name in $seconds} continue
@@ -272,17 +269,27 @@ for {set k 0} {$k < $chain_count} {incr k} {
 # SYNCHRONIZER MUXES
 # The asynchronous-reset flops have no scan twin, so a 2:1 selection in front of D takes the
 # chain while scan_en is 1. Its scan input is the mux's A1 pin.
-set scan_enable_net ""
-foreach inst $flops {
-  set net [[$inst findITerm SE] getNet]
-  if {$net ne "NULL"} {
-    set scan_enable_net $net
-    break
+# Each mux takes scan_en from the buffer net of the nearest scan flop.
+proc scan_nearest_enable {inst flops} {
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_distance ""
+  foreach flop $flops {
+    set net [[$flop findITerm SE] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
   }
+  if {$best eq "NULL"} {
+    utl::error FLW 716 "no scan enable net on the scan flops"
+  }
+  return $best
 }
-if {$scan_enable_net eq ""} {
-  utl::error FLW 716 "no scan enable net on the scan flops"
-}
+
 set mux_master [scan_master AO22x1_ASAP7_75t_R]
 set inverter_master [scan_master INVx1_ASAP7_75t_R]
 set scan_input_pin [dict create]
@@ -295,6 +302,7 @@ foreach inst $sync_flops {
   set inverter [odb::dbInst_create $block $inverter_master scan_sync_inv_$index]
   set enable_n [odb::dbNet_create $block scan_sync_enable_n_$index]
   set mux_out [odb::dbNet_create $block scan_sync_d_$index]
+  set scan_enable_net [scan_nearest_enable $inst $flops]
   [$inverter findITerm A] connect $scan_enable_net
   [$inverter findITerm Y] connect $enable_n
   [$mux findITerm A2] connect $scan_enable_net
