@@ -412,7 +412,14 @@ utl::info FLW 719 "[llength $flops] scan flops and [llength $sync_flops] synchro
 detailed_placement
 
 # CHAIN FILE
-set chains_file [expr {[info exists ::env(SCAN_CHAINS_FILE)] ? $::env(SCAN_CHAINS_FILE) : "build/flow/scan_chains.tsv"}]
+# The flow runs from its own folder, so the file goes under WORK_HOME there.
+if {[info exists ::env(SCAN_CHAINS_FILE)]} {
+  set chains_file $::env(SCAN_CHAINS_FILE)
+} elseif {[info exists ::env(WORK_HOME)]} {
+  set chains_file [file join $::env(WORK_HOME) scan_chains.tsv]
+} else {
+  set chains_file build/flow/scan_chains.tsv
+}
 file mkdir [file dirname $chains_file]
 set stream [open $chains_file w]
 puts $stream "# chain\tlength\tparity\tlockups\ttrees"
