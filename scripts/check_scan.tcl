@@ -105,7 +105,8 @@ proc clock_tree {inst} {
 }
 
 # Scan loads of a net, through buffers, hold buffers and inverters: a scan flop's SI, a
-# lockup latch's D, a synchronizer mux's A1, an output gate, or a scan output left ungated.
+# lockup latch's D, a synchronizer mux's data pin paired with scan_en, an output gate, or a
+# scan output left ungated. Repair may swap the mux's A pins or the gate's inputs.
 proc scan_loads {net parity} {
   set loads {}
   set pending [list [list $net $parity]]
@@ -131,7 +132,8 @@ proc scan_loads {net parity} {
         lappend loads [list flop $inst $parity]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend loads [list lockup $inst $parity]
-      } elseif {[string match AO22* $master] && $pin eq "A1"} {
+      } elseif {[string match AO22* $master] && $pin in {A1 A2} &&
+                [source_port [[$inst findITerm [expr {$pin eq "A1" ? "A2" : "A1"}]] getNet]] eq "scan_en"} {
         foreach load [[output_net $inst] getITerms] {
           if {[string match DFFASRHQN* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
             lappend loads [list sync [$load getInst] $parity]
@@ -211,13 +213,10 @@ if {[catch {
           set net [[$inst findITerm Q] getNet]
         }
         gate {
-          set other ""
-          foreach iterm [signal_pins $inst INPUT] {
-            if {[[$iterm getMTerm] getName] eq "B"} { set other [source_port [$iterm getNet]] }
-          }
+          set sources [lmap iterm [signal_pins $inst INPUT] {source_port [$iterm getNet]}]
           set ports [sink_ports [output_net $inst]]
-          if {$other ne "test_mode" || $ports ne [list "scan_out\[$k\]"]} {
-            lappend gate_faults "chain $k: gate [$inst getName] takes '$other', drives $ports"
+          if {"test_mode" ni $sources || $ports ne [list "scan_out\[$k\]"]} {
+            lappend gate_faults "chain $k: gate [$inst getName] takes ports '$sources', drives $ports"
           }
           set end "scan_out\[$k\]"
         }
@@ -271,7 +270,9 @@ if {[catch {
         if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
       }
       if {$driver eq "" || ![string match AO22* [[$driver getMaster] getName]] ||
-          [source_port [[$driver findITerm A2] getNet]] ne "scan_en"} { incr enable_faults }
+          "scan_en" ni [list [source_port [[$driver findITerm A1] getNet]] [source_port [[$driver findITerm A2] getNet]]]} {
+        incr enable_faults
+      }
     }
   }
   verdict scan_enable [expr {$enable_faults == 0}] "$enable_faults scan flops or synchronizer muxes not selected by scan_en"
