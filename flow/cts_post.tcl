@@ -1,14 +1,7 @@
-# DIVIDER GATES AT THE ROOT
-# The builder treats the divider gates as sinks of the clk_core tree, a whole tree deep.
-# They stand beside the clock mux at the die centre, so they are joined to the mux output,
-# and the divided trees start at the root as the clk_core tree does.
-set block [ord::get_db_block]
-set root_net [[[$block findInst u_clock_reset/u_core_mux/u_mux] findITerm Y] getNet]
-foreach gate [get_cells {u_clock_reset/u_div2_gate/u_icg u_clock_reset/u_div4_gate/u_icg}] {
-  set clock_pin [[$block findInst [get_full_name $gate]] findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $root_net
-}
+# CLOCK TREE BALANCE
+# Every bank gate and every registers' tree is padded to one insertion for all four trees
+# (flow/clock_tree.tcl).
+clock_tree_balance
 
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which the tree has just
