@@ -20,4 +20,6 @@ set_io_pin_constraint -region right:$east_low-$east_high \
 
 # CORE CLOCK
 # clk_core enters at mid-height of the west edge, facing the clock root at the die centre.
-place_pin -pin_name clk_core -layer M4 -location [list 0 $die_middle_y] -pin_size {0.024 0.096} -force_to_die_boundary
+# The pin is drawn along the horizontal M4 track, as the placer draws the other west pins;
+# drawn across it, the router found no access point (DRT-0074).
+place_pin -pin_name clk_core -layer M4 -location [list 0 $die_middle_y] -pin_size {0.084 0.024} -force_to_die_boundary
