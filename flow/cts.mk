@@ -4,7 +4,6 @@
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.tsv
 # The clock structure and the builder's options come from flow/clock_tree.tcl, which the
 # CTS hooks source and which sets CTS_ARGS for the builder.
 export HOLD_SLACK_MARGIN = 20

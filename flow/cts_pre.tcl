@@ -1,8 +1,3 @@
-# SCAN CHAINS
-# The chains are stitched before the tree, so that the lockup latches are sinks of their
-# launching trees.
-source $::env(FRL_ROOT)/flow/scan_stitch.tcl
-
 # CLOCK WIRES
 # The tree's wires are estimated on M5, where they are routed, not at the platform's
 # average of the lower layers.

@@ -3,6 +3,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_regions.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.tsv
 export PLACE_DENSITY   = 0.62
 # Inside the unit regions the placer diverged with cell inflation for routability and with
 # timing-driven resizing (see runs/place-2.rst). Timing is repaired after placement instead.

@@ -76,6 +76,11 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "an access starts on apb_psel and every answer is registered at or after the end of the setup phase, so the access phase needs no decode"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; transparent while the launching clock is low"
+
 # SCAN
 
 [[inserted]]
@@ -95,6 +100,23 @@ name = "xcheck_unreset_trigger"
 patch = "tests/faults/xcheck_unreset_trigger.patch"
 command = "bash scripts/xcheck.sh"
 says = "XCHECK FAIL"
+
+# The scan chain check and the shift simulation, each on a placed database with one scan
+# input cut from its chain.
+
+[[fault]]
+name = "scan_broken_chain"
+build = "env SCAN_ODB=build/flow/results/asap7/frl_decoder/base/3_place.odb openroad -exit -no_init tests/faults/scan_broken_chain.tcl"
+command = "env SCAN_ODB=build/flow/results/asap7/frl_decoder/base/3_place.odb openroad -exit -no_init scripts/check_scan.tcl"
+says = "FAIL chains"
+needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb", "build/flow/scan_chains.tsv"]
+
+[[fault]]
+name = "scan_shift_broken_chain"
+build = "env SCAN_ODB=build/flow/results/asap7/frl_decoder/base/3_place.odb openroad -exit -no_init tests/faults/scan_broken_chain.tcl"
+command = "env SCAN_ODB=build/flow/results/asap7/frl_decoder/base/3_place.odb bash scripts/scan_shift.sh"
+says = "SCAN FAIL"
+needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb", "build/flow/scan_chains.tsv"]
 
 # The flow and floorplan checks of CI, each seen to fail on a placed database or SDC made
 # wrong on purpose.
