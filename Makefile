@@ -3,9 +3,9 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function faults xcheck bench mutants coverage picture signoff clean
+.PHONY: all ci function faults xcheck bench mutants coverage picture signoff own-checks scan-check scan-shift clean
 
-all: function xcheck place early floorplan-check faults cts
+all: function xcheck place early floorplan-check scan-check faults signoff
 
 # FUNCTION
 
@@ -43,16 +43,68 @@ picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/layout.def openroad -exit -no_init scripts/write_def.tcl
 	PICTURE_DEF=build/picture/layout.def PICTURE_PNG=doc/layout.png klayout -zz -r scripts/layout_picture.py
 
+# SCAN
+# The chains are stitched at the end of placement, so both run on the placed database.
+
+scan-check:
+	SCAN_ODB=$(PLACED_ODB) openroad -exit -no_init scripts/check_scan.tcl
+
+scan-shift:
+	SCAN_ODB=$(PLACED_ODB) bash scripts/scan_shift.sh
+
 # CI
 
-ci: function xcheck place early floorplan-check faults
+ci: function xcheck place early floorplan-check scan-check faults
 
 # SIGN-OFF
+# The whole run of the command on the final database and GDS, then the project's own
+# checks of what the command does not measure. Either failing fails the target.
 
-# The flow ends at the clock tree for now, so the whole run has no routed database or GDS.
-signoff:
-	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "signoff: no routed database; routing, fill and GDS are not built yet"; exit 1; }
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
+signoff: views
+	@status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# On the final database with its extracted parasitics: the floorplan and cell targets, the
+# M7 reserve, the chains and a shift through them, the clock trees in both modes and at
+# both corners, the crossing report of the three related clocks, and the four-state reset
+# check. Sessions of two threads run side by side; every log must end in its verdicts.
+OWN_DIR  = build/own
+OWN_ODB  = $(FINAL_ODB)
+OWN_SPEF = $(FLOW_RESULTS)/6_final.spef
+
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@test -f $(OWN_ODB) || { echo "FAIL own-checks: no database $(OWN_ODB)"; exit 1; }
+	@FLOORPLAN_ODB=$(OWN_ODB) openroad -exit -no_init scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan.log 2>&1; echo $$? > $(OWN_DIR)/floorplan.status & \
+	CELLS_ODB=$(OWN_ODB) openroad -exit -no_init scripts/check_cells.tcl > $(OWN_DIR)/cells.log 2>&1; echo $$? > $(OWN_DIR)/cells.status & \
+	ROUTED_ODB=$(OWN_ODB) openroad -exit -no_init scripts/check_routed.tcl > $(OWN_DIR)/routed.log 2>&1; echo $$? > $(OWN_DIR)/routed.status & \
+	SCAN_ODB=$(OWN_ODB) openroad -exit -no_init scripts/check_scan.tcl > $(OWN_DIR)/scan.log 2>&1; echo $$? > $(OWN_DIR)/scan.status & \
+	SCAN_ODB=$(OWN_ODB) bash scripts/scan_shift.sh > $(OWN_DIR)/shift.log 2>&1; echo $$? > $(OWN_DIR)/shift.status & \
+	bash scripts/xcheck.sh > $(OWN_DIR)/xcheck.log 2>&1; echo $$? > $(OWN_DIR)/xcheck.status & \
+	wait
+	@for corner in slow fast; do \
+	  for mode in func shift; do \
+	    ( CLOCK_ODB=$(OWN_ODB) CLOCK_SPEF=$(OWN_SPEF) FLOW_CORNER=$$corner CLOCK_MODE=$$mode \
+	        openroad -exit -no_init -threads 2 scripts/clock_report.tcl > $(OWN_DIR)/clock_$${mode}_$$corner.log 2>&1; \
+	      echo $$? > $(OWN_DIR)/clock_$${mode}_$$corner.status ) & \
+	  done; \
+	  ( CLOCK_ODB=$(OWN_ODB) CLOCK_SPEF=$(OWN_SPEF) FLOW_CORNER=$$corner CROSSING_TSV=$(OWN_DIR)/crossing_$$corner.tsv \
+	      openroad -exit -no_init -threads 2 scripts/crossing_report.tcl > $(OWN_DIR)/crossing_$$corner.log 2>&1; \
+	    echo $$? > $(OWN_DIR)/crossing_$$corner.status ) & \
+	done; \
+	wait
+	@CROSSING_RST=$(OWN_DIR)/crossing_report.rst CROSSING_SLOW_TSV=$(OWN_DIR)/crossing_slow.tsv CROSSING_FAST_TSV=$(OWN_DIR)/crossing_fast.tsv \
+	  openroad -exit -no_init scripts/crossing_report.tcl > $(OWN_DIR)/crossing_merge.log 2>&1; echo $$? > $(OWN_DIR)/crossing_merge.status
+	@status=0; \
+	for log in $(OWN_DIR)/*.log; do \
+	  name=$$(basename $$log .log); \
+	  grep -hE "^(PASS|FAIL) |^(SCAN|XCHECK) (PASS|FAIL)" $$log || { echo "FAIL $$name: no verdict, see $$log"; status=1; }; \
+	  [ "$$(cat $(OWN_DIR)/$$name.status 2>/dev/null)" = 0 ] || { echo "FAIL $$name: exit status $$(cat $(OWN_DIR)/$$name.status 2>/dev/null), see $$log"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -38,8 +38,10 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
+  # Filler and decap cells close the rows after routing and are no part of the utilization.
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + $area}]
-  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+  if {[$master getType] eq "CORE_WELLTAP"} continue
   incr cell_count
   if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} { dict incr flavours $flavour }
 }
@@ -131,6 +133,7 @@ set halo [expr {round(1.0 * $units)}]
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
   set cell [$inst getBBox]
   foreach macro $macros {
     set box [$macro getBBox]
