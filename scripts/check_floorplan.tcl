@@ -240,9 +240,11 @@ verdict routing_layers [expr {$high == 0 && $wires_above == 0 && $wires_in_bands
     $high $wires_above [llength $bands_found] [expr {100 * $band_share}] $wires_in_bands $straps_in_bands]
 
 # FLOP TYPES
-# Every flop is SDFHx1, except the reset synchronizers' flops with asynchronous reset.
+# Every flop is SDFHx1, except the reset synchronizers' flops with asynchronous reset, and
+# the only latches are the chains' lockup latches.
 set scan 0
 set synchronizers 0
+set lockups 0
 set others {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -250,12 +252,14 @@ foreach inst [$block getInsts] {
     incr scan
   } elseif {[regexp {^DFFASRHQN} $master] && [string match u_clock_reset/*rst* [$inst getName]]} {
     incr synchronizers
+  } elseif {[regexp {^DLLx1_} $master] && [string match scan_lockup_* [$inst getName]]} {
+    incr lockups
   } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
     lappend others "[$inst getName]:$master"
   }
 }
 verdict flop_types [expr {![llength $others] && $synchronizers <= 4}] \
-  "$scan SDFHx1, $synchronizers reset synchronizer flops, [llength $others] others [lrange $others 0 4]"
+  "$scan SDFHx1, $synchronizers reset synchronizer flops, $lockups lockup latches, [llength $others] others [lrange $others 0 4]"
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures items"
