@@ -69,6 +69,8 @@ proc clock_tree_registers {mux} {
 set pclk_tree [clock_tree_registers u_clock_reset/u_pclk_mux]
 set core_tree [clock_tree_registers u_clock_reset/u_core_mux]
 # Functional paths from the pclk tree end on D inputs of the clk_core tree, unused in shift.
+# That every register takes SI while scan_en is 1 is held by the chain check
+# (scripts/check_scan.tcl, item scan_enable), and the shift simulation flushes every chain.
 set_false_path -hold -from $pclk_tree -to [get_pins -of_objects $core_tree -filter "lib_pin_name == D"]
 # Functional paths from the clk_core tree end on D inputs of the pclk tree, unused in shift.
 set_false_path -hold -from $core_tree -to [get_pins -of_objects $pclk_tree -filter "lib_pin_name == D"]
