@@ -65,7 +65,10 @@ proc clock_late_arrival {iterm} {
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[string match "*(clock prop)*" [$path tag]]} { set arrival [$path arrival] }
+    # With both corners loaded there is a tag for each; the latest is the slow corner's.
+    if {[string match "*(clock prop)*" [$path tag]] && ($arrival eq "" || [$path arrival] > $arrival)} {
+      set arrival [$path arrival]
+    }
   }
   $paths finish
   return $arrival
