@@ -1,6 +1,6 @@
 # deliberate test bug: one capture-drain register of the clk_core tree gets its clock through
-# a chain of twelve buffers, about 150 ps late at SS, so the clock report fails with
-# "FAIL spread/func/slow/clk_core".
+# a chain of twelve buffers, about 130 ps late at FF, so the clock report fails with
+# "FAIL spread/func/fast/clk_core".
 set odb_file [expr {[info exists ::env(FAULT_ODB)] ? $::env(FAULT_ODB) : "build/flow/results/asap7/frl_decoder/base/4_cts.odb"}]
 read_db $odb_file
 set db [ord::get_db]

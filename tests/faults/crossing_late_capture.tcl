@@ -1,6 +1,6 @@
 # deliberate test bug: one clk_div4 register that captures island data from clk_core gets
 # its clock through a chain of twelve buffers, so its skew passes 80 ps and the crossing
-# report fails with "FAIL crossing/slow/skew".
+# report fails with "FAIL crossing/fast/skew".
 set odb_file [expr {[info exists ::env(FAULT_ODB)] ? $::env(FAULT_ODB) : "build/flow/results/asap7/frl_decoder/base/4_cts.odb"}]
 read_db $odb_file
 set db [ord::get_db]
