@@ -54,7 +54,7 @@ scan-shift:
 
 # CI
 
-ci: function xcheck place early floorplan-check scan-check faults
+ci: function xcheck place early floorplan-check scan-check cts faults
 
 # SIGN-OFF
 # The whole run of the command on the final database and GDS, then the project's own
