@@ -68,8 +68,8 @@ signoff: views
 
 # OWN CHECKS
 # On the final database with its extracted parasitics: the floorplan and cell targets, the
-# M7 reserve, the chains and a shift through them, the clock trees in both modes and at
-# both corners, the crossing report of the three related clocks, and the four-state reset
+# M7 reserve, the chains and a shift through them, the clock trees in both modes at both
+# corners and at typical (where the clock slew limit is stated), the crossing report of the three related clocks, and the four-state reset
 # check. Sessions of two threads run side by side; every log must end in its verdicts.
 OWN_DIR  = build/own
 OWN_ODB  = $(FINAL_ODB)
@@ -85,12 +85,14 @@ own-checks:
 	SCAN_ODB=$(OWN_ODB) bash scripts/scan_shift.sh > $(OWN_DIR)/shift.log 2>&1; echo $$? > $(OWN_DIR)/shift.status & \
 	bash scripts/xcheck.sh > $(OWN_DIR)/xcheck.log 2>&1; echo $$? > $(OWN_DIR)/xcheck.status & \
 	wait
-	@for corner in slow fast; do \
+	@for corner in slow fast typical; do \
 	  for mode in func shift; do \
 	    ( CLOCK_ODB=$(OWN_ODB) CLOCK_SPEF=$(OWN_SPEF) FLOW_CORNER=$$corner CLOCK_MODE=$$mode \
 	        openroad -exit -no_init -threads 2 scripts/clock_report.tcl > $(OWN_DIR)/clock_$${mode}_$$corner.log 2>&1; \
 	      echo $$? > $(OWN_DIR)/clock_$${mode}_$$corner.status ) & \
 	  done; \
+	done; \
+	for corner in slow fast; do \
 	  ( CLOCK_ODB=$(OWN_ODB) CLOCK_SPEF=$(OWN_SPEF) FLOW_CORNER=$$corner CROSSING_TSV=$(OWN_DIR)/crossing_$$corner.tsv \
 	      openroad -exit -no_init -threads 2 scripts/crossing_report.tcl > $(OWN_DIR)/crossing_$$corner.log 2>&1; \
 	    echo $$? > $(OWN_DIR)/crossing_$$corner.status ) & \
