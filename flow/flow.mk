@@ -56,7 +56,7 @@ flow_hash = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/frl_decoder.sdc constraints/func.sdc flow/pins.tcl flow/scan_flops.tcl flow/macros.tcl flow/pdn.tcl flow/bands.tcl
 PLACE_INPUTS     = flow/place.mk flow/regions.tcl flow/release_regions.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl
-CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/frl_decoder.sdc constraints/func.sdc
+CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/hold_fast.tcl flow/frl_decoder.sdc constraints/func.sdc
 ROUTE_INPUTS     = flow/route.mk flow/route_pre.tcl flow/frl_decoder.sdc constraints/func.sdc
 
 SYNTH_HASH     = $(call flow_hash,$(SYNTH_INPUTS),$(RTL_FILES) $(FLOW_DONT_USE))
@@ -65,7 +65,7 @@ PLACE_HASH     = $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       = $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 ROUTE_HASH     = $(call flow_hash,$(ROUTE_INPUTS),$(CTS_HASH))
 
-.PHONY: flow-synth flow-floorplan flow-place place cts route final views flow-checks early floorplan-check flow-report flow-report-cts flow-hashes
+.PHONY: flow-synth flow-floorplan flow-place place cts hold-fast route final views flow-checks early floorplan-check flow-report flow-report-cts flow-hashes
 
 flow-synth: $(FAST_MACRO_LIBS)
 	@mkdir -p $(FLOW_STAMPS)
@@ -101,8 +101,13 @@ cts: flow-place
 	  echo "cts: inputs unchanged"; \
 	else \
 	  rm -f $(FLOW_STAMPS)/cts && \
-	  $(ORFS) clean_cts && $(ORFS) do-cts && echo $(CTS_HASH) > $(FLOW_STAMPS)/cts; \
+	  $(ORFS) clean_cts && $(ORFS) do-cts && $(MAKE) --no-print-directory hold-fast && echo $(CTS_HASH) > $(FLOW_STAMPS)/cts; \
 	fi
+
+# Hold again at the fast corner alone, on the tree stage's database (flow/hold_fast.tcl).
+hold-fast:
+	HOLD_ODB=$(CTS_ODB) HOLD_DONT_USE="$(FLOW_DONT_USE)" FLOW_CORNER=fast \
+	  openroad -exit -no_init -threads $(FLOW_CORES) flow/hold_fast.tcl 2>&1 | tee $(FLOW_LOGS)/4_2_hold_fast.log
 
 route: cts
 	@if [ "$$(cat $(FLOW_STAMPS)/route 2>/dev/null)" = "$(ROUTE_HASH)" ] && [ -f $(ROUTED_ODB) ]; then \

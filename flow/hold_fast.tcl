@@ -1,0 +1,34 @@
+# HOLD AT THE FAST CORNER
+# The tree stage repairs hold with both corners loaded, where a divided clock's latency mixes
+# them: crossings into clk_div4 read 20 ps clear at FF there and 28 ps short in a session of
+# the fast corner alone, which is how sign-off times them (runs/cts-7.rst). Hold is repaired
+# again here at the fast corner alone, on the tree stage's database.
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $::env(HOLD_ODB)
+set ::env(FRL_ROOT) [pwd]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+source flow/frl_decoder.sdc
+estimate_parasitics -placement
+
+set_dont_use $::env(HOLD_DONT_USE)
+repair_timing -hold -hold_margin 15 -verbose
+
+# LEGALIZATION
+# The clock script swaps the root muxes and divider gates for larger cells where the region
+# step had fixed them at the die centre, so they may overlap their neighbours. The root
+# cells are released for this legalization and fixed again after it.
+set block [ord::get_db_block]
+set released {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match u_clock_reset/* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    lappend released $inst
+  }
+}
+detailed_placement
+foreach inst $released { $inst setPlacementStatus FIRM }
+check_placement
+write_db $::env(HOLD_ODB)
