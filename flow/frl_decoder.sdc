@@ -7,3 +7,8 @@ source $::env(FRL_ROOT)/constraints/func.sdc
 # them (10 ns of scan_clk less the 2 ns port budget), not to a clk_core period.
 set_input_delay 0 -clock clk_core [get_ports {test_mode scan_en}]
 set_max_delay 8000 -from [get_ports {test_mode scan_en}]
+
+# The chains end on scan_out through a gate that test_mode opens, so with test_mode free
+# the last flop of each chain drives its port. Those paths get the same budget.
+set_output_delay 0 -clock clk_core [get_ports {scan_out[*]}]
+set_max_delay 8000 -to [get_ports {scan_out[*]}]
