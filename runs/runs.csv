@@ -10,3 +10,5 @@ cts-2,7caad80*,4_cts (stopped),flow,slow,-231.4,,,,,,
 cts-3,7caad80*,4_cts (stopped),flow,fast,,,-949.7,,,,
 cts-4,bfdb1a8,4_cts,func,slow,-354.5,-44176.7,-386.6,,,,
 cts-5,6a26733,4_cts,func,slow,-75.9,-699.2,-79.8,,,,
+cts-6,b06ce30,4_cts (tree only),func,slow,,,,,,,
+cts-7,19f2c91,4_cts,func,slow,-42.3,-515.2,-2.4,,,9285.4,61479
