@@ -273,3 +273,11 @@ skew at crossing flops (offset plus half of each spread)  65 ps   80 ps
 ======================================================  ========  ========================
 
 All trees, pclk's included, share one insertion target, so that the crossing flops and the single scan_clk domain of shift mode both stay within the skew limit.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit 72495aa, its last change, after the first full pass through
+routing and sign-off called for no change to it. From here on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message, and an ECO of the
+frozen design is a script on its database with any RTL change as a patch under eco/.
