@@ -20,7 +20,9 @@ set ::clock_tree_args {-sink_clustering_enable -repair_clock_nets -no_insertion_
 proc clock_buffer {master name input_net loads x y {status PLACED}} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output_net [odb::dbNet_create $block $name]
+  # The net takes its own name: a netlist in which a cell and a net share one name does not
+  # read back into Yosys.
+  set output_net [odb::dbNet_create $block ${name}_clock]
   $output_net setSigType CLOCK
   foreach load $loads {
     $load disconnect
@@ -147,8 +149,9 @@ proc clock_tree_prepare {} {
           [[$gate_buffer findITerm Y] getNet] $loads $x $y]
       }
     }
-    lappend root_buffers [clock_buffer $clock_root_buffer ${clock}_registers $root_net $registers $x $y]
-    lappend built_nets ${clock}_registers
+    set registers_buffer [clock_buffer $clock_root_buffer ${clock}_registers $root_net $registers $x $y]
+    lappend root_buffers $registers_buffer
+    lappend built_nets [[[$registers_buffer findITerm Y] getNet] getName]
     utl::info FLW 82 "$clock: [llength [concat {*}[dict values $gates]]] bank gates in [dict size $gates] groups, [llength $registers] registers and macros"
   }
 
