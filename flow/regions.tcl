@@ -71,15 +71,37 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# CLOCK AND RESET REGISTERS
+# The phase counter, the divider toggles and the reset synchronizers of clock_reset join the
+# region that holds the die centre, beside the clock root. Left free, the placer drew some
+# of them to the die's edges, 110 um from their tree, where their clock pins missed the
+# slew limit (runs/cts-7.rst).
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set centre_group ""
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    if {[$box xMin] <= $centre_x && $centre_x <= [$box xMax] && [$box yMin] <= $centre_y && $centre_y <= [$box yMax]} {
+      set centre_group [lindex [$region getGroups] 0]
+    }
+  }
+}
+if {$centre_group eq ""} {
+  utl::error FLW 23 "no region holds the die centre"
+}
+foreach inst [$block getInsts] {
+  if {![string match u_clock_reset/* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+  if {![[$inst getMaster] isSequential]} continue
+  $centre_group addInst $inst
+}
+
 # CLOCK ROOT
 # The clock muxes and the two divider gates stand at the die centre, where the trees start.
 set root_cells {}
 foreach pattern {u_clock_reset/u_core_mux/* u_clock_reset/u_pclk_mux/* u_clock_reset/u_div2_gate/* u_clock_reset/u_div4_gate/*} {
   foreach cell [get_cells $pattern] { lappend root_cells [$block findInst [get_full_name $cell]] }
 }
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set row ""
 foreach candidate [$block getRows] {
   set row_box [$candidate getBBox]
