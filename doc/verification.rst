@@ -214,3 +214,29 @@ The sign-off command builds the bench and runs all ten runs::
 All ten runs pass on the current RTL. Together they take about 1.8 s of simulation, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
 
     signoff run signoff/frl_decoder.toml --only mutants --out build/tb/mutants
+
+Scan
+====
+
+The bench never applies ``test_mode``, so scan shift is checked on the netlist by two
+scripts of the project, both on the placed database, where the chains are stitched:
+
+- scripts/check_scan.tcl traces each chain by connectivity from ``scan_in[k]`` to
+  ``scan_out[k]`` and checks that there are eight, that every scan flop and reset
+  synchronizer flop stands on exactly one, that the lengths differ by at most one, that
+  a lockup latch stands at every change of clock tree, that no chain ends on a
+  synchronizer's first stage, that every scan flop and synchronizer mux is selected by
+  ``scan_en``, and that each ``scan_out`` is gated by ``test_mode``. It also holds the
+  chain description written by the stitching script to what it traces.
+- scripts/scan_shift.sh writes the netlist of the shift logic (what can reach a scan
+  input, scan enable, clock, reset or scan output; the rest is cut and floats to X) and
+  simulates it in Icarus, four-state, with the kit's cell models given 10 ps of clock to
+  output. With ``test_mode`` and ``scan_en`` at 1 it shifts a pseudo-random sequence,
+  twice the longest chain plus 64 bits, through all eight chains at once, and compares
+  each ``scan_out`` with its ``scan_in`` delayed by the chain's length and inverted by its
+  parity. It ends with ``SCAN PASS`` or ``SCAN FAIL``; an X at a scan output after the
+  chains are flushed fails it.
+
+The fault tests/faults/scan_broken_chain.tcl ties one flop's scan input back to its own
+output in a copy of the database, and both scripts fail on it. Neither script checks
+capture, or a shift at speed: the shift timing is sign-off's shift mode.
