@@ -12,3 +12,5 @@ cts-4,bfdb1a8,4_cts,func,slow,-354.5,-44176.7,-386.6,,,,
 cts-5,6a26733,4_cts,func,slow,-75.9,-699.2,-79.8,,,,
 cts-6,b06ce30,4_cts (tree only),func,slow,,,,,,,
 cts-7,19f2c91,4_cts,func,slow,-42.3,-515.2,-2.4,,,9285.4,61479
+cts-8,82972f3,4_cts,func,slow,-7.2,-13.4,14.2,,,9302.4,61511
+route-1,82972f3,5_1_grt (detailed route stopped),func,slow,,,,0,18207,,
