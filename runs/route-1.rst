@@ -71,14 +71,22 @@ stage took 22 min 48 s on 8 threads.
 Detailed routing
 ----------------
 
-Detailed routing did not finish in this pass. On 8 threads, the first iteration took
-40 minutes and ended with 18,207 violations (``Completing 100% with 18207 violations``),
-and the second stood at 40% with 19,878 after 22 minutes, while a CI run shared the
-machine for the first half hour. No DRC report was written before the run was stopped, so
-where the violations lie was not read. M3, the first vertical layer above the pins,
-carries 60% of its capacity, and pin access at the dense pattern banks is the first
-suspect. The next pass should read the violation report of an early iteration, set the
-global-route layer adjustments from it, and run with more threads.
+Detailed routing did not finish in this pass. On 8 threads, with a CI run sharing the
+machine for most of the time, the router's iterations went:
+
+=========  =============  ==========================================
+iteration  time           violations at its end
+=========  =============  ==========================================
+0          40 min         18,207
+1          47 min         4,071
+2          over 16 min    4,101 at 40%, when the session ended
+=========  =============  ==========================================
+
+No DRC report was written before the run stopped, so where the violations lie was not
+read. M3, the first vertical layer above the pins, carries 60% of its capacity, and pin
+access at the dense pattern banks is the first suspect. The next pass should read the
+violation report of an early iteration, set the global-route layer adjustments from it,
+and run the router alone on the machine with more threads.
 
 So there is no routed database, no GDS and no whole sign-off run from this pass; the
 checks that need them are listed in signoff/pending.

@@ -8,7 +8,7 @@ The block after placement and the clock tree (route-1, flow commit 82972f3): cel
 
 ## Status
 
-Not signed off. The RTL is frozen (doc/specification.rst, RTL freeze). The first full pass (runs/route-1.rst) has eight stitched scan chains, the project's own clock tree, hold repaired at the fast corner alone and a global route with no overflow, but detailed routing did not finish in it: there is no routed database, no GDS and no whole sign-off run on a routed block yet. The checks that need them stand in signoff/pending. Figures come from the runs named in the last column: the bench, coverage and mutant runs on RTL commit 72495aa, the early sign-off and CI checks on the placed database, and cts-8 and route-1 on flow commit 82972f3.
+Not signed off. The RTL is frozen (doc/specification.rst, RTL freeze). The first full pass (runs/route-1.rst) has eight stitched scan chains, the project's own clock tree, hold repaired at the fast corner alone and a global route with no overflow, but detailed routing did not finish in it: there is no routed database, no GDS and no whole sign-off run on a routed block yet. A whole sign-off run on this state (`signoff run signoff/frl_decoder.toml`) ends SIGNOFF OPEN: lock, design, bench, coverage, mutants, size, goals and faults (12 of 12) pass, and every check that needs the routed database stands in signoff/pending. Figures come from the runs named in the last column: the bench, coverage and mutant runs on RTL commit 72495aa, the early sign-off and CI checks on the placed database, and cts-8 and route-1 on flow commit 82972f3.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
