@@ -72,14 +72,15 @@ Detailed routing
 ----------------
 
 Detailed routing did not finish in this pass. On 8 threads, with a CI run sharing the
-machine for most of the time, the router's iterations went:
+machine for most of the time, the router's iterations went as below. The run was stopped
+in the third iteration to leave the machine to the CI run of the landing.
 
 =========  =============  ==========================================
 iteration  time           violations at its end
 =========  =============  ==========================================
 0          40 min         18,207
 1          47 min         4,071
-2          over 16 min    4,101 at 40%, when the session ended
+2          over 24 min    3,762 at 60%, when the run was stopped
 =========  =============  ==========================================
 
 No DRC report was written before the run stopped, so where the violations lie was not
