@@ -15,7 +15,8 @@ R1    A packet written at clk_div4 edge E is read by the drain    serious   Both
       slot content is shipped; a freed slot can be written while            either way round.                                               from full.
       its last read is still in the macro.
 R2    300 ps and 350 ps insertion targets give 100 ps of skew     serious   One insertion target (320 ps) for every tree, pclk's included,  Own skew script at both corners in both modes, and the
-      at the crossing flops and in the scan_clk domain.                     a matched delay on the clk_core branch, 65 ps skew budget.      crossing report (clock-tree stage, not yet run).
+      at the crossing flops and in the scan_clk domain.                     a matched delay on the clk_core branch, 65 ps skew budget.      crossing report: at most 28.2 ps at the crossing flops on
+                                                                                                                                       the clock-tree database (runs/route-1.rst); routed: open.
 R3    A video word completed at t is overwritten at t+1 before    serious   clk_core holding register with a toggle flag; the clk_div2      Assertion in ``video_packer``; bench run ``buffers``
       the next clk_div2 edge takes it.                                      word register takes each held word exactly once.                with gaps of 0 to 3 cycles between video groups.
 R4    With 16 characters of lane skew, a count from the first     serious   The latency counts from the packet's last-arriving character.   Bench run ``latency``, random skew, last character on
@@ -24,12 +25,13 @@ R5    A toggle handshake is left out of step by a reset of one    serious   Four
       side: an access is lost, repeated or hangs.                           reset flag that ends accesses with PSLVERR, holding
                                                                             registers that load only when idle.
 R6    Shift mode leaves about 220 ports without delays and the    serious   Shift SDC gives every data port 2 ns; functional paths          ``signoff run --early`` in both modes in CI; a whole
-      pclk-to-clk_core hold paths unrepaired.                               between the pclk and clk_core trees are cut for hold in shift   sign-off run in shift mode (not yet run).
-                                                                            mode only; the flow repairs with ``test_mode`` and
+      pclk-to-clk_core hold paths unrepaired.                               between the pclk and clk_core trees are cut for hold in shift   sign-off run in shift mode (made, but open for want of a
+                                                                            mode only; the flow repairs with ``test_mode`` and         routed database; runs/route-1.rst).
                                                                             ``scan_en`` free.
-R7    ``trig_phase`` taken from the phase counter repeats after   serious   ``trig_phase`` bits from toggle registers on the divided        Bench run ``divider_phase`` on the RTL (netlists not
-      every release by construction, so a wrong gate decode                 clocks, registered on clk_core; an assertion holds the gate     yet run); the fault tests/faults/divider_decode.patch
-      passes.                                                               enables to the counter.                                         moves the clk_div4 decode and must fail the bench.
+R7    ``trig_phase`` taken from the phase counter repeats after   serious   ``trig_phase`` bits from toggle registers on the divided        Bench run ``divider_phase`` on the RTL, and on the
+      every release by construction, so a wrong gate decode                 clocks, registered on clk_core; an assertion holds the gate     synthesized and stitched placed netlists (gatesim); the
+      passes.                                                               enables to the counter.                                         fault tests/faults/divider_decode.patch moves the
+                                                                                                                                            clk_div4 decode and must fail the bench.
 R8    The middle band is given 88% local density.                 serious   Regions sized from the first synthesis to at most 60%;          CI floorplan check reports and bounds each region's
                                                                             the outline grows if ``TRIG_PATTERNS`` exceeds 8.               density.
 R9    An APB access in the first pclk cycle after ``presetn``     minor     ``apb_pready`` and ``apb_pslverr`` reset to 0; the bridge       Bench runs ``reset_apb`` and ``reset_core`` (an access
