@@ -221,17 +221,40 @@ foreach net [$block getNets] {
     }
   }
 }
+# Shapes of a signal net's wire, each as {is_via layers xmin xmax}: a segment has its
+# layer, a via its bottom and top layers.
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list 1 [list [$via getBottomLayer] [$via getTopLayer]] [$shape xMin] [$shape xMax]]
+      } else {
+        lappend shapes [list 0 [list [$shape getTechLayer]] [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  return $shapes
+}
 set wires_above 0
 set wires_in_bands 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set level [[$shape getTechLayer] getRoutingLevel]
+  foreach shape [wire_shapes $wire] {
+    lassign $shape is_via layers xmin xmax
+    if {$is_via} continue
+    set level [[lindex $layers 0] getRoutingLevel]
     if {$level > $top_level} { incr wires_above }
-    if {$level == $top_level && [crosses_band [$shape xMin] [$shape xMax] $bands_found]} { incr wires_in_bands }
+    if {$level == $top_level && [crosses_band $xmin $xmax $bands_found]} { incr wires_in_bands }
   }
 }
 verdict routing_layers [expr {$high == 0 && $wires_above == 0 && $wires_in_bands == 0 && $straps_in_bands == 0 &&
@@ -252,14 +275,14 @@ foreach inst [$block getInsts] {
     incr scan
   } elseif {[regexp {^DFFASRHQN} $master] && [string match u_clock_reset/*rst* [$inst getName]]} {
     incr synchronizers
-  } elseif {[regexp {^DLLx1_} $master] && [string match scan_lockup_* [$inst getName]]} {
+  } elseif {[regexp {^DLLx[0-9]+_} $master] && [string match scan_lockup_* [$inst getName]]} {
     incr lockups
   } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
     lappend others "[$inst getName]:$master"
   }
 }
 verdict flop_types [expr {![llength $others] && $synchronizers <= 4}] \
-  "$scan SDFHx1, $synchronizers reset synchronizer flops, $lockups lockup latches, [llength $others] others [lrange $others 0 4]"
+  "$scan SDFHx1, $synchronizers reset synchronizer flops, $lockups lockup latches (DLL of any drive), [llength $others] others [lrange $others 0 4]"
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures items"

@@ -73,6 +73,28 @@ proc via_layers {shape} {
   if {$via eq "NULL"} { return {} }
   return [list [$via getBottomLayer] [$via getTopLayer]]
 }
+# Shapes of a signal net's wire, each as {is_via layers xmin xmax}: a segment has its
+# layer, a via its bottom and top layers.
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list 1 [list [$via getBottomLayer] [$via getTopLayer]] [$shape xMin] [$shape xMax]]
+      } else {
+        lappend shapes [list 0 [list [$shape getTechLayer]] [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  return $shapes
+}
 set wire_nets {}
 set wire_shapes 0
 set routed_nets 0
@@ -82,13 +104,10 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   incr routed_nets
   set hits 0
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      if {$m7 ni [via_layers $shape]} continue
-    } elseif {[$shape getTechLayer] ne $m7} {
-      continue
-    }
-    if {[in_band [$shape xMin] [$shape xMax]]} { incr hits }
+  foreach shape [wire_shapes $wire] {
+    lassign $shape is_via layers xmin xmax
+    if {$m7 ni $layers} continue
+    if {[in_band $xmin $xmax]} { incr hits }
   }
   if {$hits} {
     incr wire_shapes $hits
