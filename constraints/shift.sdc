@@ -54,7 +54,10 @@ proc clock_tree_registers {mux} {
   while {[llength $pending]} {
     set pin [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    # The tree builder's dummy loads (clkload*) leave their outputs unconnected.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
       if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
         lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
