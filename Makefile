@@ -34,14 +34,17 @@ coverage:
 -include flow/flow.mk
 
 # LAYOUT PICTURE
-# doc/layout.png is made by this rule from the placed database (or PICTURE_ODB).
+# doc/layout.png is made by this rule from the placed database (or PICTURE_ODB); with
+# PICTURE_ROUTING=1 the signal routing is drawn as well.
 
 PICTURE_ODB ?= $(PLACED_ODB)
+PICTURE_PNG ?= doc/layout.png
+PICTURE_ROUTING ?= 0
 
 picture:
 	mkdir -p build/picture
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/layout.def openroad -exit -no_init scripts/write_def.tcl
-	PICTURE_DEF=build/picture/layout.def PICTURE_PNG=doc/layout.png klayout -zz -r scripts/layout_picture.py
+	PICTURE_DEF=build/picture/layout.def PICTURE_PNG=$(PICTURE_PNG) PICTURE_ROUTING=$(PICTURE_ROUTING) klayout -zz -r scripts/layout_picture.py
 
 # SCAN
 # The chains are stitched at the end of placement, so both run on the placed database.
@@ -57,7 +60,7 @@ scan-shift:
 ci: function xcheck place early floorplan-check scan-check cts faults
 
 # SIGN-OFF
-# The whole run of the command on the final database and GDS, then the project's own
+# The whole run of the command on the ECO stage's final database and GDS, then the project's own
 # checks of what the command does not measure. Either failing fails the target.
 
 signoff: views
@@ -67,16 +70,16 @@ signoff: views
 	exit $$status
 
 # OWN CHECKS
-# On the final database with its extracted parasitics: the floorplan and cell targets, the
+# On the final database of the ECO stage with its extracted parasitics: the floorplan and cell targets, the
 # M7 reserve, the chains and a shift through them, the clock trees in both modes at both
 # corners and at typical (where the clock slew limit is stated), the crossing report of the three related clocks, and the four-state reset
 # check. Sessions of two threads run side by side; every log must end in its verdicts.
 OWN_DIR  = build/own
-OWN_ODB  = $(FINAL_ODB)
-OWN_SPEF = $(FLOW_RESULTS)/6_final.spef
+OWN_ODB  = $(ECO_ODB)
+OWN_SPEF = $(ECO_SPEF)
 
 own-checks:
-	@mkdir -p $(OWN_DIR)
+	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR)
 	@test -f $(OWN_ODB) || { echo "FAIL own-checks: no database $(OWN_ODB)"; exit 1; }
 	@FLOORPLAN_ODB=$(OWN_ODB) openroad -exit -no_init scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan.log 2>&1; echo $$? > $(OWN_DIR)/floorplan.status & \
 	CELLS_ODB=$(OWN_ODB) openroad -exit -no_init scripts/check_cells.tcl > $(OWN_DIR)/cells.log 2>&1; echo $$? > $(OWN_DIR)/cells.status & \

@@ -18,6 +18,9 @@ lefdef.lef_files = (
 )
 lefdef.macro_resolution_mode = 1
 lefdef.produce_cell_outlines = True
+# Supply wires get their own layers (M7.SPNET), apart from signal routing.
+lefdef.special_routing_suffix = ".SPNET"
+lefdef.special_routing_datatype = 10
 
 view = pya.LayoutView()
 view.load_layout(source, options, True)
@@ -31,9 +34,19 @@ style = {
     "LVTN.OBS": ("#1f77b4", 1),
     "RVTN.OBS": ("#2ca02c", 1),
     "M4.OBS": ("#7f7f7f", 0),
-    "M7": ("#ff9900", 0),
+    "M7.SPNET": ("#ff9900", 0),
     "M7.BLK": ("#ffcc00", 5),
 }
+# With PICTURE_ROUTING=1 the signal routing of M2 to M7 is drawn too, in light stipples.
+if os.environ.get("PICTURE_ROUTING", "0") == "1":
+    style.update({
+        "M2": ("#c7c7c7", 1),
+        "M3": ("#aec7e8", 1),
+        "M4": ("#98df8a", 1),
+        "M5": ("#ffbb78", 1),
+        "M6": ("#c5b0d5", 1),
+        "M7": ("#8c564b", 1),
+    })
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
