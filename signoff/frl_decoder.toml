@@ -1,5 +1,7 @@
 include = "signoff/frl_decoder.limits.toml"
 design = "design.json"
+# The routed block has about 65,000 cells: every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/frl_decoder/base/1_2_yosys.v"
