@@ -12,3 +12,12 @@ set_max_delay 8000 -from [get_ports {test_mode scan_en}]
 # the last flop of each chain drives its port. Those paths get the same budget.
 set_output_delay 0 -clock clk_core [get_ports {scan_out[*]}]
 set_max_delay 8000 -to [get_ports {scan_out[*]}]
+
+# The scan inputs are held at 0 in function. In the flow they are timed against clk_core,
+# whose tree carries scan_clk in shift, from the mean clock arrival with no outside delay at
+# least (as scan shift times them), so that the paths from them to the first flop of each
+# chain get hold repair too. Their setup gets the shift budget of the test ports.
+unset_case_analysis [get_ports {scan_in[*]}]
+set scan_outside [at_mean_arrival clk_core]
+set_input_delay {*}$scan_outside 0 [get_ports {scan_in[*]}]
+set_max_delay 8000 -from [get_ports {scan_in[*]}]
