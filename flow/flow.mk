@@ -65,7 +65,7 @@ PLACE_HASH     = $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       = $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 ROUTE_HASH     = $(call flow_hash,$(ROUTE_INPUTS),$(CTS_HASH))
 
-.PHONY: flow-synth flow-floorplan flow-place place cts hold-fast route final views flow-checks early floorplan-check flow-report flow-report-cts flow-hashes
+.PHONY: flow-synth flow-floorplan flow-place place cts hold-fast route final eco views flow-checks early floorplan-check flow-report flow-report-cts flow-hashes
 
 flow-synth: $(FAST_MACRO_LIBS)
 	@mkdir -p $(FLOW_STAMPS)
@@ -124,6 +124,33 @@ final: route
 	else \
 	  rm -f $(FLOW_STAMPS)/final $(FINAL_ODB) $(FINAL_GDS) && \
 	  $(ORFS) do-finish && $(ORFS) do-gds && echo $(ROUTE_HASH) > $(FLOW_STAMPS)/final; \
+	fi
+
+# ECO
+# The routed block repaired on its extracted parasitics (flow/eco.tcl): an edit pass at the
+# slow corner, one at the fast corner and a routing pass, then finished and streamed again
+# as the flow variant eco.
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/frl_decoder/eco
+ECO_LOGS    = $(FLOW_BUILD)/logs/asap7/frl_decoder/eco
+ECO_ODB     = $(ECO_RESULTS)/6_final.odb
+ECO_GDS     = $(ECO_RESULTS)/6_final.gds
+ECO_SPEF    = $(ECO_RESULTS)/6_final.spef
+ECO_INPUTS  = flow/eco.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
+ECO_HASH    = $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH))
+
+eco: final
+	@if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$(ECO_HASH)" ] && [ -f $(ECO_ODB) ] && [ -f $(ECO_GDS) ]; then \
+	  echo "eco: inputs unchanged"; \
+	else \
+	  rm -rf $(FLOW_STAMPS)/eco $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
+	  ECO_PASS=setup ECO_ODB=$(FINAL_ODB) ECO_OUT=$(ECO_RESULTS)/5_3_eco_setup.odb ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	    openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_setup.log && \
+	  ECO_PASS=hold ECO_ODB=$(ECO_RESULTS)/5_3_eco_setup.odb ECO_OUT=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	    openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_hold.log && \
+	  ECO_PASS=route ECO_ODB=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	    openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_route.log && \
+	  test -f $(ECO_RESULTS)/5_route.odb && \
+	  $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds && echo $(ECO_HASH) > $(FLOW_STAMPS)/eco; \
 	fi
 
 # CI CHECKS
