@@ -14,3 +14,9 @@ cts-6,b06ce30,4_cts (tree only),func,slow,,,,,,,
 cts-7,19f2c91,4_cts,func,slow,-42.3,-515.2,-2.4,,,9285.4,61479
 cts-8,82972f3,4_cts,func,slow,-7.2,-13.4,14.2,,,9302.4,61511
 route-1,82972f3,5_1_grt (detailed route stopped),func,slow,,,,0,18207,,
+route-2,82972f3,6_final (sign-off),func,SS,-56.3,-424.3,14.1,0,0,9317.8,61705
+route-2,82972f3,6_final (sign-off),func,TT,98.7,0.0,2.2,0,0,9317.8,61705
+route-2,82972f3,6_final (sign-off),func,FF,162.6,0.0,-3.8,0,0,9317.8,61705
+route-2,82972f3,6_final (sign-off),shift,SS,4477.2,0.0,-70.1,0,0,9317.8,61705
+route-2,82972f3,6_final (sign-off),shift,TT,4529.5,0.0,-56.6,0,0,9317.8,61705
+route-2,82972f3,6_final (sign-off),shift,FF,4560.4,0.0,-47.7,0,0,9317.8,61705
