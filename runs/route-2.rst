@@ -122,6 +122,14 @@ clk_div4 to clk_core  389        141.6     467.6     83.0     41.1     25.9     
 Nothing crosses between clk_div2 and clk_div4; every crossing meets setup and hold at both
 corners with skew under 32 ps.
 
+Hand-off views
+--------------
+
+flow/views.tcl on the same database, one corner a session (the commands of ``make views``,
+run by hand for the reason above): GDS, abstract LEF (3.1 MB, bands open), netlist, SPEF,
+both SDCs and a timing model for each corner (frl_decoder_slow.lib and
+frl_decoder_fast.lib), under build/views/. Both sessions ended without an error.
+
 Next
 ----
 
