@@ -16,7 +16,8 @@ R1    A packet written at clk_div4 edge E is read by the drain    serious   Both
       its last read is still in the macro.
 R2    300 ps and 350 ps insertion targets give 100 ps of skew     serious   One insertion target (320 ps) for every tree, pclk's included,  Own skew script at both corners in both modes, and the
       at the crossing flops and in the scan_clk domain.                     a matched delay on the clk_core branch, 65 ps skew budget.      crossing report: at most 28.2 ps at the crossing flops on
-                                                                                                                                       the clock-tree database (runs/route-1.rst); routed: open.
+                                                                                                                                            the clock-tree database (runs/route-1.rst), 31.3 ps routed
+                                                                                                                                            (runs/route-2.rst).
 R3    A video word completed at t is overwritten at t+1 before    serious   clk_core holding register with a toggle flag; the clk_div2      Assertion in ``video_packer``; bench run ``buffers``
       the next clk_div2 edge takes it.                                      word register takes each held word exactly once.                with gaps of 0 to 3 cycles between video groups.
 R4    With 16 characters of lane skew, a count from the first     serious   The latency counts from the packet's last-arriving character.   Bench run ``latency``, random skew, last character on
@@ -25,9 +26,9 @@ R5    A toggle handshake is left out of step by a reset of one    serious   Four
       side: an access is lost, repeated or hangs.                           reset flag that ends accesses with PSLVERR, holding
                                                                             registers that load only when idle.
 R6    Shift mode leaves about 220 ports without delays and the    serious   Shift SDC gives every data port 2 ns; functional paths          ``signoff run --early`` in both modes in CI; a whole
-      pclk-to-clk_core hold paths unrepaired.                               between the pclk and clk_core trees are cut for hold in shift   sign-off run in shift mode (made, but open for want of a
-                                                                            mode only; the flow repairs with ``test_mode`` and         routed database; runs/route-1.rst).
-                                                                            ``scan_en`` free.
+      pclk-to-clk_core hold paths unrepaired.                               between the pclk and clk_core trees are cut for hold in shift   sign-off run in shift mode on the routed block
+                                                                            mode only; the flow repairs with ``test_mode`` and              (runs/route-2.rst): setup passes; hold misses from the scan
+                                                                            ``scan_en`` free.                                               inputs, which the flow did not time (now it does).
 R7    ``trig_phase`` taken from the phase counter repeats after   serious   ``trig_phase`` bits from toggle registers on the divided        Bench run ``divider_phase`` on the RTL, and on the
       every release by construction, so a wrong gate decode                 clocks, registered on clk_core; an assertion holds the gate     synthesized and stitched placed netlists (gatesim); the
       passes.                                                               enables to the counter.                                         fault tests/faults/divider_decode.patch moves the
@@ -42,7 +43,7 @@ R10   A core reset with a packet half presented on the capture    minor     ``rs
 R11   A 496-bit pattern rewritten under traffic is matched half   minor     Per-pattern enable; value and mask written only while it is     Bench run ``trigger``.
       old, half new.                                                        0; the sequencer restarts on every enable change.
 R12   The east outputs cannot cross the packet column on M5,      minor     Crossing on M6 and a strap-free strip east of the column.       CI floorplan check of pin sides and layers; the routed
-      which is vertical.                                                                                                                    run (not yet run).
+      which is vertical.                                                                                                                    run route-2: 0 router violations, no opens.
 ====  ==========================================================  ========  ==============================================================  =========================================================
 
 Second reading

@@ -62,16 +62,16 @@ faults (12 of 12) passed. The figures went to runs/signoff.csv (written by the c
 
 Slack of the routed block (sign-off, ps):
 
-=====  ======  ========  ===========================================  ==========  ==========================================
-mode   corner  setup     worst setup path                             hold        worst hold path
-=====  ======  ========  ===========================================  ==========  ==========================================
-func   SS      -56.3     reg_addr[3] to u_trigger/pattern_word[0][13]  +14.1       u_framer/map[26] to payload_data[26]/SI
-func   TT      +122.9    cap_tready to cap_tdata[28]                   +2.2        same
-func   FF      +190.4    cap_tready to cap_tdata[28]                   -3.8        same
-shift  SS      +4,477    scan_lockup_7_0 to hold_wdata[22]/SI          -70.1       scan_in[0] to the first flop of chain 0
-shift  TT      +4,530    same                                          -56.6       same
-shift  FF      +4,560    same                                          -47.7       same
-=====  ======  ========  ===========================================  ==========  ==========================================
+=====  ======  ========  ==============================================  ======  =========================================
+mode   corner  setup     worst setup path                                hold    worst hold path
+=====  ======  ========  ==============================================  ======  =========================================
+func   SS      -56.3     reg_addr[3] to u_trigger/pattern_word[0][13]    +14.1   u_framer/map[26] to payload_data[26]/SI
+func   TT      +98.7     trig_phase[0] to its port                       +2.2    same
+func   FF      +162.6    trig_phase[0] to its port                       -3.8    same
+shift  SS      +4,477    scan_lockup_7_0 to hold_wdata[22]/SI            -70.1   scan_in[0] to the first flop of chain 0
+shift  TT      +4,530    same                                            -56.6   same
+shift  FF      +4,560    same                                            -47.7   same
+=====  ======  ========  ==============================================  ======  =========================================
 
 Setup at SS misses on 23 of 23,140 endpoints (-415 ps in all), and the output
 ``trig_phase[0]`` by 9.3 ps. Hold misses on 7 endpoints in func at FF (-14.8 ps in all),
@@ -90,16 +90,16 @@ placed), the M7 reserve passes (no signal wire, strap or pin in the three bands,
 the M7 tracks), the chain check and the shift simulation pass (8 chains, 11,203 flops,
 SCAN PASS), the four-state reset check passes (XCHECK PASS). The clock report misses:
 
-==============================  ===========  ==========  ==========
-figure                          limit (ps)   func        shift
-==============================  ===========  ==========  ==========
-insertion clk_core at SS        350          356.5       384.4
-insertion pclk at SS            350          355.2       349.9
-insertion clk_div2, div4 at SS  420          365.4, 372.3  393.3, 400.2
-spread at SS (core/d2/d4/pclk)  80           32.8/29.5/48.6/14.6  same; 65.0 over all four trees on scan_clk
-skew at crossing flops at SS    80           22.9 (div2), 31.3 (div4)  same
-clock-pin slew at TT            60           104.8 at u_packet_ram_4/u_macro/wclk  same
-==============================  ===========  ==========  ==========
+==============================  ==========  ======================================  ==============================
+figure                          limit (ps)  func                                    shift
+==============================  ==========  ======================================  ==============================
+insertion clk_core at SS        350         356.5                                   384.4
+insertion pclk at SS            350         355.2                                   349.9
+insertion clk_div2, div4 at SS  420         365.4, 372.3                            393.3, 400.2
+spread at SS, core/d2/d4/pclk   80          32.8, 29.5, 48.6, 14.6                  same; 65.0 on scan_clk
+skew at crossing flops at SS    80          22.9 to clk_div2, 31.3 to clk_div4      same
+clock-pin slew at TT            60          104.8 at u_packet_ram_4/u_macro/wclk    same
+==============================  ==========  ======================================  ==============================
 
 The fault of the M7 reserve check (tests/faults/cells_band_strap.tcl, a strap drawn down the
 middle band of this database) was run by hand on a copy: the check printed
