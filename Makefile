@@ -60,7 +60,7 @@ scan-shift:
 ci: function xcheck place early floorplan-check scan-check cts faults
 
 # SIGN-OFF
-# The whole run of the command on the final database and GDS, then the project's own
+# The whole run of the command on the ECO stage's final database and GDS, then the project's own
 # checks of what the command does not measure. Either failing fails the target.
 
 signoff: views
@@ -70,13 +70,13 @@ signoff: views
 	exit $$status
 
 # OWN CHECKS
-# On the final database with its extracted parasitics: the floorplan and cell targets, the
+# On the final database of the ECO stage with its extracted parasitics: the floorplan and cell targets, the
 # M7 reserve, the chains and a shift through them, the clock trees in both modes at both
 # corners and at typical (where the clock slew limit is stated), the crossing report of the three related clocks, and the four-state reset
 # check. Sessions of two threads run side by side; every log must end in its verdicts.
 OWN_DIR  = build/own
-OWN_ODB  = $(FINAL_ODB)
-OWN_SPEF = $(FLOW_RESULTS)/6_final.spef
+OWN_ODB  = $(ECO_ODB)
+OWN_SPEF = $(ECO_SPEF)
 
 own-checks:
 	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR)

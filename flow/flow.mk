@@ -208,15 +208,15 @@ flow-hashes:
 	@echo "route $(ROUTE_HASH)"
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SPEF, the SDC of each mode and a timing model a corner, each
-# corner in a session of its own.
+# From the final database of the ECO stage: GDS, abstract LEF, netlist, SPEF, the SDC of
+# each mode and a timing model a corner, each corner in a session of its own.
 VIEWS_DIR = build/views
 
-views: final
+views: eco
 	@mkdir -p $(VIEWS_DIR)
 	@status=0; \
 	for corner in slow fast; do \
-	  VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_GDS=$(FINAL_GDS) VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_ODB=$(ECO_ODB) VIEWS_SPEF=$(ECO_SPEF) VIEWS_GDS=$(ECO_GDS) VIEWS_DIR=$(VIEWS_DIR) \
 	    FLOW_CORNER=$$corner openroad -exit -no_init -threads $(FLOW_CORES) flow/views.tcl \
 	    > $(VIEWS_DIR)/$$corner.log 2>&1 || { echo "FAIL views/$$corner: see $(VIEWS_DIR)/$$corner.log"; status=1; }; \
 	done; \

@@ -20,3 +20,9 @@ route-2,82972f3,6_final (sign-off),func,FF,162.6,0.0,-3.8,0,0,9317.8,61705
 route-2,82972f3,6_final (sign-off),shift,SS,4477.2,0.0,-70.1,0,0,9317.8,61705
 route-2,82972f3,6_final (sign-off),shift,TT,4529.5,0.0,-56.6,0,0,9317.8,61705
 route-2,82972f3,6_final (sign-off),shift,FF,4560.4,0.0,-47.7,0,0,9317.8,61705
+route-3,0d58dd3,eco 6_final (sign-off),func,SS,-13.1,-21.4,19.3,0,0,9347.3,62085
+route-3,0d58dd3,eco 6_final (sign-off),func,TT,116.6,0.0,11.6,0,0,9347.3,62085
+route-3,0d58dd3,eco 6_final (sign-off),func,FF,176.7,0.0,3.3,0,0,9347.3,62085
+route-3,0d58dd3,eco 6_final (sign-off),shift,SS,4475.9,0.0,4.8,0,0,9347.3,62085
+route-3,0d58dd3,eco 6_final (sign-off),shift,TT,4529.1,0.0,-0.8,0,0,9347.3,62085
+route-3,0d58dd3,eco 6_final (sign-off),shift,FF,4559.8,0.0,1.9,0,0,9347.3,62085

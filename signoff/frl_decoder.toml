@@ -5,8 +5,9 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/frl_decoder/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/frl_decoder/base/6_final.odb"
-gds = "build/flow/results/asap7/frl_decoder/base/6_final.gds"
+# The hand-off is the routed block after the ECO stage (flow/eco.tcl), the flow variant eco.
+odb = "build/flow/results/asap7/frl_decoder/eco/6_final.odb"
+gds = "build/flow/results/asap7/frl_decoder/eco/6_final.gds"
 
 # MODES
 
@@ -186,7 +187,7 @@ needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb"]
 [[fault]]
 name = "cells_band_strap"
 build = "openroad -exit -no_init tests/faults/cells_band_strap.tcl"
-command = "env ROUTED_ODB=build/flow/results/asap7/frl_decoder/base/6_final.odb openroad -exit -no_init scripts/check_routed.tcl"
+command = "env ROUTED_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb openroad -exit -no_init scripts/check_routed.tcl"
 says = "FAIL m7_reserve/straps"
-needs = ["build/flow/results/asap7/frl_decoder/base/6_final.odb"]
+needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb"]
 release = true

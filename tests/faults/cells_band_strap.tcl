@@ -1,6 +1,6 @@
 # deliberate test bug: an M7 supply strap is drawn down the middle host band of the routed
 # database, so the M7 reserve check fails with "FAIL m7_reserve/straps".
-set odb_file [expr {[info exists ::env(FAULT_ODB)] ? $::env(FAULT_ODB) : "build/flow/results/asap7/frl_decoder/base/6_final.odb"}]
+set odb_file [expr {[info exists ::env(FAULT_ODB)] ? $::env(FAULT_ODB) : "build/flow/results/asap7/frl_decoder/eco/6_final.odb"}]
 read_db $odb_file
 set block [ord::get_db_block]
 set die [$block getDieArea]
