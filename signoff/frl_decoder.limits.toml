@@ -90,3 +90,11 @@ min = 42.67
 [[goal]]
 figure = "bench_lost_items"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 1.6:1, 52% starting utilization from the synthesized netlist
+# (115.834 x 185.49 um die).
+
+[[goal]]
+figure = "die_area_um2"
+max = 21500
