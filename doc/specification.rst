@@ -101,7 +101,7 @@ unit               clock               function
 ``bch_correct``    clk_div4            five decoders in one clk_div4 cycle
 ``packet_writer``  clk_div4            packet-buffer write of all five words, write pointer, drops
 ``trigger``        clk_div4, clk_core  audio filter, patterns, sequencer, retiming to clk_core
-``capture_drain``  clk_core            buffer reads, AXI4-Stream output with skid buffer
+``capture_drain``  clk_core            buffer reads, AXI4-Stream output from a four-entry queue
 ``apb_regs``       pclk, clk_core,     APB bridge, handshake to clk_core, control and pattern registers,
                    clk_div4            counters and snapshots
 ``clock_reset``    all                 clock muxes, divider gates, phase counter, reset synchronizers
