@@ -9,6 +9,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # The functional clocks are stopped during scan shift.
 set_case_analysis 0 [get_ports {clk_core pclk}]
+# Scan shift: both resets are held released, as the shift simulation applies them. The
+# bypassed synchronizers then keep their state, and their asynchronous pins see no edge.
+set_case_analysis 1 [get_ports {rst_core_n presetn}]
 
 # UNCERTAINTY
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
