@@ -56,8 +56,30 @@ scan-shift:
 	SCAN_ODB=$(PLACED_ODB) bash scripts/scan_shift.sh
 
 # CI
+# The function checks and the four-state check run beside the flow through placement; the
+# checks of the placed database then run side by side. Each part's log is printed whole
+# when it ends, and any part failing fails the target. The faults that need the clock tree
+# or the routed block run with the sign-off run instead.
+CI_DIR = build/ci
 
-ci: function xcheck place early floorplan-check scan-check cts faults
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@( $(MAKE) --no-print-directory function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status ) & \
+	( $(MAKE) --no-print-directory xcheck > $(CI_DIR)/xcheck.log 2>&1; echo $$? > $(CI_DIR)/xcheck.status ) & \
+	( $(MAKE) --no-print-directory place > $(CI_DIR)/place.log 2>&1; echo $$? > $(CI_DIR)/place.status ); \
+	if [ "$$(cat $(CI_DIR)/place.status)" = 0 ]; then \
+	  for part in early floorplan-check scan-check faults; do \
+	    ( $(MAKE) --no-print-directory $$part > $(CI_DIR)/$$part.log 2>&1; echo $$? > $(CI_DIR)/$$part.status ) & \
+	  done; \
+	fi; \
+	wait; \
+	status=0; \
+	for part in function xcheck place early floorplan-check scan-check faults; do \
+	  echo "== $$part"; \
+	  if [ -f $(CI_DIR)/$$part.log ]; then cat $(CI_DIR)/$$part.log; fi; \
+	  if [ "$$(cat $(CI_DIR)/$$part.status 2>/dev/null)" != 0 ]; then echo "FAIL ci/$$part: exit status $$(cat $(CI_DIR)/$$part.status 2>/dev/null || echo none)"; status=1; fi; \
+	done; \
+	exit $$status
 
 # SIGN-OFF
 # The whole run of the command on the ECO stage's final database and GDS, then the project's own

@@ -160,8 +160,8 @@ says = "FAIL macro_orientation"
 needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb"]
 
 # The own clock and crossing reports on the clock-tree database at the fast corner, the cell
-# check on the placed database, and the M7 reserve on the routed database (run with a
-# release, since CI stops before routing).
+# check on the placed database, and the M7 reserve on the routed database. Those that need
+# the clock tree or the routed block run only with --release, since CI stops at placement.
 
 [[fault]]
 name = "clock_late_branch"
@@ -169,6 +169,7 @@ build = "openroad -exit -no_init tests/faults/clock_late_branch.tcl"
 command = "env CLOCK_ODB=build/flow/results/asap7/frl_decoder/base/4_cts.odb FLOW_CORNER=fast CLOCK_MODE=func openroad -exit -no_init -threads 2 scripts/clock_report.tcl"
 says = "FAIL spread/func/fast/clk_core"
 needs = ["build/flow/results/asap7/frl_decoder/base/4_cts.odb"]
+release = true
 
 [[fault]]
 name = "crossing_late_capture"
@@ -176,6 +177,7 @@ build = "openroad -exit -no_init tests/faults/crossing_late_capture.tcl"
 command = "env CLOCK_ODB=build/flow/results/asap7/frl_decoder/base/4_cts.odb FLOW_CORNER=fast CROSSING_TSV=build/crossing_fault.tsv openroad -exit -no_init -threads 2 scripts/crossing_report.tcl"
 says = "FAIL crossing/fast/skew"
 needs = ["build/flow/results/asap7/frl_decoder/base/4_cts.odb"]
+release = true
 
 [[fault]]
 name = "cells_slvt_swap"
@@ -189,5 +191,13 @@ name = "cells_band_strap"
 build = "openroad -exit -no_init tests/faults/cells_band_strap.tcl"
 command = "env ROUTED_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb openroad -exit -no_init scripts/check_routed.tcl"
 says = "FAIL m7_reserve/straps"
+needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name = "cells_band_wire"
+build = "openroad -exit -no_init tests/faults/cells_band_wire.tcl"
+command = "env ROUTED_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb openroad -exit -no_init scripts/check_routed.tcl"
+says = "FAIL m7_reserve/wires"
 needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb"]
 release = true
