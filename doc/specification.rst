@@ -277,7 +277,10 @@ All trees, pclk's included, share one insertion target, so that the crossing flo
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 72495aa, its last change, after the first full pass through
-routing and sign-off called for no change to it. From here on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit message, and an ECO of the
-frozen design is a script on its database with any RTL change as a patch under eco/.
+The RTL was frozen as of commit 72495aa, after the first full pass through routing and
+sign-off called for no change to it. An RTL change since then needs a reason from a report,
+a review or a failing test, named in its commit message. One such change followed the
+sign-off run of the ECO stage's block (runs/route-3.rst): the capture queue was rebuilt so
+that ``cap_tready``, with its 420 ps input budget, no longer drives the enable of 64 data
+registers (commit 796d2a7). An ECO of the frozen design is a script on its database, with
+any RTL change as a patch under eco/.

@@ -1,6 +1,6 @@
 FRL_ROOT      ?= $(CURDIR)
 FLOW_BUILD    ?= build/flow
-FLOW_CORES    ?= 6
+FLOW_CORES    ?= 12
 FLOW_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 FLOW_STAMPS    = $(FLOW_BUILD)/stamps
 FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/frl_decoder/base
@@ -49,6 +49,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   NUM_CORES=$(FLOW_CORES)
 
+# STAGE TIMES
+# The stages outside ORFS log their elapsed time as ORFS's own do, and stage-times lists
+# every stage of both variants.
+STAGE_TIME = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
+
+stage-times:
+	@$(FLOW_PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_LOGS) $(FLOW_BUILD)/logs/asap7/frl_decoder/eco | tee $(FLOW_BUILD)/stage_times.txt
+
 # INPUT HASHES
 # Each stage reruns when the content of its inputs changes, and so does every later stage.
 flow_hash = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
@@ -65,7 +73,7 @@ PLACE_HASH     = $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       = $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 ROUTE_HASH     = $(call flow_hash,$(ROUTE_INPUTS),$(CTS_HASH))
 
-.PHONY: flow-synth flow-floorplan flow-place place cts hold-fast route final eco views flow-checks early floorplan-check flow-report flow-report-cts flow-hashes
+.PHONY: flow-synth flow-floorplan flow-place place cts hold-fast route final eco views flow-checks early floorplan-check flow-report flow-report-cts flow-hashes stage-times
 
 flow-synth: $(FAST_MACRO_LIBS)
 	@mkdir -p $(FLOW_STAMPS)
@@ -107,7 +115,7 @@ cts: flow-place
 # Hold again at the fast corner alone, on the tree stage's database (flow/hold_fast.tcl).
 hold-fast:
 	HOLD_ODB=$(CTS_ODB) HOLD_DONT_USE="$(FLOW_DONT_USE)" FLOW_CORNER=fast \
-	  openroad -exit -no_init -threads $(FLOW_CORES) flow/hold_fast.tcl 2>&1 | tee $(FLOW_LOGS)/4_2_hold_fast.log
+	  $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/hold_fast.tcl 2>&1 | tee $(FLOW_LOGS)/4_2_hold_fast.log
 
 route: cts
 	@if [ "$$(cat $(FLOW_STAMPS)/route 2>/dev/null)" = "$(ROUTE_HASH)" ] && [ -f $(ROUTED_ODB) ]; then \
