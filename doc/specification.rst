@@ -122,7 +122,7 @@ Island hand-off
 Timestamp
 ---------
 
-``TIME`` is a 32-bit count of clk_core cycles that wraps and is cleared by the core reset. A packet's timestamp is the value of ``TIME`` in the cycle in which its last group leaves the deskew FIFOs. That cycle follows the arrival of the group's last-arriving character at ``frl_data`` by a fixed number of cycles, so the difference of two timestamps equals the difference of the arrival cycles of the two packets' last groups.
+``TIME`` is a 32-bit count of clk_core cycles that wraps and is cleared by the core reset. A packet's timestamp is the value of ``TIME`` in the cycle in which its last group leaves the deskew FIFOs. While the latest lane's FIFO holds no backlog (see Latency), that cycle comes two cycles after the cycle in which the group's last-arriving character is at ``frl_data``, one for the input register and one for the FIFO write. The difference of two timestamps therefore equals the difference of the arrival cycles of the two packets' last groups.
 
 Trigger
 -------
@@ -147,7 +147,7 @@ Each trigger event gives ``trig_out`` high for exactly one clk_core cycle. Event
 Latency
 -------
 
-The island latency counts from the packet's last-arriving character at ``frl_data``. A character on an early lane waits in its FIFO for the latest lane, so a count from that character would include the lane skew.
+The island latency counts from the packet's last-arriving character at ``frl_data``. A character on an early lane waits in its FIFO for the latest lane, so a count from that character would include the lane skew. Latencies are counted from the cycle in which the character is at ``frl_data``, so the edge of the input register is the first cycle.
 
 =====================================================  ================
 island packet, last-arriving character to write        clk_core cycles

@@ -157,17 +157,25 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
 
 The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all ten. The deliberate fault tests/faults/divider_decode.patch moves the clk_div4 decode from phase count 3 to 2. With it applied and the RTL assertions switched off (``--no-assert``), every run fails at cycle 44, the first clk_div4 edge after reset, with ``trig_phase[1]`` changing in a cycle in which ``trig_phase[0]`` does not. Without it every run passes.
 
+Two assertions in the RTL hold the latency limits in every RTL bench run. They do not survive synthesis, so gatesim does not repeat them.
+
+- At every packet-buffer write, ``packet_writer`` compares ``TIME`` with the timestamp being written. With the two-cycle offset of the timestamp, that gives the latency from the last group's last-arriving character to the write edge. It must be at most 22, because a packet that ends on lane 1 has its own last character up to two cycles before its group's last one, and the limit of 24 counts from the packet's character.
+- At every ``trig_out`` pulse, ``trigger`` compares ``TIME`` with ``TIME`` at the clk_div4 edge that registered the packet of the event. Each start time moves through the match and sequencer stages with its packet's outcome. The depth must be at most 16.
+
+Over the ten runs (instrumented copy of the same RTL, not kept) the island latency was 16 to 19 cycles at every one of about 4,460 writes, and the trigger depth was 10 at every one of 892 pulses. The deliberate fault tests/faults/packet_write_delay.patch takes the packet writer's inputs through two more clk_div4 registers, so every write comes 8 cycles late. Nine runs then fail on the island assertion with 24 to 27 cycles, and ``divider_phase`` writes no packet. With the assertions switched off (``+verilator+noassert``), all ten runs pass with the fault, so only the assertion sees it. Two more clk_div4 registers behind the event toggle make the trigger assertion fail at 18 cycles in the seven runs that trigger. The bench sees that fault without the assertions too, as triggers 30 to 33 cycles after the last character against 28, so it is not kept as a fault.
+
 What the ports do not show
 ==========================
 
-- The packet-buffer write edge is not visible. The 24-cycle bound from the last character to the write, and the 16-cycle bound from the corrected packet to ``trig_out``, are checked only together, as the 28-cycle bound from the last character to ``trig_out`` for matching audio packets.
+- The packet-buffer write edge is not visible. At the ports, the 24-cycle bound from the last character to the write and the 16-cycle bound from the corrected packet to ``trig_out`` are checked only together, as the 28-cycle bound from the last character to ``trig_out`` for matching audio packets. The two RTL assertions check them one by one, but on RTL only.
+- The island assertion counts from the last group's last-arriving character and allows for the wait of a packet that ends on lane 1 by its bound of 22, not by measuring it. The bench counts from the packet's own last character, but only to ``trig_out``.
 - The pointer gaps at the macro pins (R1) are held by assertions in the RTL. The bench sees that no item is lost, repeated or corrupted, and that at least 256 words and 64 packets are kept. Items already taken into the drain add to that: the first drop came after 258 words and after 66 packets.
-- Timestamps are checked as differences only, because the specification fixes no offset.
+- The bench checks timestamps as differences only. The two-cycle offset from the arrival of the last group is used by the island assertion but not checked at the ports.
 - The rule that a counter event at the snapshot edge goes into the new count is checked only as no event lost or counted twice across a ``TAKE`` with ``CLEAR`` under traffic, not at the edge itself.
 - A core reset clears every register that an overlapping APB access could write, so "effect at most once" cannot be seen. Only "never after the reset" is checked.
 - ``LANE_OVERFLOW`` is checked with one silent lane while hunting, where the count is exact. Overflow while locked is not checked.
 - Configuration is changed only while no packet is in flight, except for the rewrite of a disabled pattern. The packet boundary at which a change takes effect is not checked.
-- The latency runs use 63% valid, the specified line rate. At 100% valid a deskew FIFO backlog left by a hunt never drains, and the trigger latency grows by that backlog. This was seen after a core reset released with characters already arriving: 41 to 43 cycles against 28.
+- The latency runs use 63% valid, the specified line rate. At 100% valid a deskew FIFO backlog left by a hunt never drains, and the trigger latency grows by that backlog. This was seen after a core reset released with characters already arriving: 41 to 43 cycles against 28. The island assertion does not see such a backlog, because the timestamp is taken when the group leaves the FIFOs.
 - Scan shift is not exercised. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
 Mutants

@@ -252,6 +252,15 @@ module capture_drain (
   always_ff @(posedge core_clk) begin
     if (beat_valid) begin
       queue_data[queue_write] <= beat_data;
+    end
+  end
+
+  // TLAST and TID are reset, so that no control output is unknown after reset.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      queue_last <= 4'b0000;
+      queue_packet <= 4'b0000;
+    end else if (beat_valid) begin
       queue_last[queue_write] <= beat_last;
       queue_packet[queue_write] <= beat_packet;
     end

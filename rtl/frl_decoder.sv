@@ -88,6 +88,7 @@ module frl_decoder #(
   logic [31:0]  handoff_time_1;
   logic [1:0]   handoff_toggle;
   logic         island_trunc;
+  logic [31:0]  time_count;
   logic         corrected_valid;
   logic [23:0]  corrected_header;
   logic [223:0] corrected_sub;
@@ -243,7 +244,8 @@ module frl_decoder #(
     .handoff_time_0   (handoff_time_0),
     .handoff_time_1   (handoff_time_1),
     .handoff_toggle   (handoff_toggle),
-    .island_trunc     (island_trunc)
+    .island_trunc     (island_trunc),
+    .time_count       (time_count)
   );
 
   bch_correct u_bch_correct (
@@ -290,7 +292,8 @@ module frl_decoder #(
     .packet_wdata_3       (packet_wdata_3),
     .packet_wdata_4       (packet_wdata_4),
     .packet_wptr          (packet_wptr),
-    .packet_dropped       (packet_dropped)
+    .packet_dropped       (packet_dropped),
+    .time_count           (time_count)
   );
 
   // TRIGGER
@@ -315,7 +318,8 @@ module frl_decoder #(
     .reg_rdata            (reg_rdata),
     .pattern_enable       (pattern_enable),
     .trigger_event        (trigger_event),
-    .trig_out             (trig_out)
+    .trig_out             (trig_out),
+    .time_count           (time_count)
   );
 
   // CAPTURE DRAIN

@@ -13,10 +13,10 @@ module island_gather (
   output logic [31:0]  handoff_time_0,
   output logic [31:0]  handoff_time_1,
   output logic [1:0]   handoff_toggle,
-  output logic         island_trunc
+  output logic         island_trunc,
+  output logic [31:0]  time_count       // TIME minus 4
 );
 
-  logic [31:0]  time_count;
   logic         time_carry;      // lower half wraps at the next edge
   logic         select;          // entry of the packet in assembly
   logic         shift;           // packet starts at character 2 of a group

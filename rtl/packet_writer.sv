@@ -22,7 +22,8 @@ module packet_writer (
   output logic [63:0]  packet_wdata_3,
   output logic [63:0]  packet_wdata_4,
   output logic [6:0]   packet_wptr,
-  output logic         packet_dropped
+  output logic         packet_dropped,
+  input  logic [31:0]  time_count       // TIME minus 4, read by an assertion only
 );
 
   // CORE SAMPLES
@@ -90,6 +91,19 @@ module packet_writer (
     if (!core_rst && packet_wen) begin
       assert (7'(packet_wptr - packet_rptr) < 7'd64)
         else $error("packet_writer: write of slot %0d before its last read", packet_waddr);
+    end
+  end
+
+  // Island latency at the write edge, from the cycle of the last group's arrival.
+  // Sampled here, time_count is TIME minus 4 of the cycle that the write edge ends,
+  // and the timestamp is TIME two cycles after the arrival, so the latency is their
+  // difference plus 4, 2 and the edge's own cycle. A packet that ends on lane 1 has
+  // its last character up to two cycles before its group's last one, so the bound
+  // here is 22 and the limit of 24 holds from the packet's own last character.
+  always @(posedge div4_clk) begin
+    if (!core_rst && packet_wen) begin
+      assert (32'(time_count - packet_wdata_0[55:24] + 32'd7) <= 32'd22)
+        else $error("packet_writer: slot %0d written %0d cycles after its last group arrived, limit 22", packet_waddr, 32'(time_count - packet_wdata_0[55:24] + 32'd7));
     end
   end
 

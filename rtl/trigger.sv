@@ -22,7 +22,8 @@ module trigger #(
   output logic [31:0]              reg_rdata,
   output logic [TRIG_PATTERNS-1:0] pattern_enable,
   output logic                     trigger_event,
-  output logic                     trig_out
+  output logic                     trig_out,
+  input  logic [31:0]              time_count        // TIME minus 4, read by an assertion only
 );
 
   // REGISTER ADDRESSES
@@ -317,6 +318,28 @@ module trigger #(
     if (!core_rst) begin
       assert (restart_pending || sequencer_stage <= last_stage)
         else $error("trigger: stage %0d beyond the last stage %0d", sequencer_stage, last_stage);
+    end
+  end
+
+  // Trigger depth, from the div4 edge that registers the corrected packet to the
+  // rise of trig_out. Each start time moves with the outcome of its packet, and
+  // trig_out is seen one cycle after the edge that raises it.
+  logic [31:0] match_start;      // packet in the match stage
+  logic [31:0] complete_start;   // outcome in complete
+  logic [31:0] event_start;      // packet of the last event
+
+  always @(posedge div4_clk) begin
+    match_start <= time_count;
+    complete_start <= match_start;
+    if (complete[sequencer_stage]) begin
+      event_start <= complete_start;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst && trig_out) begin
+      assert (32'(time_count - event_start - 32'd1) <= 32'd16)
+        else $error("trigger: trig_out %0d cycles after its corrected packet, limit 16", 32'(time_count - event_start - 32'd1));
     end
   end
 

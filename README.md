@@ -14,8 +14,8 @@ Not signed off. The RTL is frozen (doc/specification.rst, RTL freeze). The block
 |---|---|---|---|
 | line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload |
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
-| island latency, last character to packet-buffer write | at most 24 clk_core cycles | write edge not seen at the ports; last character to `trig_out` at most 28 (16 to 22 by the pipeline, plus 10) passes | bench, latency |
-| trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 by the pipeline | bench, latency and trigger |
+| island latency, last character to packet-buffer write | at most 24 clk_core cycles | 16 to 19 from the last group's arrival at every write (bound 22, allowing 2 for a packet that ends on lane 1), by an assertion in `packet_writer`; last character to `trig_out` at most 28 passes at the ports | RTL bench runs, all ten |
+| trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 at every pulse, by an assertion in `trigger` | RTL bench runs, all ten |
 | setup WNS, routed (func SS / TT / FF) | 0 | missed at SS: -13.1 ps (2 endpoints, `cap_tready` to `cap_tdata[28]`); TT and FF pass | route-3, sign-off |
 | hold WNS, routed (func and shift, SS / TT / FF) | 0 | pass in both modes at every corner | route-3, sign-off |
 | shift mode, routed (SS / TT / FF) | 0 | setup and hold pass; removal of `presetn` at `apb_rst_stage_1` missed by 0.8 ps at TT | route-3, sign-off |
