@@ -94,8 +94,8 @@ signoff: views
 # OWN CHECKS
 # On the final database of the ECO stage with its extracted parasitics: the floorplan and cell targets, the
 # M7 reserve, the chains and a shift through them, the clock trees in both modes at both
-# corners and at typical (where the clock slew limit is stated), the crossing report of the three related clocks, and the four-state reset
-# check. Sessions of two threads run side by side; every log must end in its verdicts.
+# corners and at typical (where the clock slew limit is stated), the crossing report of the three related clocks, the timing
+# models against the block, and the four-state reset check. Sessions of two threads run side by side; every log must end in its verdicts.
 OWN_DIR  = build/own
 OWN_ODB  = $(ECO_ODB)
 OWN_SPEF = $(ECO_SPEF)
@@ -125,6 +125,7 @@ own-checks:
 	wait
 	@CROSSING_RST=$(OWN_DIR)/crossing_report.rst CROSSING_SLOW_TSV=$(OWN_DIR)/crossing_slow.tsv CROSSING_FAST_TSV=$(OWN_DIR)/crossing_fast.tsv \
 	  openroad -exit -no_init scripts/crossing_report.tcl > $(OWN_DIR)/crossing_merge.log 2>&1; echo $$? > $(OWN_DIR)/crossing_merge.status
+	@$(MAKE) --no-print-directory abstract-check ABSTRACT_DIR=$(OWN_DIR)/abstract ABSTRACT_ODB=$(OWN_ODB) ABSTRACT_SPEF=$(OWN_SPEF) > $(OWN_DIR)/abstract.log 2>&1; echo $$? > $(OWN_DIR)/abstract.status
 	@status=0; \
 	for log in $(OWN_DIR)/*.log; do \
 	  name=$$(basename $$log .log); \
@@ -135,3 +136,67 @@ own-checks:
 
 clean:
 	rm -rf build/flow build/signoff
+
+.PHONY: views-copy abstract-check crossing-report
+
+# COMMITTED VIEWS
+# The abstract and the three timing models are kept in views/, copied from the built views.
+# write_timing_model writes no date or path, and the copy fails if one appears.
+COMMITTED_VIEWS = frl_decoder.lef frl_decoder_slow.lib frl_decoder_typical.lib frl_decoder_fast.lib
+
+views-copy:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "FAIL views-copy: no $(VIEWS_DIR)/$$file"; exit 1; }; \
+	  if grep -nE '(^|[ "(])/[A-Za-z]|[0-9]{4}-[0-9]{2}-[0-9]{2}|[0-9]{2}:[0-9]{2}:[0-9]{2}' $(VIEWS_DIR)/$$file | head -3 | grep .; then \
+	    echo "FAIL views-copy: $(VIEWS_DIR)/$$file holds a path or a date"; exit 1; \
+	  fi; \
+	done
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# ABSTRACT CHECK
+# Slack at every budgeted port at SS, TT and FF, from each timing model of the built views in
+# a top-level session and from the ECO stage's database with its SPEF; a port that differs
+# by more than 5 ps or lacks a figure fails (scripts/check_abstract.tcl).
+ABSTRACT_DIR     = build/own/abstract
+ABSTRACT_ODB     = $(ECO_ODB)
+ABSTRACT_SPEF    = $(ECO_SPEF)
+ABSTRACT_CORNERS = slow typical fast
+
+abstract-check:
+	@rm -rf $(ABSTRACT_DIR) && mkdir -p $(ABSTRACT_DIR)
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  ( ABSTRACT_ROLE=block FLOW_CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_SPEF=$(ABSTRACT_SPEF) \
+	      openroad -exit -no_init -threads 2 scripts/check_abstract.tcl > $(ABSTRACT_DIR)/block_$$corner.log 2>&1; \
+	    echo $$? > $(ABSTRACT_DIR)/block_$$corner.status ) & \
+	done; \
+	wait
+	@status=0; \
+	for corner in $(ABSTRACT_CORNERS); do \
+	  if [ "$$(cat $(ABSTRACT_DIR)/block_$$corner.status)" != 0 ]; then \
+	    grep -h "^FAIL " $(ABSTRACT_DIR)/block_$$corner.log; \
+	    echo "FAIL abstract/$$corner/block: exit status $$(cat $(ABSTRACT_DIR)/block_$$corner.status), see $(ABSTRACT_DIR)/block_$$corner.log"; \
+	    status=1; continue; \
+	  fi; \
+	  ABSTRACT_ROLE=model FLOW_CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_LIB=$(VIEWS_DIR)/frl_decoder_$$corner.lib \
+	    sta -no_init -exit scripts/check_abstract.tcl > $(ABSTRACT_DIR)/model_$$corner.log 2>&1 || status=1; \
+	  grep -hE "^(PASS|FAIL|NOTE) |^worst |^ABSTRACT CHECK" $(ABSTRACT_DIR)/model_$$corner.log || \
+	    { echo "FAIL abstract/$$corner/model: no verdict, see $(ABSTRACT_DIR)/model_$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# CROSSING REPORT
+# doc/crossing_report.rst is the own checks' crossing report, merged from the tables of SS and
+# FF by scripts/crossing_report.tcl. The merge fails on an endpoint seen at one corner only;
+# this rule also fails on an endpoint line that lacks a slack at either corner, or a skew
+# where a register launches.
+CROSSING_DOC = doc/crossing_report.rst
+
+crossing-report:
+	@for corner in slow fast; do \
+	  test -s $(OWN_DIR)/crossing_$$corner.tsv || { echo "FAIL crossing-report: no $(OWN_DIR)/crossing_$$corner.tsv, run make own-checks"; exit 1; }; \
+	done
+	CROSSING_RST=$(CROSSING_DOC) CROSSING_SLOW_TSV=$(OWN_DIR)/crossing_slow.tsv CROSSING_FAST_TSV=$(OWN_DIR)/crossing_fast.tsv \
+	  openroad -exit -no_init scripts/crossing_report.tcl
+	@awk -F'\t' 'NF > 1 && $$1 !~ /direction/ { rows++; for (column = 6; column <= 11; column++) if ($$column !~ /^-?[0-9.]+$$/ && (column <= 9 || $$3 != "port")) { print "FAIL crossing-report: no figure in column " column ": " $$0; bad++ } } \
+	  END { if (!rows) { print "FAIL crossing-report: no endpoint lines"; exit 1 } if (bad) exit 1; print "PASS crossing-report: " rows " endpoints with setup and hold slack at SS and FF" }' $(CROSSING_DOC)

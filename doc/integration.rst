@@ -1,63 +1,315 @@
 Integration notes
 =================
 
-These notes are for the owner of the analyzer's top level, who places two copies of
-``frl_decoder``, one per monitored port. Ports and registers are in doc/interface.rst.
+``frl_decoder`` is hardened once and placed twice on the analyzer chip, one copy per
+monitored port. These notes give the top-level owner what is needed to place, connect,
+time and power the copies. Ports and registers are specified in doc/interface.rst, and
+the function, clocking and floorplan in the specification.
+
+Every figure below names the run that produced it. Figures marked (route-3) come from the
+present hand-off, the ECO stage's block of run route-3 (runs/route-3.rst), and are to be
+refreshed from the final run.
 
 Hand-off views
 --------------
 
-``make views`` builds them from the final database under build/views/:
+``make views`` writes the views from the ECO stage's final database into build/views/, and
+``make views-copy`` copies the abstract and the timing models into views/, where they are
+kept in the repository. Sign-off checks that the kept copies equal the built ones.
 
 =========================  ==============================================================
 view                       content
 =========================  ==============================================================
 frl_decoder.gds            the layout, cells and macros as instances
-frl_decoder.lef            abstract with pins and obstructions by layer; the three M7 bands
-                           are left open
-frl_decoder.v              the final netlist, scan chains included
-frl_decoder.spef           parasitics extracted from the routed layout
-frl_decoder_slow.lib       timing model at SS, 0.63 V, 100 C
-frl_decoder_fast.lib       timing model at FF
+frl_decoder.lef            abstract with pins, supply pins and obstructions by layer, the
+                           three M7 host bands left open (also in views/)
+frl_decoder.v              gate-level netlist, scan chains included, without fillers, taps
+                           or supply pins
+frl_decoder_supply.v       the same netlist with VDD and VSS on every cell
+frl_decoder.spef           parasitics of the routed layout, for SS, TT and FF alike
+frl_decoder_slow.lib       timing model at SS, 0.63 V, 100 C (also in views/)
+frl_decoder_typical.lib    timing model at TT (also in views/)
+frl_decoder_fast.lib       timing model at FF (also in views/)
 frl_decoder_func.sdc       constraints of the functional mode
 frl_decoder_shift.sdc      constraints of scan shift
 =========================  ==============================================================
 
 Each timing model is written in a session of its own corner, since a session that holds
-both gives the fast model the slow clock-to-output and hides hold at the top. The clock
-ports have an ideal driver in the model, so the top's own clock driver counts once. Models
-that rest on the macros' typical-only Liberty are estimates at both corners.
+several corners gives the fast model the slow clock-to-output and hides hold at the top.
+The models are written from the func SDC without its port driver, because
+write_timing_model counts a port's driving cell into every arc of that port, and the top's
+own driver would then count twice. The clock pins carry the insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path``. Note that write_timing_model leaves
+out the SDC's derates, so every arc is nominal, and that each output has a single
+clock-to-output arc, which serves the early and the late path alike. The models are
+therefore optimistic at the ports, by the amounts given under "Timing models against the
+block" below.
+
+The kit has one set of extraction rules with a single corner, so SPEF at SS, TT and FF
+would be identical, and one file serves all three. It is the ECO stage's own extraction,
+which has no via resistance, since the kit's technology LEF gives none. The sign-off
+extraction adds via resistance.
+
+The two SDCs stand alone. They source no installed tool, and each port budget is written
+as a number against a named register clock pin (``-reference_pin``), the register whose
+clock arrival was nearest the mean of its tree at SS when the views were written. On the
+route-3 database at SS, each gives the same slack at every port that we compared as the
+project's own SDC of its mode, and the same worst setup and hold (-13.1 and +19.3 ps in
+func). The
+generated clocks, case analysis and exceptions keep their reasons as comments. Both SDCs
+use OpenSTA's Tcl (``get_property`` and loops) to collect the synchronizers and the clock
+tree registers by name.
 
 Outline and pins
 ----------------
 
-The block is 115.834 um east-west by 185.49 um north-south. Characters and ``clk_core``
-enter on the west edge (``clk_core`` at mid-height on M4), the capture stream and the
-trigger leave on the middle 40% of the east edge, APB is on the north edge and the test
-ports are on the south edge. The supply pins are the M7 straps between the host bands.
+The die is 115.834 um east-west by 185.49 um north-south, the core 1.08 to 111.834 um by
+1.08 to 184.41 um. A 4 um strip east of the core holds no cells, only the drops of the
+capture and trigger nets to their pins. Pin positions below are the pin centres, in um
+from the die's south-west corner (route-3).
 
-The three vertical M7 bands, a third of the M7 tracks over the block, hold no wire, strap
-or pin of the block. The top routes its host-interface buses there, and it should not run
-other wires on M6 over the east strip between the packet-buffer column and the east edge,
-where the capture and trigger nets drop to their pins.
+=====  =====  ===================================================  =================
+edge   layer  ports                                                along the edge
+=====  =====  ===================================================  =================
+west   M4     ``frl_data[63:0]``                                   y 11.3 to 182.0
+west   M4     ``rst_core_n``, ``clk_core``                         y 81.4, 92.8
+west   M4     ``frl_valid[3:0]``                                   y 94.0 to 107.1
+east   M4     ``cap_tdata[63:0]``, ``cap_tvalid``, ``cap_tready``  y 55.7 to 129.8
+east   M4     ``cap_tid``, ``cap_tlast``                           y 94.8, 94.9
+east   M4     ``trig_out``, ``trig_phase[1:0]``                    y 55.8 to 126.6
+north  M5     ``apb_pwdata``, ``apb_psel``, ``apb_pwrite``,        x 19.5 to 25.9
+              ``apb_pready``, ``apb_pslverr``
+north  M5     ``apb_prdata[31:0]``                                 x 49.6 to 75.1
+north  M5     ``pclk``, ``presetn``                                x 58.8, 76.5
+north  M5     ``apb_paddr[11:0]``, ``apb_penable``                 x 24.9 to 115.0
+south  M5     ``scan_in``, ``scan_out``, ``scan_en``,              x 0.8 to 112.0
+              ``test_mode``, ``scan_clk``
+=====  =====  ===================================================  =================
 
-Clocks and resets
------------------
+Host bands on M7
+----------------
 
-- ``clk_core`` is the root of the block's clk_core, clk_div2 and clk_div4 trees. Insertion
-  at the registers is about 320 ps at SS, which the top's tree must allow for at the
-  crossing into the block.
-- ``pclk`` is asynchronous to ``clk_core``. The block synchronizes every crossing itself.
-- ``rst_core_n`` is also the reset of the capture interface: the consumer of ``cap_*``
-  must be reset with it, because the item in flight is dropped.
-- ``trig_out`` is timed on clk_core with a 520 ps output budget. ``trig_phase`` gives the
-  phase of the divided clocks for cross-trigger logic elsewhere.
+A third of the M7 tracks over the block stays free for the analyzer's host-interface
+buses: three vertical bands of 12.87 um, centred at one, three and five sixths of the die
+width, over the whole height of the die. The block has no wire, strap or pin on M7 there
+(scripts/check_routed.tcl, route-3: 603 of 1,810 M7 tracks, 33.3%).
+
+====  =================  ============================================
+band  x (um)             may carry
+====  =================  ============================================
+1     12.870 to 25.740   the top's M7 host-bus wires, north-south
+2     51.482 to 64.352   the top's M7 host-bus wires, north-south
+3     90.093 to 102.963  the top's M7 host-bus wires, north-south
+====  =================  ============================================
+
+The abstract obstructs each of the block's own shapes on M1 to M7, not the whole area of a
+layer, so a router would find gaps between them. The top should therefore put its own
+routing blockage over each copy on M1 to M6 and on M7 outside the bands, and cross the
+block on M8 and M9 otherwise. This matters most on M6 in the strip east of the
+packet-buffer column, where the capture and trigger nets drop to their pins.
+
+Supply
+------
+
+The supply pins are the block's M7 straps, in pairs of VSS and VDD between the bands,
+0.544 um wide and 0.4 um apart, from y 1.071 to 184.419 um. Their west edges (route-3):
+
+====  =================================================================
+net   x of the strap's west edge (um)
+====  =================================================================
+VDD   6.903, 27.739, 38.539, 49.339, 66.351, 77.151, 87.951, 107.327
+VSS   5.959, 26.795, 37.595, 48.395, 65.407, 76.207, 87.007, 106.383
+====  =================================================================
+
+The top connects them from its M8 straps by V7 vias. The grid below M7 (M1 and M2
+follow-pins, M5 and M6 straps) and the macros' M4 supply pins are the block's own.
+
+Clocks
+------
+
+``clk_core`` is the root of the block's clk_core, clk_div2 and clk_div4 trees, and ``pclk``
+of the APB tree. ``scan_clk`` reaches every register through the clock muxes in test mode.
+The insertion from the port to the registers is what the top balances against. The table
+gives it from the clock report (scripts/clock_report.tcl, own checks of route-3), without
+derates and with the SDC's BUFx4 driver at the port, which adds about 25 ps at SS; min,
+mean and max over the registers of each tree, in ps.
+
+========  =====  =====================  =====================  =====================
+tree      mode   SS                     TT                     FF
+========  =====  =====================  =====================  =====================
+clk_core  func   327.6 / 344.2 / 362.3  235.3 / 249.4 / 266.0  181.3 / 195.3 / 211.1
+clk_div2  func   339.2 / 356.2 / 369.5  242.0 / 256.8 / 268.0  186.8 / 200.1 / 210.4
+clk_div4  func   333.9 / 351.5 / 375.7  239.7 / 252.9 / 274.6  185.8 / 197.0 / 216.8
+pclk      func   345.9 / 356.3 / 362.1  250.5 / 259.9 / 265.0  195.1 / 204.8 / 209.8
+scan_clk  shift  342.4 / 378.2 / 406.0  251.3 / 278.9 / 302.3  197.5 / 221.8 / 242.4
+========  =====  =====================  =====================  =====================
+
+The timing models give the nominal insertion without a port driver, as the clock pins'
+``min_clock_tree_path`` and ``max_clock_tree_path`` (rise edge, ps, written from route-3):
+
+========  =============  =============  =============
+port      SS             TT             FF
+========  =============  =============  =============
+clk_core  277.7 / 332.7  206.0 / 249.0  162.7 / 200.9
+pclk      296.5 / 324.5  222.5 / 244.7  177.6 / 197.3
+========  =============  =============  =============
+
+The divided clocks exist only inside the block. ``trig_phase`` shows their phase at the
+boundary: bit 0 toggles on clk_div2 and bit 1 on clk_div4, each registered on clk_core.
+
+Port budgets
+------------
+
+The specification's budgets, as the func SDC sets them. Each counts from the mean arrival
+of the port's clock at the block's registers, not from the clock port.
+
+============================================  =========  ========  ======
+ports                                         direction  clock     budget
+============================================  =========  ========  ======
+``frl_data``, ``frl_valid``                   input      clk_core  380 ps
+``cap_tready``                                input      clk_core  420 ps
+``cap_tdata``, ``cap_tvalid``, ``cap_tlast``  output     clk_core  420 ps
+and ``cap_tid``
+``trig_out``, ``trig_phase``                  output     clk_core  520 ps
+APB inputs                                    input      pclk      5 ns
+APB outputs                                   output     pclk      5 ns
+============================================  =========  ========  ======
+
+The minimum delay of every budget is 0, against the same mean arrival. ``rst_core_n`` and
+``presetn`` are bounded to one clk_core period by set_max_delay, since each enters a reset
+synchronizer.
+
+Timing models against the block
+-------------------------------
+
+``make abstract-check`` (scripts/check_abstract.tcl, part of the own checks) times every
+budgeted port twice at each corner: once in a top-level session of a wrapper around the
+corner's model, and once on the block's own database with its SPEF. Both sessions have
+the same clocks, uncertainty, 5% derates, the SDC's BUFx4 driver on the data inputs, an
+undriven clock port, 4 fF on the outputs, and the budgets above. A port fails when the two
+slacks differ by more than 5 ps. The table gives the model's slack minus the block's, in
+ps, over the ports of each group (route-3 database, models of this commit's
+flow/views.tcl). A positive figure is slack that the model promises and the block does not
+have.
+
+==============  =====  ===============  ===============  ===============
+ports           check  SS               TT               FF
+==============  =====  ===============  ===============  ===============
+character bus   setup  +8.3 to +44.2    +4.6 to +32.0    +6.6 to +24.6
+character bus   hold   +11.9 to +38.5   +10.6 to +32.3   +9.4 to +26.9
+``cap_tready``  setup  +31.6            +21.8            +17.2
+``cap_tready``  hold   +25.6            +22.4            +18.5
+APB inputs      setup  +11.1 to +42.9   +9.9 to +31.9    +9.4 to +25.3
+APB inputs      hold   +14.5 to +41.7   +11.8 to +33.2   +10.1 to +29.0
+capture stream  setup  -11.2 to -8.5    -7.3 to -5.8     -4.9 to -4.3
+capture stream  hold   +31.4 to +39.7   +21.1 to +27.4   +15.0 to +19.8
+trigger         setup  -10.7 to -8.0    -6.9 to -6.1     -4.4 to -4.3
+trigger         hold   +30.5 to +32.9   +21.0 to +22.5   +15.4 to +16.3
+APB outputs     setup  -12.0 to -9.0    -7.8 to -5.6     -5.3 to -3.2
+APB outputs     hold   +24.8 to +30.8   +16.2 to +21.2   +11.6 to +15.6
+==============  =====  ===============  ===============  ===============
+
+The check fails at every corner (434 figures compared at each, of which 434, 433 and 334
+differ by more than 5 ps). The causes are those of write_timing_model named above:
+
+- At the inputs, the setup and hold constraints are scalars without the block's on-chip
+  variation, so both are too small by about 5% of the internal data path and the clock
+  insertion together. The top's derates do not reach a constraint arc.
+- At the outputs, the top's derates do scale the nominal clock-to-output arc, and setup
+  comes out 4 to 12 ps pessimistic. Hold takes the same late arc, so it is optimistic by
+  the spread between the block's early and late paths.
+
+Until the models pass, we recommend that the top times the crossings into and out of the
+block flat, with the netlist and SPEF of each copy, and uses the models for planning only.
+A top that times hold with the models needs 45 ps of extra hold margin at SS at every port
+of the block (30 ps at FF).
+
+Resets
+------
+
+Each reset asserts its synchronizer asynchronously and is released on its own clock. In
+test mode both synchronizers are bypassed.
+
+- ``rst_core_n`` resets every register on clk_core, clk_div2 and clk_div4 and the capture
+  interface. A core reset alone clears the lane FIFOs, lock, both buffers, the counters,
+  the patterns, the sequencer and the control registers, and drops the item in flight on
+  the capture port. ``cap_tvalid`` is low from the first clk_core edge after assertion,
+  and the first beat after release starts a new item, so the capture consumer must be
+  reset with ``rst_core_n``. APB accesses during a core reset, and for a short time after
+  it, end with PSLVERR.
+- ``presetn`` resets the APB bridge on pclk. An APB reset alone returns the bridge to idle,
+  and the core side follows. An access in flight is completed by the core once or not at
+  all, and no new access is started by the reset.
+
+The dividers leave every core reset in the same phase to clk_core, so ``trig_phase`` and
+``trig_out`` keep the same timing after each release.
 
 Test
 ----
 
-``test_mode`` selects ``scan_clk`` at every clock root and opens every clock gate, so all
-registers shift on ``scan_clk`` with the dividers bypassed. Eight chains run from
-``scan_in[k]`` to ``scan_out[k]``, each of 1,400 or 1,401 flops, and each inverts an
-odd or even number of times as the chain description gives (build/flow/scan_chains.tsv).
-``scan_out`` is 0 while ``test_mode`` is 0.
+``test_mode`` selects ``scan_clk`` at every clock root, opens every clock gate and
+bypasses the reset synchronizers, so all registers shift on ``scan_clk`` with the
+dividers bypassed. ``scan_en`` selects the scan inputs. Eight chains run from
+``scan_in[k]`` to ``scan_out[k]``, of 1,401 flops (chains 0 to 2) and 1,400 flops (chains
+3 to 7), with three lockup latches where a chain changes clock tree (scripts/check_scan.tcl,
+own checks of route-3). ASAP7's scan flop has only an inverted output, so a chain inverts
+or not as the stitching's chain description gives (build/flow/scan_chains.tsv).
+``scan_out`` is 0 while ``test_mode`` is 0. The shift constraints time every data port
+against ``scan_clk`` with a 2 ns budget.
+
+Note that OpenSTA passes no rising edge through a clock gate whose test enable is held at
+1, so a session with frl_decoder_shift.sdc alone leaves the registers behind the bank
+gates untimed (17,563 unconstrained endpoints on the route-3 database, with the standalone
+SDC as with constraints/shift.sdc). Our clock report sets the gates' SE pins to 0 in its
+own session for that reason, and sign-off times those registers.
+
+Power and IR drop
+-----------------
+
+The specification's 3% static drop per rail is shared between the levels, since their
+drops add. The block's own share is its drop with the supply held ideal at its M7 straps,
+on the workload's activity at TT (sign-off of route-3, build/signoff/full):
+
+======================  ========
+figure                  route-3
+======================  ========
+power on the workload   29.6 mW
+worst drop, VDD         0.67%
+worst drop, VSS         0.68% (4.75 mV)
+======================  ========
+
+The top's own drop, from its bumps to the block's M7 straps, must therefore stay under
+2.3% per rail.
+
+Two copies
+----------
+
+The LEF allows both mirror images (``SYMMETRY X Y``). Place the copies with place_macro,
+so that their pins fall on the top's tracks.
+
+- Unmirrored copies stacked north-south keep every pin on its side, and their M7 bands
+  and straps line up at the same x, so the host buses run straight over both.
+- Mirrored about the east-west axis (MX), a copy has APB on the south edge and the test
+  ports on the north edge. The bands and straps keep their x, and the west and east pins
+  keep their side, mirrored in y.
+- Mirrored about the north-south axis (MY), a copy takes its characters on the east edge
+  and drives the capture stream and trigger from the west edge. The three bands lie
+  symmetrically about the block's centre (to 1 nm), so they keep their x, but the straps
+  do not: each strap moves to 115.834 um minus its east edge, and VSS then lies east of VDD
+  in each pair.
+
+Orientation changes no timing view. Each copy is timed with the same model and SDC, and
+with its own copy of the SPEF in flat timing.
+
+What the views do not model
+---------------------------
+
+- The macros have a typical view only, which stands at every corner with a 10% derate.
+  Every figure that rests on a path through a macro is an estimate at SS and FF.
+- The timing models are nominal and have one arc for the early and the late
+  clock-to-output path (see above).
+- The timing models cover the functional mode only. Scan shift is timed from the netlist,
+  the SPEF and frl_decoder_shift.sdc.
+- The LEF has no antenna figures, so the top's antenna check does not see the gate area
+  behind the block's pins.
+- The SPEF has no via resistance (see above).

@@ -216,19 +216,48 @@ flow-hashes:
 	@echo "route $(ROUTE_HASH)"
 
 # HAND-OFF VIEWS
-# From the final database of the ECO stage: GDS, abstract LEF, netlist, SPEF, the SDC of
-# each mode and a timing model a corner, each corner in a session of its own.
-VIEWS_DIR = build/views
+# From the final database of the ECO stage: GDS, abstract LEF, netlists with and without
+# supply pins, SPEF, standalone SDCs of both modes and a timing model at SS, TT and FF
+# (flow/views.tcl). Each corner's model is written in a session of its own, three side by
+# side, and the shift SDC in a fourth session after them.
+# The kit has one set of extraction rules with a single corner, so the ECO stage's SPEF
+# stands for SS, TT and FF alike.
+VIEWS_DIR     = build/views
+VIEWS_ODB     = $(ECO_ODB)
+VIEWS_SPEF    = $(ECO_SPEF)
+VIEWS_GDS     = $(ECO_GDS)
+VIEWS_THREADS = 2
+VIEWS_CORNERS = slow typical fast
+VIEWS_FILES   = frl_decoder.gds frl_decoder.lef frl_decoder.v frl_decoder_supply.v frl_decoder.spef \
+  frl_decoder_func.sdc frl_decoder_shift.sdc $(foreach corner,$(VIEWS_CORNERS),frl_decoder_$(corner).lib)
+
+.PHONY: views-write
 
 views: eco
-	@mkdir -p $(VIEWS_DIR)
-	@status=0; \
-	for corner in slow fast; do \
-	  VIEWS_ODB=$(ECO_ODB) VIEWS_SPEF=$(ECO_SPEF) VIEWS_GDS=$(ECO_GDS) VIEWS_DIR=$(VIEWS_DIR) \
-	    FLOW_CORNER=$$corner openroad -exit -no_init -threads $(FLOW_CORES) flow/views.tcl \
-	    > $(VIEWS_DIR)/$$corner.log 2>&1 || { echo "FAIL views/$$corner: see $(VIEWS_DIR)/$$corner.log"; status=1; }; \
+	@$(MAKE) --no-print-directory views-write
+
+views-write:
+	@for file in $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_GDS); do \
+	  test -f $$file || { echo "FAIL views: no $$file"; exit 1; }; \
+	done
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	@cp $(VIEWS_GDS) $(VIEWS_DIR)/frl_decoder.gds && cp $(VIEWS_SPEF) $(VIEWS_DIR)/frl_decoder.spef
+	@for corner in $(VIEWS_CORNERS); do \
+	  ( VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR) FLOW_CORNER=$$corner \
+	      openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1; \
+	    echo $$? > $(VIEWS_DIR)/$$corner.status ) & \
 	done; \
-	for view in frl_decoder.gds frl_decoder.lef frl_decoder.v frl_decoder.spef frl_decoder_func.sdc frl_decoder_shift.sdc frl_decoder_slow.lib frl_decoder_fast.lib; do \
+	wait
+	@VIEWS_STEP=shift VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR) FLOW_CORNER=slow \
+	  openroad -exit -no_init -threads $(VIEWS_THREADS) flow/views.tcl > $(VIEWS_DIR)/shift.log 2>&1; \
+	echo $$? > $(VIEWS_DIR)/shift.status
+	@status=0; \
+	for step in $(VIEWS_CORNERS) shift; do \
+	  grep -h "^FAIL \|^NOTE " $(VIEWS_DIR)/$$step.log; \
+	  [ "$$(cat $(VIEWS_DIR)/$$step.status)" = 0 ] || { echo "FAIL views/$$step: exit status $$(cat $(VIEWS_DIR)/$$step.status), see $(VIEWS_DIR)/$$step.log"; status=1; }; \
+	done; \
+	for view in $(VIEWS_FILES); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL views: no $$view"; status=1; }; \
 	done; \
+	[ $$status = 0 ] && echo "PASS views: $(VIEWS_FILES)"; \
 	exit $$status

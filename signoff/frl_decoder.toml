@@ -98,6 +98,11 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 patch = "tests/faults/divider_decode.patch"
 fails = "bench"
 
+# Packet-buffer writes 8 cycles late, past the island latency assertion's limit.
+[[fault]]
+patch = "tests/faults/packet_write_delay.patch"
+fails = "bench"
+
 [[fault]]
 name = "xcheck_unreset_trigger"
 patch = "tests/faults/xcheck_unreset_trigger.patch"
@@ -201,3 +206,25 @@ command = "env ROUTED_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb o
 says = "FAIL m7_reserve/wires"
 needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb"]
 release = true
+
+# The abstract check on the routed database, with one arc of the SS timing model shortened
+# (run with a release, since CI stops before routing).
+
+[[fault]]
+name = "abstract_shifted_arc"
+build = "openroad -exit -no_init tests/faults/abstract_shifted_arc.tcl"
+command = "make abstract-check ABSTRACT_CORNERS=slow"
+says = "FAIL abstract/slow/slack"
+needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb", "build/flow/results/asap7/frl_decoder/eco/6_final.spef", "build/views/frl_decoder_slow.lib"]
+release = true
+
+# HAND-OFF VIEWS
+# The abstract and the timing models kept in views/ are those that make views writes.
+
+[[rebuilt]]
+committed = "views/frl_decoder.lef"
+built = "build/views/frl_decoder.lef"
+
+[[rebuilt]]
+committed = "views/frl_decoder_*.lib"
+built = "build/views/frl_decoder_*.lib"

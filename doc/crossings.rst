@@ -1,0 +1,59 @@
+Crossings among the related clocks
+==================================
+
+clk_div2 and clk_div4 are generated from clk_core by the two divider gates at the clock
+root, so every path among the three clocks is timed at its real edge relation, with no
+false path and no multicycle path. The crossing report lists every endpoint of such a path
+with the worst setup path and the worst hold path into it, at SS and at FF, and the clock
+skew between its launching and capturing registers.
+
+The report is generated. ``make own-checks`` runs scripts/crossing_report.tcl on the ECO
+stage's database with its SPEF, once at SS and once at FF (build/own/crossing_slow.tsv and
+crossing_fast.tsv), and ``make crossing-report`` merges the two tables into
+doc/crossing_report.rst with one line an endpoint. Both fail when an endpoint lacks a
+figure: the corner's run on an endpoint without a setup or hold check, the merge on an
+endpoint seen at one corner only, and the make rule on a line without a slack at either
+corner or without a skew where a register launches.
+
+Slack is that of the func constraints, with their 5% derates and the setup and hold
+uncertainty. Skew is the clock arrival at the capturing register minus that at the
+launching one, without derates, and the larger of the setup and the hold pair is given.
+An integrated clock gate's enable is clocked ahead of its registers on purpose, so gates
+are listed but left out of the skew column below and of the 80 ps limit.
+
+Results
+-------
+
+All figures are from route-3 (runs/route-3.rst): the ECO stage's database, built from
+commit 0d58dd3, and the crossing script as it stands since commit 95b3f43. They must be
+refreshed from the final run. Slack and skew in ps.
+
+====================  =========================  ========  ========  =======  =======  =======  =======
+direction             endpoints                  setup SS  setup FF  hold SS  hold FF  skew SS  skew FF
+====================  =========================  ========  ========  =======  =======  =======  =======
+clk_core to clk_div2  293 (289 flops, 4 gates)   140.1     392.1     38.7     6.7      22.5     19.0
+clk_div2 to clk_core  88 (70 flops, 9 gates,     127.3     481.9     100.1    43.8     20.1     23.3
+                      9 macros)
+clk_core to clk_div4  5,245 (5,230 flops,        66.7      274.9     49.8     10.0     32.2     25.0
+                      15 gates)
+clk_div4 to clk_core  389 (371 flops, 9 gates,   125.2     476.8     83.6     39.0     26.9     22.3
+                      9 macros)
+clk_div2 to clk_div4  0                          \-        \-        \-       \-       \-       \-
+clk_div4 to clk_div2  0                          \-        \-        \-       \-       \-       \-
+====================  =========================  ========  ========  =======  =======  =======  =======
+
+Every crossing meets setup and hold at both corners, and the worst skew at the crossing
+flops, 32.2 ps at SS, is within the 80 ps limit. The setup edges are one clk_core period
+apart in every direction (the clk_core edge just before the divided capture edge, or the
+divided edge just before the next clk_core edge), and the hold edges coincide.
+
+No path runs directly between clk_div2 and clk_div4. The video packer writes the stream
+buffer on clk_div2 and the island path writes the packet buffer on clk_div4, and the drain
+reads both on clk_core.
+
+The tightest case is hold at FF from clk_core to clk_div2 (6.7 ps), where the video
+packer's buffer word (``u_video_packer/stream_wdata``, on clk_div2) is loaded from its
+holding register on clk_core. From clk_core to clk_div4 it is the trigger's pattern write
+data, taken from the APB registers (``u_trigger/write_data``, 10.0 ps). In both, launch
+and capture sit on different trees, and the divided tree's extra gate delay shows up as
+hold.
