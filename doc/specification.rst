@@ -263,16 +263,18 @@ The die is a 1.6:1 rectangle with its long edges west and east, at 52% starting 
 Clock budget
 ------------
 
-======================================================  ========  ========================
-figure                                                  target    the specification's limit
-======================================================  ========  ========================
-insertion, every tree, at the registers                 320 ps    350 ps (clk_core), 420 ps (divided)
-spread within a tree                                    50 ps     80 ps
-offset of the means, clk_core against a divided tree    15 ps
-skew at crossing flops (offset plus half of each spread)  65 ps   80 ps
-======================================================  ========  ========================
+=========================================================  ======  =========================
+figure                                                     target  the specification's limit
+=========================================================  ======  =========================
+insertion at the registers, clk_core, func                 320 ps  350 ps
+insertion at the registers, clk_div2 and clk_div4, func    320 ps  420 ps
+insertion at the registers, pclk, and every tree in shift  320 ps  none
+spread within a tree                                       50 ps   80 ps
+offset of the means, clk_core against a divided tree       15 ps
+skew at crossing flops (offset plus half of each spread)   65 ps   80 ps
+=========================================================  ======  =========================
 
-All trees, pclk's included, share one insertion target, so that the crossing flops and the single scan_clk domain of shift mode both stay within the skew limit.
+All trees, pclk's included, share one insertion target, so that the crossing flops and the single scan_clk domain of shift mode both stay within the skew limit. The specification limits insertion only on clk_core and on the divided clocks, in functional mode. pclk and scan_clk have no insertion limit, so their figures are held to the project's own target of 320 ps and reported, not judged. The own clock report (scripts/clock_report.tcl) gives a verdict on the specification's limits alone. Every cell of the tree is SLVT except the delay pads, because the insertion is almost all cell delay (runs/cts-8.rst).
 
 RTL freeze
 ==========

@@ -9,13 +9,17 @@ set ::clock_roots {
 }
 
 # CELLS
-set ::clock_root_buffer  BUFx6f_ASAP7_75t_L
-set ::clock_gate_buffer  BUFx12_ASAP7_75t_L
+# The tree's buffers, gates and root muxes are SLVT, which takes about 60 ps off every
+# branch against LVT for about 1,300 cells (2% of the block, against the SLVT cap). The
+# delay pads stay LVT, where a slower stage is wanted.
+set ::clock_root_buffer  BUFx6f_ASAP7_75t_SL
+set ::clock_gate_buffer  BUFx12_ASAP7_75t_SL
 set ::clock_pad_buffer   BUFx2_ASAP7_75t_L
-set ::clock_divider_cell ICGx4_ASAP7_75t_L
-set ::clock_bank_cell    ICGx2_ASAP7_75t_L
+set ::clock_divider_cell ICGx4_ASAP7_75t_SL
+set ::clock_bank_cell    ICGx2_ASAP7_75t_SL
+set ::clock_mux_cell     AO22x2_ASAP7_75t_SL
 set ::clock_tree_args {-sink_clustering_enable -repair_clock_nets -no_insertion_delay -balance_levels
-  -buf_list {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}}
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}}
 
 proc clock_buffer {master name input_net loads x y {status PLACED}} {
   set block [ord::get_db_block]
@@ -90,7 +94,7 @@ proc clock_mean_arrival {sinks} {
 }
 
 proc clock_tree_prepare {} {
-  global clock_roots clock_root_buffer clock_gate_buffer clock_divider_cell clock_bank_cell clock_tree_args
+  global clock_roots clock_root_buffer clock_gate_buffer clock_divider_cell clock_bank_cell clock_mux_cell clock_tree_args
   set block [ord::get_db_block]
   set dividers {}
   foreach {clock name term} $clock_roots {
@@ -99,8 +103,8 @@ proc clock_tree_prepare {} {
 
   # ROOT CELL AND GATE SIZES
   # The wrappers instantiate an ICGx1 and an AO22x1, which are slow on a clock path. A
-  # divider gate drives a whole tree and becomes an ICGx4, a bank gate an ICGx2, both LVT,
-  # and a root mux keeps its flavour at twice the drive.
+  # divider gate drives a whole tree and becomes an ICGx4, a bank gate an ICGx2 and a root
+  # mux an AO22x2.
   set db [ord::get_db]
   foreach inst [$block getInsts] {
     if {[clock_is_gate $inst]} {
@@ -110,8 +114,8 @@ proc clock_tree_prepare {} {
   }
   foreach {clock name term} $clock_roots {
     set inst [$block findInst $name]
-    if {[regsub {^AO22x1_} [[$inst getMaster] getName] AO22x2_ cell]} {
-      $inst swapMaster [$db findMaster $cell]
+    if {[string match AO22x1_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [$db findMaster $clock_mux_cell]
     }
   }
 
@@ -156,9 +160,11 @@ proc clock_tree_prepare {} {
   }
 
   # MACRO CLOCK GATES
-  # A gate that clocks a single macro pin would drive it without a buffer (the builder skips
-  # a net of one sink), and the pin's 25 fF took 260 ps from an ICGx1. The gate is placed
-  # at the pin with a buffer after it.
+  # A gate that clocks macro pins alone would drive them without a buffer (the builder skips
+  # a net of one sink), and a pin's 25 fF took 260 ps from an ICGx1. The packet buffers' write
+  # gate clocks five pins down a 140 um column, and the builder's two buffers left the far
+  # pin at 105 ps of slew at TT (limit 60). Each pin gets a buffer beside it, outside the
+  # macro, and the gate stands at the middle of its pins.
   set macro_gates 0
   foreach inst [$block getInsts] {
     if {![clock_is_gate $inst] || [$inst getName] in $dividers} continue
@@ -169,15 +175,26 @@ proc clock_tree_prepare {} {
       if {![$iterm isInputSignal]} continue
       if {[[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm } else { incr others }
     }
-    if {$others || [llength $pins] != 1} {
+    if {$others || ![llength $pins]} {
       lappend built_nets [$output_net getName]
       continue
     }
-    set box [[lindex $pins 0] getBBox]
-    set x [expr {[$box xMin] - 2 * [[$inst getMaster] getWidth]}]
-    $inst setLocation $x [$box yMin]
+    set gap [expr {2 * [[$inst getMaster] getWidth]}]
+    set buffer_width [[[ord::get_db] findMaster $clock_root_buffer] getWidth]
+    set total_y 0
+    foreach pin $pins {
+      set box [$pin getBBox]
+      set macro_box [[$pin getInst] getBBox]
+      if {[$box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMax] + $gap}]
+      } else {
+        set x [expr {[$macro_box xMin] - $gap - $buffer_width}]
+      }
+      clock_buffer $clock_root_buffer clock_macro_[incr macro_gates] $output_net [list $pin] $x [$box yMin]
+      incr total_y [$box yMin]
+    }
+    $inst setLocation $x [expr {$total_y / [llength $pins]}]
     $inst setPlacementStatus PLACED
-    clock_buffer $clock_root_buffer clock_macro_[incr macro_gates] $output_net $pins $x [$box yMin]
   }
 
   # The root buffers are legalized and then fixed, since the builder otherwise moves a

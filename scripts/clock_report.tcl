@@ -261,18 +261,25 @@ section skew/$run {
 }
 
 # VERDICTS
-# Insertion limits are those of the clock budget: 350 ps on clk_core and 420 ps on each
-# divided tree. pclk is held to clk_core's 350 ps, since all trees share one target.
+# The specification limits insertion in function only: 350 ps on clk_core and 420 ps on each
+# divided tree. pclk, and every tree in shift, where scan_clk has no limit, are reported
+# against the plan's common target of 320 ps.
 puts ""
-set insertion_limits {clk_core 350.0 clk_div2 420.0 clk_div4 420.0 pclk 350.0}
+set insertion_limits {clk_core 350.0 clk_div2 420.0 clk_div4 420.0}
+set insertion_budget 320.0
 foreach {tree root} $roots {
   if {![dict exists $tree_figures $tree]} {
     verdict 0 insertion/$run/$tree "no clocked sinks"
     continue
   }
   lassign [dict get $tree_figures $tree] low mean high slew latest_pin slew_pin
-  set limit [dict get $insertion_limits $tree]
-  verdict [expr {$high <= $limit}] insertion/$run/$tree [format "%.1f <= %.1f ps, latest at %s" $high $limit $latest_pin]
+  if {$mode eq "func" && [dict exists $insertion_limits $tree]} {
+    set limit [dict get $insertion_limits $tree]
+    verdict [expr {$high <= $limit}] insertion/$run/$tree [format "%.1f <= %.1f ps, latest at %s" $high $limit $latest_pin]
+  } else {
+    puts [format "NOTE insertion/%s/%s %.1f ps against the %.1f ps target, no limit, latest at %s" \
+      $run $tree $high $insertion_budget $latest_pin]
+  }
   verdict [expr {$high - $low <= 80.0}] spread/$run/$tree [format "%.1f <= 80.0 ps" [expr {$high - $low}]]
   if {$corner eq "typical"} {
     verdict [expr {$slew <= 60.0}] slew/$run/$tree [format "%.1f <= 60.0 ps at %s" $slew $slew_pin]
