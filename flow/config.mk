@@ -32,6 +32,12 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(FRL_FAST_MACRO_LIBS)
 
+# REPAIR MARGINS
+# Placement and global-route repairs stop 10% short of Liberty's slew and capacitance
+# limits, since extraction makes the wires slower than the estimates that they repair on.
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 # STAGES
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
