@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function faults xcheck bench mutants coverage picture signoff own-checks scan-check scan-shift clean
+.PHONY: all ci function faults xcheck bench mutants coverage picture signoff release own-checks scan-check scan-shift clean
 
 all: function xcheck place early floorplan-check scan-check faults signoff
 
@@ -82,12 +82,23 @@ ci:
 	exit $$status
 
 # SIGN-OFF
-# The whole run of the command on the ECO stage's final database and GDS, then the project's own
-# checks of what the command does not measure. Either failing fails the target.
+# The whole run of the command on the ECO stage's final database and GDS, the faults that
+# need the clock tree or the routed block (which run only with --release), then the
+# project's own checks of what the command does not measure. Any failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. make release runs the release bars, with
+# every fault, and records.
+SIGNOFF_FLAGS ?=
 
 signoff: views
 	@status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(CONFIG) --only faults --release --out $(SIGNOFF_OUT)/faults_release || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+release: views
+	@status=0; \
+	signoff run $(CONFIG) --release --record --out $(SIGNOFF_OUT)/release || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
