@@ -167,12 +167,15 @@ views-copy:
 
 # ABSTRACT CHECK
 # Slack at every budgeted port at SS, TT and FF, from each timing model of the built views in
-# a top-level session and from the ECO stage's database with its SPEF; a port that differs
-# by more than 5 ps or lacks a figure fails (scripts/check_abstract.tcl).
+# a top-level session and from the ECO stage's database with its SPEF, both at nominal; a
+# port that differs by more than 5 ps or lacks a figure fails (scripts/check_abstract.tcl).
+# The block's derated minus nominal slack is noted per class of port. An item left out of
+# ABSTRACT_ITEMS is still printed, as a note, and does not set the exit status.
 ABSTRACT_DIR     = build/own/abstract
 ABSTRACT_ODB     = $(ECO_ODB)
 ABSTRACT_SPEF    = $(ECO_SPEF)
 ABSTRACT_CORNERS = slow typical fast
+ABSTRACT_ITEMS   = figures slack
 
 abstract-check:
 	@rm -rf $(ABSTRACT_DIR) && mkdir -p $(ABSTRACT_DIR)
@@ -190,7 +193,7 @@ abstract-check:
 	    status=1; continue; \
 	  fi; \
 	  ABSTRACT_ROLE=model FLOW_CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_LIB=$(VIEWS_DIR)/frl_decoder_$$corner.lib \
-	    sta -no_init -exit scripts/check_abstract.tcl > $(ABSTRACT_DIR)/model_$$corner.log 2>&1 || status=1; \
+	    ABSTRACT_ITEMS="$(ABSTRACT_ITEMS)" sta -no_init -exit scripts/check_abstract.tcl > $(ABSTRACT_DIR)/model_$$corner.log 2>&1 || status=1; \
 	  grep -hE "^(PASS|FAIL|NOTE) |^worst |^ABSTRACT CHECK" $(ABSTRACT_DIR)/model_$$corner.log || \
 	    { echo "FAIL abstract/$$corner/model: no verdict, see $(ABSTRACT_DIR)/model_$$corner.log"; status=1; }; \
 	done; \

@@ -41,9 +41,10 @@ write_timing_model counts a port's driving cell into every arc of that port, and
 own driver would then count twice. The clock pins carry the insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. Note that write_timing_model leaves
 out the SDC's derates, so every arc is nominal, and that each output has a single
-clock-to-output arc, which serves the early and the late path alike. The models are
-therefore optimistic at the ports, by the amounts given under "Timing models against the
-block" below.
+clock-to-output arc, which serves the early and the late path alike. A top that times with
+the models must add the block's on-chip variation as a margin, and the models differ from
+the block even at nominal, by the amounts given under "Timing models against the block"
+below.
 
 The kit has one set of extraction rules with a single corner, so SPEF at SS, TT and FF
 would be identical, and one file serves all three. It is the ECO stage's own extraction,
@@ -184,45 +185,78 @@ Timing models against the block
 
 ``make abstract-check`` (scripts/check_abstract.tcl, part of the own checks) times every
 budgeted port twice at each corner: once in a top-level session of a wrapper around the
-corner's model, and once on the block's own database with its SPEF. Both sessions have
-the same clocks, uncertainty, 5% derates, the SDC's BUFx4 driver on the data inputs, an
-undriven clock port, 4 fF on the outputs, and the budgets above. A port fails when the two
-slacks differ by more than 5 ps. The table gives the model's slack minus the block's, in
-ps, over the ports of each group (route-3 database, models of this commit's
-flow/views.tcl). A positive figure is slack that the model promises and the block does not
-have.
+corner's model, and once on the block's own database with its SPEF. The models carry no
+derates, so both sessions time at nominal. The block session removes the func SDC's
+derates after reading it, and the model session sets none. Both have the same clocks and
+uncertainty, the SDC's BUFx4 driver on the data inputs, an undriven clock port, 4 fF on the
+outputs, and the budgets above. A port fails when the two slacks differ by more than 5 ps.
+The table gives the model's slack minus the block's, in ps, over the ports of each group
+(route-3 database, models of this commit's flow/views.tcl). A positive figure is slack
+that the model promises and the block does not have.
 
 ==============  =====  ===============  ===============  ===============
 ports           check  SS               TT               FF
 ==============  =====  ===============  ===============  ===============
-character bus   setup  +8.3 to +44.2    +4.6 to +32.0    +6.6 to +24.6
-character bus   hold   +11.9 to +38.5   +10.6 to +32.3   +9.4 to +26.9
-``cap_tready``  setup  +31.6            +21.8            +17.2
-``cap_tready``  hold   +25.6            +22.4            +18.5
-APB inputs      setup  +11.1 to +42.9   +9.9 to +31.9    +9.4 to +25.3
-APB inputs      hold   +14.5 to +41.7   +11.8 to +33.2   +10.1 to +29.0
-capture stream  setup  -11.2 to -8.5    -7.3 to -5.8     -4.9 to -4.3
-capture stream  hold   +31.4 to +39.7   +21.1 to +27.4   +15.0 to +19.8
-trigger         setup  -10.7 to -8.0    -6.9 to -6.1     -4.4 to -4.3
-trigger         hold   +30.5 to +32.9   +21.0 to +22.5   +15.4 to +16.3
-APB outputs     setup  -12.0 to -9.0    -7.8 to -5.6     -5.3 to -3.2
-APB outputs     hold   +24.8 to +30.8   +16.2 to +21.2   +11.6 to +15.6
+character bus   setup  -13.8 to +9.9    -12.0 to +4.8    -7.1 to +2.9
+character bus   hold   -8.2 to +10.6    -4.6 to +11.7    -2.6 to +9.3
+``cap_tready``  setup  -1.6             -3.1             -3.0
+``cap_tready``  hold   -0.4             +3.1             +3.0
+APB inputs      setup  -17.1 to +10.0   -9.9 to +5.1     -8.3 to +3.1
+APB inputs      hold   -8.5 to +12.9    -4.9 to +11.4    -2.7 to +11.0
+capture stream  setup  -10.7 to -8.1    -6.9 to -5.5     -4.7 to -4.1
+capture stream  hold   +33.0 to +41.8   +22.2 to +28.8   +15.8 to +20.8
+trigger         setup  -10.2 to -7.7    -6.6 to -5.8     -4.2 to -4.1
+trigger         hold   +32.1 to +34.6   +22.1 to +23.7   +16.2 to +17.2
+APB outputs     setup  -11.4 to -8.5    -7.4 to -5.3     -5.1 to -3.1
+APB outputs     hold   +26.1 to +32.5   +17.0 to +22.3   +12.2 to +16.4
 ==============  =====  ===============  ===============  ===============
 
-The check fails at every corner (434 figures compared at each, of which 434, 433 and 334
-differ by more than 5 ps). The causes are those of write_timing_model named above:
+The check fails at every corner (434 figures compared at each, of which 352, 272 and 160
+differ by more than 5 ps). Both remaining causes lie in what write_timing_model can write:
 
-- At the inputs, the setup and hold constraints are scalars without the block's on-chip
-  variation, so both are too small by about 5% of the internal data path and the clock
-  insertion together. The top's derates do not reach a constraint arc.
-- At the outputs, the top's derates do scale the nominal clock-to-output arc, and setup
-  comes out 4 to 12 ps pessimistic. Hold takes the same late arc, so it is optimistic by
-  the spread between the block's early and late paths.
+- Each output has one clock-to-output arc, from the latest path, and hold takes it too.
+  Hold at the outputs is therefore optimistic by the spread between the block's earliest
+  and latest path to the port. On ``cap_tvalid`` at SS the block's earliest arrival is
+  560.9 ps and its latest 619.2 ps, while the model gives 602.7 ps and 629.3 ps. A second,
+  early arc cannot be added by hand, because OpenSTA keeps only the first of two timing
+  groups with the same pins and timing type.
+- The wire of a port reaches the model as one pin capacitance, and the arcs are measured
+  with an ideal source at the port. The top's driver thus sees a lumped load, and the two
+  parts of the path no longer add up to the block's. On ``frl_data[62]`` at SS the BUFx4
+  takes 79.1 ps into the block's RC net and 51.8 ps into the model's 29.5 fF, and the path
+  from the pin to the register takes 111.4 ps in the block and 152.0 ps in the model. The
+  inputs differ by up to 17 ps either way, and the outputs come out 3 to 11 ps
+  pessimistic at setup.
+
+With ``ABSTRACT_ITEMS=figures`` the slack item is printed as a note and only the figures
+item sets the exit status, so a model that lacks the arcs of a port is still caught while
+the slack item fails. We also shortened the SS setup arc of ``frl_data[0]`` by 20 ps by hand,
+and its setup difference moved by exactly 20 ps (from +2.4 to +22.4 ps).
+
+OCV margin at the ports
+-----------------------
+
+The check also notes the block's slack with the SDC's 5% derates (10% on the macros) minus
+its nominal slack, per class of port. It is the margin that a top must add at the block's
+ports when it times with the nominal models. The figures are in ps over every timed port
+of the class (route-3 database).
+
+=============  =====  ===============  ===============  ===============
+ports          check  SS               TT               FF
+=============  =====  ===============  ===============  ===============
+inputs         setup  -51.2 to -34.5   -39.5 to -25.3   -32.4 to -20.0
+inputs         hold   -51.0 to -34.1   -38.4 to -25.1   -31.1 to -20.0
+outputs        setup  -24.7 to -7.2    -19.4 to -4.9    -16.8 to -3.6
+outputs        hold   -23.2 to -6.6    -19.0 to -4.6    -16.1 to -3.5
+=============  =====  ===============  ===============  ===============
 
 Until the models pass, we recommend that the top times the crossings into and out of the
 block flat, with the netlist and SPEF of each copy, and uses the models for planning only.
-A top that times hold with the models needs 45 ps of extra hold margin at SS at every port
-of the block (30 ps at FF).
+A top that times with the models must take the OCV margin and the model's own error
+together from the model's slack. Measured as the model's slack minus the block's derated
+slack at the worst port of each class, that is 61 ps of setup and 60 ps of hold margin at
+the inputs at SS (45 and 47 ps at TT, 36 and 40 ps at FF), and 15 ps of setup and 58 ps of
+hold margin at the outputs (14 and 42 ps at TT, 13 and 33 ps at FF).
 
 Resets
 ------

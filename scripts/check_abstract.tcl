@@ -67,8 +67,9 @@ proc port_slacks {ports direction} {
 # BLOCK
 # The routed database with its parasitics and the func SDC, with the SDC's driver on the
 # data inputs and none on the clock ports, as the top drives the model. Slack at every
-# budgeted port, the clock arrival at the registers that the budgets count from, and a
-# wrapper netlist of the block's ports for the model.
+# budgeted port with the SDC's derates and at nominal, the nominal clock arrival at the
+# registers that the budgets count from, and a wrapper netlist of the block's ports for
+# the model.
 if {$role eq "block"} {
   set odb_file [setting ABSTRACT_ODB]
   set spef_file [setting ABSTRACT_SPEF]
@@ -100,6 +101,16 @@ if {$role eq "block"} {
   set ::clock_tree_built 1
   read_sdc $folder/func_model_$corner.sdc
   set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set derated {}
+  foreach {clock direction budget patterns} $budgets {
+    foreach row [port_slacks [get_ports $patterns] $direction] {
+      dict set derated [lindex $row 0] [lrange $row 1 2]
+    }
+  }
+
+  # The timing model is nominal, so the block is compared at nominal as well.
+  unset_timing_derate
 
   set output [open $block_table w]
   puts $output "# block [file tail $odb_file], parasitics [file tail $spef_file], $corner corner"
@@ -108,7 +119,6 @@ if {$role eq "block"} {
     puts $output [join [list reference $clock [get_full_name $pin] [get_property $pin arrival_max_rise] \
                           [get_property $pin arrival_min_rise]] \t]
   }
-  set block [ord::get_db_block]
   foreach {clock direction budget patterns} $budgets {
     foreach row [port_slacks [get_ports $patterns] $direction] {
       set loads 0
@@ -116,7 +126,7 @@ if {$role eq "block"} {
       if {$net ne "NULL"} {
         foreach terminal [$net getITerms] { if {[$terminal isInputSignal]} { incr loads } }
       }
-      puts $output [join [list port {*}$row $loads] \t]
+      puts $output [join [list port {*}$row $loads {*}[dict get $derated [lindex $row 0]]] \t]
     }
   }
   close $output
@@ -154,9 +164,9 @@ if {$role eq "block"} {
 
 # MODEL
 # A top-level session of the wrapper around the timing model, with the same clocks,
-# uncertainty, derates, port drivers and loads, and the budgets written against the clock
-# port's edge: the reference register's arrival at this corner, as the block session read
-# it, is added.
+# uncertainty, port drivers and loads, no derates, and the budgets written against the
+# clock port's edge: the reference register's nominal arrival at this corner, as the block
+# session read it, is added.
 set model_file [setting ABSTRACT_LIB]
 if {![file exists $model_file] || ![file exists $block_table] || ![file exists $wrapper_file]} {
   verdict 0 abstract/$corner/model "needs ABSTRACT_LIB and the block session's $block_table and $wrapper_file"
@@ -169,7 +179,7 @@ while {[gets $channel line] >= 0} {
   set fields [split $line \t]
   switch [lindex $fields 0] {
     reference { dict set reference [lindex $fields 1] [lrange $fields 3 4] }
-    port      { dict set block_rows [lindex $fields 1] [lrange $fields 2 4] }
+    port      { dict set block_rows [lindex $fields 1] [lrange $fields 2 6] }
   }
 }
 close $channel
@@ -192,8 +202,6 @@ dict for {clock period} $clock_periods {
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en scan_clk scan_in[*]}]
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 foreach {clock direction budget patterns} $budgets {
@@ -210,13 +218,14 @@ foreach {clock direction budget patterns} $budgets {
 
 # COMPARISON
 set output [open $folder/compare_$corner.tsv w]
-puts $output [join {port budget block_setup model_setup block_hold model_hold} \t]
+puts $output [join {port budget block_setup model_setup block_hold model_hold derated_setup derated_hold} \t]
 set compared 0
 set missing {}
 set differing {}
 set untimed {}
 set worst_setup {0.0 -}
 set worst_hold {0.0 -}
+set margins {}
 foreach {clock direction budget patterns} $budgets {
   foreach row [port_slacks [get_ports $patterns] $direction] {
     lassign $row port model_setup model_hold
@@ -224,8 +233,8 @@ foreach {clock direction budget patterns} $budgets {
       lappend missing "$port (block)"
       continue
     }
-    lassign [dict get $block_rows $port] block_setup block_hold loads
-    puts $output [join [list $port $budget $block_setup $model_setup $block_hold $model_hold] \t]
+    lassign [dict get $block_rows $port] block_setup block_hold loads derated_setup derated_hold
+    puts $output [join [list $port $budget $block_setup $model_setup $block_hold $model_hold $derated_setup $derated_hold] \t]
     # An input that drives nothing (an undecoded address bit) has no path on either side.
     if {$direction eq "input" && $loads == 0 && "$block_setup$block_hold$model_setup$model_hold" eq "----"} {
       lappend untimed $port
@@ -234,11 +243,14 @@ foreach {clock direction budget patterns} $budgets {
     foreach check {setup hold} {
       set block_slack [set block_$check]
       set model_slack [set model_$check]
-      if {![string is double -strict $block_slack] || ![string is double -strict $model_slack]} {
-        lappend missing "$port $check (block $block_slack, model $model_slack)"
+      set derated_slack [set derated_$check]
+      if {![string is double -strict $block_slack] || ![string is double -strict $model_slack] ||
+          ![string is double -strict $derated_slack]} {
+        lappend missing "$port $check (block $block_slack, model $model_slack, derated block $derated_slack)"
         continue
       }
       incr compared
+      dict lappend margins "${direction}s $check" [list [expr {$derated_slack - $block_slack}] $port]
       set difference [expr {$model_slack - $block_slack}]
       if {abs($difference) > abs([lindex [set worst_$check] 0])} {
         set worst_$check [list $difference $port]
@@ -254,13 +266,35 @@ close $output
 puts "ABSTRACT CHECK $corner: [file tail $model_file] against the block (ps, model minus block)"
 puts [format "worst setup difference %+.1f at %s, worst hold difference %+.1f at %s" \
   {*}$worst_setup {*}$worst_hold]
+# The block's on-chip variation, which the nominal model leaves to the top
+foreach class {{inputs setup} {inputs hold} {outputs setup} {outputs hold}} {
+  if {![dict exists $margins $class]} { continue }
+  set sorted [lsort -real -index 0 [dict get $margins $class]]
+  puts [format "NOTE abstract/%s OCV margin, %s: derated minus nominal block slack %+.1f to %+.1f ps over %d ports, worst at %s" \
+    $corner $class [lindex $sorted 0 0] [lindex $sorted end 0] [llength $sorted] [lindex $sorted 0 1]]
+}
 if {[llength $untimed]} { puts "NOTE abstract/$corner untimed on both sides, driving nothing: [join $untimed {, }]" }
-verdict [expr {$compared > 0 && ![llength $missing]}] abstract/$corner/figures \
-  "$compared figures compared, [llength $missing] without a figure [lrange $missing 0 4]"
-verdict [expr {![llength $differing]}] abstract/$corner/slack \
-  "[llength $differing] port checks differ by more than $tolerance ps [lrange $differing 0 7]"
+# An item left out of ABSTRACT_ITEMS is printed as a note and does not count.
+set items [setting ABSTRACT_ITEMS]
+if {$items eq ""} { set items {figures slack} }
+foreach item $items {
+  if {$item ni {figures slack}} {
+    verdict 0 abstract/$corner/items "unknown item $item in ABSTRACT_ITEMS, expected figures or slack"
+  }
+}
+foreach {item passed detail} [list \
+    figures [expr {$compared > 0 && ![llength $missing]}] \
+    "$compared figures compared, [llength $missing] without a figure [lrange $missing 0 4]" \
+    slack [expr {![llength $differing]}] \
+    "[llength $differing] port checks differ by more than $tolerance ps [lrange $differing 0 7]"] {
+  if {$item in $items} {
+    verdict $passed abstract/$corner/$item $detail
+  } else {
+    puts "NOTE abstract/$corner/$item not judged, would [expr {$passed ? "pass" : "fail"}]: $detail"
+  }
+}
 if {$failures} {
   puts "ABSTRACT CHECK $corner FAILED: $failures items"
   exit 1
 }
-puts "ABSTRACT CHECK $corner PASSED"
+puts "ABSTRACT CHECK $corner PASSED: [join $items {, }]"
