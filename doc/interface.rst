@@ -38,7 +38,7 @@ scan_in           in     8       scan_clk   scan chain inputs
 scan_out          out    8       scan_clk   scan chain outputs, 0 while test_mode is 0
 ================  =====  ======  =========  ===============================================================
 
-Every output leaves a register, except ``cap_tdata``, ``cap_tlast`` and ``cap_tid``, which select one of four queue registers by a registered read pointer. ``cap_tready`` reaches only that pointer, the queue count and ``cap_tvalid``. The scan ports stand in the RTL and the chains are stitched after synthesis.
+Every output leaves a register. The scan ports stand in the RTL and the chains are stitched after synthesis.
 
 Character bus
 -------------

@@ -101,7 +101,7 @@ unit               clock               function
 ``bch_correct``    clk_div4            five decoders in one clk_div4 cycle
 ``packet_writer``  clk_div4            packet-buffer write of all five words, write pointer, drops
 ``trigger``        clk_div4, clk_core  audio filter, patterns, sequencer, retiming to clk_core
-``capture_drain``  clk_core            buffer reads, AXI4-Stream output from a four-entry queue
+``capture_drain``  clk_core            buffer reads, AXI4-Stream output with skid buffer
 ``apb_regs``       pclk, clk_core,     APB bridge, handshake to clk_core, control and pattern registers,
                    clk_div4            counters and snapshots
 ``clock_reset``    all                 clock muxes, divider gates, phase counter, reset synchronizers
@@ -281,8 +281,9 @@ RTL freeze
 
 The RTL was frozen as of commit 72495aa, after the first full pass through routing and
 sign-off called for no change to it. An RTL change since then needs a reason from a report,
-a review or a failing test, named in its commit message. One such change followed the
-sign-off run of the ECO stage's block (runs/route-3.rst): the capture queue was rebuilt so
-that ``cap_tready``, with its 420 ps input budget, no longer drives the enable of 64 data
-registers (commit 796d2a7). An ECO of the frozen design is a script on its database, with
-any RTL change as a patch under eco/.
+a review or a failing test, named in its commit message. The latency assertions in
+``packet_writer`` and ``trigger`` were added since, and change no netlist. A rebuilt
+capture queue, read by a registered pointer so that ``cap_tready`` would reach no data
+register, was tried after the sign-off run of runs/route-3.rst and withdrawn: its output
+path missed setup by 141 ps at placement (runs/place-7.rst). An ECO of the frozen design is
+a script on its database, with any RTL change as a patch under eco/.

@@ -29,8 +29,9 @@ module capture_drain (
   output logic [6:0]  packet_rptr
 );
 
-  // Beats issued and not yet taken by the consumer. The four queue entries
-  // hold every one of them, so the read pipeline never has to stall.
+  // Beats issued and not yet taken by the consumer. The output register and
+  // the three queue entries hold every one of them, so the read pipeline
+  // never has to stall.
   localparam int CREDITS = 4;
 
   // ISSUE STATE
@@ -69,14 +70,20 @@ module capture_drain (
   logic [8:0]  capture_clk;
 
   // OUTPUT QUEUE
-  logic [63:0] queue_data [4];
-  logic [3:0]  queue_last;
-  logic [3:0]  queue_packet;
+  logic [63:0] queue_data [3];
+  logic [2:0]  queue_last;
+  logic [2:0]  queue_packet;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
-  logic [2:0]  queue_count;
-  logic [2:0]  queue_next;
+  logic [1:0]  queue_count;
+  logic        queue_empty;
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_last;
+  logic        head_packet;
   logic        accept;
+  logic        output_free;
+  logic        take;
 
   // ITEM SELECTION
   assign video_ready = (stream_next != stream_wptr);
@@ -245,51 +252,60 @@ module capture_drain (
   end
 
   // OUTPUT QUEUE
-  // The port reads the queue entry at the read pointer. cap_tready therefore
-  // reaches only the read pointer, the count and cap_tvalid, and no data
-  // register, because its input budget leaves too little of the cycle for a
-  // 64-bit enable.
+  // Every arriving beat is written at the write pointer, also when it goes
+  // straight to the output register, so cap_tready steers only the output
+  // register and the read side of the queue.
   always_ff @(posedge core_clk) begin
     if (beat_valid) begin
       queue_data[queue_write] <= beat_data;
-    end
-  end
-
-  // TLAST and TID are reset, so that no control output is unknown after reset.
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      queue_last <= 4'b0000;
-      queue_packet <= 4'b0000;
-    end else if (beat_valid) begin
       queue_last[queue_write] <= beat_last;
       queue_packet[queue_write] <= beat_packet;
     end
   end
 
-  assign queue_next = queue_count + 3'(beat_valid) - 3'(accept);
+  assign queue_empty = (queue_count == 2'd0);
+  assign head_valid = !queue_empty || beat_valid;
+  assign head_data = queue_empty ? beat_data : queue_data[queue_read];
+  assign head_last = queue_empty ? beat_last : queue_last[queue_read];
+  assign head_packet = queue_empty ? beat_packet : queue_packet[queue_read];
+
+  assign output_free = !cap_tvalid || cap_tready;
+  assign take = output_free && head_valid;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       queue_write <= 2'd0;
       queue_read <= 2'd0;
-      queue_count <= 3'd0;
-      cap_tvalid <= 1'b0;
+      queue_count <= 2'd0;
     end else begin
       if (beat_valid) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
       end
-      if (accept) begin
-        queue_read <= queue_read + 2'd1;
+      if (take) begin
+        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
       end
-      queue_count <= queue_next;
-      cap_tvalid <= (queue_next != 3'd0);
+      queue_count <= queue_count + 2'(beat_valid) - 2'(take);
     end
   end
 
-  // PORT
-  assign cap_tdata = queue_data[queue_read];
-  assign cap_tlast = queue_last[queue_read];
-  assign cap_tid = queue_packet[queue_read];
+  // OUTPUT REGISTER
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cap_tvalid <= 1'b0;
+      cap_tlast <= 1'b0;
+      cap_tid <= 1'b0;
+    end else if (output_free) begin
+      cap_tvalid <= head_valid;
+      cap_tlast <= head_last;
+      cap_tid <= head_packet;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (output_free) begin
+      cap_tdata <= head_data;
+    end
+  end
 
   // ASSERTIONS
   // A slot is read only when it lies below the write pointer seen before this
@@ -300,7 +316,7 @@ module capture_drain (
         else $error("capture_drain: stream slot %0d read before its write", stream_next);
       assert (!issue_packet || (7'(packet_wptr - packet_next) - 7'd1) < 7'd64)
         else $error("capture_drain: packet slot %0d read before its write", packet_next);
-      assert (!(beat_valid && !accept && queue_count == 3'd4))
+      assert (!(beat_valid && !take && queue_count == 2'd3))
         else $error("capture_drain: output queue overflow");
       assert (outstanding <= 3'(CREDITS))
         else $error("capture_drain: more beats outstanding than credits");
