@@ -3,17 +3,15 @@
 # corner each make the edits, since with both corners in one session a divided clock's
 # latency mixes them and hold repair at the fast corner would chase misses that sign-off,
 # a corner at a time, does not see (runs/cts-7.rst); a third pass routes:
-#   setup  at the slow corner: slew over Liberty's limit, setup and hold, the scan ports
-#          without a buffer, the packet buffers' write clock pins behind a long wire, and the
-#          shift-mode removal check of the APB reset synchronizer;
+#   setup  at the slow corner: slew and capacitance with a margin, setup and hold, and the
+#          packet buffers' write clock pins that still hang on a long wire;
 #   hold   at the fast corner: hold;
-#   route  global routing, then detailed routing of every signal net again, and fill.
-# In the edit passes unchanged cells keep their place; new and resized cells are legalized
-# and the wires of their nets removed. The router of this OpenROAD, run on a database that
-# keeps its other wires, routed every net again over them (runs/route-2.rst), so the route
-# pass removes every signal wire and routes the block afresh.
+#   route  global and detailed routing of every signal net again, and fill.
+# In the edit passes unchanged cells keep their place and their wires. New and resized cells
+# are legalized, the wires of their nets removed, and those nets timed on estimated wires
+# before the pass judges its result.
 #   ECO_PASS      setup, hold or route
-#   ECO_ODB       the database (read); in the edit passes its parasitics are extracted here
+#   ECO_ODB       the database (read); each pass extracts the parasitics of what it judges
 #   ECO_OUT       the database written (with its .sdc beside it)
 #   ECO_DONT_USE  the flow's dont-use list
 set pass $::env(ECO_PASS)
@@ -24,6 +22,7 @@ set ::env(FRL_ROOT) [pwd]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set started [clock seconds]
 
 set ::clock_tree_built 1
 source flow/frl_decoder.sdc
@@ -31,28 +30,73 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(ECO_DONT_USE)
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The flow's global-route adjustments (flow/route_pre.tcl).
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # Slack in the library's unit, ps.
 proc eco_summary {label} {
   puts [format "ECO %-8s %s corner: setup WNS %8.1f ps, TNS %10.1f ps; hold WNS %8.1f ps, TNS %10.1f ps" \
     $label $::env(FLOW_CORNER) [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
-  puts "ECO $label max slew violations: [sta::max_slew_violation_count], max capacitance violations: [sta::max_capacitance_violation_count]"
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "ECO $label max slew violations: $slews, max capacitance violations: $caps"
+  if {$slews + $caps > 0 && $slews + $caps <= 20} { report_check_types -max_slew -max_capacitance -violators }
+}
+
+# Signal nets with two pins or more and no wire.
+proc eco_unrouted_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend unrouted $net
+  }
+  return $unrouted
+}
+
+# Parasitics extracted as the final stage does, and read back for the timer.
+proc eco_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef [file rootname $::env(ECO_OUT)]_extracted.spef
+  read_spef [file rootname $::env(ECO_OUT)]_extracted.spef
 }
 
 if {$pass eq "route"} {
   # ROUTE PASS
-  # Global routing of the edited block, every signal wire removed, detailed routing, and
-  # the flow's filler and decap cells (all three flavours) in the rows again.
-  global_route -congestion_report_file [file rootname $::env(ECO_OUT)]_congestion.rpt -verbose
+  # This OpenROAD's router does not route an ECO here while keeping the other wires: with
+  # guides on every net it routed them all again over their wires, and with guides on the
+  # changed nets alone its first iteration reached 1.19 million violations at 30% of the
+  # block (runs/eco-1.rst). So every signal wire is removed and the block is routed afresh
+  # from a new global route.
+  # When the edit passes changed no net, the flow's routing stands as it is.
+  set changed_nets [llength [eco_unrouted_nets]]
   set removed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr removed }
+  set route_start [clock seconds]
+  if {$changed_nets == 0} {
+    puts "ECO the edit passes changed no net: the routing of the flow is kept"
+    set violations 0
+  } else {
+    global_route -congestion_report_file [file rootname $::env(ECO_OUT)]_congestion.rpt -verbose
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr removed }
+    }
+    puts "ECO signal wires removed: $removed, besides the $changed_nets nets that the edit passes changed"
+    detailed_route -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -drc_report_iter_step 5 -verbose 1
+    set violations [detailed_route_num_drvs]
   }
-  puts "ECO signal wires removed: $removed"
-  detailed_route -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set unrouted [llength [eco_unrouted_nets]]
+  puts [format "ECO detailed route: %d violations, %d nets without wires, %.1f min" \
+    $violations $unrouted [expr {([clock seconds] - $route_start) / 60.0}]]
+  if {$violations > 0 || $unrouted > 0} {
+    utl::error FLW 930 "detailed routing left $violations violations and $unrouted nets without wires"
+  }
+
+  # The flow's filler and decap cells (all three flavours) close the rows again.
   set fill_masters {}
   foreach flavour {L R SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -62,39 +106,38 @@ if {$pass eq "route"} {
   filler_placement $fill_masters
   global_connect
   check_placement
+  eco_extract
+  eco_summary routed
+  puts [format "ECO route pass: %d nets routed, %d violations, %.1f min" \
+    [expr {$removed + $changed_nets}] $violations [expr {([clock seconds] - $started) / 60.0}]]
   write_db $::env(ECO_OUT)
   write_sdc [file rootname $::env(ECO_OUT)].sdc
   exit
 }
 
 # EDIT PASSES
-# Parasitics extracted as the final stage does, and read back for the timer. Nets without
-# wires (new ones, and those whose wires an earlier pass removed) have no parasitics, as the
-# timer warns (EST-0027).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef [file rootname $::env(ECO_OUT)]_input.spef
-read_spef [file rootname $::env(ECO_OUT)]_input.spef
+# Nets without wires get estimated parasitics, the others keep the extraction. OpenROAD's
+# estimate of a single net follows a Steiner tree whatever the source, and it crashes unless
+# a whole estimate has set the estimator up, so one is made before the extraction is read
+# (read_spef replaces its figures). Fillers go first and the source is set again after the
+# extraction, since the resizer otherwise stops on the mix (EST-0104).
+remove_fillers
+est::set_parasitics_src placement
+estimate_parasitics -placement
+eco_extract
+est::set_parasitics_src placement
+set carried [eco_unrouted_nets]
+foreach net $carried { est::estimate_parasitic_net [sta::find_net [$net getName]] }
+puts "ECO nets from an earlier pass timed on estimated wires: [llength $carried]"
 eco_summary before
+set summary_before [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+  [total_negative_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # Every instance and its master before the edits: an instance still on its master after
 # them keeps its place.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-remove_fillers
 
-# Instances whose names hold a prefix (insert_buffer puts a buffer in its load's module), each
-# with its location (um).
-proc eco_instances {prefix} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *${prefix}* [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      lappend found [format "%s (%.2f %.2f)" [$inst getName] [expr {double($x) / $::units}] [expr {double($y) / $::units}]]
-    }
-  }
-  return $found
-}
 proc pin_location {iterm_or_bterm} {
   set box [$iterm_or_bterm getBBox]
   return [list [expr {double([$box xMin]) / $::units}] [expr {double([$box yMin]) / $::units}]]
@@ -109,91 +152,101 @@ proc inside_core {x y} {
   return [list [expr {min($high_x, max($low_x, $x))}] [expr {min($high_y, max($low_y, $y))}]]
 }
 
-if {$pass eq "setup"} {
-  # PORT BUFFERS
-  # The chains were stitched after the flow had buffered the ports, so the scan inputs and
-  # scan_clk reach logic directly. Each gets a buffer at its pin.
-  set port_buffers 0
-  foreach port [concat [get_ports {scan_in[*]}] [get_ports scan_clk]] {
-    set name [get_full_name $port]
-    set bterm [$block findBTerm $name]
-    lassign [pin_location $bterm] x y
-    set cell [expr {$name eq "scan_clk" ? "BUFx6f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_R"}]
-    set net [get_nets -quiet [[$bterm getNet] getName]]
-    if {[llength $net] != 1} { utl::error FLW 903 "no single net on port $name" }
-    insert_buffer -net $net -buffer_cell $cell -location [inside_core $x $y] \
-      -buffer_name eco_port_[incr port_buffers]
+# Repair of one pass and corner.
+proc eco_repair {pass} {
+  if {$pass eq "setup"} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_timing -setup -setup_margin 5 -verbose
+    repair_timing -hold -hold_margin 10 -verbose
+  } else {
+    repair_timing -hold -hold_margin 5 -verbose
   }
-  puts "ECO port buffers: [eco_instances eco_port_]"
+}
 
+# Legalization of new and resized cells (the others locked), removal of their nets' wires,
+# and estimated parasitics on every net without a wire.
+proc eco_legalize {} {
+  set block [ord::get_db_block]
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [dict get $::before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+
+  set removed 0
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr removed }
+    }
+  }
+  set unrouted [eco_unrouted_nets]
+  foreach net $unrouted { est::estimate_parasitic_net [sta::find_net [$net getName]] }
+  puts "ECO instances new or resized: [llength $changed], wires removed: $removed, nets without wires: [llength $unrouted]"
+}
+
+if {$pass eq "setup"} {
   # PACKET-BUFFER WRITE CLOCKS
   # One gate clocks the five packet buffers' write ports, and the tree builder gave each of
   # its two buffers three macro pins up to 36 um apart, so the far pin's slew was 105 ps at TT
-  # (limit 60). Each write clock pin gets a buffer beside it.
+  # (limit 60). Each write clock pin without a buffer of its own gets one beside it.
   set wclk_buffers 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match u_packet_ram_* [$inst getName]]} continue
     set iterm [$inst findITerm wclk]
+    set net [$iterm getNet]
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 2 && [string match BUF* [[$driver getMaster] getName]]} {
+      puts "ECO write clock of [$inst getName] already buffered by [$driver getName]"
+      continue
+    }
     lassign [pin_location $iterm] x y
     insert_buffer -load_pins [get_pins [$inst getName]/wclk] -buffer_cell BUFx6f_ASAP7_75t_L \
       -location [inside_core [expr {$x - 3.0}] $y] -buffer_name eco_wclk_[incr wclk_buffers]
   }
-  puts "ECO write clock buffers: [eco_instances eco_wclk_]"
-
-  # APB RESET REMOVAL IN SHIFT
-  # In scan shift presetn reaches the bypassed APB synchronizer's second stage 2.4 ps short of
-  # its removal time at TT. One buffer ahead of that reset pin delays the release.
-  set reset_pin [get_pins {u_clock_reset/apb_rst_stage_2*/RESETN}]
-  if {[llength $reset_pin] != 1} { utl::error FLW 901 "expected one reset pin of apb_rst_stage_2, found [llength $reset_pin]" }
-  lassign [pin_location [$block findITerm [get_full_name $reset_pin]]] x y
-  insert_buffer -load_pins $reset_pin -buffer_cell BUFx2_ASAP7_75t_R -location [inside_core [expr {$x - 1.0}] $y] -buffer_name eco_reset_1
-  puts "ECO reset buffer: [eco_instances eco_reset_]"
-
-  # REPAIR
-  # Slew and capacitance with a 10% margin, then setup and hold at the slow corner, on the
-  # extracted parasitics.
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 5 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
-} else {
-  # HOLD AT THE FAST CORNER
-  repair_timing -hold -hold_margin 5 -verbose
+  puts "ECO write clock buffers added: $wclk_buffers"
 }
-eco_summary repaired
 
-# LEGALIZATION
-# Cells on their old master are locked, so that only new and resized cells move.
-set locked {}
-set changed {}
+# REPAIR
+# Slew and capacitance keep a 10% margin to Liberty's limits. After the first round the new
+# nets are timed on estimated wires, and a second round repairs what that shows.
+eco_repair $pass
+eco_legalize
+eco_summary estimated
+set clean [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+set clean [expr {$clean && ($pass eq "hold" || [worst_slack -max] >= 0) && [worst_slack -min] >= 0}]
+if {!$clean} {
+  eco_repair $pass
+  eco_legalize
+  eco_summary second
+}
+
+set new 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
+  if {![dict exists $before [$inst getName]]} { incr new }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-puts "ECO instances new or resized: [llength $changed]"
-
-# The wires of every net on a new or resized cell are removed.
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO nets whose wires were removed: [dict size $touched]"
+lassign $summary_before setup_wns setup_tns hold_wns hold_tns slews caps
+puts [format "ECO pass %s: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps; hold WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+  $pass $setup_wns [worst_slack -max] $setup_tns [total_negative_slack -max] \
+  $hold_wns [worst_slack -min] $hold_tns [total_negative_slack -min]]
+puts [format "ECO pass %s: slew violations %d to %d, capacitance violations %d to %d, %d new instances, %d nets to route, %.1f min" \
+  $pass $slews [sta::max_slew_violation_count] $caps [sta::max_capacitance_violation_count] $new \
+  [llength [eco_unrouted_nets]] [expr {([clock seconds] - $started) / 60.0}]]
 write_db $::env(ECO_OUT)
