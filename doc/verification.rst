@@ -157,6 +157,14 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
 
 The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all ten. The deliberate fault tests/faults/divider_decode.patch moves the clk_div4 decode from phase count 3 to 2. With it applied and the RTL assertions switched off (``--no-assert``), every run fails at cycle 44, the first clk_div4 edge after reset, with ``trig_phase[1]`` changing in a cycle in which ``trig_phase[0]`` does not. Without it every run passes.
 
+The divider-phase result of requirement 9 comes from the run ``divider_phase``. It passes on
+the RTL in every bench run of the sign-off command, and on the synthesized and final netlists
+in its gatesim, from three random starts and from all ones. Each of these runs covers 41 core
+releases, the first reset and 40 more of 0 to 29 clk_core edges released at random points of
+the clk_core and pclk periods. In every one, ``trig_phase[0]`` first changed 5 cycles and
+``trig_phase[1]`` 7 cycles after the release. The last whole sign-off run with gatesim was on
+route-3 (runs/route-3.rst): 8 of 8 netlist runs of ``divider_phase`` ended in BENCH PASS.
+
 Two assertions in the RTL hold the latency limits in every RTL bench run. They do not survive synthesis, so gatesim does not repeat them.
 
 - At every packet-buffer write, ``packet_writer`` compares ``TIME`` with the timestamp being written. With the two-cycle offset of the timestamp, that gives the latency from the last group's last-arriving character to the write edge. It must be at most 22, because a packet that ends on lane 1 has its own last character up to two cycles before its group's last one, and the limit of 24 counts from the packet's character.
