@@ -3,13 +3,15 @@
 # corner each make the edits, since with both corners in one session a divided clock's
 # latency mixes them and hold repair at the fast corner would chase misses that sign-off,
 # a corner at a time, does not see (runs/cts-7.rst); a third pass routes:
-#   setup  at the slow corner: slew and capacitance with a margin, setup and hold, and the
-#          packet buffers' write clock pins that still hang on a long wire;
-#   hold   at the fast corner: hold;
-#   route  global and detailed routing of every signal net again, and fill.
-# In the edit passes unchanged cells keep their place and their wires. New and resized cells
-# are legalized, the wires of their nets removed, and those nets timed on estimated wires
-# before the pass judges its result.
+#   setup  at the slow corner: setup by threshold-voltage swaps first, then, where misses
+#          remain, slew and capacitance with a margin, setup and hold, and the packet
+#          buffers' write clock pins that still hang on a long wire;
+#   hold   at the fast corner: hold, where it is missed;
+#   route  global and detailed routing of every signal net again, and fill, unless the
+#          edit passes changed no net.
+# In the edit passes unchanged cells, and cells swapped to another flavour of one layout,
+# keep their place and their wires. New and resized cells are legalized, the wires of their
+# nets removed, and those nets timed on estimated wires before the pass judges its result.
 #   ECO_PASS      setup, hold or route
 #   ECO_ODB       the database (read); each pass extracts the parasitics of what it judges
 #   ECO_OUT       the database written (with its .sdc beside it)
@@ -153,25 +155,51 @@ proc inside_core {x y} {
 }
 
 # Repair of one pass and corner.
+# A result with no slew, capacitance or hold miss, and in the setup pass no setup miss.
+proc eco_clean {pass} {
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} { return 0 }
+  if {[worst_slack -min] < 0} { return 0 }
+  return [expr {$pass eq "hold" || [worst_slack -max] >= 0}]
+}
+
+# The three threshold-voltage flavours of a cell share its layout and pins, so a swap between
+# them keeps every wire, and setup is first repaired by swaps alone. Buffers and sizes follow
+# only where misses remain, and cost a new route of the block.
 proc eco_repair {pass} {
   if {$pass eq "setup"} {
+    # The swap move stops on a signal in the global router's callback unless an incremental
+    # global route is open. That route leaves the global routes as the estimator's source,
+    # on which the resizer below stops (RSZ-0074), so the source is set back.
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
+    global_route -end_incremental
+    est::set_parasitics_src placement
+    if {[eco_clean setup]} { return }
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     repair_timing -setup -setup_margin 5 -verbose
     repair_timing -hold -hold_margin 10 -verbose
-  } else {
+  } elseif {![eco_clean hold]} {
     repair_timing -hold -hold_margin 5 -verbose
   }
 }
 
-# Legalization of new and resized cells (the others locked), removal of their nets' wires,
-# and estimated parasitics on every net without a wire.
+# A master's name without its flavour.
+proc eco_layout {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} name
+  return $name
+}
+
+# Legalization of new and resized cells (the others, swapped flavours too, locked), removal
+# of their nets' wires, and estimated parasitics on every net without a wire.
 proc eco_legalize {} {
   set block [ord::get_db_block]
   set locked {}
   set changed {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::before $name] && [dict get $::before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $::before $name] && [dict get $::before $name] ne [[$inst getMaster] getName]} { incr swapped }
+    if {[dict exists $::before $name] && [eco_layout [dict get $::before $name]] eq [eco_layout [[$inst getMaster] getName]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -196,7 +224,7 @@ proc eco_legalize {} {
   }
   set unrouted [eco_unrouted_nets]
   foreach net $unrouted { est::estimate_parasitic_net [sta::find_net [$net getName]] }
-  puts "ECO instances new or resized: [llength $changed], wires removed: $removed, nets without wires: [llength $unrouted]"
+  puts "ECO instances new or resized: [llength $changed], on another master: $swapped, wires removed: $removed, nets without wires: [llength $unrouted]"
 }
 
 if {$pass eq "setup"} {

@@ -44,15 +44,18 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the flow through the clock tree with its CI checks, `signoff run --early` in both modes, the floorplan and chain checks, and the faults that each own check must catch |
+| `make ci` | the test command (`.ci/run`): lock, design, bench, coverage and mutants through `signoff` and the four-state reset check, beside the flow through placement; then `signoff run --early` in both modes, the floorplan and chain checks and the faults that need at most the placed database, side by side |
 | `make bench` | `signoff run signoff/frl_decoder.toml --only lock,design,bench` |
-| `make place` | synthesis, floorplan, power grid, placement and scan stitching under build/flow/ |
+| `make place` | synthesis, floorplan, power grid, placement, scan stitching and scan port buffers under build/flow/ |
 | `make cts` | the clock tree (flow/clock_tree.tcl) and hold repair at the fast corner alone |
 | `make route`, `make final` | global and detailed routing, filler cells, the final database, SPEF and GDS |
-| `make eco` | the ECO stage on the routed block (flow/eco.tcl): repair at SS and at FF on extracted parasitics, routing again, final database and GDS under the flow variant eco, which the views, the sign-off run and the own checks read |
-| `make views` | the hand-off views under build/views/ (doc/integration.rst) |
-| `make signoff` | the whole sign-off run on the final database and the project's own checks (`make own-checks`) |
+| `make eco` | the ECO stage on the routed block (flow/eco.tcl): threshold-voltage swaps for setup, and where misses remain, repair at SS and at FF on extracted parasitics and a new route; final database and GDS under the flow variant eco, which the views, the sign-off run and the own checks read |
+| `make views` | the hand-off views under build/views/ (doc/integration.rst); `make views-copy` puts the abstract and the timing models into views/ |
+| `make signoff` | the whole sign-off run on the final database, the faults that need the clock tree or the routed block, and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make release` | the sign-off run with the release bars (`--release --record`) and the own checks |
+| `make abstract-check`, `make crossing-report` | the timing models against the block; doc/crossing_report.rst from the own checks' crossing tables |
 | `make scan-check`, `make scan-shift` | the chain check and the scan shift simulation on the placed database |
+| `make stage-times` | the elapsed time and peak memory of every flow stage |
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
@@ -70,5 +73,6 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | flow/ | ORFS configuration and the floorplan, pin, macro, power-grid, region, scan, clock-tree, hold, routing and view scripts |
 | scripts/ | own checks: floorplan, cells and M7 reserve, chains and scan shift, clock trees, crossing report, four-state reset check |
 | signoff/ | sign-off configuration, locked limits and the pending list |
+| views/ | the abstract LEF and the timing models at SS, TT and FF, as `make views` writes them |
 | doc/ | specification, interface and integration notes, design review, verification notes |
 | runs/ | table of runs, a record of each run that decided something, and runs/signoff.csv (written by `signoff run --record`) |
