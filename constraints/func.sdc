@@ -94,10 +94,10 @@ set_max_delay 941.18 -ignore_clock_latency -from [get_clocks pclk] -to [get_cloc
 set_max_delay 941.18 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # A scan chain passes between the pclk tree and a divided tree through a lockup latch, in
-# the direction that the stitching order gives (from pclk in the present stitching; a path
-# the other way would need the same bound). In function such a path ends on a
-# scan input that scan_en keeps unused, so it is bounded as the other pclk crossings are,
-# and hold is not checked between clocks of no common period.
+# the direction that the stitching order gives. In function such a path ends on a scan input
+# that scan_en keeps unused, so it is bounded as the other pclk crossings are, and hold is
+# not checked between clocks of no common period. A path the other way ends on the APB
+# synchronizer's scan multiplexer, which scan_en closes here, so only the flow SDC bounds it.
 set_max_delay 941.18 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks {clk_div2 clk_div4}]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks {clk_div2 clk_div4}]
 

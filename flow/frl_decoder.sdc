@@ -21,3 +21,10 @@ unset_case_analysis [get_ports {scan_in[*]}]
 set scan_outside [at_mean_arrival clk_core]
 set_input_delay {*}$scan_outside 0 [get_ports {scan_in[*]}]
 set_max_delay 8000 -from [get_ports {scan_in[*]}]
+
+# With scan_en free, a chain that passes from a divided tree into the pclk tree (through
+# a lockup latch into the APB synchronizer's scan multiplexer, in the present stitching) is a
+# path between clocks of no common period. Sign-off's modes hold scan_en, so they see no
+# such path; here it is bounded as the other pclk crossings of func.sdc are.
+set_max_delay 941.18 -ignore_clock_latency -from [get_clocks {clk_div2 clk_div4}] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks {clk_div2 clk_div4}] -to [get_clocks pclk]
