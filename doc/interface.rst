@@ -108,32 +108,32 @@ Registers
 
 Registers are 32 bits wide, at word addresses. Bits not listed read 0 and ignore writes. Every register resets to 0 with the core reset, except ``ID`` and ``PARAMS``.
 
-=======================  ======  ===========  =========  ==================================================================
-address                  name    access       domain     fields
-=======================  ======  ===========  =========  ==================================================================
-0x000                    ID      RO           constant   ``0x46524C44``
-0x004                    PARAMS  RO           constant   [3:0] TRIG_PATTERNS
-0x008                    CTRL    RW           clk_core   [0] VIDEO_EN, [1] PACKET_EN
-0x00C                    STATUS  RO           clk_core   [0] LOCKED
-0x010                    SNAPSHOT  WO         clk_core   [0] TAKE, [1] CLEAR; reads 0
-0x020                    LOCK_LOSS  RO        clk_core   snapshot of the lock-loss count
-0x024                    RESERVED_GROUPS RO   clk_core   snapshot of the reserved-group count
-0x028                    ISLAND_TRUNC RO      clk_core   snapshot of the truncated-packet count
-0x02C                    LANE_OVERFLOW RO     clk_core   snapshot of the characters dropped at full lane FIFOs
-0x030                    VIDEO_WORDS RO       clk_div2   snapshot of the video words written
-0x034                    VIDEO_DROP RO        clk_div2   snapshot of the video words dropped at a full buffer
-0x038                    PACKETS RO           clk_div4   snapshot of the packets corrected
-0x03C                    PACKET_DROP RO       clk_div4   snapshot of the packets dropped at a full buffer
-0x040                    CORRECTED RO         clk_div4   snapshot of the packets with some code corrected
-0x044                    UNCORRECTABLE RO     clk_div4   snapshot of the packets with some code uncorrectable
-0x048                    TRIGGERS RO          clk_div4   snapshot of the trigger events
-0x080                    TRIG_ENABLE RW       clk_div4   [TRIG_PATTERNS-1:0] pattern enables
-0x084                    SEQ_CTRL RW          clk_div4   [1:0] LAST, the last sequencer stage
-0x088                    SEQ_STATE RO         clk_div4   [1:0] the current sequencer stage
-0x090 + 4s, s = 0..3     SEQ_STAGE RW         clk_div4   [TRIG_PATTERNS-1:0] patterns that advance stage s
-0x400 + 0x40p + 4w       VALUE   RW           clk_div4   pattern p value, bits 32w+31 to 32w (w = 0..7)
-0x420 + 0x40p + 4w       MASK    RW           clk_div4   pattern p mask, bits 32w+31 to 32w (w = 0..7)
-=======================  ======  ===========  =========  ==================================================================
+====================  ===============  ======  ========  =====================================================
+address               name             access  domain    fields
+====================  ===============  ======  ========  =====================================================
+0x000                 ID               RO      constant  ``0x46524C44``
+0x004                 PARAMS           RO      constant  [3:0] TRIG_PATTERNS
+0x008                 CTRL             RW      clk_core  [0] VIDEO_EN, [1] PACKET_EN
+0x00C                 STATUS           RO      clk_core  [0] LOCKED
+0x010                 SNAPSHOT         WO      clk_core  [0] TAKE, [1] CLEAR; reads 0
+0x020                 LOCK_LOSS        RO      clk_core  snapshot of the lock-loss count
+0x024                 RESERVED_GROUPS  RO      clk_core  snapshot of the reserved-group count
+0x028                 ISLAND_TRUNC     RO      clk_core  snapshot of the truncated-packet count
+0x02C                 LANE_OVERFLOW    RO      clk_core  snapshot of the characters dropped at full lane FIFOs
+0x030                 VIDEO_WORDS      RO      clk_div2  snapshot of the video words written
+0x034                 VIDEO_DROP       RO      clk_div2  snapshot of the video words dropped at a full buffer
+0x038                 PACKETS          RO      clk_div4  snapshot of the packets corrected
+0x03C                 PACKET_DROP      RO      clk_div4  snapshot of the packets dropped at a full buffer
+0x040                 CORRECTED        RO      clk_div4  snapshot of the packets with some code corrected
+0x044                 UNCORRECTABLE    RO      clk_div4  snapshot of the packets with some code uncorrectable
+0x048                 TRIGGERS         RO      clk_div4  snapshot of the trigger events
+0x080                 TRIG_ENABLE      RW      clk_div4  [TRIG_PATTERNS-1:0] pattern enables
+0x084                 SEQ_CTRL         RW      clk_div4  [1:0] LAST, the last sequencer stage
+0x088                 SEQ_STATE        RO      clk_div4  [1:0] the current sequencer stage
+0x090 + 4s, s = 0..3  SEQ_STAGE        RW      clk_div4  [TRIG_PATTERNS-1:0] patterns that advance stage s
+0x400 + 0x40p + 4w    VALUE            RW      clk_div4  pattern p value, bits 32w+31 to 32w (w = 0..7)
+0x420 + 0x40p + 4w    MASK             RW      clk_div4  pattern p mask, bits 32w+31 to 32w (w = 0..7)
+====================  ===============  ======  ========  =====================================================
 
 Value and mask are 248 bits, so word 7 holds bits 247:224 in its bits 23:0.
 

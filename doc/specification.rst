@@ -19,13 +19,13 @@ Super-blocks
 
 A super-block is 34 groups:
 
-======  ============  ==================================================
-group   name          content
-======  ============  ==================================================
-0       start         the start character ``16'h5CE3`` on all four lanes
-1       map           32 two-bit payload types
-2..33   payload 0..31 one group each, of the type that the map gives
-======  ============  ==================================================
+======  =============  ==================================================
+group   name           content
+======  =============  ==================================================
+0       start          the start character ``16'h5CE3`` on all four lanes
+1       map            32 two-bit payload types
+2..33   payload 0..31  one group each, of the type that the map gives
+======  =============  ==================================================
 
 The map group ``M[63:0]`` gives payload group g the type ``M[2g+1:2g]``:
 
