@@ -17,7 +17,8 @@ R1    A packet written at clk_div4 edge E is read by the drain    serious   Both
 R2    300 ps and 350 ps insertion targets give 100 ps of skew     serious   One insertion target (320 ps) for every tree, pclk's included,  Own skew script at both corners in both modes, and the
       at the crossing flops and in the scan_clk domain.                     a matched delay on the clk_core branch, 65 ps skew budget.      crossing report: at most 28.2 ps at the crossing flops on
                                                                                                                                             the clock-tree database (runs/route-1.rst), 31.3 ps routed
-                                                                                                                                            (runs/route-2.rst).
+                                                                                                                                            (runs/route-2.rst), 40.7 ps at the tree stage of the SLVT
+                                                                                                                                            tree (runs/route-4.rst).
 R3    A video word completed at t is overwritten at t+1 before    serious   clk_core holding register with a toggle flag; the clk_div2      Assertion in ``video_packer``; bench run ``buffers``
       the next clk_div2 edge takes it.                                      word register takes each held word exactly once.                with gaps of 0 to 3 cycles between video groups.
 R4    With 16 characters of lane skew, a count from the first     serious   The latency counts from the packet's last-arriving character.   Bench run ``latency``, random skew, last character on

@@ -8,7 +8,11 @@ The routed block after the ECO stage (route-3, the database of route-2 repaired 
 
 ## Status
 
-Not signed off. The RTL is frozen (doc/specification.rst, RTL freeze). The block is routed with no router violation and streamed to GDS (runs/route-2.rst), repaired on its extracted parasitics by the ECO stage and routed again (runs/route-3.rst). The whole sign-off run on the repaired block (`signoff run signoff/frl_decoder.toml`, both modes, SS, TT and FF) leaves misses in two checks, each in signoff/pending with its figure: slack (setup at SS -13.1 ps on 2 endpoints from the input `cap_tready`, and removal in shift -0.8 ps at TT on the APB reset synchronizer) and electrical (slew over Liberty's 320 ps on 3 pins at SS, at most 326.7 ps, and on one reset pin at TT and FF). Every hold check passes. The other checks of that run are in runs/route-3.rst. The own clock report misses the insertion budget at SS on clk_core and pclk (362.3 and 362.1 ps against 350). Figures come from the runs named in the last column: the bench, coverage and mutant runs on RTL commit 72495aa, the CI checks on the placed database, route-2 (the clock-tree database of flow commit 82972f3 routed) and route-3 (its ECO, flow/eco.tcl of commit 0d58dd3, with the SDCs of commit 61064b3 for sign-off).
+Not signed off, and release 1.0 is not marked. The last whole sign-off run (`signoff run signoff/frl_decoder.toml`, both modes, SS, TT and FF) was on the ECO stage's block of route-3 (runs/route-3.rst): SIGNOFF OPEN with 27 checks passed, open on slack (setup at SS -13.1 ps on 2 endpoints from the input `cap_tready`, removal in shift -0.8 ps at TT) and electrical (slew over Liberty's 320 ps on 4 pins). Every hold check passed. Each open item is in signoff/pending with its figure.
+
+Since route-3 the flow has been changed at the causes of those misses: a clock tree of SLVT cells (runs/cts-8.rst), a 10% slew and capacitance margin in every repair, buffers at the scan ports and at every macro clock pin in the flow itself, both resets held released in the shift SDC, global-route layer adjustments for the crowded M2 and M3, and an ECO stage that repairs setup by threshold-voltage swaps first, which keep every wire (runs/eco-1.rst). A register slice on `cap_tready` was built and withdrawn, because it moved the miss to the capture outputs (runs/place-7.rst). The RTL holds both latency limits by assertions in every bench run. A clean rebuild of commit 67f0faa (route-4, runs/route-4.rst) reached global routing; at its tree stage clk_core insertion read 305.5 ps at SS against the specification's 350. Routing, the ECO stage, the views and the whole sign-off run of that rebuild are still to come, so the routed figures below are those of route-3.
+
+The timing models do not reproduce the block within 5 ps at the ports (signoff/pending, abstract): OpenROAD's write_timing_model gives one clock-to-output arc per output and lumps each port's wire into one pin capacitance (doc/integration.rst gives the margins to use). Figures come from the runs named in the last column: the bench, coverage and mutant runs on the RTL of commit 67f0faa, the CI checks of that commit's placed database, route-3 (the routed hand-off, flow/eco.tcl of commit 0d58dd3 with the SDCs of commit 61064b3 for sign-off) and route-4 (the tree stage of commit 67f0faa).
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -22,17 +26,18 @@ Not signed off. The RTL is frozen (doc/specification.rst, RTL freeze). The block
 | slew and capacitance | Liberty's limits | missed: 3 pins over 320 ps at SS (at most 326.7 ps), 1 at TT and FF (`core_rst_stage_1` SETN, 322.8 and 323.9 ps); route-2 had 151 | route-3, sign-off |
 | skew within a domain (SS, routed) | at most 80 ps | clk_core 34.7, clk_div2 30.3, clk_div4 41.7, pclk 16.1 ps; 63.6 ps over all four trees on scan_clk | route-3, own clock report |
 | skew at crossing flops (SS / FF, routed) | at most 80 ps | 22.5 / 19.0 ps to clk_div2, 32.2 / 25.0 ps to clk_div4 | route-3, crossing report |
-| insertion delay at SS, routed | 350 ps clk_core and pclk, 420 ps divided | missed: clk_core 362.3 ps (392.6 in shift), pclk 362.1 ps (358.5 in shift); clk_div2 369.5, clk_div4 375.7 ps | route-3, own clock report |
+| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | route-3 routed: missed, clk_core 362.3 ps; clk_div2 369.5, clk_div4 375.7 ps. route-4 tree stage (SLVT tree, placement parasitics): clk_core 305.5, clk_div2 291.0, clk_div4 299.7 ps; pclk 302.7 ps | route-3, own clock report; route-4 |
 | clock-pin slew at TT, routed | at most 60 ps | 34.4 ps on registers, 30.0 ps at macro pins (104.8 at a packet-buffer write clock in route-2, before the ECO's buffers) | route-3, own clock report |
 | crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints, no negative slack at SS or FF | route-3, crossing report |
+| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-3 sign-off gatesim |
 | SLVT share | at most 25% of cells | 16.8% of 62,085 cells | route-3, own cell check |
 | utilization, region density | 52% start, 60% per region | 53.7% at placement, 57.8% routed with taps and macros | CI placement, route-3 |
 | routing | no violation, M7 bands free | 0 router violations, no open or short, 667,190 um of wire; no signal wire or strap in the bands | route-3, sign-off and own M7 check |
 | DRC, LVS | pass | pass (0 markers judged; 21,076 in 14 rules that stock blocks break too) | route-3, sign-off |
 | static IR drop | at most 3% per rail | 0.67% VDD, 0.68% VSS (4.75 mV) at 29.6 mW | route-3, sign-off |
 | scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-3, own checks |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants |
-| coverage | 90% of lines and of branches | 776 of 776 lines, 316 of 319 branches | coverage |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants, RTL of 67f0faa |
+| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | coverage, RTL of 67f0faa |
 | logic checks of the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass | route-3, sign-off |
 | four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL) | xcheck |
 
