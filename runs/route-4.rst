@@ -21,7 +21,7 @@ start  commit    stopped at                                             cause an
                                                                         through the APB synchronizer's
                                                                         scan multiplexer; it moved to the
                                                                         flow SDC (67f0faa)
-4      67f0faa   running when the session ended (global routing)
+4      67f0faa   running when the session ended (routing)
 =====  ========  =====================================================  ================================
 
 The path of start 3, on its placed database with the flow SDC of 9ed3c75::
@@ -97,6 +97,25 @@ The crossing report at SS read 6,015 endpoints with no negative setup or hold sl
 worst clock-pin slew at TT is at ``u_clock_reset/apb_rst_stage_2`` on the pclk tree, 0.3 ps
 under the limit before routing; the APB synchronizer's flops are a risk for the clocks
 check of the routed block.
+
+Global routing with the layer adjustments of flow/route_pre.tcl (0.5 on M2, 0.4 on M3,
+0.15 above, in place of the platform's 0.25 on all) had no overflow, and moved a quarter of
+the demand off M2 and a fifth off M3::
+
+  [INFO GRT-0303] Global routing runtime = 00:00:58
+
+=====  ==================  ======================  ======================
+layer  route-2 demand      route-4 demand          route-4 usage
+=====  ==================  ======================  ======================
+M2     204,430             154,681                 50.2%
+M3     400,734             316,960                 62.5%
+M4     165,128             203,257                 35.9%
+M5     228,786             287,007                 49.8%
+M6     77,980              95,162                  23.8%
+M7     72,156              88,014                  33.4%
+=====  ==================  ======================  ======================
+
+Total wire length 778,899 um (route-2: 780,972 um), overflow 0 on every layer.
 
 Not reached in this session: global and detailed routing of start 4, the ECO stage, the
 views from the final database, and the whole sign-off run. The time of the router's first

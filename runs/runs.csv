@@ -26,3 +26,7 @@ route-3,0d58dd3,eco 6_final (sign-off),func,FF,176.7,0.0,3.3,0,0,9347.3,62085
 route-3,0d58dd3,eco 6_final (sign-off),shift,SS,4475.9,0.0,4.8,0,0,9347.3,62085
 route-3,0d58dd3,eco 6_final (sign-off),shift,TT,4529.1,0.0,-0.8,0,0,9347.3,62085
 route-3,0d58dd3,eco 6_final (sign-off),shift,FF,4559.8,0.0,1.9,0,0,9347.3,62085
+place-7,2ef62e1,3_5_place_dp (setup repair's last line),func,slow,-141.4,,,,,,
+route-4,67f0faa,3_place (setup repair's last line),func,slow,-20.5,-13427.5,,,,,
+route-4,67f0faa,4_cts (setup repair's last line),func,slow,-36.6,-18417.4,,,,,
+route-4,67f0faa,5_1_grt (global route),func,slow,,,,0,,,
