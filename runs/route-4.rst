@@ -115,7 +115,15 @@ M6     77,980              95,162                  23.8%
 M7     72,156              88,014                  33.4%
 =====  ==================  ======================  ======================
 
-Total wire length 778,899 um (route-2: 780,972 um), overflow 0 on every layer.
+Total wire length 778,899 um (route-2: 780,972 um), overflow 0 on every layer. The stage's
+repairs on global-route parasitics then left setup met and hold within its margin, which is
+the state detailed routing should start from::
+
+  final |  0 |   6 | 0 | 0 | 0 | +0.0% |  1.488 | ... |  0.0 |  0 | u_trigger/g_pattern\[4\].value\[156\]...
+  [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+  [INFO RSZ-0032] Inserted 140 hold buffers.
+
+The stage took 819 s (route-2: 1,367 s), 2.75 GB at its peak.
 
 Not reached in this session: global and detailed routing of start 4, the ECO stage, the
 views from the final database, and the whole sign-off run. The time of the router's first
