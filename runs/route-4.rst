@@ -125,6 +125,28 @@ the state detailed routing should start from::
 
 The stage took 819 s (route-2: 1,367 s), 2.75 GB at its peak.
 
-Not reached in this session: global and detailed routing of start 4, the ECO stage, the
-views from the final database, and the whole sign-off run. The time of the router's first
-iterations with the new layer adjustments is therefore not measured yet.
+Detailed routing began from that global route. Its first iteration, against route-2's
+(both on 12 threads, route-4 with a CI run beside it)::
+
+  [INFO DRT-0199]   Number of violations = 19946.
+  [INFO DRT-0267] cpu time = 04:11:04, elapsed time = 00:22:21, memory = 19475.57 (MB), peak = 21955.44 (MB)
+
+=========================  ============  ============
+first iteration            route-2       route-4
+=========================  ============  ============
+violations at its end      26,167        19,946
+at 60% of the block        9,990         6,494
+M2 eolKeepOut              6,279         4,422
+M2 shorts                  2,296         1,190
+M2 recheck                 4,166         4,002
+M3 metal spacing           1,575         1,102
+elapsed                    21 min 45     22 min 21
+=========================  ============  ============
+
+The adjustments took a quarter of the first iteration's violations away, most of them on
+M2, but not its time; whether the later iterations (70 of route-2's 98 minutes were in the
+first three) are shorter was not seen.
+
+Not reached in this session: detailed routing past its first iteration, the final
+database and GDS, the ECO stage, the views from the final database, and the whole sign-off
+run. The routed figures of the README are therefore still those of route-3.

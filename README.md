@@ -10,7 +10,7 @@ The routed block after the ECO stage (route-3, the database of route-2 repaired 
 
 Not signed off, and release 1.0 is not marked. The last whole sign-off run (`signoff run signoff/frl_decoder.toml`, both modes, SS, TT and FF) was on the ECO stage's block of route-3 (runs/route-3.rst): SIGNOFF OPEN with 27 checks passed, open on slack (setup at SS -13.1 ps on 2 endpoints from the input `cap_tready`, removal in shift -0.8 ps at TT) and electrical (slew over Liberty's 320 ps on 4 pins). Every hold check passed. Each open item is in signoff/pending with its figure.
 
-Since route-3 the flow has been changed at the causes of those misses: a clock tree of SLVT cells (runs/cts-8.rst), a 10% slew and capacitance margin in every repair, buffers at the scan ports and at every macro clock pin in the flow itself, both resets held released in the shift SDC, global-route layer adjustments for the crowded M2 and M3, and an ECO stage that repairs setup by threshold-voltage swaps first, which keep every wire (runs/eco-1.rst). A register slice on `cap_tready` was built and withdrawn, because it moved the miss to the capture outputs (runs/place-7.rst). The RTL holds both latency limits by assertions in every bench run. A clean rebuild of commit 67f0faa (route-4, runs/route-4.rst) reached global routing; at its tree stage clk_core insertion read 305.5 ps at SS against the specification's 350. Routing, the ECO stage, the views and the whole sign-off run of that rebuild are still to come, so the routed figures below are those of route-3.
+Since route-3 the flow has been changed at the causes of those misses: a clock tree of SLVT cells (runs/cts-8.rst), a 10% slew and capacitance margin in every repair, buffers at the scan ports and at every macro clock pin in the flow itself, both resets held released in the shift SDC, global-route layer adjustments for the crowded M2 and M3, and an ECO stage that repairs setup by threshold-voltage swaps first, which keep every wire (runs/eco-1.rst). A register slice on `cap_tready` was built and withdrawn, because it moved the miss to the capture outputs (runs/place-7.rst). The RTL holds both latency limits by assertions in every bench run. A clean rebuild of commit 67f0faa (route-4, runs/route-4.rst) reached detailed routing: at its tree stage clk_core insertion read 305.5 ps at SS against the specification's 350, global routing had no overflow and met setup and hold on its own parasitics, and the router's first iteration ended with 19,946 violations (route-2: 26,167). Routing, the ECO stage, the views and the whole sign-off run of that rebuild are still to come, so the routed figures below are those of route-3.
 
 The timing models do not reproduce the block within 5 ps at the ports (signoff/pending, abstract): OpenROAD's write_timing_model gives one clock-to-output arc per output and lumps each port's wire into one pin capacitance (doc/integration.rst gives the margins to use). Figures come from the runs named in the last column: the bench, coverage and mutant runs on the RTL of commit 67f0faa, the CI checks of that commit's placed database, route-3 (the routed hand-off, flow/eco.tcl of commit 0d58dd3 with the SDCs of commit 61064b3 for sign-off) and route-4 (the tree stage of commit 67f0faa).
 
@@ -63,6 +63,8 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make stage-times` | the elapsed time and peak memory of every flow stage |
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
+
+`make ci` took 1,673 s on a clean clone of 9ed3c75 and 2,528 s on one of 67f0faa (40 passed, 0 failed), each with a clean flow build running beside it on the same machine.
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
