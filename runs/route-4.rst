@@ -126,7 +126,7 @@ the state detailed routing should start from::
 The stage took 819 s (route-2: 1,367 s), 2.75 GB at its peak.
 
 Detailed routing began from that global route. Its first iteration, against route-2's
-(both on 12 threads, route-4 with a CI run beside it)::
+(both on 12 threads)::
 
   [INFO DRT-0199]   Number of violations = 19946.
   [INFO DRT-0267] cpu time = 04:11:04, elapsed time = 00:22:21, memory = 19475.57 (MB), peak = 21955.44 (MB)
@@ -141,12 +141,14 @@ M2 shorts                  2,296         1,190
 M2 recheck                 4,166         4,002
 M3 metal spacing           1,575         1,102
 elapsed                    21 min 45     22 min 21
+second iteration: end      4,489         2,916
+second iteration: elapsed  24 min 53     27 min 44
 =========================  ============  ============
 
 The adjustments took a quarter of the first iteration's violations away, most of them on
-M2, but not its time; whether the later iterations (70 of route-2's 98 minutes were in the
-first three) are shorter was not seen.
+M2, and a third of the second's, but not their time, with a CI run on the machine during
+both of route-4's; the third iteration and the end of routing were not seen.
 
-Not reached in this session: detailed routing past its first iteration, the final
+Not reached in this session: detailed routing past its second iteration, the final
 database and GDS, the ECO stage, the views from the final database, and the whole sign-off
 run. The routed figures of the README are therefore still those of route-3.
