@@ -151,9 +151,11 @@ clean:
 .PHONY: views-copy abstract-check crossing-report
 
 # COMMITTED VIEWS
-# The abstract and the three timing models are kept in views/, copied from the built views.
-# write_timing_model writes no date or path, and the copy fails if one appears.
-COMMITTED_VIEWS = frl_decoder.lef frl_decoder_slow.lib frl_decoder_typical.lib frl_decoder_fast.lib
+# The abstract and the late and early timing models of each corner are kept in views/,
+# copied from the built views. The model writer writes no date or path, and the copy fails
+# if one appears.
+COMMITTED_VIEWS = frl_decoder.lef frl_decoder_slow.lib frl_decoder_typical.lib frl_decoder_fast.lib \
+  frl_decoder_slow_early.lib frl_decoder_typical_early.lib frl_decoder_fast_early.lib
 
 views-copy:
 	@for file in $(COMMITTED_VIEWS); do \
@@ -166,8 +168,9 @@ views-copy:
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # ABSTRACT CHECK
-# Slack at every budgeted port at SS, TT and FF, from each timing model of the built views in
-# a top-level session and from the ECO stage's database with its SPEF, both at nominal; a
+# Slack at every budgeted port at SS, TT and FF, from each corner's late and early timing
+# models of the built views in a top-level session (read with -max and -min) and from the
+# ECO stage's database with its SPEF, both at nominal; a
 # port that differs by more than 5 ps or lacks a figure fails (scripts/check_abstract.tcl).
 # The block's derated minus nominal slack is noted per class of port. An item left out of
 # ABSTRACT_ITEMS is still printed, as a note, and does not set the exit status.
@@ -193,7 +196,7 @@ abstract-check:
 	    status=1; continue; \
 	  fi; \
 	  ABSTRACT_ROLE=model FLOW_CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_LIB=$(VIEWS_DIR)/frl_decoder_$$corner.lib \
-	    ABSTRACT_ITEMS="$(ABSTRACT_ITEMS)" sta -no_init -exit scripts/check_abstract.tcl > $(ABSTRACT_DIR)/model_$$corner.log 2>&1 || status=1; \
+	    ABSTRACT_EARLY_LIB=$(VIEWS_DIR)/frl_decoder_$${corner}_early.lib ABSTRACT_ITEMS="$(ABSTRACT_ITEMS)" sta -no_init -exit scripts/check_abstract.tcl > $(ABSTRACT_DIR)/model_$$corner.log 2>&1 || status=1; \
 	  grep -hE "^(PASS|FAIL|NOTE) |^worst |^ABSTRACT CHECK" $(ABSTRACT_DIR)/model_$$corner.log || \
 	    { echo "FAIL abstract/$$corner/model: no verdict, see $(ABSTRACT_DIR)/model_$$corner.log"; status=1; }; \
 	done; \

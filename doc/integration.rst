@@ -27,24 +27,47 @@ frl_decoder.v              gate-level netlist, scan chains included, without fil
                            or supply pins
 frl_decoder_supply.v       the same netlist with VDD and VSS on every cell
 frl_decoder.spef           parasitics of the routed layout, for SS, TT and FF alike
-frl_decoder_slow.lib       timing model at SS, 0.63 V, 100 C (also in views/)
-frl_decoder_typical.lib    timing model at TT (also in views/)
-frl_decoder_fast.lib       timing model at FF (also in views/)
+frl_decoder_slow.lib       late timing model at SS, 0.63 V, 100 C (also in views/)
+frl_decoder_typical.lib    late timing model at TT (also in views/)
+frl_decoder_fast.lib       late timing model at FF (also in views/)
+frl_decoder_*_early.lib    early timing models at SS, TT and FF (also in views/)
 frl_decoder_func.sdc       constraints of the functional mode
 frl_decoder_shift.sdc      constraints of scan shift
 =========================  ==============================================================
 
-Each timing model is written in a session of its own corner, since a session that holds
-several corners gives the fast model the slow clock-to-output and hides hold at the top.
-The models are written from the func SDC without its port driver, because
-write_timing_model counts a port's driving cell into every arc of that port, and the top's
-own driver would then count twice. The clock pins carry the insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path``. Note that write_timing_model leaves
-out the SDC's derates, so every arc is nominal, and that each output has a single
-clock-to-output arc, which serves the early and the late path alike. A top that times with
-the models must add the block's on-chip variation as a margin, and the models differ from
-the block even at nominal, by the amounts given under "Timing models against the block"
-below.
+The timing models of a corner are written in a session of that corner alone, since a
+session that holds several corners gives the fast view the slow clock-to-output and hides
+hold at the top. flow/timing_model.tcl measures the block in that session, on the ECO
+stage's database with its SPEF and the func SDC without its port driver, with propagated
+clocks, at nominal (the SDC's derates removed) and without clock uncertainty. It writes two
+libraries with the same cell, pins and arcs: frl_decoder_CORNER.lib holds the late figures
+and frl_decoder_CORNER_early.lib the early ones.
+
+- Each input with a timing check has setup and hold tables against the clock port of its
+  capturing register, over the transition at the port from 5 to 160 ps. The two resets have
+  a recovery table instead, counted from their set_max_delay bound. The tables are measured
+  from an ideal transition at the port, so the port's wire lies inside the arcs. Each
+  constraint is the time from the port's arrival to the capturing edge, less the slack. Both
+  libraries carry the same constraints.
+- Each output has a rising_edge arc from the clock port of its launching register, over a
+  load of 0.5 to 32 fF at the port: the latest arrival and its transition in the late
+  library, the earliest in the early one. The SPEF is read again for each load, because
+  OpenSTA times a load that is set after the parasitics with the old reduction of the net.
+- An input pin carries the total capacitance of its port's net, wire included. An output
+  pin carries none, since its wire is inside the arcs and OpenSTA adds an output pin's
+  capacitance to the load that the arcs are looked up at.
+- The ports that have no path in func (scan, ``test_mode`` and the APB inputs that drive
+  nothing) have a pin and no arc. No input reaches an output without a register, so there is
+  no combinational arc.
+
+A top that times with the models reads, at each corner, the late library with
+``read_liberty -max`` and the early one with ``read_liberty -min``. OpenSTA keeps only the
+first of two timing groups of one type between the same pins, so the early arcs cannot sit
+beside the late ones in one library. On a small example we checked that a cell linked from
+the -max library takes its hold checks, its clock-to-output and its pin capacitance from the
+-min library in min analysis, and its setup checks from the -max library. The arcs are
+nominal, so a top that times with the models must add the block's on-chip variation as a
+margin (see "OCV margin at the ports").
 
 The kit has one set of extraction rules with a single corner, so SPEF at SS, TT and FF
 would be identical, and one file serves all three. It is the ECO stage's own extraction,
@@ -146,12 +169,14 @@ scan_clk  shift  342.4 / 378.2 / 406.0  251.3 / 278.9 / 302.3  197.5 / 221.8 / 2
 ========  =====  =====================  =====================  =====================
 
 The timing models give the nominal insertion without a port driver, as the clock pins'
-``min_clock_tree_path`` and ``max_clock_tree_path`` (rise edge, ps, written from route-3):
+``min_clock_tree_path`` and ``max_clock_tree_path``. Each is the earliest and the latest
+arrival over every register that the port clocks, the divided clocks' registers included
+(rise edge, ps, written from route-3):
 
 ========  =============  =============  =============
 port      SS             TT             FF
 ========  =============  =============  =============
-clk_core  277.7 / 332.7  206.0 / 249.0  162.7 / 200.9
+clk_core  277.7 / 346.0  206.0 / 257.7  162.7 / 206.7
 pclk      296.5 / 324.5  222.5 / 244.7  177.6 / 197.3
 ========  =============  =============  =============
 
@@ -185,53 +210,55 @@ Timing models against the block
 
 ``make abstract-check`` (scripts/check_abstract.tcl, part of the own checks) times every
 budgeted port twice at each corner: once in a top-level session of a wrapper around the
-corner's model, and once on the block's own database with its SPEF. The models carry no
-derates, so both sessions time at nominal. The block session removes the func SDC's
-derates after reading it, and the model session sets none. Both have the same clocks and
-uncertainty, the SDC's BUFx4 driver on the data inputs, an undriven clock port, 4 fF on the
-outputs, and the budgets above. A port fails when the two slacks differ by more than 5 ps.
-The table gives the model's slack minus the block's, in ps, over the ports of each group
-(route-3 database, models of this commit's flow/views.tcl). A positive figure is slack
-that the model promises and the block does not have.
+corner's models, the late one read with -max and the early one with -min, and once on the
+block's own database with its SPEF. The models carry no derates, so both sessions time at
+nominal. The block session removes the func SDC's derates after reading it, and the model
+session sets none. Both have the same clocks and uncertainty, the SDC's BUFx4 driver on the
+data inputs, an undriven clock port, 4 fF on the outputs, and the budgets above. A port
+fails when the two slacks differ by more than 5 ps. The table gives the model's slack minus
+the block's, in ps, over the ports of each group (route-3 database, models of this
+commit's flow/timing_model.tcl). A positive figure is slack that the model promises and
+the block does not have.
 
 ==============  =====  ===============  ===============  ===============
 ports           check  SS               TT               FF
 ==============  =====  ===============  ===============  ===============
-character bus   setup  -13.8 to +9.9    -12.0 to +4.8    -7.1 to +2.9
-character bus   hold   -8.2 to +10.6    -4.6 to +11.7    -2.6 to +9.3
-``cap_tready``  setup  -1.6             -3.1             -3.0
-``cap_tready``  hold   -0.4             +3.1             +3.0
-APB inputs      setup  -17.1 to +10.0   -9.9 to +5.1     -8.3 to +3.1
-APB inputs      hold   -8.5 to +12.9    -4.9 to +11.4    -2.7 to +11.0
-capture stream  setup  -10.7 to -8.1    -6.9 to -5.5     -4.7 to -4.1
-capture stream  hold   +33.0 to +41.8   +22.2 to +28.8   +15.8 to +20.8
-trigger         setup  -10.2 to -7.7    -6.6 to -5.8     -4.2 to -4.1
-trigger         hold   +32.1 to +34.6   +22.1 to +23.7   +16.2 to +17.2
-APB outputs     setup  -11.4 to -8.5    -7.4 to -5.3     -5.1 to -3.1
-APB outputs     hold   +26.1 to +32.5   +17.0 to +22.3   +12.2 to +16.4
+character bus   setup  -22.2 to -0.1    -14.9 to -0.1    -11.1 to -0.1
+character bus   hold   +0.5 to +20.8    +0.3 to +14.9    +0.2 to +11.2
+``cap_tready``  setup  -6.1             -5.5             -4.3
+``cap_tready``  hold   +7.2             +5.5             +4.3
+APB inputs      setup  -26.1 to -0.4    -16.9 to -0.3    -12.7 to -0.2
+APB inputs      hold   +0.8 to +24.0    +0.6 to +17.0    +0.4 to +12.2
+capture stream  setup  0.0              0.0              0.0
+capture stream  hold   0.0              0.0              0.0
+trigger         setup  0.0              0.0              0.0
+trigger         hold   0.0              0.0              0.0
+APB outputs     setup  0.0              0.0              0.0
+APB outputs     hold   0.0              0.0              0.0
 ==============  =====  ===============  ===============  ===============
 
-The check fails at every corner (434 figures compared at each, of which 352, 272 and 160
-differ by more than 5 ps). Both remaining causes lie in what write_timing_model can write:
+The outputs agree to 0.05 ps at every corner, early and late. The check still fails at
+every corner on the inputs: of 434 figures compared at each, 131, 131 and 122 differ by
+more than 5 ps. Each such input is late in the model, so the model is pessimistic at setup
+and optimistic at hold by the same amount.
 
-- Each output has one clock-to-output arc, from the latest path, and hold takes it too.
-  Hold at the outputs is therefore optimistic by the spread between the block's earliest
-  and latest path to the port. On ``cap_tvalid`` at SS the block's earliest arrival is
-  560.9 ps and its latest 619.2 ps, while the model gives 602.7 ps and 629.3 ps. A second,
-  early arc cannot be added by hand, because OpenSTA keeps only the first of two timing
-  groups with the same pins and timing type.
-- The wire of a port reaches the model as one pin capacitance, and the arcs are measured
-  with an ideal source at the port. The top's driver thus sees a lumped load, and the two
-  parts of the path no longer add up to the block's. On ``frl_data[62]`` at SS the BUFx4
-  takes 79.1 ps into the block's RC net and 51.8 ps into the model's 29.5 fF, and the path
-  from the pin to the register takes 111.4 ps in the block and 152.0 ps in the model. The
-  inputs differ by up to 17 ps either way, and the outputs come out 3 to 11 ps
-  pessimistic at setup.
+The error follows the port's wire. At SS, 41 of the 42 timed inputs whose net is under
+10 fF agree within 5 ps (the other, at 9.7 fF, by 5.2 ps), and 67 of the 71 inputs at 10 fF
+or more differ by more than 5 ps, by up to 26 ps (``apb_pwdata[2]``, 35.2 fF). The wire
+reaches the model as one pin capacitance, and the arc behind the pin is measured from an
+ideal source at the port, so the wire loads the top's driver in full and also delays the
+arc. On ``frl_data[62]`` at SS (29.5 fF) the block's BUFx4 takes 79.1 ps into the RC net,
+and OpenSTA gives 0.0 ps of wire from the port to the input buffer, with a transition of
+216.7 ps there. In the model the BUFx4 takes 51.8 ps into the lumped 29.5 fF, and the arc
+adds the wire's 45.8 ps from the ideal source before the buffer. The register sees the
+data 21.3 ps later than in the block. A pin capacitance that made up for this would hold
+for one driver only, so we keep the total capacitance. The inputs agree within 5 ps only
+where the port's net is short.
 
 With ``ABSTRACT_ITEMS=figures`` the slack item is printed as a note and only the figures
 item sets the exit status, so a model that lacks the arcs of a port is still caught while
-the slack item fails. We also shortened the SS setup arc of ``frl_data[0]`` by 20 ps by hand,
-and its setup difference moved by exactly 20 ps (from +2.4 to +22.4 ps).
+the slack item fails. We also shortened the SS setup table of ``frl_data[0]`` by 20 ps by
+hand, and its setup difference moved by exactly 20 ps (from -6.9 to +13.1 ps).
 
 OCV margin at the ports
 -----------------------
@@ -250,13 +277,13 @@ outputs        setup  -24.7 to -7.2    -19.4 to -4.9    -16.8 to -3.6
 outputs        hold   -23.2 to -6.6    -19.0 to -4.6    -16.1 to -3.5
 =============  =====  ===============  ===============  ===============
 
-Until the models pass, we recommend that the top times the crossings into and out of the
-block flat, with the netlist and SPEF of each copy, and uses the models for planning only.
-A top that times with the models must take the OCV margin and the model's own error
-together from the model's slack. Measured as the model's slack minus the block's derated
-slack at the worst port of each class, that is 61 ps of setup and 60 ps of hold margin at
-the inputs at SS (45 and 47 ps at TT, 36 and 40 ps at FF), and 15 ps of setup and 58 ps of
-hold margin at the outputs (14 and 42 ps at TT, 13 and 33 ps at FF).
+Until the models pass at the inputs, we recommend that the top times the crossings into
+the block flat, with the netlist and SPEF of each copy. A top that times with the models
+must take the OCV margin and the model's own error together from the model's slack.
+Measured as the model's slack minus the block's derated slack at the worst port of each
+class, that is 51 ps of setup and 71 ps of hold margin at the inputs at SS (39 and 53 ps at
+TT, 32 and 41 ps at FF), and 25 ps of setup and 23 ps of hold margin at the outputs (19 and
+19 ps at TT, 17 and 16 ps at FF).
 
 Resets
 ------
@@ -340,8 +367,8 @@ What the views do not model
 
 - The macros have a typical view only, which stands at every corner with a 10% derate.
   Every figure that rests on a path through a macro is an estimate at SS and FF.
-- The timing models are nominal and have one arc for the early and the late
-  clock-to-output path (see above).
+- The timing models are nominal, and an input's wire reaches them as one pin capacitance,
+  which makes an input with a long wire up to 26 ps late at SS (see above).
 - The timing models cover the functional mode only. Scan shift is timed from the netlist,
   the SPEF and frl_decoder_shift.sdc.
 - The LEF has no antenna figures, so the top's antenna check does not see the gate area

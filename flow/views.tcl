@@ -73,11 +73,9 @@ if {$step eq "shift"} {
   exit 0
 }
 
-# TIMING MODEL
-# The func SDC without its port driver. write_timing_model counts a driving cell into every
-# arc of its port, so the top's own driver would count twice: 25 ps on the clock ports and
-# 30 ps on a data input at SS. Note that it leaves out the SDC's derates, so the model's
-# arcs are nominal (scripts/check_abstract.tcl measures what that costs).
+# TIMING MODELS
+# The func SDC without its port driver, since the top's own driver drives the model's pins.
+# flow/timing_model.tcl writes a late and an early library, measured at nominal.
 set func_text [read_text constraints/func.sdc]
 if {![regexp {\n(set_driving_cell [^\n]*)\n} $func_text -> driving_command]} {
   fail "no set_driving_cell in the func SDC"
@@ -85,12 +83,15 @@ if {![regexp {\n(set_driving_cell [^\n]*)\n} $func_text -> driving_command]} {
 write_text $views/work/func_model.sdc [string map [list "\n$driving_command\n" "\n"] $func_text]
 read_sdc $views/work/func_model.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name frl_decoder_$corner -cell_name frl_decoder $views/frl_decoder_$corner.lib
-puts "VIEWS timing model $corner written"
+source flow/timing_model.tcl
+puts "VIEWS timing models $corner written"
 if {$corner ne "slow"} { exit 0 }
 
-# The ports get their driver back, so that the budgets' reference registers are chosen as
-# sign-off times the block.
+# The ports get their driver and the derates back, so that the budgets' reference registers
+# are chosen as sign-off times the block.
+foreach derate_command [regexp -all -inline -line {^set_timing_derate .*$} $func_text] {
+  eval $derate_command
+}
 eval $driving_command
 standalone_sdc $func_text $views/frl_decoder_func.sdc
 

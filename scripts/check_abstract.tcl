@@ -28,8 +28,8 @@ set hold_uncertainty 8
 
 # A port may differ by 5 ps between the model and the block: below the 8 ps hold
 # uncertainty and about 0.5% of the clk_core period, so that an error of the model never
-# takes a whole uncertainty. Lumping a port's wire into one pin capacitance alone costs a
-# few ps.
+# takes a whole uncertainty. Note that an input's wire, lumped into one pin capacitance,
+# costs more than that on a long port net (up to 26 ps at SS on route-3).
 set tolerance 5.0
 
 # SESSION
@@ -163,13 +163,15 @@ if {$role eq "block"} {
 }
 
 # MODEL
-# A top-level session of the wrapper around the timing model, with the same clocks,
-# uncertainty, port drivers and loads, no derates, and the budgets written against the
-# clock port's edge: the reference register's nominal arrival at this corner, as the block
-# session read it, is added.
+# A top-level session of the wrapper around the timing models, the late library for max and
+# the early one for min, with the same clocks, uncertainty, port drivers and loads, no
+# derates, and the budgets written against the clock port's edge: the reference register's
+# nominal arrival at this corner, as the block session read it, is added.
 set model_file [setting ABSTRACT_LIB]
-if {![file exists $model_file] || ![file exists $block_table] || ![file exists $wrapper_file]} {
-  verdict 0 abstract/$corner/model "needs ABSTRACT_LIB and the block session's $block_table and $wrapper_file"
+set early_file [setting ABSTRACT_EARLY_LIB]
+if {![file exists $model_file] || ![file exists $early_file] || ![file exists $block_table] ||
+    ![file exists $wrapper_file]} {
+  verdict 0 abstract/$corner/model "needs ABSTRACT_LIB, ABSTRACT_EARLY_LIB and the block session's $block_table and $wrapper_file"
   exit 1
 }
 set block_rows {}
@@ -191,7 +193,8 @@ if {![dict exists $reference clk_core] || ![dict exists $reference pclk] || ![di
 foreach flavour {LVT RVT SLVT} {
   read_liberty $library_dir/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
 }
-read_liberty $model_file
+read_liberty -max $model_file
+read_liberty -min $early_file
 read_verilog $wrapper_file
 link_design frl_decoder_abstract
 
@@ -263,7 +266,7 @@ foreach {clock direction budget patterns} $budgets {
 }
 close $output
 
-puts "ABSTRACT CHECK $corner: [file tail $model_file] against the block (ps, model minus block)"
+puts "ABSTRACT CHECK $corner: [file tail $model_file] and [file tail $early_file] against the block (ps, model minus block)"
 puts [format "worst setup difference %+.1f at %s, worst hold difference %+.1f at %s" \
   {*}$worst_setup {*}$worst_hold]
 # The block's on-chip variation, which the nominal model leaves to the top

@@ -208,19 +208,20 @@ needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb"]
 release = true
 
 # The abstract check's figures item on the routed database, with the arcs of one input
-# removed from the SS timing model (run with a release, since CI stops before routing). The
-# slack item fails on a clean copy too, so it is left out here.
+# removed from the late and early SS timing models (run with a release, since CI stops
+# before routing). The slack item fails on a clean copy too, so it is left out here.
 
 [[fault]]
 name = "abstract_missing_arc"
 build = "tclsh tests/faults/abstract_missing_arc.tcl"
 command = "make abstract-check ABSTRACT_CORNERS=slow ABSTRACT_ITEMS=figures"
 says = "FAIL abstract/slow/figures"
-needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb", "build/flow/results/asap7/frl_decoder/eco/6_final.spef", "build/views/frl_decoder_slow.lib"]
+needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb", "build/flow/results/asap7/frl_decoder/eco/6_final.spef", "build/views/frl_decoder_slow.lib", "build/views/frl_decoder_slow_early.lib"]
 release = true
 
 # HAND-OFF VIEWS
-# The abstract and the timing models kept in views/ are those that make views writes.
+# The abstract and the timing models kept in views/ are those that make views writes. The
+# pattern of the models takes the late and the early library of each corner.
 
 [[rebuilt]]
 committed = "views/frl_decoder.lef"
