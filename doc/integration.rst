@@ -38,17 +38,28 @@ frl_decoder_shift.sdc      constraints of scan shift
 The timing models of a corner are written in a session of that corner alone, since a
 session that holds several corners gives the fast view the slow clock-to-output and hides
 hold at the top. flow/timing_model.tcl measures the block in that session, on the ECO
-stage's database with its SPEF and the func SDC without its port driver, with propagated
-clocks, at nominal (the SDC's derates removed) and without clock uncertainty. It writes two
-libraries with the same cell, pins and arcs: frl_decoder_CORNER.lib holds the late figures
-and frl_decoder_CORNER_early.lib the early ones.
+stage's database with its SPEF and the func SDC, whose port driver is kept on the data
+inputs and taken off the clock ports. It times with propagated clocks, at nominal (the
+SDC's derates removed) and without clock uncertainty. It writes two libraries with the same
+cell, pins and arcs: frl_decoder_CORNER.lib holds the late figures and
+frl_decoder_CORNER_early.lib the early ones.
 
 - Each input with a timing check has setup and hold tables against the clock port of its
-  capturing register, over the transition at the port from 5 to 160 ps. The two resets have
-  a recovery table instead, counted from their set_max_delay bound. The tables are measured
-  from an ideal transition at the port, so the port's wire lies inside the arcs. Each
-  constraint is the time from the port's arrival to the capturing edge, less the slack. Both
-  libraries carry the same constraints.
+  capturing register. The two resets have a recovery table instead, counted from their
+  set_max_delay bound. Both libraries carry the same constraints.
+- The constraints are measured with the func SDC's driver (BUFx4_ASAP7_75t_R) on the port,
+  at input transitions of 0, 10, 20, 40, 80 and 160 ps, so that the port's wire is timed as
+  the top will drive it. A top times that driver into the pin's lumped capacitance, so each
+  constraint is the time from the pin's arrival behind the lumped driver to the capturing
+  edge, less the slack. The driver's delay and slew into the lumped capacitance are
+  measured in the same session with OpenSTA's lumped_cap delay calculator, and the tables
+  are indexed by that slew, pin by pin.
+- Into a large capacitance the driver's slew hardly follows its input transition. On
+  ``frl_data[62]`` (29.5 fF) at SS it is 113.6 ps from 0 to 40 ps and 115.8 ps at 160 ps,
+  and the kit's table is not monotonic below 40 ps. A table therefore keeps a point only
+  0.5 ps of slew above the last one kept (two or three of the six), and repeats its end
+  values at 1 and 1000 ps. A driver whose slew lies outside the measured range reads the
+  nearest measured constraint, not an extrapolation.
 - Each output has a rising_edge arc from the clock port of its launching register, over a
   load of 0.5 to 32 fF at the port: the latest arrival and its transition in the late
   library, the earliest in the early one. The SPEF is read again for each load, because
@@ -215,50 +226,82 @@ block's own database with its SPEF. The models carry no derates, so both session
 nominal. The block session removes the func SDC's derates after reading it, and the model
 session sets none. Both have the same clocks and uncertainty, the SDC's BUFx4 driver on the
 data inputs, an undriven clock port, 4 fF on the outputs, and the budgets above. A port
-fails when the two slacks differ by more than 5 ps. The table gives the model's slack minus
-the block's, in ps, over the ports of each group (route-3 database, models of this
-commit's flow/timing_model.tcl). A positive figure is slack that the model promises and
-the block does not have.
+fails when the two slacks differ by more than 5 ps.
 
-==============  =====  ===============  ===============  ===============
-ports           check  SS               TT               FF
-==============  =====  ===============  ===============  ===============
-character bus   setup  -22.2 to -0.1    -14.9 to -0.1    -11.1 to -0.1
-character bus   hold   +0.5 to +20.8    +0.3 to +14.9    +0.2 to +11.2
-``cap_tready``  setup  -6.1             -5.5             -4.3
-``cap_tready``  hold   +7.2             +5.5             +4.3
-APB inputs      setup  -26.1 to -0.4    -16.9 to -0.3    -12.7 to -0.2
-APB inputs      hold   +0.8 to +24.0    +0.6 to +17.0    +0.4 to +12.2
-capture stream  setup  0.0              0.0              0.0
-capture stream  hold   0.0              0.0              0.0
-trigger         setup  0.0              0.0              0.0
-trigger         hold   0.0              0.0              0.0
-APB outputs     setup  0.0              0.0              0.0
-APB outputs     hold   0.0              0.0              0.0
-==============  =====  ===============  ===============  ===============
+On route-3's ECO stage, with the models of this commit's flow/timing_model.tcl, the check
+passes at SS, TT and FF. The table gives the largest difference of the model's slack from
+the block's, and the number of the 434 figures of a corner that differ by more than 5 ps.
+The rows for BUFx2_ASAP7_75t_R and BUFx12_ASAP7_75t_R come from both sessions of the check
+run with that driving cell in place of BUFx4, on the same database and models.
 
-The outputs agree to 0.05 ps at every corner, early and late. The check still fails at
-every corner on the inputs: of 434 figures compared at each, 131, 131 and 122 differ by
-more than 5 ps. Each such input is late in the model, so the model is pessimistic at setup
-and optimistic at hold by the same amount.
+==========  ===============================  =====  =====  =====
+driver      figure                           SS     TT     FF
+==========  ===============================  =====  =====  =====
+BUFx4       largest difference (ps)          0.01   0.01   0.01
+BUFx4       figures over 5 ps                0      0      0
+BUFx2       largest difference (ps)          8.8    7.4    7.8
+BUFx2       figures over 5 ps                16     15     8
+BUFx12      largest difference (ps)          8.4    7.8    5.9
+BUFx12      figures over 5 ps                18     11     1
+==========  ===============================  =====  =====  =====
 
-The error follows the port's wire. At SS, 41 of the 42 timed inputs whose net is under
-10 fF agree within 5 ps (the other, at 9.7 fF, by 5.2 ps), and 67 of the 71 inputs at 10 fF
-or more differ by more than 5 ps, by up to 26 ps (``apb_pwdata[2]``, 35.2 fF). The wire
-reaches the model as one pin capacitance, and the arc behind the pin is measured from an
-ideal source at the port, so the wire loads the top's driver in full and also delays the
-arc. On ``frl_data[62]`` at SS (29.5 fF) the block's BUFx4 takes 79.1 ps into the RC net,
-and OpenSTA gives 0.0 ps of wire from the port to the input buffer, with a transition of
-216.7 ps there. In the model the BUFx4 takes 51.8 ps into the lumped 29.5 fF, and the arc
-adds the wire's 45.8 ps from the ideal source before the buffer. The register sees the
-data 21.3 ps later than in the block. A pin capacitance that made up for this would hold
-for one driver only, so we keep the total capacitance. The inputs agree within 5 ps only
-where the port's net is short.
+With BUFx4 every input and output agrees to 0.01 ps, the last digit that the check reads.
+The check gives the driver no input transition. With its driving cell given 60 ps, between
+the measured points, the inputs agreed within 0.3 ps at SS, and with 300 ps, beyond them,
+within 2.5 ps.
+The models are exact for that driver because the constraint of each pin already holds the
+block's response to a BUFx4 on the distributed wire. Measured from an ideal transition at
+the port instead, the wire was counted twice. The pin's lumped capacitance loaded the top's
+driver in full, and the arc still held the wire's delay from the ideal source. On
+``frl_data[62]`` at SS the block's BUFx4 takes 79.1 ps into the RC net, and OpenSTA gives no
+delay on the wire. In the model the BUFx4 took 51.8 ps into the lumped 29.5 fF, and the arc
+added 45.8 ps of wire, so the model was 21.3 ps late. Of 434 figures, 131, 131 and 122
+differed by more than 5 ps at SS, TT and FF, by up to 26 ps.
+
+A top that drives an input with another cell still times that cell into the lumped pin,
+while in the block it drives the distributed wire, and that difference is not in the model.
+The table gives the model's slack minus the block's with the other drivers, in ps, over the
+inputs of each group. A positive figure is slack that the model promises and the block does
+not have. The outputs do not depend on the input driver and stay within 0.01 ps.
+
+==========  ==============  =====  ============  ============  ============
+driver      ports           check  SS            TT            FF
+==========  ==============  =====  ============  ============  ============
+BUFx2       character bus   setup  -5.8 to +8.8  -7.4 to +1.8  -3.5 to +0.2
+BUFx2       character bus   hold   -4.3 to +4.3  -1.9 to +6.2  -0.5 to +6.3
+BUFx2       ``cap_tready``  setup  +0.1          -1.5          -1.6
+BUFx2       ``cap_tready``  hold   +0.1          +1.5          +1.7
+BUFx2       APB inputs      setup  -3.4 to +6.7  -6.2 to +1.9  -4.5 to +0.8
+BUFx2       APB inputs      hold   -5.7 to +4.7  -2.8 to +5.5  -0.8 to +7.8
+BUFx12      character bus   setup  -5.7 to +6.5  -2.2 to +6.2  -1.1 to +3.6
+BUFx12      character bus   hold   -4.6 to +4.3  -6.3 to +2.0  -4.9 to +0.9
+BUFx12      ``cap_tready``  setup  +0.1          +1.5          +1.5
+BUFx12      ``cap_tready``  hold   +0.5          -1.5          -1.5
+BUFx12      APB inputs      setup  -4.7 to +8.4  -2.2 to +4.7  -1.1 to +4.2
+BUFx12      APB inputs      hold   -6.4 to +4.1  -7.8 to +1.9  -5.9 to +1.0
+==========  ==============  =====  ============  ============  ============
+
+Two effects of the wire meet, and which one wins depends on the net, so the sign varies
+from port to port.
+
+- The driver's delay into the RC net changes less with its strength than its delay into
+  the lumped capacitance, since the wire's resistance shields part of the load. On
+  ``frl_data[56]`` at SS, BUFx2 in place of BUFx4 adds 22.2 ps into the RC net and 30.5 ps
+  into the lumped 20.3 fF. That alone makes the model 8.3 ps pessimistic at setup there
+  (5.7 ps in all).
+- The first buffer behind the port sees the driver's ramp through the wire, and a table held
+  flat outside the BUFx4's slews does not follow it. On ``frl_data[63]`` at SS the slower
+  ramp of a BUFx2 costs that buffer 10.8 ps, which the model does not see (8.8 ps
+  optimistic at setup in all).
+
+Models measured from an ideal transition at the port gave up to 36.5 ps with BUFx2 at SS. A
+top that drives the block's inputs with another cell must therefore allow about 9 ps at the
+inputs on top of the OCV margin below, or time the crossings flat.
 
 With ``ABSTRACT_ITEMS=figures`` the slack item is printed as a note and only the figures
 item sets the exit status, so a model that lacks the arcs of a port is still caught while
 the slack item fails. We also shortened the SS setup table of ``frl_data[0]`` by 20 ps by
-hand, and its setup difference moved by exactly 20 ps (from -6.9 to +13.1 ps).
+hand, and its setup difference moved by exactly 20 ps (from 0.0 to +20.0 ps).
 
 OCV margin at the ports
 -----------------------
@@ -277,13 +320,12 @@ outputs        setup  -24.7 to -7.2    -19.4 to -4.9    -16.8 to -3.6
 outputs        hold   -23.2 to -6.6    -19.0 to -4.6    -16.1 to -3.5
 =============  =====  ===============  ===============  ===============
 
-Until the models pass at the inputs, we recommend that the top times the crossings into
-the block flat, with the netlist and SPEF of each copy. A top that times with the models
-must take the OCV margin and the model's own error together from the model's slack.
-Measured as the model's slack minus the block's derated slack at the worst port of each
-class, that is 51 ps of setup and 71 ps of hold margin at the inputs at SS (39 and 53 ps at
-TT, 32 and 41 ps at FF), and 25 ps of setup and 23 ps of hold margin at the outputs (19 and
-19 ps at TT, 17 and 16 ps at FF).
+A top that times with the models must take the OCV margin from the model's slack. With a
+BUFx4 driver the model adds no error of its own, so the margin is the block's derated slack
+against the model's at the worst port of each class. That is 51 ps of setup and 51 ps of
+hold margin at the inputs at SS (40 and 38 ps at TT, 32 and 31 ps at FF), and 25 ps of
+setup and 23 ps of hold margin at the outputs (19 and 19 ps at TT, 17 and 16 ps at FF).
+With another driver the difference given above comes on top at the inputs.
 
 Resets
 ------
@@ -367,8 +409,9 @@ What the views do not model
 
 - The macros have a typical view only, which stands at every corner with a 10% derate.
   Every figure that rests on a path through a macro is an estimate at SS and FF.
-- The timing models are nominal, and an input's wire reaches them as one pin capacitance,
-  which makes an input with a long wire up to 26 ps late at SS (see above).
+- The timing models are nominal. Their input arcs are exact for the func SDC's BUFx4
+  driver, and an input's wire reaches them as one pin capacitance, so another driver moves
+  an input by up to 9 ps against the block (see above).
 - The timing models cover the functional mode only. Scan shift is timed from the netlist,
   the SPEF and frl_decoder_shift.sdc.
 - The LEF has no antenna figures, so the top's antenna check does not see the gate area

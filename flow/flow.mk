@@ -229,7 +229,7 @@ VIEWS_GDS     = $(ECO_GDS)
 VIEWS_THREADS = 2
 VIEWS_CORNERS = slow typical fast
 VIEWS_FILES   = frl_decoder.gds frl_decoder.lef frl_decoder.v frl_decoder_supply.v frl_decoder.spef \
-  frl_decoder_func.sdc frl_decoder_shift.sdc $(foreach corner,$(VIEWS_CORNERS),frl_decoder_$(corner).lib)
+  frl_decoder_func.sdc frl_decoder_shift.sdc $(foreach corner,$(VIEWS_CORNERS),frl_decoder_$(corner).lib frl_decoder_$(corner)_early.lib)
 
 .PHONY: views-write
 

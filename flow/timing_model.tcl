@@ -1,13 +1,13 @@
 # NOMINAL SESSION
 # The arcs are measured at nominal and without uncertainty, since the top adds both. The
-# SDC's port budgets stay in place: each constraint counts from the port's own arrival.
+# SDC's port budgets stay in place.
 unset_timing_derate
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 suppress_message STA 1010
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
-set transitions {5 10 20 40 80 160}
+set transitions {0 10 20 40 80 160}
 set loads {0.5 1 2 4 8 16 32}
 set check_types {setup setup_rising hold hold_rising recovery recovery_rising removal removal_rising}
 
@@ -42,9 +42,15 @@ proc capacitance {port_name} {
 # The worst path of each edge at each input names the check, its clock and the offset
 # between the port's arrival and the capturing edge. A path bounded by set_max_delay
 # counts from the bound and ignores the clock latency, as the SDC does. A reset's bound to
-# an unclocked gate input has no check to write.
+# an unclocked gate input has no check to write. The port's driver is the func SDC's, so
+# that the port's wire is timed as the top drives it. The path starts at the input delay,
+# ahead of the driver.
 set data_inputs [all_inputs -no_clocks]
-set_input_transition [lindex $transitions 0] $data_inputs
+proc drive {transition} {
+  set_driving_cell -lib_cell $::driver_cell -pin $::driver_pin -input_transition_rise $transition \
+    -input_transition_fall $transition $::data_inputs
+}
+drive [lindex $transitions 0]
 set input_checks {}
 foreach port $data_inputs {
   foreach edge {rise fall} {
@@ -71,16 +77,65 @@ foreach port $data_inputs {
   }
 }
 
-# Constraint tables over the port's transition
-set constraints {}
+# Slack over the driver's input transition
+set slacks {}
 foreach transition $transitions {
-  set_input_transition $transition $data_inputs
+  drive $transition
   dict for {key check} $input_checks {
     lassign $key name edge min_max
-    lassign $check type related offset
     set slack [get_property [lindex $check 4] slack_${min_max}_$edge]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} { fail "$name lost its $type path at $transition ps" }
-    dict lappend constraints [list $name $type $related $edge] [expr {$offset - $slack}]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} { fail "$name lost its [lindex $check 0] path at $transition ps" }
+    dict lappend slacks $key $slack
+  }
+}
+
+# DRIVER INTO THE PIN
+# The top times the driver into the pin's capacitance alone. That delay and slew are
+# measured with every net lumped, where the driver's delay is the arrival at a load of the
+# port's net less the port's own, and the delay is taken out of the constraints.
+set port_loads {}
+dict for {key check} $input_checks {
+  set name [lindex $key 0]
+  if {[dict exists $port_loads $name]} { continue }
+  foreach terminal [[[$block findBTerm $name] getNet] getITerms] {
+    if {[$terminal isInputSignal]} {
+      dict set port_loads $name [list [sta::get_port_pin [lindex $check 4]] \
+        [get_pins [[$terminal getInst] getName]/[[$terminal getMTerm] getName]]]
+      break
+    }
+  }
+  if {![dict exists $port_loads $name]} { fail "$name has a check and no load" }
+}
+# The arrival property does not start a search, so each transition is timed first.
+set_delay_calculator lumped_cap
+set driver_delays {}
+set pin_slews {}
+foreach transition $transitions {
+  drive $transition
+  sta::find_timing_cmd 0
+  dict for {name pins} $port_loads {
+    lassign $pins port_pin load_pin
+    foreach edge {rise fall} {
+      set delay [expr {[get_property $load_pin arrival_max_$edge] - [get_property $port_pin arrival_max_$edge]}]
+      set slew [get_property $load_pin slew_max_$edge]
+      if {![string is double -strict $delay] || abs($delay) > 1e6} { fail "$name has no lumped driver delay at $transition ps" }
+      dict lappend driver_delays [list $name $edge] $delay
+      dict lappend pin_slews [list $name $edge] $slew
+    }
+  }
+}
+set_delay_calculator dmp_ceff_elmore
+drive [lindex $transitions 0]
+
+# Each constraint is the time from the pin's arrival behind the lumped driver to the
+# capturing edge, less the slack.
+set constraints {}
+dict for {key check} $input_checks {
+  lassign $key name edge min_max
+  lassign $check type related offset
+  set sign [expr {$min_max eq "max" ? -1 : 1}]
+  foreach slack [dict get $slacks $key] delay [dict get $driver_delays [list $name $edge]] {
+    dict lappend constraints [list $name $type $related $edge] [expr {$offset + $sign * $delay - $slack}]
   }
 }
 
@@ -143,6 +198,25 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # LIBERTY
+# Into a large capacitance the driver's slew hardly follows its input transition, and the
+# kit's tables are not monotonic there. A point of a constraint table is therefore kept only
+# 0.5 ps of slew above the last, and the ends at 1 and 1000 ps repeat the nearest point, so
+# that a driver of another strength reads the nearest measured constraint, not an
+# extrapolation.
+proc slew_table {slews values} {
+  set index {1.0}
+  set kept [list [lindex $values 0]]
+  set last -1.0
+  foreach slew $slews value $values {
+    if {$slew < $last + 0.5} { continue }
+    lappend index $slew
+    lappend kept $value
+    set last $slew
+  }
+  if {$last >= 1000.0 || [lindex $index 1] <= 1.0} { fail "pin slews $slews outside 1 to 1000 ps" }
+  return [list [lappend index 1000.0] [lappend kept [lindex $kept end]]]
+}
+
 proc table {indent name template index values} {
   set numbers {}
   foreach value $values { lappend numbers [format %.4f $value] }
@@ -289,7 +363,8 @@ foreach view {late early} {
       append text "$indent  timing() \{\n$indent    related_pin : \"$related\";\n$indent    timing_type : $type;\n"
       foreach edge {rise fall} {
         if {[dict exists $groups $group $edge]} {
-          append text [table "$indent    " ${edge}_constraint port_transition $transitions [dict get $groups $group $edge]]
+          lassign [slew_table [dict get $pin_slews [list $name $edge]] [dict get $groups $group $edge]] index values
+          append text [table "$indent    " ${edge}_constraint port_transition $index $values]
         }
       }
       append text "$indent  \}\n"

@@ -74,11 +74,13 @@ if {$step eq "shift"} {
 }
 
 # TIMING MODELS
-# The func SDC without its port driver, since the top's own driver drives the model's pins.
+# The func SDC without its port driver, which would also drive the clock ports. The model
+# writer puts the same driver on the data inputs alone, with its input transition swept.
 # flow/timing_model.tcl writes a late and an early library, measured at nominal.
 set func_text [read_text constraints/func.sdc]
-if {![regexp {\n(set_driving_cell [^\n]*)\n} $func_text -> driving_command]} {
-  fail "no set_driving_cell in the func SDC"
+if {![regexp {\n(set_driving_cell [^\n]*)\n} $func_text -> driving_command] ||
+    ![regexp -- {-lib_cell (\S+) -pin (\S+)} $driving_command -> driver_cell driver_pin]} {
+  fail "no set_driving_cell with -lib_cell and -pin in the func SDC"
 }
 write_text $views/work/func_model.sdc [string map [list "\n$driving_command\n" "\n"] $func_text]
 read_sdc $views/work/func_model.sdc

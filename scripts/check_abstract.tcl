@@ -28,8 +28,8 @@ set hold_uncertainty 8
 
 # A port may differ by 5 ps between the model and the block: below the 8 ps hold
 # uncertainty and about 0.5% of the clk_core period, so that an error of the model never
-# takes a whole uncertainty. Note that an input's wire, lumped into one pin capacitance,
-# costs more than that on a long port net (up to 26 ps at SS on route-3).
+# takes a whole uncertainty. Note that the input arcs are exact only for the BUFx4 driver
+# that both sessions use.
 set tolerance 5.0
 
 # SESSION
