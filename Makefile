@@ -82,17 +82,16 @@ ci:
 	exit $$status
 
 # SIGN-OFF
-# The whole run of the command on the ECO stage's final database and GDS, the faults that
-# need the clock tree or the routed block (which run only with --release), then the
+# The whole run of the command on the ECO stage's final database and GDS, then the
 # project's own checks of what the command does not measure. Any failing fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. make release runs the release bars, with
-# every fault, and records.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The faults that need the clock tree or the
+# routed block run only with --release, which the command refuses with --only, so they
+# run in make release: the release bars, every fault, and the record.
 SIGNOFF_FLAGS ?=
 
 signoff: views
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	signoff run $(CONFIG) --only faults --release --out $(SIGNOFF_OUT)/faults_release || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

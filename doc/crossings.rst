@@ -24,26 +24,26 @@ are listed but left out of the skew column below and of the 80 ps limit.
 Results
 -------
 
-All figures are from route-3 (runs/route-3.rst): the ECO stage's database, built from
-commit 0d58dd3, and the crossing script as it stands since commit 95b3f43. They must be
-refreshed from the final run. Slack and skew in ps.
+All figures are from route-5 (runs/route-5.rst): the ECO stage's database, built with the
+flow of commit 23827f4, whose own checks ran with the crossing script of commit ae748a5.
+doc/crossing_report.rst was generated from the same tables. Slack and skew in ps.
 
 ====================  =========================  ========  ========  =======  =======  =======  =======
 direction             endpoints                  setup SS  setup FF  hold SS  hold FF  skew SS  skew FF
 ====================  =========================  ========  ========  =======  =======  =======  =======
-clk_core to clk_div2  293 (289 flops, 4 gates)   140.1     392.1     38.7     6.7      22.5     19.0
-clk_div2 to clk_core  88 (70 flops, 9 gates,     127.3     481.9     100.1    43.8     20.1     23.3
+clk_core to clk_div2  293 (289 flops, 4 gates)   122.5     362.9     54.6     19.6     23.2     23.3
+clk_div2 to clk_core  88 (70 flops, 9 gates,     210.8     510.8     88.4     38.3     15.2     18.1
                       9 macros)
-clk_core to clk_div4  5,245 (5,230 flops,        66.7      274.9     49.8     10.0     32.2     25.0
+clk_core to clk_div4  5,245 (5,230 flops,        57.2      259.8     57.7     10.9     30.6     28.2
                       15 gates)
-clk_div4 to clk_core  389 (371 flops, 9 gates,   125.2     476.8     83.6     39.0     26.9     22.3
+clk_div4 to clk_core  389 (371 flops, 9 gates,   243.7     524.8     79.8     22.5     26.2     21.5
                       9 macros)
 clk_div2 to clk_div4  0                          \-        \-        \-       \-       \-       \-
 clk_div4 to clk_div2  0                          \-        \-        \-       \-       \-       \-
 ====================  =========================  ========  ========  =======  =======  =======  =======
 
 Every crossing meets setup and hold at both corners, and the worst skew at the crossing
-flops, 32.2 ps at SS, is within the 80 ps limit. The setup edges are one clk_core period
+flops, 30.6 ps at SS, is within the 80 ps limit. The setup edges are one clk_core period
 apart in every direction (the clk_core edge just before the divided capture edge, or the
 divided edge just before the next clk_core edge), and the hold edges coincide.
 
@@ -51,9 +51,9 @@ No path runs directly between clk_div2 and clk_div4. The video packer writes the
 buffer on clk_div2 and the island path writes the packet buffer on clk_div4, and the drain
 reads both on clk_core.
 
-The tightest case is hold at FF from clk_core to clk_div2 (6.7 ps), where the video
-packer's buffer word (``u_video_packer/stream_wdata``, on clk_div2) is loaded from its
-holding register on clk_core. From clk_core to clk_div4 it is the trigger's pattern write
-data, taken from the APB registers (``u_trigger/write_data``, 10.0 ps). In both, launch
-and capture sit on different trees, and the divided tree's extra gate delay shows up as
-hold.
+The tightest case is hold at FF from clk_core to clk_div4 (10.9 ps), at the trigger's
+sampled register-write strobe (``u_trigger/write_sampled``), which the core side of the APB
+bridge drives. From clk_core to
+clk_div2 it is the video packer's buffer word (``u_video_packer/stream_wdata``, 19.6 ps),
+loaded from its holding register on clk_core. In both, launch and capture sit on different
+trees, and the divided tree's extra gate delay shows up as hold.

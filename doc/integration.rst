@@ -6,9 +6,10 @@ monitored port. These notes give the top-level owner what is needed to place, co
 time and power the copies. Ports and registers are specified in doc/interface.rst, and
 the function, clocking and floorplan in the specification.
 
-Every figure below names the run that produced it. Figures marked (route-3) come from the
-present hand-off, the ECO stage's block of run route-3 (runs/route-3.rst), and are to be
-refreshed from the final run.
+Every figure below names the run that produced it. Figures marked (route-5) come from the
+present hand-off, the ECO stage's final database of run route-5 (runs/route-5.rst), and its
+own checks and sign-off run. A few figures were measured on the earlier block of route-3
+(runs/route-3.rst) and are marked so.
 
 Hand-off views
 --------------
@@ -55,8 +56,8 @@ frl_decoder_CORNER_early.lib the early ones.
   measured in the same session with OpenSTA's lumped_cap delay calculator, and the tables
   are indexed by that slew, pin by pin.
 - Into a large capacitance the driver's slew hardly follows its input transition. On
-  ``frl_data[62]`` (29.5 fF) at SS it is 113.6 ps from 0 to 40 ps and 115.8 ps at 160 ps,
-  and the kit's table is not monotonic below 40 ps. A table therefore keeps a point only
+  ``frl_data[62]`` (29.5 fF, route-3) at SS it is 113.6 ps from 0 to 40 ps and 115.8 ps at
+  160 ps, and the kit's table is not monotonic below 40 ps. A table therefore keeps a point only
   0.5 ps of slew above the last one kept (two or three of the six), and repeats its end
   values at 1 and 1000 ps. A driver whose slew lies outside the measured range reads the
   nearest measured constraint, not an extrapolation.
@@ -87,13 +88,14 @@ extraction adds via resistance.
 
 The two SDCs stand alone. They source no installed tool, and each port budget is written
 as a number against a named register clock pin (``-reference_pin``), the register whose
-clock arrival was nearest the mean of its tree at SS when the views were written. On the
-route-3 database at SS, each gives the same slack at every port that we compared as the
-project's own SDC of its mode, and the same worst setup and hold (-13.1 and +19.3 ps in
-func). The
-generated clocks, case analysis and exceptions keep their reasons as comments. Both SDCs
-use OpenSTA's Tcl (``get_property`` and loops) to collect the synchronizers and the clock
-tree registers by name.
+clock arrival was nearest the mean of its tree at SS when the views were written (on route-5,
+``u_capture_drain/g_capture[1].data[36]`` for clk_core and ``u_clock_reset/apb_rst_stage_1``
+for pclk). On the route-3 database at SS, each gave the same slack at every port that we
+compared as the project's own SDC of its mode, and the same worst setup and hold (-13.1 and
++19.3 ps in func); this comparison was not repeated on route-5. The generated clocks, case
+analysis and exceptions keep their reasons as comments. Both SDCs use OpenSTA's Tcl
+(``get_property`` and loops) to collect the synchronizers and the clock tree registers by
+name.
 
 Outline and pins
 ----------------
@@ -101,24 +103,26 @@ Outline and pins
 The die is 115.834 um east-west by 185.49 um north-south, the core 1.08 to 111.834 um by
 1.08 to 184.41 um. A 4 um strip east of the core holds no cells, only the drops of the
 capture and trigger nets to their pins. Pin positions below are the pin centres, in um
-from the die's south-west corner (route-3).
+from the die's south-west corner (route-5). The flow places the pins on their sides against
+the placement, so their positions along an edge may move from one build to the next.
 
 =====  =====  ===================================================  =================
 edge   layer  ports                                                along the edge
 =====  =====  ===================================================  =================
-west   M4     ``frl_data[63:0]``                                   y 11.3 to 182.0
-west   M4     ``rst_core_n``, ``clk_core``                         y 81.4, 92.8
-west   M4     ``frl_valid[3:0]``                                   y 94.0 to 107.1
+west   M4     ``frl_data[63:0]``                                   y 17.7 to 181.8
+west   M4     ``clk_core``, ``rst_core_n``                         y 92.7, 184.1
+west   M4     ``frl_valid[3:0]``                                   y 94.9 to 104.0
 east   M4     ``cap_tdata[63:0]``, ``cap_tvalid``, ``cap_tready``  y 55.7 to 129.8
-east   M4     ``cap_tid``, ``cap_tlast``                           y 94.8, 94.9
-east   M4     ``trig_out``, ``trig_phase[1:0]``                    y 55.8 to 126.6
-north  M5     ``apb_pwdata``, ``apb_psel``, ``apb_pwrite``,        x 19.5 to 25.9
+east   M4     ``cap_tid``, ``cap_tlast``                           y 95.1
+east   M4     ``trig_out``, ``trig_phase[1:0]``                    y 78.2 to 126.6
+north  M5     ``apb_pwdata``, ``apb_psel``, ``apb_pwrite``,        x 19.5 to 25.1
               ``apb_pready``, ``apb_pslverr``
-north  M5     ``apb_prdata[31:0]``                                 x 49.6 to 75.1
-north  M5     ``pclk``, ``presetn``                                x 58.8, 76.5
-north  M5     ``apb_paddr[11:0]``, ``apb_penable``                 x 24.9 to 115.0
-south  M5     ``scan_in``, ``scan_out``, ``scan_en``,              x 0.8 to 112.0
-              ``test_mode``, ``scan_clk``
+north  M5     ``apb_prdata[31:0]``                                 x 44.4 to 71.0
+north  M5     ``pclk``, ``presetn``                                x 58.8, 111.5
+north  M5     ``apb_paddr[11:0]``, ``apb_penable``                 x 24.3 to 115.0
+south  M5     ``scan_in``, ``scan_en``, ``test_mode``,             x 0.8 to 58.0
+              ``scan_clk``
+south  M5     ``scan_out``                                         x 76.1 to 111.9
 =====  =====  ===================================================  =================
 
 Host bands on M7
@@ -127,7 +131,7 @@ Host bands on M7
 A third of the M7 tracks over the block stays free for the analyzer's host-interface
 buses: three vertical bands of 12.87 um, centred at one, three and five sixths of the die
 width, over the whole height of the die. The block has no wire, strap or pin on M7 there
-(scripts/check_routed.tcl, route-3: 603 of 1,810 M7 tracks, 33.3%).
+(scripts/check_routed.tcl, route-5: 603 of 1,810 M7 tracks, 33.3%).
 
 ====  =================  ============================================
 band  x (um)             may carry
@@ -147,7 +151,8 @@ Supply
 ------
 
 The supply pins are the block's M7 straps, in pairs of VSS and VDD between the bands,
-0.544 um wide and 0.4 um apart, from y 1.071 to 184.419 um. Their west edges (route-3):
+0.544 um wide and 0.4 um apart, from y 1.071 to 184.419 um. Their west edges (route-5, the
+same as route-3's):
 
 ====  =================================================================
 net   x of the strap's west edge (um)
@@ -165,30 +170,33 @@ Clocks
 ``clk_core`` is the root of the block's clk_core, clk_div2 and clk_div4 trees, and ``pclk``
 of the APB tree. ``scan_clk`` reaches every register through the clock muxes in test mode.
 The insertion from the port to the registers is what the top balances against. The table
-gives it from the clock report (scripts/clock_report.tcl, own checks of route-3), without
+gives it from the clock report (scripts/clock_report.tcl, own checks of route-5), without
 derates and with the SDC's BUFx4 driver at the port, which adds about 25 ps at SS; min,
 mean and max over the registers of each tree, in ps.
 
 ========  =====  =====================  =====================  =====================
 tree      mode   SS                     TT                     FF
 ========  =====  =====================  =====================  =====================
-clk_core  func   327.6 / 344.2 / 362.3  235.3 / 249.4 / 266.0  181.3 / 195.3 / 211.1
-clk_div2  func   339.2 / 356.2 / 369.5  242.0 / 256.8 / 268.0  186.8 / 200.1 / 210.4
-clk_div4  func   333.9 / 351.5 / 375.7  239.7 / 252.9 / 274.6  185.8 / 197.0 / 216.8
-pclk      func   345.9 / 356.3 / 362.1  250.5 / 259.9 / 265.0  195.1 / 204.8 / 209.8
-scan_clk  shift  342.4 / 378.2 / 406.0  251.3 / 278.9 / 302.3  197.5 / 221.8 / 242.4
+clk_core  func   248.9 / 278.9 / 301.0  191.1 / 210.8 / 229.0  156.1 / 173.4 / 190.2
+clk_div2  func   269.3 / 278.2 / 298.3  200.9 / 207.1 / 217.8  160.6 / 167.4 / 173.0
+clk_div4  func   259.1 / 281.6 / 306.2  193.0 / 211.0 / 233.5  155.0 / 172.4 / 194.0
+pclk      func   281.2 / 289.2 / 293.8  208.3 / 218.7 / 223.6  167.5 / 179.5 / 184.7
 ========  =====  =====================  =====================  =====================
+
+In shift the four trees carry ``scan_clk`` through the clock muxes, which adds about 42 ps
+at SS: clk_core's registers 290.7 / 320.8 / 342.8 ps, and 290.7 to 348.0 ps over all four
+trees at SS (191.6 to 229.5 ps at FF).
 
 The timing models give the nominal insertion without a port driver, as the clock pins'
 ``min_clock_tree_path`` and ``max_clock_tree_path``. Each is the earliest and the latest
 arrival over every register that the port clocks, the divided clocks' registers included
-(rise edge, ps, written from route-3):
+(rise edge, ps, written from route-5):
 
 ========  =============  =============  =============
 port      SS             TT             FF
 ========  =============  =============  =============
-clk_core  277.7 / 346.0  206.0 / 257.7  162.7 / 206.7
-pclk      296.5 / 324.5  222.5 / 244.7  177.6 / 197.3
+clk_core  210.8 / 283.4  167.0 / 220.1  140.1 / 185.2
+pclk      243.3 / 266.4  185.8 / 208.4  152.4 / 175.0
 ========  =============  =============  =============
 
 The divided clocks exist only inside the block. ``trig_phase`` shows their phase at the
@@ -228,16 +236,17 @@ session sets none. Both have the same clocks and uncertainty, the SDC's BUFx4 dr
 data inputs, an undriven clock port, 4 fF on the outputs, and the budgets above. A port
 fails when the two slacks differ by more than 5 ps.
 
-On route-3's ECO stage, with the models of this commit's flow/timing_model.tcl, the check
-passes at SS, TT and FF. The table gives the largest difference of the model's slack from
+On route-5's final database, with the models in views/, the check passes at SS, TT and FF
+(own checks of route-5). The table gives the largest difference of the model's slack from
 the block's, and the number of the 434 figures of a corner that differ by more than 5 ps.
-The rows for BUFx2_ASAP7_75t_R and BUFx12_ASAP7_75t_R come from both sessions of the check
-run with that driving cell in place of BUFx4, on the same database and models.
+The rows for BUFx2_ASAP7_75t_R and BUFx12_ASAP7_75t_R were measured on route-3's ECO
+database, with models of the same writer, in both sessions of the check run with that
+driving cell in place of BUFx4; the BUFx4 rows agreed on route-3 as on route-5.
 
 ==========  ===============================  =====  =====  =====
 driver      figure                           SS     TT     FF
 ==========  ===============================  =====  =====  =====
-BUFx4       largest difference (ps)          0.01   0.01   0.01
+BUFx4       largest difference (ps)          0.0    0.0    0.0
 BUFx4       figures over 5 ps                0      0      0
 BUFx2       largest difference (ps)          8.8    7.4    7.8
 BUFx2       figures over 5 ps                16     15     8
@@ -245,10 +254,10 @@ BUFx12      largest difference (ps)          8.4    7.8    5.9
 BUFx12      figures over 5 ps                18     11     1
 ==========  ===============================  =====  =====  =====
 
-With BUFx4 every input and output agrees to 0.01 ps, the last digit that the check reads.
-The check gives the driver no input transition. With its driving cell given 60 ps, between
-the measured points, the inputs agreed within 0.3 ps at SS, and with 300 ps, beyond them,
-within 2.5 ps.
+With BUFx4 every input and output agrees to the last digit that the check reads. The check
+gives the driver no input transition. With its driving cell given 60 ps, between the
+measured points, the inputs agreed within 0.3 ps at SS, and with 300 ps, beyond them,
+within 2.5 ps (route-3).
 The models are exact for that driver because the constraint of each pin already holds the
 block's response to a BUFx4 on the distributed wire. Measured from an ideal transition at
 the port instead, the wire was counted twice. The pin's lumped capacitance loaded the top's
@@ -256,13 +265,13 @@ driver in full, and the arc still held the wire's delay from the ideal source. O
 ``frl_data[62]`` at SS the block's BUFx4 takes 79.1 ps into the RC net, and OpenSTA gives no
 delay on the wire. In the model the BUFx4 took 51.8 ps into the lumped 29.5 fF, and the arc
 added 45.8 ps of wire, so the model was 21.3 ps late. Of 434 figures, 131, 131 and 122
-differed by more than 5 ps at SS, TT and FF, by up to 26 ps.
+differed by more than 5 ps at SS, TT and FF, by up to 26 ps (route-3).
 
 A top that drives an input with another cell still times that cell into the lumped pin,
 while in the block it drives the distributed wire, and that difference is not in the model.
 The table gives the model's slack minus the block's with the other drivers, in ps, over the
-inputs of each group. A positive figure is slack that the model promises and the block does
-not have. The outputs do not depend on the input driver and stay within 0.01 ps.
+inputs of each group (route-3). A positive figure is slack that the model promises and the
+block does not have. The outputs do not depend on the input driver and stay within 0.01 ps.
 
 ==========  ==============  =====  ============  ============  ============
 driver      ports           check  SS            TT            FF
@@ -309,22 +318,22 @@ OCV margin at the ports
 The check also notes the block's slack with the SDC's 5% derates (10% on the macros) minus
 its nominal slack, per class of port. It is the margin that a top must add at the block's
 ports when it times with the nominal models. The figures are in ps over every timed port
-of the class (route-3 database).
+of the class (own checks of route-5).
 
 =============  =====  ===============  ===============  ===============
 ports          check  SS               TT               FF
 =============  =====  ===============  ===============  ===============
-inputs         setup  -51.2 to -34.5   -39.5 to -25.3   -32.4 to -20.0
-inputs         hold   -51.0 to -34.1   -38.4 to -25.1   -31.1 to -20.0
-outputs        setup  -24.7 to -7.2    -19.4 to -4.9    -16.8 to -3.6
-outputs        hold   -23.2 to -6.6    -19.0 to -4.6    -16.1 to -3.5
+inputs         setup  -45.1 to -29.6   -35.4 to -22.5   -29.1 to -18.5
+inputs         hold   -43.0 to -29.1   -33.1 to -22.3   -27.1 to -18.5
+outputs        setup  -25.5 to -8.1    -19.5 to -5.6    -16.1 to -4.1
+outputs        hold   -24.8 to -7.4    -19.1 to -5.2    -15.8 to -4.0
 =============  =====  ===============  ===============  ===============
 
 A top that times with the models must take the OCV margin from the model's slack. With a
 BUFx4 driver the model adds no error of its own, so the margin is the block's derated slack
-against the model's at the worst port of each class. That is 51 ps of setup and 51 ps of
-hold margin at the inputs at SS (40 and 38 ps at TT, 32 and 31 ps at FF), and 25 ps of
-setup and 23 ps of hold margin at the outputs (19 and 19 ps at TT, 17 and 16 ps at FF).
+against the model's at the worst port of each class. That is 45 ps of setup and 43 ps of
+hold margin at the inputs at SS (35 and 33 ps at TT, 29 and 27 ps at FF), and 26 ps of
+setup and 25 ps of hold margin at the outputs (20 and 19 ps at TT, 16 and 16 ps at FF).
 With another driver the difference given above comes on top at the inputs.
 
 Resets
@@ -355,7 +364,7 @@ bypasses the reset synchronizers, so all registers shift on ``scan_clk`` with th
 dividers bypassed. ``scan_en`` selects the scan inputs. Eight chains run from
 ``scan_in[k]`` to ``scan_out[k]``, of 1,401 flops (chains 0 to 2) and 1,400 flops (chains
 3 to 7), with three lockup latches where a chain changes clock tree (scripts/check_scan.tcl,
-own checks of route-3). ASAP7's scan flop has only an inverted output, so a chain inverts
+own checks of route-5). ASAP7's scan flop has only an inverted output, so a chain inverts
 or not as the stitching's chain description gives (build/flow/scan_chains.tsv).
 ``scan_out`` is 0 while ``test_mode`` is 0. The shift constraints time every data port
 against ``scan_clk`` with a 2 ns budget.

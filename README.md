@@ -4,44 +4,51 @@
 
 ![frl_decoder, routed](doc/layout.png)
 
-The routed block after the ECO stage (route-3, the database of route-2 repaired by flow/eco.tcl of commit 0d58dd3): cells by threshold voltage (blue LVT, green RVT, red SLVT), the stream-buffer column, the channel and the packet-buffer column in grey from west to east, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` for the second).
+The routed block after the ECO stage (route-5, built with the flow of commit 23827f4; views and sign-off from commit ae748a5): cells by threshold voltage (blue LVT, green RVT, red SLVT), the stream-buffer column, the channel and the packet-buffer column in grey from west to east, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` for the second).
 
 ## Status
 
-Not signed off, and release 1.0 is not marked. The last whole sign-off run (`signoff run signoff/frl_decoder.toml`, both modes, SS, TT and FF) was on the ECO stage's block of route-3 (runs/route-3.rst): SIGNOFF OPEN with 27 checks passed, open on slack (setup at SS -13.1 ps on 2 endpoints from the input `cap_tready`, removal in shift -0.8 ps at TT) and electrical (slew over Liberty's 320 ps on 4 pins). Every hold check passed. Each open item is in signoff/pending with its figure.
+Not signed off, and release 1.0 is not marked. The block was built to its final database by one make from an empty build folder (route-4's clean checkout of 67f0faa through the tree stage, carried on as route-5 from a clean checkout of 23827f4 with the same flow inputs, every stage hash equal; runs/route-5.rst), 4 h 13 min on 12 threads. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of ae748a5 gave:
 
-Since route-3 the flow has been changed at the causes of those misses: a clock tree of SLVT cells (runs/cts-8.rst), a 10% slew and capacitance margin in every repair, buffers at the scan ports and at every macro clock pin in the flow itself, both resets held released in the shift SDC, global-route layer adjustments for the crowded M2 and M3, and an ECO stage that repairs setup by threshold-voltage swaps first, which keep every wire (runs/eco-1.rst). A register slice on `cap_tready` was built and withdrawn, because it moved the miss to the capture outputs (runs/place-7.rst). The RTL holds both latency limits by assertions in every bench run. A clean rebuild of commit 67f0faa (route-4, runs/route-4.rst) reached detailed routing: at its tree stage clk_core insertion read 305.5 ps at SS against the specification's 350, global routing had no overflow and met setup and hold on its own parasitics, and the router's first iteration ended with 19,946 violations (route-2: 26,167). Routing, the ECO stage, the views and the whole sign-off run of that rebuild are still to come, so the routed figures below are those of route-3.
+    SIGNOFF FAIL frl_decoder (not signed off): 25 passed; failed: routing, drc, lvs; open: electrical; not applicable: lock, frozen, antenna, levels, record
 
-The timing models do not reproduce the block within 5 ps at the ports (signoff/pending, abstract): OpenROAD's write_timing_model gives one clock-to-output arc per output and lumps each port's wire into one pin capacitance (doc/integration.rst gives the margins to use). Figures come from the runs named in the last column: the bench, coverage and mutant runs on the RTL of commit 67f0faa, the CI checks of that commit's placed database, route-3 (the routed hand-off, flow/eco.tcl of commit 0d58dd3 with the SDCs of commit 61064b3 for sign-off) and route-4 (the tree stage of commit 67f0faa).
+- Timing is met: setup and hold pass in both modes at SS, TT and FF, and so do clocks, power, IR drop, the logic checks, gatesim, rebuilt views and the faults. The own checks pass, among them clk_core insertion (301.0 ps at SS against 350) and the timing models, which now agree with the block within 5 ps at every port at every corner.
+- routing, drc and lvs fail on the ECO stage's database and GDS: the ECO's route pass extracts parasitics before it writes its database, and the extraction drops the router's patches (11,719 Min_Area markers on M2, 14,977 V1.M2.EN.2 in the deck's windows). The flow's own routed GDS of the same build passed drc. lvs also finds 10 wire ends of the database missing from the GDS's routing (KLayout ends a DEF path at its last point, OpenDB each segment at its own; the cells' pin metal covers them).
+- electrical: one pin over Liberty's 320 ps slew, `u_clock_reset/wire1678/A` at 338.1 ps at SS, at the end of a 165 um wire from the strongest buffer.
+
+Each of these is in signoff/pending with its cause and fix; with those rows the command's verdict is SIGNOFF OPEN (a run of that commit is named in runs/route-5.rst). The fixes need the ECO stage or placement to run again, which did not fit in the session after this build: write the database before extracting, place the port buffers at their pins (they stood up to 242 um away, runs/place-8.rst), buffer part way along a wire that still misses slew, and add the missing wire ends to the GDS.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
-| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload |
+| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-5 sign-off) |
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
 | island latency, last character to packet-buffer write | at most 24 clk_core cycles | 16 to 19 from the last group's arrival at every write (bound 22, allowing 2 for a packet that ends on lane 1), by an assertion in `packet_writer`; last character to `trig_out` at most 28 passes at the ports | RTL bench runs, all ten |
 | trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 at every pulse, by an assertion in `trigger` | RTL bench runs, all ten |
-| setup WNS, routed (func SS / TT / FF) | 0 | missed at SS: -13.1 ps (2 endpoints, `cap_tready` to `cap_tdata[28]`); TT and FF pass | route-3, sign-off |
-| hold WNS, routed (func and shift, SS / TT / FF) | 0 | pass in both modes at every corner | route-3, sign-off |
-| shift mode, routed (SS / TT / FF) | 0 | setup and hold pass; removal of `presetn` at `apb_rst_stage_1` missed by 0.8 ps at TT | route-3, sign-off |
-| slew and capacitance | Liberty's limits | missed: 3 pins over 320 ps at SS (at most 326.7 ps), 1 at TT and FF (`core_rst_stage_1` SETN, 322.8 and 323.9 ps); route-2 had 151 | route-3, sign-off |
-| skew within a domain (SS, routed) | at most 80 ps | clk_core 34.7, clk_div2 30.3, clk_div4 41.7, pclk 16.1 ps; 63.6 ps over all four trees on scan_clk | route-3, own clock report |
-| skew at crossing flops (SS / FF, routed) | at most 80 ps | 22.5 / 19.0 ps to clk_div2, 32.2 / 25.0 ps to clk_div4 | route-3, crossing report |
-| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | route-3 routed: missed, clk_core 362.3 ps; clk_div2 369.5, clk_div4 375.7 ps. route-4 tree stage (SLVT tree, placement parasitics): clk_core 305.5, clk_div2 291.0, clk_div4 299.7 ps; pclk 302.7 ps | route-3, own clock report; route-4 |
-| clock-pin slew at TT, routed | at most 60 ps | 34.4 ps on registers, 30.0 ps at macro pins (104.8 at a packet-buffer write clock in route-2, before the ECO's buffers) | route-3, own clock report |
-| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints, no negative slack at SS or FF | route-3, crossing report |
-| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-3 sign-off gatesim |
-| SLVT share | at most 25% of cells | 16.8% of 62,085 cells | route-3, own cell check |
-| utilization, region density | 52% start, 60% per region | 53.7% at placement, 57.8% routed with taps and macros | CI placement, route-3 |
-| routing | no violation, M7 bands free | 0 router violations, no open or short, 667,190 um of wire; no signal wire or strap in the bands | route-3, sign-off and own M7 check |
-| DRC, LVS | pass | pass (0 markers judged; 21,076 in 14 rules that stock blocks break too) | route-3, sign-off |
-| static IR drop | at most 3% per rail | 0.67% VDD, 0.68% VSS (4.75 mV) at 29.6 mW | route-3, sign-off |
-| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-3, own checks |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants, RTL of 67f0faa |
-| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | coverage, RTL of 67f0faa |
-| logic checks of the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass | route-3, sign-off |
-| four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL) | xcheck |
+| setup WNS, routed (func SS / TT / FF) | 0 | pass: +15.4 / +123.4 / +161.5 ps | route-5, sign-off |
+| hold WNS, routed (func SS / TT / FF) | 0 | pass: +18.5 / +10.9 / +4.1 ps | route-5, sign-off |
+| shift mode, routed (SS / TT / FF) | 0 | pass: setup +4,416 / +4,496 / +4,542 ps, hold +15.9 / +10.9 / +4.1 ps, recovery and removal met | route-5, sign-off |
+| slew and capacitance | Liberty's limits | missed: 1 pin over 320 ps (`u_clock_reset/wire1678/A`, 338.1 / 336.2 / 337.1 ps at SS / TT / FF); route-3 had 4, route-2 151 | route-5, sign-off |
+| skew within a domain (SS, routed) | at most 80 ps | clk_core 52.1, clk_div2 29.0, clk_div4 47.0, pclk 12.5 ps; 57.3 ps over all four trees on scan_clk | route-5, own clock report |
+| skew at crossing flops (SS / FF, routed) | at most 80 ps | 23.2 / 23.3 ps to clk_div2, 30.6 / 28.2 ps to clk_div4 | route-5, crossing report |
+| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 301.0 ps, clk_div2 298.3, clk_div4 306.2 ps; pclk 293.8 ps (project target 320) | route-5, own clock report |
+| clock-pin slew at TT, routed | at most 60 ps | 43.6 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 27.5 to 32.8 ps on the core trees | route-5, own clock report and sign-off clocks |
+| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints, no negative slack at SS or FF (doc/crossing_report.rst) | route-5, crossing report |
+| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-5 sign-off gatesim |
+| SLVT share | at most 25% of cells | 21.4% of 61,527 cells | route-5, own cell check |
+| utilization, region density | 52% start, 60% per region | 57.7% routed with taps and macros; regions 31.6% to 55.5% | route-5, sign-off and own floorplan check |
+| routing | no violation, M7 bands free | missed: rule markers on the ECO stage's wires (patches dropped, above); no open, 661,523 um of wire; no signal wire or strap in the M7 bands | route-5, sign-off and own M7 check |
+| DRC, LVS | pass | missed on the ECO stage's GDS (above); the flow's own routed GDS passed drc | route-5, sign-off |
+| static IR drop | at most 3% per rail | 0.76% (5.3 mV) at 30.5 mW | route-5, sign-off |
+| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-5, own checks |
+| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-5, own abstract check |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-5 sign-off, RTL of ae748a5 |
+| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-5 sign-off |
+| logic checks of the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass | route-5, sign-off |
+| four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL) | route-5, own checks |
 
-The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,767 at 9 (4,856 of them buffers and ties). Routed, the block had 61,705 standard cells (9,317.8 um2 without taps and fill) in route-2 and 62,085 (9,347.3 um2) after the ECO, with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
+The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-5 has 61,527 standard cells (9,327.4 um2) with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
+
+Weaknesses known and not yet mended: the port buffers far from their pins (runs/place-8.rst); the ECO stage routes the whole block again when any net changes (76 min); the island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst).
 
 ## Use
 
@@ -56,15 +63,15 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make route`, `make final` | global and detailed routing, filler cells, the final database, SPEF and GDS |
 | `make eco` | the ECO stage on the routed block (flow/eco.tcl): threshold-voltage swaps for setup, and where misses remain, repair at SS and at FF on extracted parasitics and a new route; final database and GDS under the flow variant eco, which the views, the sign-off run and the own checks read |
 | `make views` | the hand-off views under build/views/ (doc/integration.rst); `make views-copy` puts the abstract and the timing models into views/ |
-| `make signoff` | the whole sign-off run on the final database, the faults that need the clock tree or the routed block, and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make release` | the sign-off run with the release bars (`--release --record`) and the own checks |
+| `make signoff` | the whole sign-off run on the final database and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make release` | the sign-off run with the release bars (`--release --record`), which also plants the faults that need the clock tree or the routed block, and the own checks |
 | `make abstract-check`, `make crossing-report` | the timing models against the block; doc/crossing_report.rst from the own checks' crossing tables |
 | `make scan-check`, `make scan-shift` | the chain check and the scan shift simulation on the placed database |
 | `make stage-times` | the elapsed time and peak memory of every flow stage |
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
-`make ci` took 1,673 s on a clean clone of 9ed3c75 and 2,528 s on one of 67f0faa (40 passed, 0 failed), each with a clean flow build running beside it on the same machine.
+`make ci` took 1,640 s on a clean clone of ae748a5 (40 passed, 0 failed), with a whole sign-off run beside it on the same machine (1,673 s for 9ed3c75 beside a flow build).
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
