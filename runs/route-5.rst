@@ -2,7 +2,7 @@ route-5: the rebuild to the final database, and its sign-off
 ===========================================================
 
 route-4's make (a clean checkout of 67f0faa with an empty build folder) stopped in detailed
-routing when its session ended. route-5 is the same build carried to its end: ``make signoff
+routing when it was stopped. route-5 is the same build carried to its end: ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean checkout of 23827f4, whose flow inputs equal those of
 67f0faa (later commits changed records and documents only), with build/ a copy of route-4's
 cache folder. The stage hashes matched, so synthesis, floorplan, placement and the tree stage
@@ -128,6 +128,9 @@ What failed:
   ``extract_parasitics`` for its own timing report before ``write_db``, and the extraction
   drops the router's patches, so the database that the ECO stage wrote has none. The flow's
   own routed database, which ORFS writes before any extraction, kept them.
+  We read the flow's own final database in a scratch session and wrote its DEF before and
+  after ``extract_parasitics`` (the ECO's call, with the kit's rules): the DEF held 114,972
+  ``RECT`` patches before and 15 after. The ECO stage's final DEF has 12, the flow's 114,969.
 - drc: M2.S.6 (182), M3.S.6 (1,046), V1.M2.EN.2 (14,977) and V1.S.3 (7) in the 46 windows that
   the deck drew, and the 10 wire ends below. The drc check alone, run on the flow's own final
   GDS of this build (a scratch copy of the configuration pointing at it), passed with no judged
@@ -140,6 +143,14 @@ What failed:
   metal), but the GDS's routing and the database differ. A step that lists the database's
   wire shapes with OpenDB and adds to the GDS's top cell what it lacks of them found exactly
   these 10 pieces on this block; it is not in the flow of this build.
+
+With those four failures as rows in signoff/pending (commit c57a71f), the whole sign-off run
+of the same database, ``signoff run signoff/frl_decoder.toml`` in the same checkout, gave::
+
+  SIGNOFF OPEN frl_decoder (not signed off): 26 passed; open: routing, drc, lvs, electrical; not applicable: lock, frozen, antenna, levels
+
+record passed there (17 of 17 items) against runs/signoff.csv of the first run. .ci/run on a
+clean clone of c57a71f printed ``ci: 40 passed, 0 failed``.
 
 The second command of ``make signoff``, the faults that run only with --release, stopped with
 ``SIGNOFF ERROR: a release runs every check: drop --only``: this version of the command

@@ -30,3 +30,11 @@ place-7,2ef62e1,3_5_place_dp (setup repair's last line),func,slow,-141.4,,,,,,
 route-4,67f0faa,3_place (setup repair's last line),func,slow,-20.5,-13427.5,,,,,
 route-4,67f0faa,4_cts (setup repair's last line),func,slow,-36.6,-18417.4,,,,,
 route-4,67f0faa,5_1_grt (global route),func,slow,,,,0,,,
+route-5,23827f4,5_1_grt (global route),func,slow,1.5,,,0,,,
+route-5,23827f4,6_final of the flow (ECO's extracted view),func,slow,-12.8,-12.8,8.8,,,,
+route-5,ae748a5,eco 6_final (sign-off),func,SS,15.4,0.0,18.5,0,16212,9327.4,61527
+route-5,ae748a5,eco 6_final (sign-off),func,TT,123.4,0.0,10.9,0,16212,9327.4,61527
+route-5,ae748a5,eco 6_final (sign-off),func,FF,161.5,0.0,4.1,0,16212,9327.4,61527
+route-5,ae748a5,eco 6_final (sign-off),shift,SS,4416.1,0.0,15.9,0,16212,9327.4,61527
+route-5,ae748a5,eco 6_final (sign-off),shift,TT,4495.9,0.0,10.9,0,16212,9327.4,61527
+route-5,ae748a5,eco 6_final (sign-off),shift,FF,4541.7,0.0,4.1,0,16212,9327.4,61527

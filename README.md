@@ -16,7 +16,7 @@ Not signed off, and release 1.0 is not marked. The block was built to its final 
 - routing, drc and lvs fail on the ECO stage's database and GDS: the ECO's route pass extracts parasitics before it writes its database, and the extraction drops the router's patches (11,719 Min_Area markers on M2, 14,977 V1.M2.EN.2 in the deck's windows). The flow's own routed GDS of the same build passed drc. lvs also finds 10 wire ends of the database missing from the GDS's routing (KLayout ends a DEF path at its last point, OpenDB each segment at its own; the cells' pin metal covers them).
 - electrical: one pin over Liberty's 320 ps slew, `u_clock_reset/wire1678/A` at 338.1 ps at SS, at the end of a 165 um wire from the strongest buffer.
 
-Each of these is in signoff/pending with its cause and fix; with those rows the command's verdict is SIGNOFF OPEN (a run of that commit is named in runs/route-5.rst). The fixes need the ECO stage or placement to run again, which did not fit in the session after this build: write the database before extracting, place the port buffers at their pins (they stood up to 242 um away, runs/place-8.rst), buffer part way along a wire that still misses slew, and add the missing wire ends to the GDS.
+Each of these is in signoff/pending with its cause and fix. With those rows, the whole run of the command on the same database at commit c57a71f gave `SIGNOFF OPEN frl_decoder (not signed off): 26 passed; open: routing, drc, lvs, electrical` (runs/route-5.rst), and .ci/run on a clean clone of c57a71f printed `ci: 40 passed, 0 failed`. The fixes need the ECO stage or placement to run again, which did not fit in the time left after this build: write the database before extracting, place the port buffers at their pins (they stood up to 242 um away, runs/place-8.rst), buffer part way along a wire that still misses slew, and add the missing wire ends to the GDS.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -71,7 +71,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
-`make ci` took 1,640 s on a clean clone of ae748a5 (40 passed, 0 failed), with a whole sign-off run beside it on the same machine (1,673 s for 9ed3c75 beside a flow build).
+`make ci` took 1,640 s on a clean clone of ae748a5 and 1,633 s on one of c57a71f (40 passed, 0 failed), each with a whole sign-off run beside it on the same machine.
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
