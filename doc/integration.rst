@@ -380,18 +380,18 @@ Power and IR drop
 
 The specification's 3% static drop per rail is shared between the levels, since their
 drops add. The block's own share is its drop with the supply held ideal at its M7 straps,
-on the workload's activity at TT (sign-off of route-3, build/signoff/full):
+on the workload's activity at TT (sign-off of route-5, commit c57a71f):
 
-======================  ========
-figure                  route-3
-======================  ========
-power on the workload   29.6 mW
-worst drop, VDD         0.67%
-worst drop, VSS         0.68% (4.75 mV)
-======================  ========
+======================  ========================================
+figure                  route-5
+======================  ========================================
+power on the workload   30.5 mW
+worst drop, VDD         0.69% (4.85 mV, at ``clk_core_gates_0_1``)
+worst drop, VSS         0.76% (5.30 mV, at ``clk_core_gates_1_2``)
+======================  ========================================
 
 The top's own drop, from its bumps to the block's M7 straps, must therefore stay under
-2.3% per rail.
+2.2% per rail.
 
 Two copies
 ----------

@@ -38,7 +38,7 @@ Each of these is in signoff/pending with its cause and fix. With those rows, the
 | utilization, region density | 52% start, 60% per region | 57.7% routed with taps and macros; regions 31.6% to 55.5% | route-5, sign-off and own floorplan check |
 | routing | no violation, M7 bands free | missed: rule markers on the ECO stage's wires (patches dropped, above); no open, 661,523 um of wire; no signal wire or strap in the M7 bands | route-5, sign-off and own M7 check |
 | DRC, LVS | pass | missed on the ECO stage's GDS (above); the flow's own routed GDS passed drc | route-5, sign-off |
-| static IR drop | at most 3% per rail | 0.76% (5.3 mV) at 30.5 mW | route-5, sign-off |
+| static IR drop | at most 3% per rail | 0.69% VDD, 0.76% VSS (5.3 mV) at 30.5 mW | route-5, sign-off |
 | scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-5, own checks |
 | timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-5, own abstract check |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-5 sign-off, RTL of ae748a5 |
