@@ -152,6 +152,13 @@ of the same database, ``signoff run signoff/frl_decoder.toml`` in the same check
 record passed there (17 of 17 items) against runs/signoff.csv of the first run. .ci/run on a
 clean clone of c57a71f printed ``ci: 40 passed, 0 failed``.
 
+``signoff run signoff/frl_decoder.toml --release`` on the same database at commit 27c7fd9
+planted every fault, the five that need the clock tree or the routed block among them, and
+all were caught (faults 16 of 16 items). With the release bars nothing may be open, so the
+four pending checks fail there::
+
+  SIGNOFF FAIL frl_decoder (not signed off): 26 passed; failed: routing, drc, lvs, electrical; not applicable: lock, frozen, antenna, levels
+
 The second command of ``make signoff``, the faults that run only with --release, stopped with
 ``SIGNOFF ERROR: a release runs every check: drop --only``: this version of the command
 refuses --only with --release. The Makefile now leaves them to ``make release``. The own
