@@ -12,8 +12,13 @@
 # In the edit passes unchanged cells, and cells swapped to another flavour of one layout,
 # keep their place and their wires. New and resized cells are legalized, the wires of their
 # nets removed, and those nets timed on estimated wires before the pass judges its result.
+# extract_parasitics rewrites the wires that it reads in memory and drops the router's
+# patches (route-5: a DEF written after it held 15 of 114,972 RECT items), so no pass writes
+# a database after an extraction: the edit passes extract in a session of their own
+# (flow/eco_extract.tcl) and read its SPEF, and the route pass writes its database first.
 #   ECO_PASS      setup, hold or route
 #   ECO_ODB       the database (read); each pass extracts the parasitics of what it judges
+#   ECO_THREADS   threads of the extraction session
 #   ECO_OUT       the database written (with its .sdc beside it)
 #   ECO_DONT_USE  the flow's dont-use list
 set pass $::env(ECO_PASS)
@@ -58,12 +63,25 @@ proc eco_unrouted_nets {} {
   return $unrouted
 }
 
-# Parasitics extracted as the final stage does, and read back for the timer.
+# Parasitics extracted as the final stage does, and read back for the timer. The extraction
+# changes the wires in memory, so this runs only after the route pass has written its
+# database.
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef [file rootname $::env(ECO_OUT)]_extracted.spef
   read_spef [file rootname $::env(ECO_OUT)]_extracted.spef
+}
+
+# The parasitics of the database read, extracted in a session of its own, whose database is
+# not written, and read here: the wires in this session stay as the router left them.
+proc eco_extract_apart {} {
+  set spef [file rootname $::env(ECO_OUT)]_extracted.spef
+  file delete $spef
+  exec env EXTRACT_ODB=$::env(ECO_ODB) EXTRACT_SPEF=$spef \
+    openroad -exit -no_init -threads $::env(ECO_THREADS) flow/eco_extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef]} { utl::error FLW 931 "the extraction session wrote no $spef" }
+  read_spef $spef
 }
 
 if {$pass eq "route"} {
@@ -108,12 +126,13 @@ if {$pass eq "route"} {
   filler_placement $fill_masters
   global_connect
   check_placement
+  write_db $::env(ECO_OUT)
+  write_sdc [file rootname $::env(ECO_OUT)].sdc
+  # The summary's extraction comes after the database is written.
   eco_extract
   eco_summary routed
   puts [format "ECO route pass: %d nets routed, %d violations, %.1f min" \
     [expr {$removed + $changed_nets}] $violations [expr {([clock seconds] - $started) / 60.0}]]
-  write_db $::env(ECO_OUT)
-  write_sdc [file rootname $::env(ECO_OUT)].sdc
   exit
 }
 
@@ -126,7 +145,7 @@ if {$pass eq "route"} {
 remove_fillers
 est::set_parasitics_src placement
 estimate_parasitics -placement
-eco_extract
+eco_extract_apart
 est::set_parasitics_src placement
 set carried [eco_unrouted_nets]
 foreach net $carried { est::estimate_parasitic_net [sta::find_net [$net getName]] }
@@ -264,6 +283,61 @@ if {!$clean} {
   eco_repair $pass
   eco_legalize
   eco_summary second
+}
+
+# BUFFERS PART WAY ALONG A WIRE
+# repair_design judges a net by its own estimate of the wire, so a long routed wire whose far
+# pin misses the slew limit on the extracted parasitics can stay: in route-5 a BUFx16f SLVT
+# drove 165 um up the east side to u_clock_reset/wire1678/A at 338.1 ps (the estimate gave
+# 206.6). In the setup pass, every input pin that still comes within 5% of Liberty's limit
+# gets a buffer half way between its driver and itself, and the two halves are timed again.
+proc eco_slew_pins {limit_fraction} {
+  set design_limit [expr {320.0 * $limit_fraction}]
+  set_max_transition $design_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition 100000 [current_design]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [get_property $pin direction] eq "input"} { lappend pins $name }
+    }
+  }
+  return [lsort -unique $pins]
+}
+if {$pass eq "setup"} {
+  set wire_buffers 0
+  foreach name [eco_slew_pins 0.95] {
+    set iterm [$block findITerm $name]
+    set net [$iterm getNet]
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq "NULL"} {
+      puts "ECO slew at $name: its net has no driving cell pin, no buffer"
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    lassign [pin_location $iterm] load_x load_y
+    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {$distance < 40.0} {
+      puts [format "ECO slew at %s: %.1f um from its driver, no buffer" $name $distance]
+      continue
+    }
+    set location [inside_core [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]]
+    insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx12f_ASAP7_75t_R \
+      -location $location -buffer_name eco_wire_[incr wire_buffers]
+    puts [format "ECO slew at %s: %.1f um from [[$driver getInst] getName], buffer eco_wire_%d at (%.1f, %.1f) um" \
+      $name $distance $wire_buffers {*}$location]
+  }
+  puts "ECO buffers part way along wires: $wire_buffers"
+  if {$wire_buffers > 0} {
+    eco_legalize
+    eco_summary wires
+  }
 }
 
 set new 0

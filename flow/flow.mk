@@ -143,22 +143,45 @@ ECO_LOGS    = $(FLOW_BUILD)/logs/asap7/frl_decoder/eco
 ECO_ODB     = $(ECO_RESULTS)/6_final.odb
 ECO_GDS     = $(ECO_RESULTS)/6_final.gds
 ECO_SPEF    = $(ECO_RESULTS)/6_final.spef
-ECO_INPUTS  = flow/eco.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
+ECO_INPUTS  = flow/eco.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
 ECO_HASH    = $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH))
 
 eco: final
 	@if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$(ECO_HASH)" ] && [ -f $(ECO_ODB) ] && [ -f $(ECO_GDS) ]; then \
 	  echo "eco: inputs unchanged"; \
 	else \
-	  rm -rf $(FLOW_STAMPS)/eco $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
-	  ECO_PASS=setup ECO_ODB=$(FINAL_ODB) ECO_OUT=$(ECO_RESULTS)/5_3_eco_setup.odb ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  rm -rf $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/gds $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
+	  ECO_PASS=setup ECO_ODB=$(FINAL_ODB) ECO_OUT=$(ECO_RESULTS)/5_3_eco_setup.odb ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_THREADS=$(FLOW_CORES) \
 	    openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_setup.log && \
-	  ECO_PASS=hold ECO_ODB=$(ECO_RESULTS)/5_3_eco_setup.odb ECO_OUT=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_PASS=hold ECO_ODB=$(ECO_RESULTS)/5_3_eco_setup.odb ECO_OUT=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_THREADS=$(FLOW_CORES) \
 	    openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_hold.log && \
-	  ECO_PASS=route ECO_ODB=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_PASS=route ECO_ODB=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_THREADS=$(FLOW_CORES) \
 	    openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_route.log && \
 	  test -f $(ECO_RESULTS)/5_route.odb && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds && echo $(ECO_HASH) > $(FLOW_STAMPS)/eco; \
+	fi
+
+# GDS WIRE ENDS
+# KLayout's DEF reader ends a path at its last point's extension, where OpenDB gives each
+# segment its own, so a few wire ends of the database are short in the streamed GDS (10 on M2
+# in route-5). flow/gds_wires.py lists every wire shape of the ECO stage's database, and
+# flow/gds_stubs.py adds to the streamed GDS's top cell each piece of them that it lacks,
+# written as the stage's final GDS.
+ECO_MERGED_GDS = $(ECO_RESULTS)/6_1_merged.gds
+ECO_WIRES      = $(ECO_RESULTS)/6_final_wires.tsv
+GDS_INPUTS     = flow/gds_wires.py flow/gds_stubs.py
+GDS_HASH       = $(call flow_hash,$(GDS_INPUTS),$(ECO_HASH))
+
+.PHONY: eco-gds
+
+eco-gds: eco
+	@if [ "$$(cat $(FLOW_STAMPS)/gds 2>/dev/null)" = "$(GDS_HASH)" ] && [ -f $(ECO_GDS) ]; then \
+	  echo "gds: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/gds && \
+	  $(STAGE_TIME) openroad -python -exit -no_init -threads 1 flow/gds_wires.py $(ECO_ODB) $(ECO_WIRES) 2>&1 | tee $(ECO_LOGS)/6_3_gds_wires.log && \
+	  $(STAGE_TIME) $(FLOW_PYTHON) flow/gds_stubs.py $(ECO_WIRES) $(ECO_MERGED_GDS) $(ECO_GDS) 2>&1 | tee $(ECO_LOGS)/6_4_gds_stubs.log && \
+	  echo $(GDS_HASH) > $(FLOW_STAMPS)/gds; \
 	fi
 
 # CI CHECKS
@@ -233,7 +256,7 @@ VIEWS_FILES   = frl_decoder.gds frl_decoder.lef frl_decoder.v frl_decoder_supply
 
 .PHONY: views-write
 
-views: eco
+views: eco-gds
 	@$(MAKE) --no-print-directory views-write
 
 views-write:
