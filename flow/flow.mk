@@ -136,45 +136,63 @@ final: route
 
 # ECO
 # The routed block repaired on its extracted parasitics (flow/eco.tcl): an edit pass at the
-# slow corner, one at the fast corner and a routing pass, then finished and streamed again
-# as the flow variant eco.
+# slow corner, one at the fast corner and a routing pass. The swap stage then takes drivers
+# of pins that the new route left near the slew limit to SLVT (flow/eco_swap.tcl, checked at
+# FF in a session of its own), and finishes and streams the block as the flow variant eco.
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/frl_decoder/eco
 ECO_LOGS    = $(FLOW_BUILD)/logs/asap7/frl_decoder/eco
+ECO_ROUTED  = $(ECO_RESULTS)/5_3_eco_routed.odb
 ECO_ODB     = $(ECO_RESULTS)/6_final.odb
 ECO_GDS     = $(ECO_RESULTS)/6_final.gds
 ECO_SPEF    = $(ECO_RESULTS)/6_final.spef
 ECO_INPUTS  = flow/eco.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
 ECO_HASH    = $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH))
+SWAP_INPUTS = flow/eco_swap.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
+SWAP_HASH   = $(call flow_hash,$(SWAP_INPUTS),$(ECO_HASH))
+ECO_ENV     = ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_THREADS=$(FLOW_CORES)
+
+.PHONY: eco-swap
 
 eco: final
-	@if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$(ECO_HASH)" ] && [ -f $(ECO_ODB) ] && [ -f $(ECO_GDS) ]; then \
+	@if [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$(ECO_HASH)" ] && [ -f $(ECO_ROUTED) ]; then \
 	  echo "eco: inputs unchanged"; \
 	else \
-	  rm -rf $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/gds $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
-	  ECO_PASS=setup ECO_ODB=$(FINAL_ODB) ECO_OUT=$(ECO_RESULTS)/5_3_eco_setup.odb ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_THREADS=$(FLOW_CORES) \
-	    openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_setup.log && \
-	  ECO_PASS=hold ECO_ODB=$(ECO_RESULTS)/5_3_eco_setup.odb ECO_OUT=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_THREADS=$(FLOW_CORES) \
-	    openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_hold.log && \
-	  ECO_PASS=route ECO_ODB=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_THREADS=$(FLOW_CORES) \
-	    openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_route.log && \
-	  test -f $(ECO_RESULTS)/5_route.odb && \
-	  $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds && echo $(ECO_HASH) > $(FLOW_STAMPS)/eco; \
+	  rm -rf $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/swap $(FLOW_STAMPS)/gds $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
+	  ECO_PASS=setup ECO_ODB=$(FINAL_ODB) ECO_OUT=$(ECO_RESULTS)/5_3_eco_setup.odb $(ECO_ENV) \
+	    $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_setup.log && \
+	  ECO_PASS=hold ECO_ODB=$(ECO_RESULTS)/5_3_eco_setup.odb ECO_OUT=$(ECO_RESULTS)/5_3_eco_hold.odb $(ECO_ENV) \
+	    $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_hold.log && \
+	  ECO_PASS=route ECO_ODB=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_OUT=$(ECO_ROUTED) $(ECO_ENV) \
+	    $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_route.log && \
+	  test -f $(ECO_ROUTED) && echo $(ECO_HASH) > $(FLOW_STAMPS)/eco; \
+	fi
+
+eco-swap: eco
+	@if [ "$$(cat $(FLOW_STAMPS)/swap 2>/dev/null)" = "$(SWAP_HASH)" ] && [ -f $(ECO_ODB) ] && [ -f $(ECO_GDS) ]; then \
+	  echo "swap: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/swap $(FLOW_STAMPS)/gds $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* && \
+	  SWAP_STEP=swap SWAP_ODB=$(ECO_ROUTED) SWAP_OUT=$(ECO_RESULTS)/5_route.odb $(ECO_ENV) \
+	    $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco_swap.tcl 2>&1 | tee $(ECO_LOGS)/5_5_eco_swap.log && \
+	  SWAP_STEP=check SWAP_ODB=$(ECO_RESULTS)/5_route.odb $(ECO_ENV) \
+	    $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco_swap.tcl 2>&1 | tee $(ECO_LOGS)/5_6_eco_swap_check.log && \
+	  $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds && echo $(SWAP_HASH) > $(FLOW_STAMPS)/swap; \
 	fi
 
 # GDS WIRE ENDS
 # KLayout's DEF reader ends a path at its last point's extension, where OpenDB gives each
 # segment its own, so a few wire ends of the database are short in the streamed GDS (10 on M2
-# in route-5). flow/gds_wires.py lists every wire shape of the ECO stage's database, and
+# in route-5, none in route-6). flow/gds_wires.py lists every wire shape of the ECO stage's database, and
 # flow/gds_stubs.py adds to the streamed GDS's top cell each piece of them that it lacks,
 # written as the stage's final GDS.
 ECO_MERGED_GDS = $(ECO_RESULTS)/6_1_merged.gds
 ECO_WIRES      = $(ECO_RESULTS)/6_final_wires.tsv
 GDS_INPUTS     = flow/gds_wires.py flow/gds_stubs.py
-GDS_HASH       = $(call flow_hash,$(GDS_INPUTS),$(ECO_HASH))
+GDS_HASH       = $(call flow_hash,$(GDS_INPUTS),$(SWAP_HASH))
 
 .PHONY: eco-gds
 
-eco-gds: eco
+eco-gds: eco-swap
 	@if [ "$$(cat $(FLOW_STAMPS)/gds 2>/dev/null)" = "$(GDS_HASH)" ] && [ -f $(ECO_GDS) ]; then \
 	  echo "gds: inputs unchanged"; \
 	else \
