@@ -61,7 +61,8 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching and scan port buffers under build/flow/ |
 | `make cts` | the clock tree (flow/clock_tree.tcl) and hold repair at the fast corner alone |
 | `make route`, `make final` | global and detailed routing, filler cells, the final database, SPEF and GDS |
-| `make eco` | the ECO stage on the routed block (flow/eco.tcl): threshold-voltage swaps for setup, and where misses remain, repair at SS and at FF on extracted parasitics and a new route; final database and GDS under the flow variant eco, which the views, the sign-off run and the own checks read |
+| `make eco` | the ECO stage on the routed block (flow/eco.tcl): threshold-voltage swaps for setup, and where misses remain, repair at SS and at FF on extracted parasitics, a buffer part way along a wire still near the slew limit, and a new route |
+| `make eco-swap`, `make eco-gds` | the swap stage (flow/eco_swap.tcl: drivers of pins that the new route left near the slew limit go to SLVT on the routed database, checked at FF), the finish and the GDS under the flow variant eco; then the wire ends of the database that the streamed GDS lacks are added to it (flow/gds_wires.py, flow/gds_stubs.py). The views, the sign-off run and the own checks read this final database and GDS |
 | `make views` | the hand-off views under build/views/ (doc/integration.rst); `make views-copy` puts the abstract and the timing models into views/ |
 | `make signoff` | the whole sign-off run on the final database and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make release` | the sign-off run with the release bars (`--release --record`), which also plants the faults that need the clock tree or the routed block, and the own checks |
