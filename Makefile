@@ -86,7 +86,9 @@ ci:
 # project's own checks of what the command does not measure. Any failing fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The faults that need the clock tree or the
 # routed block run only with --release, which the command refuses with --only, so they
-# run in make release: the release bars, every fault, and the record.
+# run in make release: the release bars and every fault. A release compares its figures
+# with runs/signoff.csv and the command refuses --record there, so the record comes from
+# make signoff first.
 SIGNOFF_FLAGS ?=
 
 signoff: views
@@ -97,7 +99,7 @@ signoff: views
 
 release: views
 	@status=0; \
-	signoff run $(CONFIG) --release --record --out $(SIGNOFF_OUT)/release || status=1; \
+	signoff run $(CONFIG) --release --out $(SIGNOFF_OUT)/release || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
