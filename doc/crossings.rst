@@ -24,26 +24,27 @@ are listed but left out of the skew column below and of the 80 ps limit.
 Results
 -------
 
-All figures are from route-5 (runs/route-5.rst): the ECO stage's database, built with the
-flow of commit 23827f4, whose own checks ran with the crossing script of commit ae748a5.
-doc/crossing_report.rst was generated from the same tables. Slack and skew in ps.
+All figures are from route-6 (runs/route-6.rst): the final database of the ECO and swap
+stages, whose own checks ran in the sign-off run of commit 69abfbf with the crossing script
+of that commit. doc/crossing_report.rst was generated from the same tables. Slack and skew
+in ps.
 
 ====================  =========================  ========  ========  =======  =======  =======  =======
 direction             endpoints                  setup SS  setup FF  hold SS  hold FF  skew SS  skew FF
 ====================  =========================  ========  ========  =======  =======  =======  =======
-clk_core to clk_div2  293 (289 flops, 4 gates)   122.5     362.9     54.6     19.6     23.2     23.3
-clk_div2 to clk_core  88 (70 flops, 9 gates,     210.8     510.8     88.4     38.3     15.2     18.1
+clk_core to clk_div2  293 (289 flops, 4 gates)   121.2     362.1     54.8     19.7     23.2     23.8
+clk_div2 to clk_core  88 (70 flops, 9 gates,     210.0     508.8     88.1     38.2     17.2     20.4
                       9 macros)
-clk_core to clk_div4  5,245 (5,230 flops,        57.2      259.8     57.7     10.9     30.6     28.2
+clk_core to clk_div4  5,245 (5,230 flops,        62.9      259.7     57.0     12.2     30.0     27.6
                       15 gates)
-clk_div4 to clk_core  389 (371 flops, 9 gates,   243.7     524.8     79.8     22.5     26.2     21.5
+clk_div4 to clk_core  389 (371 flops, 9 gates,   243.8     525.0     79.2     22.9     26.0     21.1
                       9 macros)
 clk_div2 to clk_div4  0                          \-        \-        \-       \-       \-       \-
 clk_div4 to clk_div2  0                          \-        \-        \-       \-       \-       \-
 ====================  =========================  ========  ========  =======  =======  =======  =======
 
 Every crossing meets setup and hold at both corners, and the worst skew at the crossing
-flops, 30.6 ps at SS, is within the 80 ps limit. The setup edges are one clk_core period
+flops, 30.0 ps at SS, is within the 80 ps limit. The setup edges are one clk_core period
 apart in every direction (the clk_core edge just before the divided capture edge, or the
 divided edge just before the next clk_core edge), and the hold edges coincide.
 
@@ -51,9 +52,9 @@ No path runs directly between clk_div2 and clk_div4. The video packer writes the
 buffer on clk_div2 and the island path writes the packet buffer on clk_div4, and the drain
 reads both on clk_core.
 
-The tightest case is hold at FF from clk_core to clk_div4 (10.9 ps), at the trigger's
+The tightest case is hold at FF from clk_core to clk_div4 (12.2 ps), at the trigger's
 sampled register-write strobe (``u_trigger/write_sampled``), which the core side of the APB
 bridge drives. From clk_core to
-clk_div2 it is the video packer's buffer word (``u_video_packer/stream_wdata``, 19.6 ps),
+clk_div2 it is the video packer's buffer word (``u_video_packer/stream_wdata``, 19.7 ps),
 loaded from its holding register on clk_core. In both, launch and capture sit on different
 trees, and the divided tree's extra gate delay shows up as hold.

@@ -6,10 +6,12 @@ monitored port. These notes give the top-level owner what is needed to place, co
 time and power the copies. Ports and registers are specified in doc/interface.rst, and
 the function, clocking and floorplan in the specification.
 
-Every figure below names the run that produced it. Figures marked (route-5) come from the
-present hand-off, the ECO stage's final database of run route-5 (runs/route-5.rst), and its
-own checks and sign-off run. A few figures were measured on the earlier block of route-3
-(runs/route-3.rst) and are marked so.
+Every figure below names the run that produced it. Figures marked (route-6) come from the
+present hand-off, the final database of the ECO and swap stages of run route-6
+(runs/route-6.rst), and its own checks and sign-off run. route-6 rerouted the block of
+route-5 with the same placement, pins and grid, so the pin map, the straps and the bands
+marked (route-5) stand for it too. A few figures were measured on the earlier block of
+route-3 (runs/route-3.rst) and are marked so.
 
 Hand-off views
 --------------
@@ -88,11 +90,11 @@ extraction adds via resistance.
 
 The two SDCs stand alone. They source no installed tool, and each port budget is written
 as a number against a named register clock pin (``-reference_pin``), the register whose
-clock arrival was nearest the mean of its tree at SS when the views were written (on route-5,
-``u_capture_drain/g_capture[1].data[36]`` for clk_core and ``u_clock_reset/apb_rst_stage_1``
+clock arrival was nearest the mean of its tree at SS when the views were written (on route-6,
+``u_trigger/pattern_word[0][268]`` for clk_core and ``u_clock_reset/apb_rst_stage_1``
 for pclk). On the route-3 database at SS, each gave the same slack at every port that we
 compared as the project's own SDC of its mode, and the same worst setup and hold (-13.1 and
-+19.3 ps in func); this comparison was not repeated on route-5. The generated clocks, case
++19.3 ps in func); this comparison was not repeated on route-5 or route-6. The generated clocks, case
 analysis and exceptions keep their reasons as comments. Both SDCs use OpenSTA's Tcl
 (``get_property`` and loops) to collect the synchronizers and the clock tree registers by
 name.
@@ -131,7 +133,7 @@ Host bands on M7
 A third of the M7 tracks over the block stays free for the analyzer's host-interface
 buses: three vertical bands of 12.87 um, centred at one, three and five sixths of the die
 width, over the whole height of the die. The block has no wire, strap or pin on M7 there
-(scripts/check_routed.tcl, route-5: 603 of 1,810 M7 tracks, 33.3%).
+(scripts/check_routed.tcl, route-6: 603 of 1,810 M7 tracks, 33.3%).
 
 ====  =================  ============================================
 band  x (um)             may carry
@@ -170,33 +172,33 @@ Clocks
 ``clk_core`` is the root of the block's clk_core, clk_div2 and clk_div4 trees, and ``pclk``
 of the APB tree. ``scan_clk`` reaches every register through the clock muxes in test mode.
 The insertion from the port to the registers is what the top balances against. The table
-gives it from the clock report (scripts/clock_report.tcl, own checks of route-5), without
+gives it from the clock report (scripts/clock_report.tcl, own checks of route-6), without
 derates and with the SDC's BUFx4 driver at the port, which adds about 25 ps at SS; min,
 mean and max over the registers of each tree, in ps.
 
 ========  =====  =====================  =====================  =====================
 tree      mode   SS                     TT                     FF
 ========  =====  =====================  =====================  =====================
-clk_core  func   248.9 / 278.9 / 301.0  191.1 / 210.8 / 229.0  156.1 / 173.4 / 190.2
-clk_div2  func   269.3 / 278.2 / 298.3  200.9 / 207.1 / 217.8  160.6 / 167.4 / 173.0
-clk_div4  func   259.1 / 281.6 / 306.2  193.0 / 211.0 / 233.5  155.0 / 172.4 / 194.0
-pclk      func   281.2 / 289.2 / 293.8  208.3 / 218.7 / 223.6  167.5 / 179.5 / 184.7
+clk_core  func   247.8 / 278.5 / 302.6  190.2 / 210.6 / 230.6  156.3 / 173.2 / 191.8
+clk_div2  func   269.2 / 278.0 / 297.8  200.8 / 206.9 / 217.5  160.0 / 167.3 / 172.7
+clk_div4  func   258.5 / 281.5 / 306.2  192.6 / 211.0 / 233.6  155.0 / 172.5 / 194.2
+pclk      func   280.8 / 289.4 / 294.0  207.9 / 218.9 / 223.8  167.3 / 179.7 / 185.0
 ========  =====  =====================  =====================  =====================
 
 In shift the four trees carry ``scan_clk`` through the clock muxes, which adds about 42 ps
-at SS: clk_core's registers 290.7 / 320.8 / 342.8 ps, and 290.7 to 348.0 ps over all four
-trees at SS (191.6 to 229.5 ps at FF).
+at SS: clk_core's registers 289.8 / 320.5 / 344.6 ps, and 289.8 to 348.2 ps over all four
+trees at SS (186.2 to 229.6 ps at FF; route-6).
 
 The timing models give the nominal insertion without a port driver, as the clock pins'
 ``min_clock_tree_path`` and ``max_clock_tree_path``. Each is the earliest and the latest
 arrival over every register that the port clocks, the divided clocks' registers included
-(rise edge, ps, written from route-5):
+(rise edge, ps, written from route-6):
 
 ========  =============  =============  =============
 port      SS             TT             FF
 ========  =============  =============  =============
-clk_core  210.8 / 283.4  167.0 / 220.1  140.1 / 185.2
-pclk      243.3 / 266.4  185.8 / 208.4  152.4 / 175.0
+clk_core  209.9 / 283.7  166.2 / 220.4  140.4 / 185.5
+pclk      242.7 / 266.7  185.4 / 208.6  152.1 / 175.2
 ========  =============  =============  =============
 
 The divided clocks exist only inside the block. ``trig_phase`` shows their phase at the
@@ -236,12 +238,12 @@ session sets none. Both have the same clocks and uncertainty, the SDC's BUFx4 dr
 data inputs, an undriven clock port, 4 fF on the outputs, and the budgets above. A port
 fails when the two slacks differ by more than 5 ps.
 
-On route-5's final database, with the models in views/, the check passes at SS, TT and FF
-(own checks of route-5). The table gives the largest difference of the model's slack from
+On route-6's final database, with the models in views/, the check passes at SS, TT and FF
+(own checks of route-6). The table gives the largest difference of the model's slack from
 the block's, and the number of the 434 figures of a corner that differ by more than 5 ps.
 The rows for BUFx2_ASAP7_75t_R and BUFx12_ASAP7_75t_R were measured on route-3's ECO
 database, with models of the same writer, in both sessions of the check run with that
-driving cell in place of BUFx4; the BUFx4 rows agreed on route-3 as on route-5.
+driving cell in place of BUFx4; the BUFx4 rows agreed on route-3 as on route-6.
 
 ==========  ===============================  =====  =====  =====
 driver      figure                           SS     TT     FF
@@ -318,22 +320,22 @@ OCV margin at the ports
 The check also notes the block's slack with the SDC's 5% derates (10% on the macros) minus
 its nominal slack, per class of port. It is the margin that a top must add at the block's
 ports when it times with the nominal models. The figures are in ps over every timed port
-of the class (own checks of route-5).
+of the class (own checks of route-6).
 
 =============  =====  ===============  ===============  ===============
 ports          check  SS               TT               FF
 =============  =====  ===============  ===============  ===============
-inputs         setup  -45.1 to -29.6   -35.4 to -22.5   -29.1 to -18.5
-inputs         hold   -43.0 to -29.1   -33.1 to -22.3   -27.1 to -18.5
-outputs        setup  -25.5 to -8.1    -19.5 to -5.6    -16.1 to -4.1
-outputs        hold   -24.8 to -7.4    -19.1 to -5.2    -15.8 to -4.0
+inputs         setup  -45.3 to -29.6   -35.6 to -22.5   -29.3 to -18.6
+inputs         hold   -43.1 to -29.1   -33.1 to -22.3   -27.2 to -18.5
+outputs        setup  -25.4 to -8.1    -19.4 to -5.5    -15.9 to -4.0
+outputs        hold   -24.7 to -7.5    -19.0 to -5.3    -15.7 to -3.9
 =============  =====  ===============  ===============  ===============
 
 A top that times with the models must take the OCV margin from the model's slack. With a
 BUFx4 driver the model adds no error of its own, so the margin is the block's derated slack
 against the model's at the worst port of each class. That is 45 ps of setup and 43 ps of
-hold margin at the inputs at SS (35 and 33 ps at TT, 29 and 27 ps at FF), and 26 ps of
-setup and 25 ps of hold margin at the outputs (20 and 19 ps at TT, 16 and 16 ps at FF).
+hold margin at the inputs at SS (36 and 33 ps at TT, 29 and 27 ps at FF), and 25 ps of
+setup and 25 ps of hold margin at the outputs (19 and 19 ps at TT, 16 and 16 ps at FF).
 With another driver the difference given above comes on top at the inputs.
 
 Resets
@@ -364,7 +366,7 @@ bypasses the reset synchronizers, so all registers shift on ``scan_clk`` with th
 dividers bypassed. ``scan_en`` selects the scan inputs. Eight chains run from
 ``scan_in[k]`` to ``scan_out[k]``, of 1,401 flops (chains 0 to 2) and 1,400 flops (chains
 3 to 7), with three lockup latches where a chain changes clock tree (scripts/check_scan.tcl,
-own checks of route-5). ASAP7's scan flop has only an inverted output, so a chain inverts
+own checks of route-6). ASAP7's scan flop has only an inverted output, so a chain inverts
 or not as the stitching's chain description gives (build/flow/scan_chains.tsv).
 ``scan_out`` is 0 while ``test_mode`` is 0. The shift constraints time every data port
 against ``scan_clk`` with a 2 ns budget.
@@ -380,10 +382,10 @@ Power and IR drop
 
 The specification's 3% static drop per rail is shared between the levels, since their
 drops add. The block's own share is its drop with the supply held ideal at its M7 straps,
-on the workload's activity at TT (sign-off of route-5, commit c57a71f):
+on the workload's activity at TT (sign-off of route-6):
 
 ======================  ========================================
-figure                  route-5
+figure                  route-6
 ======================  ========================================
 power on the workload   30.5 mW
 worst drop, VDD         0.69% (4.85 mV, at ``clk_core_gates_0_1``)

@@ -4,51 +4,54 @@
 
 ![frl_decoder, routed](doc/layout.png)
 
-The routed block after the ECO stage (route-5, built with the flow of commit 23827f4; views and sign-off from commit ae748a5): cells by threshold voltage (blue LVT, green RVT, red SLVT), the stream-buffer column, the channel and the packet-buffer column in grey from west to east, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` for the second).
+The routed block after the ECO and swap stages (route-6; sign-off from commit 189f359): cells by threshold voltage (blue LVT, green RVT, red SLVT), the stream-buffer column, the channel and the packet-buffer column in grey from west to east, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` for the second).
 
 ## Status
 
-Not signed off, and release 1.0 is not marked. The block was built to its final database by one make from an empty build folder (route-4's clean checkout of 67f0faa through the tree stage, carried on as route-5 from a clean checkout of 23827f4 with the same flow inputs, every stage hash equal; runs/route-5.rst), 4 h 13 min on 12 threads. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of ae748a5 gave:
+Signed off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 189f359, whose flow stages all stood as built (route-6, runs/route-6.rst), gave:
 
-    SIGNOFF FAIL frl_decoder (not signed off): 25 passed; failed: routing, drc, lvs; open: electrical; not applicable: lock, frozen, antenna, levels, record
+    SIGNOFF PASS frl_decoder: 29 passed; not applicable: lock, frozen, antenna, levels, record
 
-- Timing is met: setup and hold pass in both modes at SS, TT and FF, and so do clocks, power, IR drop, the logic checks, gatesim, rebuilt views and the faults. The own checks pass, among them clk_core insertion (301.0 ps at SS against 350) and the timing models, which now agree with the block within 5 ps at every port at every corner.
-- routing, drc and lvs fail on the ECO stage's database and GDS: the ECO's route pass extracts parasitics before it writes its database, and the extraction drops the router's patches (11,719 Min_Area markers on M2, 14,977 V1.M2.EN.2 in the deck's windows). The flow's own routed GDS of the same build passed drc. lvs also finds 10 wire ends of the database missing from the GDS's routing (KLayout ends a DEF path at its last point, OpenDB each segment at its own; the cells' pin metal covers them).
-- electrical: one pin over Liberty's 320 ps slew, `u_clock_reset/wire1678/A` at 338.1 ps at SS, at the end of a 165 um wire from the strongest buffer.
+and the project's own checks passed. signoff/pending is empty. The block comes from one make: synthesis through the final stage as route-4's and route-5's make built them from an empty build folder (every stage hash equal since), and the ECO, swap and GDS stages of route-6 from the flow of commit e5e3462; 4 h 25 min on 12 threads in all, before the views and the sign-off run. route-5's four failures were mended at their causes: the ECO's route pass now writes its database before it extracts (routing, drc, lvs; the final DEF holds 115,096 patches against 12), a buffer part way along the wire to `u_clock_reset/wire1678/A` and a swap stage for the one pin that the new route left over the slew limit (electrical).
 
-Each of these is in signoff/pending with its cause and fix. With those rows, the whole run of the command on the same database at commit c57a71f gave `SIGNOFF OPEN frl_decoder (not signed off): 26 passed; open: routing, drc, lvs, electrical` (runs/route-5.rst), and .ci/run on a clean clone of c57a71f printed `ci: 40 passed, 0 failed`. The fixes need the ECO stage or placement to run again, which did not fit in the time left after this build: write the database before extracting, place the port buffers at their pins (they stood up to 242 um away, runs/place-8.rst), buffer part way along a wire that still misses slew, and add the missing wire ends to the GDS.
+The checkout had no lock folder beside it, so lock was not applicable there; `signoff run signoff/frl_decoder.toml --only lock` in the project checkout passed (2 of 2 items), and CI compares it. record was written (runs/signoff.csv is from this run), not compared. The run with the release bars, `make release`, follows in runs/route-6.rst.
+
+.ci/run on a clean clone of e5e3462 printed `ci: 40 passed, 0 failed`; the commits after it change the views, signoff/pending, the release target, records and documents, none of which make ci reads.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
-| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-5 sign-off) |
+| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-6 sign-off) |
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
 | island latency, last character to packet-buffer write | at most 24 clk_core cycles | 16 to 19 from the last group's arrival at every write (bound 22, allowing 2 for a packet that ends on lane 1), by an assertion in `packet_writer`; last character to `trig_out` at most 28 passes at the ports | RTL bench runs, all ten |
 | trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 at every pulse, by an assertion in `trigger` | RTL bench runs, all ten |
-| setup WNS, routed (func SS / TT / FF) | 0 | pass: +15.4 / +123.4 / +161.5 ps | route-5, sign-off |
-| hold WNS, routed (func SS / TT / FF) | 0 | pass: +18.5 / +10.9 / +4.1 ps | route-5, sign-off |
-| shift mode, routed (SS / TT / FF) | 0 | pass: setup +4,416 / +4,496 / +4,542 ps, hold +15.9 / +10.9 / +4.1 ps, recovery and removal met | route-5, sign-off |
-| slew and capacitance | Liberty's limits | missed: 1 pin over 320 ps (`u_clock_reset/wire1678/A`, 338.1 / 336.2 / 337.1 ps at SS / TT / FF); route-3 had 4, route-2 151 | route-5, sign-off |
-| skew within a domain (SS, routed) | at most 80 ps | clk_core 52.1, clk_div2 29.0, clk_div4 47.0, pclk 12.5 ps; 57.3 ps over all four trees on scan_clk | route-5, own clock report |
-| skew at crossing flops (SS / FF, routed) | at most 80 ps | 23.2 / 23.3 ps to clk_div2, 30.6 / 28.2 ps to clk_div4 | route-5, crossing report |
-| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 301.0 ps, clk_div2 298.3, clk_div4 306.2 ps; pclk 293.8 ps (project target 320) | route-5, own clock report |
-| clock-pin slew at TT, routed | at most 60 ps | 43.6 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 27.5 to 32.8 ps on the core trees | route-5, own clock report and sign-off clocks |
-| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints, no negative slack at SS or FF (doc/crossing_report.rst) | route-5, crossing report |
-| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-5 sign-off gatesim |
-| SLVT share | at most 25% of cells | 21.4% of 61,527 cells | route-5, own cell check |
-| utilization, region density | 52% start, 60% per region | 57.7% routed with taps and macros; regions 31.6% to 55.5% | route-5, sign-off and own floorplan check |
-| routing | no violation, M7 bands free | missed: rule markers on the ECO stage's wires (patches dropped, above); no open, 661,523 um of wire; no signal wire or strap in the M7 bands | route-5, sign-off and own M7 check |
-| DRC, LVS | pass | missed on the ECO stage's GDS (above); the flow's own routed GDS passed drc | route-5, sign-off |
-| static IR drop | at most 3% per rail | 0.69% VDD, 0.76% VSS (5.3 mV) at 30.5 mW | route-5, sign-off |
-| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-5, own checks |
-| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-5, own abstract check |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-5 sign-off, RTL of ae748a5 |
-| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-5 sign-off |
-| logic checks of the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass | route-5, sign-off |
-| four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL) | route-5, own checks |
+| setup WNS, routed (func SS / TT / FF) | 0 | pass: +13.9 / +119.7 / +158.4 ps | route-6, sign-off |
+| hold WNS, routed (func SS / TT / FF) | 0 | pass: +16.2 / +8.9 / +4.2 ps | route-6, sign-off |
+| shift mode, routed (SS / TT / FF) | 0 | pass: setup +4,417 / +4,496 / +4,542 ps, hold +16.2 / +8.9 / +4.2 ps, recovery and removal met | route-6, sign-off |
+| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF (route-5 had 1 pin over, route-3 4, route-2 151); output ports, which have no Liberty limit, reach 550.1 ps at SS (below) | route-6, sign-off electrical |
+| skew within a domain (SS, routed) | at most 80 ps | clk_core 54.9, clk_div2 28.6, clk_div4 47.7, pclk 13.3 ps; 58.4 ps over all four trees on scan_clk | route-6, own clock report |
+| skew at crossing flops (SS / FF, routed) | at most 80 ps | 23.2 / 23.8 ps to clk_div2, 30.0 / 27.6 ps to clk_div4 | route-6, crossing report |
+| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 302.6 ps, clk_div2 297.8, clk_div4 306.2 ps; pclk 294.0 ps (project target 320) | route-6, own clock report |
+| clock-pin slew at TT, routed | at most 60 ps | 44.4 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 27.5 to 32.8 ps on the core trees | route-6, own clock report and sign-off clocks |
+| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints, no negative slack at SS or FF (doc/crossing_report.rst) | route-6, crossing report |
+| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-6 sign-off gatesim |
+| SLVT share | at most 25% of cells | 21.4% of 61,528 cells | route-6, own cell check |
+| utilization, region density | 52% start, 60% per region | 57.8% routed with taps and macros; regions 31.6% to 55.5% | route-6, sign-off and own floorplan check |
+| routing | no violation, M7 bands free | pass: 0 router violations, no open, 661,463 um of wire; no signal wire or strap in the M7 bands | route-6, sign-off routing and own M7 check |
+| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (21,323 in 16 rules that stock blocks break too, in the 46 windows drawn); lvs traces metal and vias to the cells' pins (the kit has no LVS deck) | route-6, sign-off |
+| static IR drop | at most 3% per rail | 0.69% VDD, 0.76% VSS (5.3 mV) at 30.5 mW | route-6, sign-off |
+| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-6, own checks |
+| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-6, own abstract check |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-6 sign-off |
+| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-6 sign-off |
+| logic checks of the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass | route-6, sign-off |
+| four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL) | route-6, own checks |
 
-The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-5 has 61,527 standard cells (9,327.4 um2) with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
+The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-6 has 61,528 standard cells (9,327.7 um2) with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
 
-Weaknesses known and not yet mended: the port buffers far from their pins (runs/place-8.rst); the ECO stage routes the whole block again when any net changes (76 min); the island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst).
+Weaknesses known and not yet mended:
+- Output port slews: the port buffers stand far from their pins (172 of 198 more than 50 um away in route-5, runs/place-8.rst), so they drive the port's wire. At SS with the func SDC's 4 fF load, 79 output ports are over 100 ps and 20 over 304 ps, the worst `apb_prdata[13]` at 550.1 ps (runs/route-6.rst). Sign-off does not judge a port's slew (Liberty sets no limit there), and the timing models carry it to the top. The fix, placing the buffers at their pins ahead of repair_design (runs/place-8.rst), needs a rebuild from placement and is not in the flow.
+- The ECO stage routes the whole block again when any net changes (81 min of its 95); its route can leave a pin near the slew limit that the edit passes did not see, which the swap stage then mends by a threshold-voltage swap only (one flop in route-6).
+- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst).
 
 ## Use
 
