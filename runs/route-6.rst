@@ -16,7 +16,12 @@ stood as route-4's and route-5's make had built them::
   route: inputs unchanged            (0881c91293a6b1fd)
   final: inputs unchanged
 
-and the ECO stage ran again from the flow's final database, on 12 threads.
+and the ECO stage ran again from the flow's final database, on 12 threads, by ``make views`` in
+the checkout of d31019c. Commit e5e3462 added the swap stage and named the route pass's
+database 5_3_eco_routed.odb (it was 5_route.odb) without changing an input of the ECO
+stage's hash, so the route pass's files were renamed in the cache to the new names, and
+``make views`` in the checkout of e5e3462 found the ECO stage unchanged and ran the swap,
+finish and GDS stages.
 
 What changed in the ECO
 -----------------------
@@ -107,3 +112,63 @@ the func SDC's 4 fF load on the routed database, 79 output ports have a slew ove
 20 over 304 ps, the worst ``apb_prdata[13]`` at 550.1 ps and ``cap_tdata[56]`` at 532.6 ps:
 their port buffers stand far from their pins (runs/place-8.rst), so the buffer drives the
 port's wire. The timing models carry these slews into the top's timing.
+
+Sign-off
+--------
+
+``make signoff`` on a clean checkout of 69abfbf (the views of this database committed), build/
+a copy of the cache above (every flow stage ``inputs unchanged``), wrote the views again and
+ran the whole sign-off run, both modes at SS, TT and FF::
+
+  SIGNOFF FAIL frl_decoder (not signed off): 25 passed; failed: routing, drc, lvs, electrical; not applicable: lock, frozen, antenna, levels, record
+
+Each of the four failed on its pending row alone: ``nothing fails under the pending row
+frl_decoder:routing: remove the row``, and the same for drc, lvs and electrical; every other
+item of the four passed. signoff/pending was emptied (commit 189f359), and ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of 189f359, with the same build, gave::
+
+  SIGNOFF PASS frl_decoder: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+The checkout had no lock folder beside it, so lock was not applicable there;
+``signoff run signoff/frl_decoder.toml --only lock`` in the project's own checkout passed (2
+of 2 items). record wrote runs/signoff.csv (15 figures). The figures::
+
+  setup slack  func 13.9 / 119.7 / 158.4 ps at SS / TT / FF, shift 4,416.6 / 4,496.4 / 4,542.0 ps
+  hold slack   func 16.2 / 8.9 / 4.2 ps, shift 16.2 / 8.9 / 4.2 ps
+  power 30.5 mW on the workload at TT, IR drop 0.69% VDD, 0.76% VSS (5.3 mV)
+  cell area 9,327.7 um2 in 61,528 placed cells, utilization 57.8%, wire 661,463 um
+  routing 0 router violations; drc 0 judged markers (21,323 in 16 rules that stock blocks
+  break too, 46 of 228 windows); lvs 7 of 7 items; electrical 13 of 13 items
+
+Seconds of the checks in the second run: rtl 1,149, drc 804, mutants 802, routing 746, ir
+692, gatesim 609; faults (11 of 11) 317 after them.
+
+The own checks passed in both runs with the same figures (the crossing tables byte for byte
+equal): clk_core insertion 302.6 ps at SS in func (limit 350), clk_div2 297.8, clk_div4 306.2,
+pclk 294.0; spread clk_core 54.9, clk_div2 28.6, clk_div4 47.7, pclk 13.3 ps, 58.4 ps over all
+four trees on scan_clk in shift; crossing skew 23.2 / 30.0 ps at SS; worst clock-pin slew at
+TT 44.4 ps (``u_clock_reset/apb_rst_stage_2``, pclk); SLVT 21.4% (13,197 of 61,528); regions
+31.6% to 55.5%; M7 reserve, chains (8, of 1,400 and 1,401 flops, 3 lockup latches), shift
+simulation and the four-state reset check; the crossing report with 6,015 endpoints and no
+negative slack at SS or FF; the timing models, 434 port figures at each corner, the largest
+difference from the block 0.01 ps.
+
+Release run
+-----------
+
+``make release`` on a clean checkout of c2c7d5f (runs/signoff.csv of the run above
+committed), build/ a second copy of the same cache, wrote the views again and ran the
+whole sign-off run with the release bars, then the own checks::
+
+  SIGNOFF PASS frl_decoder: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Every fault was planted and caught, the five that need the clock tree or the routed block
+among them (faults 16 of 16 items, 299 s), and record compared the figures with
+runs/signoff.csv (17 of 17 items). The command refuses ``--record`` with ``--release`` and a
+release compares its figures with the record, so runs/signoff.csv comes from the
+``make signoff SIGNOFF_FLAGS=--record`` run above; the release run's figures equal it. The own
+checks gave the same lines as in both sign-off runs. Seconds of the longest checks: rtl
+1,260, ir 963, routing 913, mutants 910, drc 893.
+
+.ci/run on a clean clone of c2c7d5f, beside the release run, printed ``ci: 40 passed, 0
+failed`` in 29 min 18 s (e5e3462, beside the views run: 40 passed, 0 failed).

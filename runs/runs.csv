@@ -38,3 +38,10 @@ route-5,ae748a5,eco 6_final (sign-off),func,FF,161.5,0.0,4.1,0,16212,9327.4,6152
 route-5,ae748a5,eco 6_final (sign-off),shift,SS,4416.1,0.0,15.9,0,16212,9327.4,61527
 route-5,ae748a5,eco 6_final (sign-off),shift,TT,4495.9,0.0,10.9,0,16212,9327.4,61527
 route-5,ae748a5,eco 6_final (sign-off),shift,FF,4541.7,0.0,4.1,0,16212,9327.4,61527
+route-6,d31019c,eco 5_3_eco_routed (route pass's extracted view),func,slow,9.1,0.0,16.2,,0,,
+route-6,189f359,eco 6_final (sign-off),func,SS,13.9,0.0,16.2,0,0,9327.7,61528
+route-6,189f359,eco 6_final (sign-off),func,TT,119.7,0.0,8.9,0,0,9327.7,61528
+route-6,189f359,eco 6_final (sign-off),func,FF,158.4,0.0,4.2,0,0,9327.7,61528
+route-6,189f359,eco 6_final (sign-off),shift,SS,4416.6,0.0,16.2,0,0,9327.7,61528
+route-6,189f359,eco 6_final (sign-off),shift,TT,4496.4,0.0,8.9,0,0,9327.7,61528
+route-6,189f359,eco 6_final (sign-off),shift,FF,4542.0,0.0,4.2,0,0,9327.7,61528

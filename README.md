@@ -8,15 +8,17 @@ The routed block after the ECO and swap stages (route-6; sign-off from commit 18
 
 ## Status
 
-Signed off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 189f359, whose flow stages all stood as built (route-6, runs/route-6.rst), gave:
+Signed off, release 1.0 (tag v1.0; its sign-off run is route-6's, runs/route-6.rst). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 189f359, whose flow stages all stood as built (route-6, runs/route-6.rst), gave:
 
     SIGNOFF PASS frl_decoder: 29 passed; not applicable: lock, frozen, antenna, levels, record
 
-and the project's own checks passed. signoff/pending is empty. The block comes from one make: synthesis through the final stage as route-4's and route-5's make built them from an empty build folder (every stage hash equal since), and the ECO, swap and GDS stages of route-6 from the flow of commit e5e3462; 4 h 25 min on 12 threads in all, before the views and the sign-off run. route-5's four failures were mended at their causes: the ECO's route pass now writes its database before it extracts (routing, drc, lvs; the final DEF holds 115,096 patches against 12), a buffer part way along the wire to `u_clock_reset/wire1678/A` and a swap stage for the one pin that the new route left over the slew limit (electrical).
+and the project's own checks passed. signoff/pending is empty. The block comes from one make: synthesis through the final stage as route-4's and route-5's make built them from an empty build folder (every stage hash equal since), and the ECO stage of route-6 by make in a checkout of d31019c, whose ECO inputs equal e5e3462's (the same stage hash; e5e3462 only renamed its last database, 5_3_eco_routed.odb, which was renamed in the cache to match), then the swap and GDS stages by make in a checkout of e5e3462; 4 h 25 min on 12 threads in all, before the views and the sign-off run. route-5's four failures were mended at their causes: the ECO's route pass now writes its database before it extracts (routing, drc, lvs; the final DEF holds 115,096 patches against 12), a buffer part way along the wire to `u_clock_reset/wire1678/A` and a swap stage for the one pin that the new route left over the slew limit (electrical).
 
-The checkout had no lock folder beside it, so lock was not applicable there; `signoff run signoff/frl_decoder.toml --only lock` in the project checkout passed (2 of 2 items), and CI compares it. record was written (runs/signoff.csv is from this run), not compared. The run with the release bars, `make release`, follows in runs/route-6.rst.
+The checkout had no lock folder beside it, so lock was not applicable there; `signoff run signoff/frl_decoder.toml --only lock` in the project checkout passed (2 of 2 items). record was written (runs/signoff.csv is from this run), not compared. `make release` on a clean checkout of c2c7d5f, the same build, gave `SIGNOFF PASS frl_decoder: 30 passed; not applicable: lock, frozen, antenna, levels`: all 16 faults planted and caught, and the figures equal to runs/signoff.csv (record 17 of 17); the own checks passed again.
 
-.ci/run on a clean clone of e5e3462 printed `ci: 40 passed, 0 failed`; the commits after it change the views, signoff/pending, the release target, records and documents, none of which make ci reads.
+.ci/run on clean clones of e5e3462 and c2c7d5f printed `ci: 40 passed, 0 failed` (29 min 18 s for c2c7d5f, beside the release run); the commits after c2c7d5f change only records and documents.
+
+Still open, and why: the ECO's route pass routes the whole block again when a net changed (83 min), since this router did not route an ECO while keeping the other wires (runs/eco-1.rst); and the port buffers stand far from their pins, which the ECO mends for every cell pin but which leaves output ports with slews up to 550 ps (below). Both need work beyond this release.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -50,7 +52,7 @@ The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000
 
 Weaknesses known and not yet mended:
 - Output port slews: the port buffers stand far from their pins (172 of 198 more than 50 um away in route-5, runs/place-8.rst), so they drive the port's wire. At SS with the func SDC's 4 fF load, 79 output ports are over 100 ps and 20 over 304 ps, the worst `apb_prdata[13]` at 550.1 ps (runs/route-6.rst). Sign-off does not judge a port's slew (Liberty sets no limit there), and the timing models carry it to the top. The fix, placing the buffers at their pins ahead of repair_design (runs/place-8.rst), needs a rebuild from placement and is not in the flow.
-- The ECO stage routes the whole block again when any net changes (81 min of its 95); its route can leave a pin near the slew limit that the edit passes did not see, which the swap stage then mends by a threshold-voltage swap only (one flop in route-6).
+- The ECO stage routes the whole block again when any net changes (its route pass is 83 of its 98 min); its route can leave a pin near the slew limit that the edit passes did not see, which the swap stage then mends by a threshold-voltage swap only (one flop in route-6).
 - The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst).
 
 ## Use
@@ -75,7 +77,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
-`make ci` took 1,640 s on a clean clone of ae748a5 and 1,633 s on one of c57a71f (40 passed, 0 failed), each with a whole sign-off run beside it on the same machine.
+`make ci` took 29 min 18 s on a clean clone of c2c7d5f (40 passed, 0 failed), with the release run beside it on the same machine.
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
