@@ -18,7 +18,7 @@ The checkout had no lock folder beside it, so lock was not applicable there; `si
 
 .ci/run on clean clones of e5e3462 and c2c7d5f printed `ci: 40 passed, 0 failed` (29 min 18 s for c2c7d5f, beside the release run); the commits after c2c7d5f change only records and documents.
 
-Still open, and why: the ECO's route pass routes the whole block again when a net changed (83 min), since this router did not route an ECO while keeping the other wires (runs/eco-1.rst); and the port buffers stand far from their pins, which the ECO mends for every cell pin but which leaves output ports with slews up to 550 ps (below). Both need work beyond this release.
+Still open, and why: the ECO's route pass routes the whole block again when a net changed (83 min), since the incremental route did not finish: with the router's patches kept it converged (2,659 and then 422 violations) but stopped in its third iteration with DRT-1231 on an untouched pin (runs/eco-2.rst; runs/eco-1.rst); and the port buffers stand far from their pins, which the ECO mends for every cell pin but which leaves output ports with slews up to 550 ps (below). Both need work beyond this release.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
