@@ -45,9 +45,11 @@ proc is_inverter {inst} {
   return [string match INV* [[$inst getMaster] getName]]
 }
 
-# Port behind which a net lies, followed back through buffers and inverters.
+# Port behind which a net lies, followed back through buffers and inverters. The scan_en
+# tree can stand more than 32 repeaters deep after slew and hold repair (its chain of slew
+# buffers and the hold buffers at its port), so the walk stops only at 256.
 proc source_port {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
