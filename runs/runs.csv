@@ -45,3 +45,5 @@ route-6,189f359,eco 6_final (sign-off),func,FF,158.4,0.0,4.2,0,0,9327.7,61528
 route-6,189f359,eco 6_final (sign-off),shift,SS,4416.6,0.0,16.2,0,0,9327.7,61528
 route-6,189f359,eco 6_final (sign-off),shift,TT,4496.4,0.0,8.9,0,0,9327.7,61528
 route-6,189f359,eco 6_final (sign-off),shift,FF,4542.0,0.0,4.2,0,0,9327.7,61528
+route-7,6684b8f,6_final (flow),func,slow,3.6,0.0,2.5,,,,
+route-7,6684b8f,6_final (flow),func,fast,225.7,0.0,-13.6,,,,

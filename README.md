@@ -8,6 +8,8 @@ The routed block after the ECO and swap stages (route-6; sign-off from commit 18
 
 ## Status
 
+The latest rebuild is route-7 (runs/route-7.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 6684b8f with an empty build folder built every stage from synthesis to the ECO stage's final database in one make (2 h 33 min with the sign-off run, 12 threads), with each port buffer now moved to its pin before the placement's repair. Its sign-off run gave `SIGNOFF FAIL frl_decoder (not signed off): 29 passed; failed: rebuilt`, because the committed views were route-6's; this build's views are committed in d0e3d4b, and the sign-off run has not been repeated since, so route-7 is not signed off. Its own checks passed except the scan check, whose walk to the `scan_en` port stopped at 32 repeaters on this build's deeper scan-enable tree (the shift simulation passed all 8 chains); d0e3d4b raises that limit and the scan check then passed on the same database. The functional output ports' worst slew at SS fell from 550.1 ps to 47.9 ps; the `scan_out` ports still reach 374.6 ps. The figures in the table below are route-6's.
+
 Signed off, release 1.0 (tag v1.0; its sign-off run is route-6's, runs/route-6.rst). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 189f359, whose flow stages all stood as built (route-6, runs/route-6.rst), gave:
 
     SIGNOFF PASS frl_decoder: 29 passed; not applicable: lock, frozen, antenna, levels, record
@@ -51,7 +53,7 @@ Still open, and why: the ECO's route pass routes the whole block again when a ne
 The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-6 has 61,528 standard cells (9,327.7 um2) with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
 
 Weaknesses known and not yet mended:
-- Output port slews: the port buffers stand far from their pins (172 of 198 more than 50 um away in route-5, runs/place-8.rst), so they drive the port's wire. At SS with the func SDC's 4 fF load, 79 output ports are over 100 ps and 20 over 304 ps, the worst `apb_prdata[13]` at 550.1 ps (runs/route-6.rst). Sign-off does not judge a port's slew (Liberty sets no limit there), and the timing models carry it to the top. The fix, placing the buffers at their pins ahead of repair_design (runs/place-8.rst), needs a rebuild from placement and is not in the flow.
+- Output port slews: the port buffers stand far from their pins (172 of 198 more than 50 um away in route-5, runs/place-8.rst), so they drive the port's wire. At SS with the func SDC's 4 fF load, 79 output ports are over 100 ps and 20 over 304 ps, the worst `apb_prdata[13]` at 550.1 ps (runs/route-6.rst). Sign-off does not judge a port's slew (Liberty sets no limit there), and the timing models carry it to the top. The flow now places the buffers at their pins ahead of repair_design (flow/port_buffers.tcl); in route-7 the worst functional output slew is 47.9 ps, and the `scan_out` ports, driven by the chain-end gates, which are not moved, reach 374.6 ps.
 - The ECO stage routes the whole block again when any net changes (its route pass is 83 of its 98 min); its route can leave a pin near the slew limit that the edit passes did not see, which the swap stage then mends by a threshold-voltage swap only (one flop in route-6).
 - The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst).
 
