@@ -54,16 +54,22 @@ The sign-off run on the ECO's final database::
 rebuilt failed on all seven committed views, which were route-6's (``views/frl_decoder_slow.lib:
 1441 entries differ``). Every other check passed, slack with 39 of 39 items, electrical 13 of
 13, routing, drc, lvs, ir, and faults 11 of 11. The views of this build are committed in
-d0e3d4b; the sign-off run was not repeated after that commit, so rebuilt is not yet seen
-passing and runs/signoff.csv is still route-6's.
+d0e3d4b. ``make signoff SIGNOFF_FLAGS=--record`` on a checkout of 8a0e23b with the same build
+(every flow stage ``inputs unchanged``) then gave::
+
+  SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record
+
+with rebuilt 7 of 7 and faults 11 of 11, and the own checks passed. runs/signoff.csv is from
+that run: setup slack 15.8 ps, hold slack 2.8 ps, 30.1 mW, 9,274.2 um2 of cells, 617,150 um
+of wire.
 
 The own checks passed except the scan check, which failed chains, coverage, balance,
 scan_enable and chain_file: its walk back from a scan-enable pin to the ``scan_en`` port
 stopped after 32 repeaters, and this build's scan_en tree is deeper (a chain of about 20
 slew buffers and the hold buffers at its port). The shift simulation through all 8 chains
 passed on the same netlist (1,467 bits compared per chain, 0 wrong). d0e3d4b raises the walk's
-limit to 256, and the scan check then passed every item on the same database. That change
-was not run through the faults (scan_broken_chain) afterwards.
+limit to 256, and the scan check then passed every item on the same database. The second sign-off
+run's faults (scan_broken_chain among them) passed with the changed check.
 
 Own clock report figures of this run (SS, func): insertion clk_core 309.4 ps (limit 350),
 clk_div2 301.4, clk_div4 310.3; spread clk_core 58.1, clk_div2 22.3, clk_div4 48.4, pclk

@@ -8,7 +8,7 @@ The routed block after the ECO and swap stages (route-6; sign-off from commit 18
 
 ## Status
 
-The latest rebuild is route-7 (runs/route-7.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 6684b8f with an empty build folder built every stage from synthesis to the ECO stage's final database in one make (2 h 33 min with the sign-off run, 12 threads), with each port buffer now moved to its pin before the placement's repair. Its sign-off run gave `SIGNOFF FAIL frl_decoder (not signed off): 29 passed; failed: rebuilt`, because the committed views were route-6's; this build's views are committed in d0e3d4b, and the sign-off run has not been repeated since, so route-7 is not signed off. Its own checks passed except the scan check, whose walk to the `scan_en` port stopped at 32 repeaters on this build's deeper scan-enable tree (the shift simulation passed all 8 chains); d0e3d4b raises that limit and the scan check then passed on the same database. The functional output ports' worst slew at SS fell from 550.1 ps to 47.9 ps; the `scan_out` ports still reach 374.6 ps. The figures in the table below are route-6's.
+The latest rebuild is route-7 (runs/route-7.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 6684b8f with an empty build folder built every stage from synthesis to the ECO stage's final database in one make (2 h 33 min with the sign-off run, 12 threads), with each port buffer now moved to its pin before the placement's repair. That first sign-off run failed only rebuilt, because the committed views were route-6's, and the own scan check failed on its 32-repeater walk to `scan_en`. With this build's views and the walk's limit raised (d0e3d4b), `make signoff SIGNOFF_FLAGS=--record` on a checkout of 8a0e23b with the same build (every stage `inputs unchanged`) gave `SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record`, the own checks passed, and runs/signoff.csv is from that run (setup slack 15.8 ps, hold slack 2.8 ps, 30.1 mW). The functional output ports' worst slew at SS fell from 550.1 ps to 47.9 ps; the `scan_out` ports still reach 374.6 ps. The table below still holds route-6's figures except where it names route-7; its refresh from route-7 is open, as is the incremental ECO route.
 
 Signed off, release 1.0 (tag v1.0; its sign-off run is route-6's, runs/route-6.rst). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 189f359, whose flow stages all stood as built (route-6, runs/route-6.rst), gave:
 
