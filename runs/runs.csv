@@ -47,3 +47,9 @@ route-6,189f359,eco 6_final (sign-off),shift,TT,4496.4,0.0,8.9,0,0,9327.7,61528
 route-6,189f359,eco 6_final (sign-off),shift,FF,4542.0,0.0,4.2,0,0,9327.7,61528
 route-7,6684b8f,6_final (flow),func,slow,3.6,0.0,2.5,,,,
 route-7,6684b8f,6_final (flow),func,fast,225.7,0.0,-13.6,,,,
+route-8,bb3b015,eco 6_final (sign-off),func,SS,15.8,0.0,16.8,0,0,9274.2,61510
+route-8,bb3b015,eco 6_final (sign-off),func,TT,167.3,0.0,8.1,0,0,9274.2,61510
+route-8,bb3b015,eco 6_final (sign-off),func,FF,231.1,0.0,2.8,0,0,9274.2,61510
+route-8,bb3b015,eco 6_final (sign-off),shift,SS,4441.0,0.0,16.8,0,0,9274.2,61510
+route-8,bb3b015,eco 6_final (sign-off),shift,TT,4515.6,0.0,8.1,0,0,9274.2,61510
+route-8,bb3b015,eco 6_final (sign-off),shift,FF,4558.3,0.0,2.8,0,0,9274.2,61510

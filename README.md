@@ -4,58 +4,55 @@
 
 ![frl_decoder, routed](doc/layout.png)
 
-The routed block after the ECO and swap stages (route-6; sign-off from commit 189f359): cells by threshold voltage (blue LVT, green RVT, red SLVT), the stream-buffer column, the channel and the packet-buffer column in grey from west to east, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` for the second).
+The routed block after the ECO and swap stages (route-8, built from commit bb3b015): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
 
 ## Status
 
-The latest rebuild is route-7 (runs/route-7.rst): `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 6684b8f with an empty build folder built every stage from synthesis to the ECO stage's final database in one make (2 h 33 min with the sign-off run, 12 threads), with each port buffer now moved to its pin before the placement's repair. That first sign-off run failed only rebuilt, because the committed views were route-6's, and the own scan check failed on its 32-repeater walk to `scan_en`. With this build's views and the walk's limit raised (d0e3d4b), `make signoff SIGNOFF_FLAGS=--record` on a checkout of 8a0e23b with the same build (every stage `inputs unchanged`) gave `SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record`, the own checks passed, and runs/signoff.csv is from that run (setup slack 15.8 ps, hold slack 2.8 ps, 30.1 mW). The functional output ports' worst slew at SS fell from 550.1 ps to 47.9 ps; the `scan_out` ports still reach 374.6 ps. The table below still holds route-6's figures except where it names route-7; its refresh from route-7 is open, as is the incremental ECO route.
+Signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of bb3b015, with build/ a link to an empty cache folder, built the whole block in one make (synthesis, the flow, the ECO, swap and GDS stages, the views) and ran the sign-off and the own checks, in 2 h 36 min on 12 threads (route-8, runs/route-8.rst). It gave
 
-Signed off, release 1.0 (tag v1.0; its sign-off run is route-6's, runs/route-6.rst). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 189f359, whose flow stages all stood as built (route-6, runs/route-6.rst), gave:
+    SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record
 
-    SIGNOFF PASS frl_decoder: 29 passed; not applicable: lock, frozen, antenna, levels, record
+with lock (2 of 2), rebuilt (7 of 7) and faults (11 of 11) among the passes, and every own check passed. The committed views and runs/signoff.csv came out equal to that build's. signoff/pending is empty. The figures below are route-8's unless a row names another run.
 
-and the project's own checks passed. signoff/pending is empty. The block comes from one make: synthesis through the final stage as route-4's and route-5's make built them from an empty build folder (every stage hash equal since), and the ECO stage of route-6 by make in a checkout of d31019c, whose ECO inputs equal e5e3462's (the same stage hash; e5e3462 only renamed its last database, 5_3_eco_routed.odb, which was renamed in the cache to match), then the swap and GDS stages by make in a checkout of e5e3462; 4 h 25 min on 12 threads in all, before the views and the sign-off run. route-5's four failures were mended at their causes: the ECO's route pass now writes its database before it extracts (routing, drc, lvs; the final DEF holds 115,096 patches against 12), a buffer part way along the wire to `u_clock_reset/wire1678/A` and a swap stage for the one pin that the new route left over the slew limit (electrical).
-
-The checkout had no lock folder beside it, so lock was not applicable there; `signoff run signoff/frl_decoder.toml --only lock` in the project checkout passed (2 of 2 items). record was written (runs/signoff.csv is from this run), not compared. `make release` on a clean checkout of c2c7d5f, the same build, gave `SIGNOFF PASS frl_decoder: 30 passed; not applicable: lock, frozen, antenna, levels`: all 16 faults planted and caught, and the figures equal to runs/signoff.csv (record 17 of 17); the own checks passed again.
-
-.ci/run on clean clones of e5e3462 and c2c7d5f printed `ci: 40 passed, 0 failed` (29 min 18 s for c2c7d5f, beside the release run); the commits after c2c7d5f change only records and documents.
-
-Still open, and why: the ECO's route pass routes the whole block again when a net changed (83 min), since the incremental route did not finish: with the router's patches kept it converged (2,659 and then 422 violations) but stopped in its third iteration with DRT-1231 on an untouched pin (runs/eco-2.rst; runs/eco-1.rst); and the port buffers stand far from their pins, which the ECO mends for every cell pin but which leaves output ports with slews up to 550 ps (below). Both need work beyond this release.
+Open:
+- The ECO stage still routes every signal net again (33 min of route-8's 2 h 36 min), because its edit passes add buffers for 42 slew misses at SS and 129 hold endpoints under the 5 ps margin at FF. Repair by threshold-voltage swaps alone did not spare the route (runs/eco-3.rst), and the incremental route of runs/eco-2.rst stopped with DRT-1231. The four worst hold misses came from the flow SDC, which timed `scan_en` from the clock port. Commit c0d9554 on the branch scan-en-budget counts it from the mean clock arrival, as every other port budget; its clean make has not yet been signed off, so it is not on main.
+- No release tag stands in this repository yet; `make release` has not been run on route-8's build.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
-| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-6 sign-off) |
+| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-8 sign-off) |
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
 | island latency, last character to packet-buffer write | at most 24 clk_core cycles | 16 to 19 from the last group's arrival at every write (bound 22, allowing 2 for a packet that ends on lane 1), by an assertion in `packet_writer`; last character to `trig_out` at most 28 passes at the ports | RTL bench runs, all ten |
 | trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 at every pulse, by an assertion in `trigger` | RTL bench runs, all ten |
-| setup WNS, routed (func SS / TT / FF) | 0 | pass: +13.9 / +119.7 / +158.4 ps | route-6, sign-off |
-| hold WNS, routed (func SS / TT / FF) | 0 | pass: +16.2 / +8.9 / +4.2 ps | route-6, sign-off |
-| shift mode, routed (SS / TT / FF) | 0 | pass: setup +4,417 / +4,496 / +4,542 ps, hold +16.2 / +8.9 / +4.2 ps, recovery and removal met | route-6, sign-off |
-| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF (route-5 had 1 pin over, route-3 4, route-2 151); output ports, which have no Liberty limit, reach 550.1 ps at SS (below) | route-6, sign-off electrical |
-| skew within a domain (SS, routed) | at most 80 ps | clk_core 54.9, clk_div2 28.6, clk_div4 47.7, pclk 13.3 ps; 58.4 ps over all four trees on scan_clk | route-6, own clock report |
-| skew at crossing flops (SS / FF, routed) | at most 80 ps | 23.2 / 23.8 ps to clk_div2, 30.0 / 27.6 ps to clk_div4 | route-6, crossing report |
-| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 302.6 ps, clk_div2 297.8, clk_div4 306.2 ps; pclk 294.0 ps (project target 320) | route-6, own clock report |
-| clock-pin slew at TT, routed | at most 60 ps | 44.4 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 27.5 to 32.8 ps on the core trees | route-6, own clock report and sign-off clocks |
-| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints, no negative slack at SS or FF (doc/crossing_report.rst) | route-6, crossing report |
-| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-6 sign-off gatesim |
-| SLVT share | at most 25% of cells | 21.4% of 61,528 cells | route-6, own cell check |
-| utilization, region density | 52% start, 60% per region | 57.8% routed with taps and macros; regions 31.6% to 55.5% | route-6, sign-off and own floorplan check |
-| routing | no violation, M7 bands free | pass: 0 router violations, no open, 661,463 um of wire; no signal wire or strap in the M7 bands | route-6, sign-off routing and own M7 check |
-| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (21,323 in 16 rules that stock blocks break too, in the 46 windows drawn); lvs traces metal and vias to the cells' pins (the kit has no LVS deck) | route-6, sign-off |
-| static IR drop | at most 3% per rail | 0.69% VDD, 0.76% VSS (5.3 mV) at 30.5 mW | route-6, sign-off |
-| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-6, own checks |
-| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-6, own abstract check |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-6 sign-off |
-| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-6 sign-off |
-| logic checks of the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass | route-6, sign-off |
-| four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL) | route-6, own checks |
+| setup WNS, routed (func SS / TT / FF) | 0 | pass: +15.8 / +167.3 / +231.1 ps | route-8, sign-off |
+| hold WNS, routed (func SS / TT / FF) | 0 | pass: +16.8 / +8.1 / +2.8 ps | route-8, sign-off |
+| shift mode, routed (SS / TT / FF) | 0 | pass: setup +4,441 / +4,516 / +4,558 ps, hold +16.8 / +8.1 / +2.8 ps, recovery and removal met | route-8, sign-off |
+| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 303.4 ps at SS (limit 320); output ports, which have no Liberty limit, below | route-8, sign-off electrical |
+| skew within a domain (SS, routed) | at most 80 ps | clk_core 58.1, clk_div2 22.3, clk_div4 48.4, pclk 27.3 ps; 58.9 ps over all four trees on scan_clk | route-8, own clock report |
+| skew at crossing flops (SS / FF, routed) | at most 80 ps | 20.2 / 22.6 ps to clk_div2, 28.3 / 25.9 ps to clk_div4 | route-8, own clock report |
+| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 309.4 ps, clk_div2 301.4, clk_div4 310.3 ps; pclk 301.2 ps (project target 320) | route-8, own clock report |
+| clock-pin slew at TT, routed | at most 60 ps | 56.0 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 27.8 to 37.0 ps on the core trees | route-8, own clock report and sign-off clocks |
+| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints, no negative slack at SS or FF (doc/crossing_report.rst) | route-8, crossing report |
+| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-8 sign-off gatesim |
+| SLVT share | at most 25% of cells | 21.2% of 61,510 cells | route-8, own cell check |
+| utilization, region density | 52% start, 60% per region | 57.5% routed with taps and macros; regions 31.5% to 55.5% | route-8, sign-off and own floorplan check |
+| routing | no violation, M7 bands free | pass: 0 router violations, no open, 617,148 um of wire; no signal wire or strap in the M7 bands | route-8, sign-off routing and own M7 check |
+| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (20,903 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck) | route-8, sign-off |
+| static IR drop | at most 3% per rail | 0.66% VDD, 0.64% VSS (4.6 mV) at 30.1 mW | route-8, sign-off |
+| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-8, own checks |
+| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-8, own abstract check |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-8 sign-off |
+| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-8 sign-off |
+| logic checks of the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass | route-8, sign-off |
+| four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL) | route-8, own checks |
 
-The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-6 has 61,528 standard cells (9,327.7 um2) with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
+The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-8 has 61,510 standard cells (9,274.2 um2) with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
 
 Weaknesses known and not yet mended:
-- Output port slews: the port buffers stand far from their pins (172 of 198 more than 50 um away in route-5, runs/place-8.rst), so they drive the port's wire. At SS with the func SDC's 4 fF load, 79 output ports are over 100 ps and 20 over 304 ps, the worst `apb_prdata[13]` at 550.1 ps (runs/route-6.rst). Sign-off does not judge a port's slew (Liberty sets no limit there), and the timing models carry it to the top. The flow now places the buffers at their pins ahead of repair_design (flow/port_buffers.tcl); in route-7 the worst functional output slew is 47.9 ps, and the `scan_out` ports, driven by the chain-end gates, which are not moved, reach 374.6 ps.
-- The ECO stage routes the whole block again when any net changes (its route pass is 83 of its 98 min); its route can leave a pin near the slew limit that the edit passes did not see, which the swap stage then mends by a threshold-voltage swap only (one flop in route-6).
-- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst).
+- The `scan_out` ports reach 374.6 ps of slew at SS with the func SDC's 4 fF load, since their chain-end AND2 gates are not moved to the pins (`scan_out[5]` stands 182.1 um from its gate). Every functional output is at 47.9 ps or less now that the port buffers are placed at their pins (flow/port_buffers.tcl). Measured on the flow's final database of route-7, which equals route-8's, not on the ECO's final database (runs/route-7.rst). Sign-off does not judge a port's slew, and the timing models carry it to the top.
+- The `scan_en` tree starts with a series chain of about 13 hold buffers at the port and about 20 slew buffers in series, because the flow SDC timed `scan_en` from the clock port (runs/eco-3.rst). The change on the branch scan-en-budget addresses the first part.
+- The ECO's slew misses sit on the QN nets of `u_capture_drain` capture-queue flops (SDFHx1, the only scan flop), which drive the next flop's SI and a far functional load (398.8 ps before the ECO at `u_capture_drain/_2960_/B1`).
+- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool finds six lines of the same shape in flow/eco.tcl and flow/eco_swap.tcl (the slew report parsing).
 
 ## Use
 
