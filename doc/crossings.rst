@@ -24,27 +24,27 @@ are listed but left out of the skew column below and of the 80 ps limit.
 Results
 -------
 
-All figures are from route-6 (runs/route-6.rst): the final database of the ECO and swap
-stages, whose own checks ran in the sign-off run of commit 69abfbf with the crossing script
+All figures are from route-8 (runs/route-8.rst), the final database of the ECO and swap
+stages. Its own checks ran in the sign-off run of commit bb3b015, with the crossing script
 of that commit. doc/crossing_report.rst was generated from the same tables. Slack and skew
-in ps.
+are in ps.
 
 ====================  =========================  ========  ========  =======  =======  =======  =======
 direction             endpoints                  setup SS  setup FF  hold SS  hold FF  skew SS  skew FF
 ====================  =========================  ========  ========  =======  =======  =======  =======
-clk_core to clk_div2  293 (289 flops, 4 gates)   121.2     362.1     54.8     19.7     23.2     23.8
-clk_div2 to clk_core  88 (70 flops, 9 gates,     210.0     508.8     88.1     38.2     17.2     20.4
+clk_core to clk_div2  293 (289 flops, 4 gates)   105.8     341.7     49.1     15.7     20.2     22.6
+clk_div2 to clk_core  88 (70 flops, 9 gates,     198.6     506.3     102.5    47.3     17.6     21.6
                       9 macros)
-clk_core to clk_div4  5,245 (5,230 flops,        62.9      259.7     57.0     12.2     30.0     27.6
+clk_core to clk_div4  5,245 (5,230 flops,        43.1      252.5     52.8     13.4     28.3     25.9
                       15 gates)
-clk_div4 to clk_core  389 (371 flops, 9 gates,   243.8     525.0     79.2     22.9     26.0     21.1
+clk_div4 to clk_core  389 (371 flops, 9 gates,   227.1     498.1     68.9     32.5     26.1     21.8
                       9 macros)
 clk_div2 to clk_div4  0                          \-        \-        \-       \-       \-       \-
 clk_div4 to clk_div2  0                          \-        \-        \-       \-       \-       \-
 ====================  =========================  ========  ========  =======  =======  =======  =======
 
 Every crossing meets setup and hold at both corners, and the worst skew at the crossing
-flops, 30.0 ps at SS, is within the 80 ps limit. The setup edges are one clk_core period
+flops, 28.3 ps at SS, is within the 80 ps limit. The setup edges are one clk_core period
 apart in every direction (the clk_core edge just before the divided capture edge, or the
 divided edge just before the next clk_core edge), and the hold edges coincide.
 
@@ -52,9 +52,9 @@ No path runs directly between clk_div2 and clk_div4. The video packer writes the
 buffer on clk_div2 and the island path writes the packet buffer on clk_div4, and the drain
 reads both on clk_core.
 
-The tightest case is hold at FF from clk_core to clk_div4 (12.2 ps), at the trigger's
+The tightest case is hold at FF from clk_core to clk_div4 (13.4 ps), at the trigger's
 sampled register-write strobe (``u_trigger/write_sampled``), which the core side of the APB
 bridge drives. From clk_core to
-clk_div2 it is the video packer's buffer word (``u_video_packer/stream_wdata``, 19.7 ps),
+clk_div2 it is the video packer's buffer word (``u_video_packer/stream_wdata``, 15.7 ps),
 loaded from its holding register on clk_core. In both, launch and capture sit on different
 trees, and the divided tree's extra gate delay shows up as hold.
