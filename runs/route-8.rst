@@ -54,3 +54,15 @@ wire                                    617,148 um, 0 router violations
 clk_core insertion at SS (func)         309.4 ps (limit 350)
 skew at crossing flops, SS              20.2 ps to clk_div2, 28.3 ps to clk_div4
 ======================================  ===========================================
+
+Release run
+-----------
+
+``make release`` on a checkout of 1ac8101 (records and documents changed since bb3b015, every
+flow stage ``inputs unchanged``) with the same build gave::
+
+  SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels
+
+with faults 16 of 16 (the faults that need the clock tree or the routed block included) and
+record 17 of 17 (figures equal to runs/signoff.csv), and the own checks passed. That commit is
+tagged v1.0.

@@ -14,9 +14,10 @@ Signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of bb3b015
 
 with lock (2 of 2), rebuilt (7 of 7) and faults (11 of 11) among the passes, and every own check passed. The committed views and runs/signoff.csv came out equal to that build's. signoff/pending is empty. The figures below are route-8's unless a row names another run.
 
+Release 1.0 is tag v1.0 on commit 1ac8101, whose flow inputs equal bb3b015's. `make release` there with route-8's build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv (record 17 of 17), and the own checks passed.
+
 Open:
 - The ECO stage still routes every signal net again (33 min of route-8's 2 h 36 min), because its edit passes add buffers for 42 slew misses at SS and 129 hold endpoints under the 5 ps margin at FF. Repair by threshold-voltage swaps alone did not spare the route (runs/eco-3.rst), and the incremental route of runs/eco-2.rst stopped with DRT-1231. The four worst hold misses came from the flow SDC, which timed `scan_en` from the clock port. Commit c0d9554 on the branch scan-en-budget counts it from the mean clock arrival, as every other port budget; its clean make has not yet been signed off, so it is not on main.
-- No release tag stands in this repository yet; `make release` has not been run on route-8's build.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -76,7 +77,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
-`make ci` took 29 min 18 s on a clean clone of c2c7d5f (40 passed, 0 failed), with the release run beside it on the same machine.
+`make ci` (`.ci/run` with an empty HOME) printed `ci: 42 passed, 0 failed` on a clean clone of 1ac8101, in 39 min at the lowest priority beside a flow build and the release run on the same machine.
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
