@@ -60,7 +60,7 @@ the mean clock arrival at the registers. Hold at FF then asked about 180 ps on e
 from ``scan_en``, which the flow built as the chain of hold buffers at the port. The flow
 SDC now counts them from the mean arrival too (c0d9554); on this run's database, with that
 SDC, the worst hold slack at FF is -1.8 ps (the ``u_apb_regs`` D pins) and no SE pin misses
-(scratch timing session, not part of the flow). A clean make of that commit is under way on the branch scan-en-budget.
+(scratch timing session, not part of the flow). A clean make of that commit is route-9 (runs/route-9.rst).
 
 The variant of flow/eco.tcl is not in the flow, since it did not finish and would not have
 spared the route here.

@@ -53,3 +53,7 @@ route-8,bb3b015,eco 6_final (sign-off),func,FF,231.1,0.0,2.8,0,0,9274.2,61510
 route-8,bb3b015,eco 6_final (sign-off),shift,SS,4441.0,0.0,16.8,0,0,9274.2,61510
 route-8,bb3b015,eco 6_final (sign-off),shift,TT,4515.6,0.0,8.1,0,0,9274.2,61510
 route-8,bb3b015,eco 6_final (sign-off),shift,FF,4558.3,0.0,2.8,0,0,9274.2,61510
+route-9,c0d9554,6_final (flow),func,fast,244.2,0.0,-0.1,,,,
+route-9,c0d9554,eco 6_final (sign-off),func,SS,17.0,0.0,22.0,0,0,9270.1,61451
+route-9,c0d9554,eco 6_final (sign-off),func,TT,165.1,0.0,12.7,0,0,9270.1,61451
+route-9,c0d9554,eco 6_final (sign-off),func,FF,235.3,0.0,1.2,0,0,9270.1,61451

@@ -17,7 +17,8 @@ with lock (2 of 2), rebuilt (7 of 7) and faults (11 of 11) among the passes, and
 Release 1.0 is tag v1.0 on commit 1ac8101, whose flow inputs equal bb3b015's. `make release` there with route-8's build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv (record 17 of 17), and the own checks passed.
 
 Open:
-- The ECO stage still routes every signal net again (33 min of route-8's 2 h 36 min), because its edit passes add buffers for 42 slew misses at SS and 129 hold endpoints under the 5 ps margin at FF. Repair by threshold-voltage swaps alone did not spare the route (runs/eco-3.rst), and the incremental route of runs/eco-2.rst stopped with DRT-1231. The four worst hold misses came from the flow SDC, which timed `scan_en` from the clock port. Commit c0d9554 on the branch scan-en-budget counts it from the mean clock arrival, as every other port budget; its clean make has not yet been signed off, so it is not on main.
+- The ECO stage still routes every signal net again (33 min of route-8's 2 h 36 min), because its edit passes add buffers for 42 slew misses at SS and 129 hold endpoints under the 5 ps margin at FF. Repair by threshold-voltage swaps alone did not spare the route (runs/eco-3.rst), and the incremental route of runs/eco-2.rst stopped with DRT-1231.
+- The four worst of those hold misses came from the flow SDC, which timed `scan_en` from the clock port. A change that counts it from the mean clock arrival (branch scan-en-budget, not on main) was built from empty as route-9 (runs/route-9.rst): the SE misses are gone, but the ECO still routes every net, and its sign-off failed only rebuilt because its views were not committed. It is not plainly better than route-8 (FF hold 1.2 ps, pclk clock-pin slew 59.3 ps at TT).
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
