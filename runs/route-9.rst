@@ -40,3 +40,16 @@ The SE misses are gone, but the ECO still adds 76 hold buffers for the endpoints
 5 ps margin and 107 slew buffers at SS, so its route pass still routes every net again. The
 worst hold at FF in sign-off fell to 1.2 ps and the pclk clock-pin slew at TT rose to 59.3 ps,
 0.7 ps under its limit, so this build is not plainly better than route-8.
+
+Second sign-off run
+-------------------
+
+With this build's views committed on the branch (773ceed), ``make signoff`` on a checkout of
+that commit with the same build (every flow stage ``inputs unchanged``) gave::
+
+  SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels
+
+with rebuilt 7 of 7, faults 11 of 11 and record 17 of 17 (its figures within the tolerances of
+route-8's runs/signoff.csv), and the own checks passed. The branch is therefore signed off
+from a build of c0d9554 and a second sign-off run on 773ceed, not from one unbroken make, and
+it has not been merged.

@@ -18,7 +18,7 @@ Release 1.0 is tag v1.0 on commit 1ac8101, whose flow inputs equal bb3b015's. `m
 
 Open:
 - The ECO stage still routes every signal net again (33 min of route-8's 2 h 36 min), because its edit passes add buffers for 42 slew misses at SS and 129 hold endpoints under the 5 ps margin at FF. Repair by threshold-voltage swaps alone did not spare the route (runs/eco-3.rst), and the incremental route of runs/eco-2.rst stopped with DRT-1231.
-- The four worst of those hold misses came from the flow SDC, which timed `scan_en` from the clock port. A change that counts it from the mean clock arrival (branch scan-en-budget, not on main) was built from empty as route-9 (runs/route-9.rst): the SE misses are gone, but the ECO still routes every net, and its sign-off failed only rebuilt because its views were not committed. It is not plainly better than route-8 (FF hold 1.2 ps, pclk clock-pin slew 59.3 ps at TT).
+- The four worst of those hold misses came from the flow SDC, which timed `scan_en` from the clock port. A change that counts it from the mean clock arrival (branch scan-en-budget, not on main) was built from empty as route-9 (runs/route-9.rst): the SE misses are gone, but the ECO still routes every net, and with its views committed on the branch a second sign-off run gave SIGNOFF PASS (31 passed) and the own checks passed. It is not plainly better than route-8 (FF hold 1.2 ps, pclk clock-pin slew 59.3 ps at TT).
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
