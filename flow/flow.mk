@@ -151,6 +151,20 @@ SWAP_INPUTS = flow/eco_swap.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl
 SWAP_HASH   = $(call flow_hash,$(SWAP_INPUTS),$(ECO_HASH))
 ECO_ENV     = ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_THREADS=$(FLOW_CORES)
 
+# ECO TRIAL, NOT PART OF THE FLOW
+# An incremental route of the ECO's changed nets that keeps every other wire
+# (flow/eco_trial/incremental.tcl), run on the hold-pass database of the build's ECO stage
+# (make eco first). On route-8's ECO it did not converge and fails (runs/eco-4.rst).
+ECO_TRIAL = $(FLOW_BUILD)/eco_trial
+.PHONY: eco-trial
+eco-trial:
+	@test -f $(ECO_RESULTS)/5_3_eco_hold.odb || { echo "eco-trial: no $(ECO_RESULTS)/5_3_eco_hold.odb, run make eco first"; exit 1; }
+	rm -rf $(ECO_TRIAL) && mkdir -p $(ECO_TRIAL) && \
+	ACCESS_ODB=$(ECO_RESULTS)/5_3_eco_hold.odb ACCESS_OUT=$(ECO_TRIAL)/access.odb \
+	  $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco_trial/access.tcl 2>&1 | tee $(ECO_TRIAL)/access.log && \
+	INCR_ODB=$(ECO_TRIAL)/access.odb INCR_OUT=$(ECO_TRIAL)/routed.odb INCR_PREFIX=$(ECO_TRIAL)/round ECO_THREADS=$(FLOW_CORES) \
+	  $(STAGE_TIME) openroad -exit -no_init -threads 1 flow/eco_trial/incremental.tcl 2>&1 | tee $(ECO_TRIAL)/incremental.log
+
 .PHONY: eco-swap
 
 eco: final

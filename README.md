@@ -17,7 +17,7 @@ with lock (2 of 2), rebuilt (7 of 7) and faults (11 of 11) among the passes, and
 Release 1.0 is tag v1.0 on commit 1ac8101, whose flow inputs equal bb3b015's. `make release` there with route-8's build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv (record 17 of 17), and the own checks passed.
 
 Open:
-- The ECO stage still routes every signal net again (33 min of route-8's 2 h 36 min), because its edit passes add buffers for 42 slew misses at SS and 129 hold endpoints under the 5 ps margin at FF. Repair by threshold-voltage swaps alone did not spare the route (runs/eco-3.rst), and the incremental route of runs/eco-2.rst stopped with DRT-1231.
+- The ECO stage still routes every signal net again (33 min of route-8's 2 h 36 min), because its edit passes add buffers for 42 slew misses at SS and 129 hold endpoints under the 5 ps margin at FF. Repair by threshold-voltage swaps alone did not spare the route (runs/eco-3.rst), and the incremental route of runs/eco-2.rst stopped with DRT-1231. runs/eco-4.rst routed only the changed nets against the kept wires, held as fixed shapes (9.1 min for two rounds on route-8's ECO), but this router applies no corner or end-of-line rule of a fixed shape, so sign-off's routing and drc checks failed on corner spacing (M2.S.6, M3.S.6 and others), and rounds that route the nets of each rule-check marker again stalled at 12 markers after six rounds (34 min). Those scripts stand outside the flow as `make eco-trial` (flow/eco_trial/).
 - The four worst of those hold misses came from the flow SDC, which timed `scan_en` from the clock port. A change that counts it from the mean clock arrival (branch scan-en-budget, not on main) was built from empty as route-9 (runs/route-9.rst): the SE misses are gone, but the ECO still routes every net, and with its views committed on the branch a second sign-off run gave SIGNOFF PASS (31 passed) and the own checks passed. It is not plainly better than route-8 (FF hold 1.2 ps, pclk clock-pin slew 59.3 ps at TT).
 
 | target | the specification's limit | measured | run |
@@ -54,7 +54,7 @@ Weaknesses known and not yet mended:
 - The `scan_out` ports reach 374.6 ps of slew at SS with the func SDC's 4 fF load, since their chain-end AND2 gates are not moved to the pins (`scan_out[5]` stands 182.1 um from its gate). Every functional output is at 47.9 ps or less now that the port buffers are placed at their pins (flow/port_buffers.tcl). Measured on the flow's final database of route-7, which equals route-8's, not on the ECO's final database (runs/route-7.rst). Sign-off does not judge a port's slew, and the timing models carry it to the top.
 - The `scan_en` tree starts with a series chain of about 13 hold buffers at the port and about 20 slew buffers in series, because the flow SDC timed `scan_en` from the clock port (runs/eco-3.rst). The change on the branch scan-en-budget addresses the first part.
 - The ECO's slew misses sit on the QN nets of `u_capture_drain` capture-queue flops (SDFHx1, the only scan flop), which drive the next flop's SI and a far functional load (398.8 ps before the ECO at `u_capture_drain/_2960_/B1`).
-- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool finds six lines of the same shape in flow/eco.tcl and flow/eco_swap.tcl (the slew report parsing).
+- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool finds six lines of the same shape in flow/eco.tcl and flow/eco_swap.tcl (the slew report parsing), and eight equal lines in flow/eco_trial/keep.py and flow/gds_wires.py (the walk over a wire's shapes), left so because flow/gds_wires.py is an input of the GDS stage of route-8's build.
 
 ## Use
 
@@ -68,6 +68,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make cts` | the clock tree (flow/clock_tree.tcl) and hold repair at the fast corner alone |
 | `make route`, `make final` | global and detailed routing, filler cells, the final database, SPEF and GDS |
 | `make eco` | the ECO stage on the routed block (flow/eco.tcl): threshold-voltage swaps for setup, and where misses remain, repair at SS and at FF on extracted parasitics, a buffer part way along a wire still near the slew limit, and a new route |
+| `make eco-trial` | outside the flow: the incremental route of runs/eco-4.rst (flow/eco_trial/) on the build's ECO hold-pass database; it fails on route-8's ECO, which does not converge |
 | `make eco-swap`, `make eco-gds` | the swap stage (flow/eco_swap.tcl: drivers of pins that the new route left near the slew limit go to SLVT on the routed database, checked at FF), the finish and the GDS under the flow variant eco; then the wire ends of the database that the streamed GDS lacks are added to it (flow/gds_wires.py, flow/gds_stubs.py). The views, the sign-off run and the own checks read this final database and GDS |
 | `make views` | the hand-off views under build/views/ (doc/integration.rst); `make views-copy` puts the abstract and the timing models into views/ |
 | `make signoff` | the whole sign-off run on the final database and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
@@ -91,7 +92,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | tests/ | known-answer cases, the scan shift bench, the four-state reset bench and the deliberate faults |
 | model/ | generator of the known-answer cases in tests/cases/ |
 | constraints/ | one SDC per mode (func, shift) |
-| flow/ | ORFS configuration and the floorplan, pin, macro, power-grid, region, scan, clock-tree, hold, routing and view scripts |
+| flow/ | ORFS configuration and the floorplan, pin, macro, power-grid, region, scan, clock-tree, hold, routing and view scripts; flow/eco_trial/ holds the incremental ECO route of runs/eco-4.rst, outside the flow |
 | scripts/ | own checks: floorplan, cells and M7 reserve, chains and scan shift, clock trees, crossing report, four-state reset check |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | views/ | the abstract LEF and the timing models at SS, TT and FF, as `make views` writes them |
