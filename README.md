@@ -14,6 +14,8 @@ Signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of bb3b015
 
 with lock (2 of 2), rebuilt (7 of 7) and faults (11 of 11) among the passes, and every own check passed. The committed views and runs/signoff.csv came out equal to that build's. signoff/pending is empty. The figures below are route-8's unless a row names another run.
 
+The commits since bb3b015 change records, documents and, in 537036f, the ECO trial outside the flow (flow/eco_trial/, `make eco-trial`); every flow stage's inputs are unchanged. `make signoff` on a clean checkout of 537036f with route-8's build (every stage `inputs unchanged`) gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` (record 17 of 17, faults 11 of 11) and the own checks passed, with the checkout left unchanged; .ci/run on a clean clone of 537036f printed `ci: 42 passed, 0 failed`.
+
 Release 1.0 is tag v1.0 on commit 1ac8101, whose flow inputs equal bb3b015's. `make release` there with route-8's build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv (record 17 of 17), and the own checks passed.
 
 Open:
