@@ -4,8 +4,14 @@ set flow_test_ports_free 1
 source $::env(FRL_ROOT)/constraints/func.sdc
 
 # The test ports are static in function. Their paths are held to what scan shift leaves
-# them (10 ns of scan_clk less the 2 ns port budget), not to a clk_core period.
-set_input_delay 0 -clock clk_core [get_ports {test_mode scan_en}]
+# them (10 ns of scan_clk less the 2 ns port budget), not to a clk_core period. Like the
+# scan inputs below, they count from the mean clock arrival at the registers, as every
+# other port budget does: counted from the clock port instead, hold at FF asked about
+# 180 ps of delay on every path from scan_en, which the flow built as a series chain of
+# some 13 hold buffers at the port, and after detailed routing four SE pins still missed
+# hold by up to 13.6 ps at FF.
+set test_outside [at_mean_arrival clk_core]
+set_input_delay {*}$test_outside 0 [get_ports {test_mode scan_en}]
 set_max_delay 8000 -from [get_ports {test_mode scan_en}]
 
 # The chains end on scan_out through a gate that test_mode opens, so with test_mode free
