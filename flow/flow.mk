@@ -65,7 +65,7 @@ SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/frl_decoder.sdc constraints/func.sdc flow/pins.tcl flow/scan_flops.tcl flow/macros.tcl flow/pdn.tcl flow/bands.tcl
 PLACE_INPUTS     = flow/place.mk flow/regions.tcl flow/release_regions.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/hold_fast.tcl flow/frl_decoder.sdc constraints/func.sdc
-ROUTE_INPUTS     = flow/route.mk flow/route_pre.tcl flow/frl_decoder.sdc constraints/func.sdc
+ROUTE_INPUTS     = flow/route.mk flow/route_pre.tcl flow/grt_repair.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
 
 SYNTH_HASH     = $(call flow_hash,$(SYNTH_INPUTS),$(RTL_FILES) $(FLOW_DONT_USE))
 FLOORPLAN_HASH = $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(FLOW_DIE_AREA) $(FLOW_CORE_AREA))
@@ -73,7 +73,7 @@ PLACE_HASH     = $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       = $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 ROUTE_HASH     = $(call flow_hash,$(ROUTE_INPUTS),$(CTS_HASH))
 
-.PHONY: flow-synth flow-floorplan flow-place place cts hold-fast route final eco views flow-checks early floorplan-check flow-report flow-report-cts flow-hashes stage-times
+.PHONY: flow-synth flow-floorplan flow-place place cts hold-fast route grt-repair final eco views flow-checks early floorplan-check flow-report flow-report-cts flow-hashes stage-times
 
 flow-synth: $(FAST_MACRO_LIBS)
 	@mkdir -p $(FLOW_STAMPS)
@@ -122,8 +122,18 @@ route: cts
 	  echo "route: inputs unchanged"; \
 	else \
 	  rm -f $(FLOW_STAMPS)/route $(FLOW_STAMPS)/final && \
-	  $(ORFS) clean_route && $(ORFS) do-route && echo $(ROUTE_HASH) > $(FLOW_STAMPS)/route; \
+	  $(ORFS) clean_route && $(ORFS) do-5_1_grt && $(MAKE) --no-print-directory grt-repair && \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && echo $(ROUTE_HASH) > $(FLOW_STAMPS)/route; \
 	fi
+
+# Slew at the slow corner and hold at the fast corner alone, repaired again on the global
+# route before detailed routing (flow/grt_repair.tcl).
+GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+grt-repair:
+	GRT_PASS=slew GRT_ODB=$(GRT_ODB) GRT_DONT_USE="$(FLOW_DONT_USE)" \
+	  $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/grt_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_slew.log && \
+	GRT_PASS=hold GRT_ODB=$(GRT_ODB) GRT_DONT_USE="$(FLOW_DONT_USE)" \
+	  $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/grt_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_hold.log
 
 # The final stage writes the database, netlist, SPEF and the report, then the GDS.
 final: route
