@@ -3,7 +3,8 @@
 # corner each make the edits, since with both corners in one session a divided clock's
 # latency mixes them and hold repair at the fast corner would chase misses that sign-off,
 # a corner at a time, does not see (runs/cts-7.rst); a third pass routes:
-#   setup  at the slow corner: setup by threshold-voltage swaps first, then, where misses
+#   setup  at the slow corner: setup by threshold-voltage swaps first (chosen in a plan
+#          session, below, and made here so that the swapped cells keep their wires), then, where misses
 #          remain, slew and capacitance with a margin, setup and hold, and the packet
 #          buffers' write clock pins that still hang on a long wire;
 #   hold   at the fast corner: hold, where it is missed;
@@ -16,13 +17,13 @@
 # patches (route-5: a DEF written after it held 15 of 114,972 RECT items), so no pass writes
 # a database after an extraction: the edit passes extract in a session of their own
 # (flow/eco_extract.tcl) and read its SPEF, and the route pass writes its database first.
-#   ECO_PASS      setup, hold or route
+#   ECO_PASS      setup, hold or route; plan is the setup pass's own session for its swaps
 #   ECO_ODB       the database (read); each pass extracts the parasitics of what it judges
 #   ECO_THREADS   threads of the extraction session
 #   ECO_OUT       the database written (with its .sdc beside it)
 #   ECO_DONT_USE  the flow's dont-use list
 set pass $::env(ECO_PASS)
-set ::env(FLOW_CORNER) [dict get {setup slow hold fast route slow} $pass]
+set ::env(FLOW_CORNER) [dict get {setup slow plan slow hold fast route slow} $pass]
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(ECO_ODB)
 set ::env(FRL_ROOT) [pwd]
@@ -142,15 +143,29 @@ if {$pass eq "route"} {
 # a whole estimate has set the estimator up, so one is made before the extraction is read
 # (read_spef replaces its figures). Fillers go first and the source is set again after the
 # extraction, since the resizer otherwise stops on the mix (EST-0104).
+# The same state is set up again after the setup pass's swaps (eco_swaps), which leave the
+# estimator out of step otherwise (EST-0104 in the next repair): the extraction is then read
+# again, since the swapped cells keep their wires.
+proc eco_parasitics {} {
+  est::set_parasitics_src placement
+  estimate_parasitics -placement
+  if {$::pass eq "plan"} {
+    read_spef $::env(ECO_SPEF)
+  } elseif {[info exists ::extracted]} {
+    read_spef [file rootname $::env(ECO_OUT)]_extracted.spef
+  } else {
+    eco_extract_apart
+    set ::extracted 1
+  }
+  est::set_parasitics_src placement
+  set carried [eco_unrouted_nets]
+  foreach net $carried { est::estimate_parasitic_net [sta::find_net [$net getName]] }
+  return $carried
+}
 remove_fillers
-est::set_parasitics_src placement
-estimate_parasitics -placement
-eco_extract_apart
-est::set_parasitics_src placement
-set carried [eco_unrouted_nets]
-foreach net $carried { est::estimate_parasitic_net [sta::find_net [$net getName]] }
+set carried [eco_parasitics]
 puts "ECO nets from an earlier pass timed on estimated wires: [llength $carried]"
-eco_summary before
+eco_summary [expr {$pass eq "plan" ? "plan" : "before"}]
 set summary_before [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
   [total_negative_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
@@ -158,6 +173,59 @@ set summary_before [list [worst_slack -max] [total_negative_slack -max] [worst_s
 # them keeps its place.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# SWAP PLAN
+# The resizer's swap move needs an incremental global route open, and in it a swapped
+# cell's nets lose their wires (on route-10's first trial one swap left reg_addr[3] and
+# u_trigger/_09530_ without wires, which cost a new route of the block). So the setup pass
+# runs the swap move in a session of its own on the same database and parasitics, which
+# writes the swaps it chose (ECO_PLAN) and no database, and makes them here with
+# swapMaster, which keeps every wire.
+#   ECO_SPEF   the parasitics that the setup pass extracted (plan)
+#   ECO_PLAN   the swaps, one instance and its new master a line (plan)
+if {$pass eq "plan"} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
+  global_route -end_incremental
+  set out [open $::env(ECO_PLAN) w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+      puts $out "$name $master"
+      incr count
+    }
+  }
+  close $out
+  puts "ECO swap plan: $count cells"
+  exit
+}
+
+proc eco_swaps {} {
+  set plan [file rootname $::env(ECO_OUT)]_swaps.txt
+  file delete $plan
+  exec env ECO_PASS=plan ECO_SPEF=[file rootname $::env(ECO_OUT)]_extracted.spef ECO_PLAN=$plan \
+    openroad -exit -no_init -threads $::env(ECO_THREADS) [info script] >@ stdout 2>@ stderr
+  if {![file exists $plan]} { utl::error FLW 932 "the swap plan session wrote no $plan" }
+  set block [ord::get_db_block]
+  set count 0
+  set in [open $plan]
+  foreach line [split [string trim [read $in]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { utl::error FLW 933 "swap plan line not found in the database: $line" }
+    if {[eco_layout [[$inst getMaster] getName]] ne [eco_layout $master_name]} {
+      utl::error FLW 934 "swap plan line is not a swap of flavour: $line"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $in
+  puts "ECO swaps made: $count cells"
+}
 
 proc pin_location {iterm_or_bterm} {
   set box [$iterm_or_bterm getBBox]
@@ -187,13 +255,24 @@ proc eco_clean {pass} {
 proc eco_repair {pass} {
   if {$pass eq "setup"} {
     # The swap move stops on a signal in the global router's callback unless an incremental
-    # global route is open. That route leaves the global routes as the estimator's source,
-    # on which the resizer below stops (RSZ-0074), so the source is set back.
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
-    global_route -end_incremental
-    est::set_parasitics_src placement
+    # global route is open, so it runs in the plan session (eco_swaps). Only the first
+    # round swaps: a second round repairs what the swaps and buffers left.
+    if {![info exists ::swaps_made]} {
+      eco_swaps
+      set ::swaps_made 1
+    }
     if {[eco_clean setup]} { return }
+    # The repairs below swap too, and stop in the global router's callback unless it has
+    # been set up: an empty incremental global route does that, as the swap move's did
+    # before the plan session. It leaves the global routes as the estimator's source, on
+    # which the resizer stops (RSZ-0074), and after the swaps the estimator is out of step
+    # (EST-0104), so the parasitics are set up again.
+    if {![info exists ::router_set_up]} {
+      global_route -start_incremental
+      global_route -end_incremental
+      set ::router_set_up 1
+    }
+    eco_parasitics
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     repair_timing -setup -setup_margin 5 -verbose
     repair_timing -hold -hold_margin 10 -verbose
