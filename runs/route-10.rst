@@ -102,4 +102,77 @@ repairs as before (98 cells new or resized, 8 swapped, 158 nets to route against
 A clean make
 ------------
 
-The block from one make of these commits in a clean checkout is below.
+``make signoff`` on a clean checkout of ea38273, with build/ a link to an empty cache folder,
+built the whole block and ran the sign-off in one go, on 12 threads, in 2 h 08 min (from
+07:03 to 09:11 by the machine's clock). The route-stage repair gave the trial's figures to
+the digit (338 buffers in 160 nets and 106 resized at SS; 183 and 3 hold buffers at FF,
+hold +12.0 ps on the estimate), and so did the ECO:
+
+.. code-block:: text
+
+   ECO pass setup: setup WNS -8.0 to 17.9 ps, TNS -8.0 to 0.0 ps; hold WNS 7.1 to 7.1 ps
+   ECO pass setup: slew violations 0 to 0, capacitance violations 0 to 0, 0 new instances, 0 nets to route, 2.1 min
+   ECO pass hold: setup WNS 240.0 to 240.0 ps, TNS 0.0 to 0.0 ps; hold WNS 4.4 to 4.4 ps
+   ECO the edit passes changed no net: the routing of the flow is kept
+   SWAP 0 cells to SLVT, 1.1 min
+
+The one swap (``u_trigger/_25193_`` to INVx2 SLVT, on the path into
+``u_trigger/pattern_word[0][31]``) kept its wires,
+so the ECO stage took 9.9 min in all against route-8's 41 min. Stage times
+(``make stage-times``; elapsed seconds):
+
+===============================  =======
+stage                            seconds
+===============================  =======
+synthesis                        88
+floorplan and power grid         71
+placement                        384
+clock tree                       2,140
+hold at FF after the tree        52
+global route                     305
+route-stage repair (SS, FF)      116
+detailed route                   2,070
+fill and final report            170
+ECO passes and route pass        281
+swap stage and check             136
+ECO fill, report and GDS         175
+===============================  =======
+
+The detailed router went from 20,745 violations after its first iteration to 2,920, 2,232,
+60 and 0 (31.7 min). The views, the sign-off run and the own checks took the remaining 27 min
+after the ECO stage ended at 08:44; a trial of runs/eco-5.rst ran beside them on 8 threads
+from 08:43.
+
+The first sign-off run failed only ``rebuilt``, since views/ still held route-8's views.
+They were copied from this build (``make views-copy``, commit aac1d18), and ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of aac1d18 with the same build (every stage
+``inputs unchanged``) gave::
+
+  SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record
+
+with rebuilt 7 of 7 and faults 11 of 11, and every own check passed. runs/signoff.csv is
+from that run.
+
+==========================================  ==============================  ==============================
+figure                                      route-8                         route-10
+==========================================  ==============================  ==============================
+setup slack, func SS / TT / FF              15.8 / 167.3 / 231.1 ps         17.9 / 165.0 / 236.1 ps
+hold slack, func SS / TT / FF               16.8 / 8.1 / 2.8 ps             24.6 / 16.7 / 6.5 ps
+setup slack, shift SS / TT / FF             4,441 / 4,516 / 4,558 ps        4,432 / 4,507 / 4,551 ps
+hold slack, shift SS / TT / FF              16.8 / 8.1 / 2.8 ps             8.7 / 8.0 / 5.4 ps
+worst cell-pin slew, SS                     303.4 ps                        273.9 ps (limit 320)
+clock-pin slew at TT, pclk                  56.0 ps                         54.1 ps (limit 60)
+clk_core insertion at SS (func)             309.4 ps                        302.3 ps (limit 350)
+standard cells, area                        61,510, 9,274.2 um2             61,790, 9,303.0 um2
+SLVT share                                  21.2%                           21.2%
+wire, router violations                     617,148 um, 0                   617,969 um, 0
+static IR drop (VDD, VSS)                   0.66%, 0.64%                    0.68%, 0.65%
+power (workload, TT)                        30.08 mW                        30.09 mW
+ECO stage                                   41 min, full route              9.9 min, no route
+whole make signoff                          2 h 36 min                      2 h 08 min
+==========================================  ==============================  ==============================
+
+The worst hold is now in shift at FF, +5.4 ps from the port ``scan_in[6]`` to the SI pin of
+its chain's first flop (``u_trigger/g_pattern[3].mask[219]``), a port path that only the
+shift SDC times. In func at FF the worst is +6.5 ps, at a packet-buffer write-data pin
+(``u_packet_ram_3/u_macro/wdata_in[30]``, from ``u_bch_correct``).

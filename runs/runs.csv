@@ -57,3 +57,11 @@ route-9,c0d9554,6_final (flow),func,fast,244.2,0.0,-0.1,,,,
 route-9,c0d9554,eco 6_final (sign-off),func,SS,17.0,0.0,22.0,0,0,9270.1,61451
 route-9,c0d9554,eco 6_final (sign-off),func,TT,165.1,0.0,12.7,0,0,9270.1,61451
 route-9,c0d9554,eco 6_final (sign-off),func,FF,235.3,0.0,1.2,0,0,9270.1,61451
+route-10,ea38273,6_final (flow),func,slow,-8.0,-8.0,7.1,,,,
+route-10,ea38273,6_final (flow),func,fast,240.0,0.0,4.4,,,,
+route-10,ea38273,eco 6_final (sign-off),func,SS,17.9,0.0,24.6,0,0,9303.0,61790
+route-10,ea38273,eco 6_final (sign-off),func,TT,165.0,0.0,16.7,0,0,9303.0,61790
+route-10,ea38273,eco 6_final (sign-off),func,FF,236.1,0.0,6.5,0,0,9303.0,61790
+route-10,ea38273,eco 6_final (sign-off),shift,SS,4432.0,0.0,8.7,0,0,9303.0,61790
+route-10,ea38273,eco 6_final (sign-off),shift,TT,4507.1,0.0,8.0,0,0,9303.0,61790
+route-10,ea38273,eco 6_final (sign-off),shift,FF,4550.8,0.0,5.4,0,0,9303.0,61790
