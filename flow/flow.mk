@@ -175,6 +175,26 @@ eco-trial:
 	INCR_ODB=$(ECO_TRIAL)/access.odb INCR_OUT=$(ECO_TRIAL)/routed.odb INCR_PREFIX=$(ECO_TRIAL)/round ECO_THREADS=$(FLOW_CORES) \
 	  $(STAGE_TIME) openroad -exit -no_init -threads 1 flow/eco_trial/incremental.tcl 2>&1 | tee $(ECO_TRIAL)/incremental.log
 
+# The router's own incremental route of the changed nets, started again after each DRT-1231
+# (flow/eco_trial/retry.tcl), on the same database; RETRY_ACCESS=1 computes every pin's
+# access first (flow/eco_trial/access.tcl) and routes with it. On route-10 with 15 added hold
+# buffers it did not finish (runs/eco-5.rst).
+ECO_RETRY    = $(FLOW_BUILD)/eco_retry
+RETRY_ACCESS = 0
+.PHONY: eco-retry
+eco-retry:
+	@test -f $(ECO_RESULTS)/5_3_eco_hold.odb || { echo "eco-retry: no $(ECO_RESULTS)/5_3_eco_hold.odb, run make eco first"; exit 1; }
+	rm -rf $(ECO_RETRY) && mkdir -p $(ECO_RETRY) && \
+	if [ "$(RETRY_ACCESS)" = 1 ]; then \
+	  ACCESS_ODB=$(ECO_RESULTS)/5_3_eco_hold.odb ACCESS_OUT=$(ECO_RETRY)/access.odb \
+	    openroad -exit -no_init -threads $(FLOW_CORES) flow/eco_trial/access.tcl 2>&1 | tee $(ECO_RETRY)/access.log; \
+	  input=$(ECO_RETRY)/access.odb; \
+	else \
+	  input=$(ECO_RESULTS)/5_3_eco_hold.odb; \
+	fi && \
+	RETRY_ACCESS=$(RETRY_ACCESS) RETRY_ODB=$$input RETRY_OUT=$(ECO_RETRY)/routed.odb RETRY_PREFIX=$(ECO_RETRY)/round ECO_THREADS=$(FLOW_CORES) \
+	  $(STAGE_TIME) openroad -exit -no_init -threads 1 flow/eco_trial/retry.tcl 2>&1 | tee $(ECO_RETRY)/retry.log
+
 .PHONY: eco-swap
 
 eco: final

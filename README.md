@@ -4,59 +4,58 @@
 
 ![frl_decoder, routed](doc/layout.png)
 
-The routed block after the ECO and swap stages (route-8, built from commit bb3b015): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
+The routed block after the ECO and swap stages (route-10, built from commit ea38273): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
 
 ## Status
 
-Signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of bb3b015, with build/ a link to an empty cache folder, built the whole block in one make (synthesis, the flow, the ECO, swap and GDS stages, the views) and ran the sign-off and the own checks, in 2 h 36 min on 12 threads (route-8, runs/route-8.rst). It gave
+Signed off. `make signoff` on a clean checkout of ea38273, with build/ a link to an empty cache folder, built the whole block in one make (synthesis, the flow with the route-stage repair, the ECO, swap and GDS stages, the views) and ran the sign-off and the own checks, in 2 h 08 min on 12 threads (route-10, runs/route-10.rst). That run failed only `rebuilt`, since views/ still held route-8's views. aac1d18 commits the views of that build (`make views-copy`), and `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of aac1d18 with the same build (every stage `inputs unchanged`) gave
 
     SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record
 
-with lock (2 of 2), rebuilt (7 of 7) and faults (11 of 11) among the passes, and every own check passed. The committed views and runs/signoff.csv came out equal to that build's. signoff/pending is empty. The figures below are route-8's unless a row names another run.
+with lock (2 of 2), rebuilt (7 of 7) and faults (11 of 11) among the passes, and every own check passed. runs/signoff.csv is from that run. signoff/pending is empty. The figures below are route-10's unless a row names another run.
 
-The commits since bb3b015 change records, documents and, in 537036f, the ECO trial outside the flow (flow/eco_trial/, `make eco-trial`); every flow stage's inputs are unchanged. `make signoff` on a clean checkout of 537036f with route-8's build (every stage `inputs unchanged`) gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` (record 17 of 17, faults 11 of 11) and the own checks passed, with the checkout left unchanged; .ci/run on a clean clone of 537036f printed `ci: 42 passed, 0 failed`.
+The ECO stage of route-10 made one threshold-voltage swap and kept the flow's routing (`ECO the edit passes changed no net: the routing of the flow is kept`), so it took 9.9 min against route-8's 41 min. The slew and hold misses that made route-8's ECO route the whole block again are now repaired on the global route, before detailed routing (flow/grt_repair.tcl), and `scan_en` and `test_mode` count from the mean clock arrival in the flow SDC (runs/route-9.rst, runs/route-10.rst).
 
-Release 1.0 is tag v1.0 on commit 1ac8101, whose flow inputs equal bb3b015's. `make release` there with route-8's build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv (record 17 of 17), and the own checks passed.
+Release 1.0 is tag v1.0 on commit 1ac8101 (route-8). `make release` there with route-8's build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv of that time (record 17 of 17), and the own checks passed. `make release` has not been run on route-10.
 
 Open:
-- The ECO stage still routes every signal net again (33 min of route-8's 2 h 36 min), because its edit passes add buffers for 42 slew misses at SS and 129 hold endpoints under the 5 ps margin at FF. Repair by threshold-voltage swaps alone did not spare the route (runs/eco-3.rst), and the incremental route of runs/eco-2.rst stopped with DRT-1231. runs/eco-4.rst routed only the changed nets against the kept wires, held as fixed shapes (9.1 min for two rounds on route-8's ECO), but this router applies no corner or end-of-line rule of a fixed shape, so sign-off's routing and drc checks failed on corner spacing (M2.S.6, M3.S.6 and others), and rounds that route the nets of each rule-check marker again stalled at 12 markers after six rounds (34 min). Those scripts stand outside the flow as `make eco-trial` (flow/eco_trial/).
-- The four worst of those hold misses came from the flow SDC, which timed `scan_en` from the clock port. A change that counts it from the mean clock arrival (branch scan-en-budget, not on main) was built from empty as route-9 (runs/route-9.rst): the SE misses are gone, but the ECO still routes every net, and with its views committed on the branch a second sign-off run gave SIGNOFF PASS (31 passed) and the own checks passed. It is not plainly better than route-8 (FF hold 1.2 ps, pclk clock-pin slew 59.3 ps at TT).
+- When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (the flow's own detailed route takes 32 min on route-10). The incremental routes tried did not close: runs/eco-2.rst stopped with DRT-1231, runs/eco-4.rst (kept wires as fixed shapes, `make eco-trial`) failed sign-off's corner and end-of-line rules, and runs/eco-5.rst (`make eco-retry`) started the router's own incremental route again after each DRT-1231, as the tool notes advise. On route-10's block with 15 hold buffers added, each of three rounds stopped on one more untouched pin, 336 violations on kept clock wires stayed from the second iteration on, and each round took as long as a full route (24 to 41 min on 8 threads). The scripts stand outside the flow in flow/eco_trial/.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
-| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-8 sign-off) |
+| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-10 sign-off) |
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
 | island latency, last character to packet-buffer write | at most 24 clk_core cycles | 16 to 19 from the last group's arrival at every write (bound 22, allowing 2 for a packet that ends on lane 1), by an assertion in `packet_writer`; last character to `trig_out` at most 28 passes at the ports | RTL bench runs, all ten |
 | trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 at every pulse, by an assertion in `trigger` | RTL bench runs, all ten |
-| setup WNS, routed (func SS / TT / FF) | 0 | pass: +15.8 / +167.3 / +231.1 ps | route-8, sign-off |
-| hold WNS, routed (func SS / TT / FF) | 0 | pass: +16.8 / +8.1 / +2.8 ps | route-8, sign-off |
-| shift mode, routed (SS / TT / FF) | 0 | pass: setup +4,441 / +4,516 / +4,558 ps, hold +16.8 / +8.1 / +2.8 ps, recovery and removal met | route-8, sign-off |
-| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 303.4 ps at SS (limit 320); output ports, which have no Liberty limit, below | route-8, sign-off electrical |
-| skew within a domain (SS, routed) | at most 80 ps | clk_core 58.1, clk_div2 22.3, clk_div4 48.4, pclk 27.3 ps; 58.9 ps over all four trees on scan_clk | route-8, own clock report |
-| skew at crossing flops (SS / FF, routed) | at most 80 ps | 20.2 / 22.6 ps to clk_div2, 28.3 / 25.9 ps to clk_div4 | route-8, own clock report |
-| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 309.4 ps, clk_div2 301.4, clk_div4 310.3 ps; pclk 301.2 ps (project target 320) | route-8, own clock report |
-| clock-pin slew at TT, routed | at most 60 ps | 56.0 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 27.8 to 37.0 ps on the core trees | route-8, own clock report and sign-off clocks |
-| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints, no negative slack at SS or FF (doc/crossing_report.rst) | route-8, crossing report |
-| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-8 sign-off gatesim |
-| SLVT share | at most 25% of cells | 21.2% of 61,510 cells | route-8, own cell check |
-| utilization, region density | 52% start, 60% per region | 57.5% routed with taps and macros; regions 31.5% to 55.5% | route-8, sign-off and own floorplan check |
-| routing | no violation, M7 bands free | pass: 0 router violations, no open, 617,148 um of wire; no signal wire or strap in the M7 bands | route-8, sign-off routing and own M7 check |
-| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (20,903 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck) | route-8, sign-off |
-| static IR drop | at most 3% per rail | 0.66% VDD, 0.64% VSS (4.6 mV) at 30.1 mW | route-8, sign-off |
-| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-8, own checks |
-| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-8, own abstract check |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-8 sign-off |
-| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-8 sign-off |
-| logic checks of the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass | route-8, sign-off |
-| four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL) | route-8, own checks |
+| setup WNS, routed (func SS / TT / FF) | 0 | pass: +17.9 / +165.0 / +236.1 ps | route-10, sign-off |
+| hold WNS, routed (func SS / TT / FF) | 0 | pass: +24.6 / +16.7 / +6.5 ps | route-10, sign-off |
+| shift mode, routed (SS / TT / FF) | 0 | pass: setup +4,432 / +4,507 / +4,551 ps, hold +8.7 / +8.0 / +5.4 ps (worst from `scan_in[6]`), recovery and removal met | route-10, sign-off |
+| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 273.9 ps at SS (limit 320); output ports, which have no Liberty limit, below | route-10, sign-off electrical |
+| skew within a domain (SS, routed) | at most 80 ps | clk_core 50.9, clk_div2 29.9, clk_div4 44.4, pclk 26.7 ps; 50.9 ps over all four trees on scan_clk | route-10, own clock report |
+| skew at crossing flops (SS / FF, routed) | at most 80 ps | 19.9 / 21.9 ps to clk_div2, 41.9 / 37.2 ps to clk_div4 | route-10, own clock report |
+| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 302.3 ps, clk_div2 298.1, clk_div4 297.0 ps; pclk 303.0 ps (project target 320) | route-10, own clock report |
+| clock-pin slew at TT, routed | at most 60 ps | 54.1 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 28.1 to 38.4 ps on the core trees | route-10, own clock report and sign-off clocks |
+| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints, no negative slack at SS or FF (doc/crossing_report.rst) | route-10, crossing report |
+| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-10 sign-off gatesim |
+| SLVT share | at most 25% of cells | 21.2% of 61,790 cells | route-10, own cell check |
+| utilization, region density | 52% start, 60% per region | 57.6% routed with taps and macros; regions 32.0% to 55.7% | route-10, sign-off and own floorplan check |
+| routing | no violation, M7 bands free | pass: 0 router violations, no open, 617,969 um of wire; no signal wire or strap in the M7 bands | route-10, sign-off routing and own M7 check |
+| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (21,178 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck) | route-10, sign-off |
+| static IR drop | at most 3% per rail | 0.68% VDD, 0.65% VSS (4.8 mV) at 30.1 mW | route-10, sign-off |
+| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-10, own checks |
+| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-10, own abstract check |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-10 sign-off |
+| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-10 sign-off |
+| logic checks of the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass | route-10, sign-off |
+| four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL) | route-10, own checks |
 
-The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-8 has 61,510 standard cells (9,274.2 um2) with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
+The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-10 has 61,790 standard cells (9,303.0 um2) with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
 
 Weaknesses known and not yet mended:
-- The `scan_out` ports reach 374.6 ps of slew at SS with the func SDC's 4 fF load, since their chain-end AND2 gates are not moved to the pins (`scan_out[5]` stands 182.1 um from its gate). Every functional output is at 47.9 ps or less now that the port buffers are placed at their pins (flow/port_buffers.tcl). Measured on the flow's final database of route-7, which equals route-8's, not on the ECO's final database (runs/route-7.rst). Sign-off does not judge a port's slew, and the timing models carry it to the top.
-- The `scan_en` tree starts with a series chain of about 13 hold buffers at the port and about 20 slew buffers in series, because the flow SDC timed `scan_en` from the clock port (runs/eco-3.rst). The change on the branch scan-en-budget addresses the first part.
-- The ECO's slew misses sit on the QN nets of `u_capture_drain` capture-queue flops (SDFHx1, the only scan flop), which drive the next flop's SI and a far functional load (398.8 ps before the ECO at `u_capture_drain/_2960_/B1`).
-- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool finds six lines of the same shape in flow/eco.tcl and flow/eco_swap.tcl (the slew report parsing), and eight equal lines in flow/eco_trial/keep.py and flow/gds_wires.py (the walk over a wire's shapes), left so because flow/gds_wires.py is an input of the GDS stage of route-8's build.
+- The `scan_out` ports reach 374.6 ps of slew at SS with the func SDC's 4 fF load, since their chain-end AND2 gates are not moved to the pins (`scan_out[5]` stands 182.1 um from its gate). Every functional output is at 47.9 ps or less now that the port buffers are placed at their pins (flow/port_buffers.tcl). Measured on the flow's final database of route-7 (runs/route-7.rst), not measured again on route-10. Sign-off does not judge a port's slew, and the timing models carry it to the top.
+- The `scan_en` tree had a series chain of about 13 hold buffers at the port and about 20 slew buffers in series, because the flow SDC timed `scan_en` from the clock port (runs/eco-3.rst). It now counts from the mean clock arrival, and on route-10's final database the port drives two hold buffers and its port buffer in series; the slew-buffer depth behind them was not measured again.
+- The QN nets of the `u_capture_drain` capture-queue flops (SDFHx1, the only scan flop) drive the next flop's SI and a functional load up to 101 um away. The route stage now buffers them by its 35% slew margin on the global route (runs/route-10.rst), but the placement still leaves those flops far from their loads.
+- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool finds six lines of the same shape in flow/eco.tcl and flow/eco_swap.tcl (the slew report parsing), eight equal lines in flow/eco_trial/keep.py and flow/gds_wires.py (the walk over a wire's shapes), and eight in flow/eco_trial/retry_round.tcl and flow/eco.tcl (the list of nets without wires, since flow/eco.tcl runs as a whole when sourced), left so because flow/gds_wires.py and flow/eco.tcl are inputs of the GDS and ECO stages of route-10's build.
 
 ## Use
 
@@ -68,9 +67,9 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make bench` | `signoff run signoff/frl_decoder.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching and scan port buffers under build/flow/ |
 | `make cts` | the clock tree (flow/clock_tree.tcl) and hold repair at the fast corner alone |
-| `make route`, `make final` | global and detailed routing, filler cells, the final database, SPEF and GDS |
-| `make eco` | the ECO stage on the routed block (flow/eco.tcl): threshold-voltage swaps for setup, and where misses remain, repair at SS and at FF on extracted parasitics, a buffer part way along a wire still near the slew limit, and a new route |
-| `make eco-trial` | outside the flow: the incremental route of runs/eco-4.rst (flow/eco_trial/) on the build's ECO hold-pass database; it fails on route-8's ECO, which does not converge |
+| `make route`, `make final` | global routing, then slew at SS (35% margin) and hold at FF alone repaired on the global route (flow/grt_repair.tcl), detailed routing, filler cells, the final database, SPEF and GDS |
+| `make eco` | the ECO stage on the routed block (flow/eco.tcl): threshold-voltage swaps for setup, which keep their wires, and where misses remain, repair at SS and at FF on extracted parasitics, a buffer part way along a wire still near the slew limit, and then a new route of every signal net; with swaps alone the flow's routing is kept |
+| `make eco-trial`, `make eco-retry` | outside the flow, on the build's ECO hold-pass database: the incremental route of runs/eco-4.rst (kept wires as fixed shapes), which fails on route-8's ECO, and that of runs/eco-5.rst (the router's own incremental route, started again after each DRT-1231) (flow/eco_trial/) |
 | `make eco-swap`, `make eco-gds` | the swap stage (flow/eco_swap.tcl: drivers of pins that the new route left near the slew limit go to SLVT on the routed database, checked at FF), the finish and the GDS under the flow variant eco; then the wire ends of the database that the streamed GDS lacks are added to it (flow/gds_wires.py, flow/gds_stubs.py). The views, the sign-off run and the own checks read this final database and GDS |
 | `make views` | the hand-off views under build/views/ (doc/integration.rst); `make views-copy` puts the abstract and the timing models into views/ |
 | `make signoff` | the whole sign-off run on the final database and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
@@ -94,7 +93,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | tests/ | known-answer cases, the scan shift bench, the four-state reset bench and the deliberate faults |
 | model/ | generator of the known-answer cases in tests/cases/ |
 | constraints/ | one SDC per mode (func, shift) |
-| flow/ | ORFS configuration and the floorplan, pin, macro, power-grid, region, scan, clock-tree, hold, routing and view scripts; flow/eco_trial/ holds the incremental ECO route of runs/eco-4.rst, outside the flow |
+| flow/ | ORFS configuration and the floorplan, pin, macro, power-grid, region, scan, clock-tree, hold, routing and view scripts; flow/eco_trial/ holds the incremental ECO routes of runs/eco-4.rst and runs/eco-5.rst, outside the flow |
 | scripts/ | own checks: floorplan, cells and M7 reserve, chains and scan shift, clock trees, crossing report, four-state reset check |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | views/ | the abstract LEF and the timing models at SS, TT and FF, as `make views` writes them |
