@@ -80,7 +80,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
-`make ci` (`.ci/run` with an empty HOME) printed `ci: 42 passed, 0 failed` on a clean clone of 1ac8101, in 39 min at the lowest priority beside a flow build and the release run on the same machine.
+`make ci` (`.ci/run` with an empty HOME) printed `ci: 42 passed, 0 failed` on a clean clone of 10ebb9f, in about 15 min, with no other run on the machine.
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
