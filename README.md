@@ -16,7 +16,7 @@ with lock (2 of 2), rebuilt (7 of 7) and faults (11 of 11) among the passes, and
 
 The ECO stage of route-10 made one threshold-voltage swap and kept the flow's routing (`ECO the edit passes changed no net: the routing of the flow is kept`), so it took 9.9 min against route-8's 41 min. The slew and hold misses that made route-8's ECO route the whole block again are now repaired on the global route, before detailed routing (flow/grt_repair.tcl), and `scan_en` and `test_mode` count from the mean clock arrival in the flow SDC (runs/route-9.rst, runs/route-10.rst).
 
-Release 1.0 is tag v1.0 on commit 1ac8101 (route-8). `make release` there with route-8's build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv of that time (record 17 of 17), and the own checks passed. `make release` has not been run on route-10.
+Release 1.0 is tag v1.0 on commit 1ac8101 (route-8). `make release` there with route-8's build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv of that time (record 17 of 17), and the own checks passed. `make release` on a clean checkout of 10ebb9f with route-10's build (every stage `inputs unchanged`) gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv (record 17 of 17), and the own checks passed. No new release tag was made.
 
 Open:
 - When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (the flow's own detailed route takes 32 min on route-10). The incremental routes tried did not close: runs/eco-2.rst stopped with DRT-1231, runs/eco-4.rst (kept wires as fixed shapes, `make eco-trial`) failed sign-off's corner and end-of-line rules, and runs/eco-5.rst (`make eco-retry`) started the router's own incremental route again after each DRT-1231, as the tool notes advise. On route-10's block with 15 hold buffers added, each of three rounds stopped on one more untouched pin, 336 violations on kept clock wires stayed from the second iteration on, and each round took as long as a full route (24 to 41 min on 8 threads). The scripts stand outside the flow in flow/eco_trial/.
