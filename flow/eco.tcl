@@ -25,6 +25,7 @@
 set pass $::env(ECO_PASS)
 set ::env(FLOW_CORNER) [dict get {setup slow plan slow hold fast route slow} $pass]
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 read_db $::env(ECO_ODB)
 set ::env(FRL_ROOT) [pwd]
 set block [ord::get_db_block]
@@ -51,17 +52,6 @@ proc eco_summary {label} {
   set caps [sta::max_capacitance_violation_count]
   puts "ECO $label max slew violations: $slews, max capacitance violations: $caps"
   if {$slews + $caps > 0 && $slews + $caps <= 20} { report_check_types -max_slew -max_capacitance -violators }
-}
-
-# Signal nets with two pins or more and no wire.
-proc eco_unrouted_nets {} {
-  set unrouted {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend unrouted $net
-  }
-  return $unrouted
 }
 
 # Parasitics extracted as the final stage does, and read back for the timer. The extraction
@@ -371,18 +361,11 @@ if {!$clean} {
 # 206.6). In the setup pass, every input pin that still comes within 5% of Liberty's limit
 # gets a buffer half way between its driver and itself, and the two halves are timed again.
 proc eco_slew_pins {limit_fraction} {
-  set design_limit [expr {320.0 * $limit_fraction}]
-  set_max_transition $design_limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  set_max_transition 100000 [current_design]
   set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin ne "" && [get_property $pin direction] eq "input"} { lappend pins $name }
-    }
+  foreach violator [eco_slew_violators [expr {320.0 * $limit_fraction}]] {
+    set name [lindex $violator 0]
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_property $pin direction] eq "input"} { lappend pins $name }
   }
   return [lsort -unique $pins]
 }

@@ -17,6 +17,7 @@
 set step $::env(SWAP_STEP)
 set ::env(FLOW_CORNER) [dict get {swap slow check fast} $step]
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 read_db $::env(SWAP_ODB)
 set ::env(FRL_ROOT) [pwd]
 set block [ord::get_db_block]
@@ -50,17 +51,10 @@ if {$step eq "check"} {
   exit
 }
 
-# Pins within 5% of the limit: a design limit of 95% of Liberty's 320 ps lists them, and a
-# design limit far above Liberty's leaves Liberty's own in force again.
-set_max_transition [expr {0.95 * 320.0}] [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set report [sta::redirect_string_end]
-set_max_transition 100000 [current_design]
-
+# Pins within 5% of the limit: a design limit of 95% of Liberty's 320 ps lists them.
 set swapped {}
-foreach line [split $report "\n"] {
-  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
+foreach violator [eco_slew_violators [expr {0.95 * 320.0}]] {
+  lassign $violator name slew
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     puts "SWAP $name: not a cell pin, left"

@@ -155,9 +155,9 @@ ECO_ROUTED  = $(ECO_RESULTS)/5_3_eco_routed.odb
 ECO_ODB     = $(ECO_RESULTS)/6_final.odb
 ECO_GDS     = $(ECO_RESULTS)/6_final.gds
 ECO_SPEF    = $(ECO_RESULTS)/6_final.spef
-ECO_INPUTS  = flow/eco.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
+ECO_INPUTS  = flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
 ECO_HASH    = $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH))
-SWAP_INPUTS = flow/eco_swap.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
+SWAP_INPUTS = flow/eco_swap.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
 SWAP_HASH   = $(call flow_hash,$(SWAP_INPUTS),$(ECO_HASH))
 ECO_ENV     = ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_THREADS=$(FLOW_CORES)
 
@@ -231,7 +231,7 @@ eco-swap: eco
 # written as the stage's final GDS.
 ECO_MERGED_GDS = $(ECO_RESULTS)/6_1_merged.gds
 ECO_WIRES      = $(ECO_RESULTS)/6_final_wires.tsv
-GDS_INPUTS     = flow/gds_wires.py flow/gds_stubs.py
+GDS_INPUTS     = flow/gds_wires.py flow/wire_shapes.py flow/gds_stubs.py
 GDS_HASH       = $(call flow_hash,$(GDS_INPUTS),$(SWAP_HASH))
 
 .PHONY: eco-gds

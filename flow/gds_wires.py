@@ -3,7 +3,7 @@
 # layer, then x and y of two corners in database units.
 import sys
 from openroad import Design, Tech
-import odb
+from wire_shapes import wire_shapes
 
 tech = Tech()
 design = Design(tech)
@@ -15,17 +15,12 @@ with open(sys.argv[2], "w") as table:
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None:
             continue
-        paths = odb.dbWirePathItr()
-        paths.begin(net.getWire())
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                rect = shape.shape
-                if rect.isVia():
-                    continue
-                table.write(f"{rect.getTechLayer().getName()}\t{rect.xMin()}\t{rect.yMin()}\t{rect.xMax()}\t{rect.yMax()}\n")
-                count += 1
+        for shape in wire_shapes(net.getWire()):
+            rect = shape.shape
+            if rect.isVia():
+                continue
+            table.write(f"{rect.getTechLayer().getName()}\t{rect.xMin()}\t{rect.yMin()}\t{rect.xMax()}\t{rect.yMax()}\n")
+            count += 1
 if count == 0:
     sys.exit("FAIL gds: no wire shapes in " + sys.argv[1])
 print(f"GDS {count} wire shapes of the database written")

@@ -12,12 +12,16 @@
 #   argv[1]  the database (read)
 #   argv[2]  the database written
 #   argv[3]  optional: the previous round's DRC report
+import os
 import re
 import sys
 import time
 
 import odb
 from openroad import Design, Tech
+
+sys.path.append(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from wire_shapes import wire_shapes
 
 tech = Tech()
 design = Design(tech)
@@ -61,21 +65,16 @@ for net in block.getNets():
     if len(net.getSWires()) > 0:
         sys.exit(f"ECO keep: signal net {net.getName()} already has special wires")
     swire = odb.dbSWire.create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            rect = shape.shape
-            if rect.isVia():
-                via = rect.getTechVia() or rect.getVia()
-                odb.dbSBox.create(swire, via, shape.point.x(), shape.point.y(), "NONE")
-                vias += 1
-            else:
-                odb.dbSBox.create(swire, rect.getTechLayer(), rect.xMin(), rect.yMin(),
-                                  rect.xMax(), rect.yMax(), "NONE")
-                segments += 1
+    for shape in wire_shapes(net.getWire()):
+        rect = shape.shape
+        if rect.isVia():
+            via = rect.getTechVia() or rect.getVia()
+            odb.dbSBox.create(swire, via, shape.point.x(), shape.point.y(), "NONE")
+            vias += 1
+        else:
+            odb.dbSBox.create(swire, rect.getTechLayer(), rect.xMin(), rect.yMin(),
+                              rect.xMax(), rect.yMax(), "NONE")
+            segments += 1
     nets += 1
 if nets == 0:
     sys.exit("ECO keep: no routed signal net in " + sys.argv[1])

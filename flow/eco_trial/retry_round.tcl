@@ -10,6 +10,7 @@
 #                 which the router then reads instead of computing its own for the nets it routes
 read_db $::env(RETRY_ODB)
 source [file join [file dirname [info script]] layers.tcl]
+source [file join [file dirname [info script]] .. eco_common.tcl]
 set block [ord::get_db_block]
 set started [clock seconds]
 
@@ -30,16 +31,7 @@ foreach pin $pins {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr removed }
 }
 
-proc unrouted_nets {} {
-  set unrouted {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend unrouted $net
-  }
-  return $unrouted
-}
-set to_route [llength [unrouted_nets]]
+set to_route [llength [eco_unrouted_nets]]
 puts "RETRY wires removed at earlier rounds' pins: $removed; nets to route: $to_route"
 if {$to_route == 0} {
   write_db $::env(RETRY_OUT)
@@ -59,7 +51,7 @@ set access_flag {}
 if {[info exists ::env(RETRY_ACCESS)] && $::env(RETRY_ACCESS)} { set access_flag -no_pin_access }
 detailed_route {*}$access_flag -output_drc $::env(RETRY_DRC) -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
-set unrouted [llength [unrouted_nets]]
+set unrouted [llength [eco_unrouted_nets]]
 write_db $::env(RETRY_OUT)
 puts [format "RETRY round: %d violations, %d nets without wires, %.1f min" $violations $unrouted \
   [expr {([clock seconds] - $started) / 60.0}]]

@@ -13,18 +13,14 @@
 #   ROUND_NETS  the names of the nets routed, a line each (written)
 read_db $::env(ROUND_ODB)
 source [file join [file dirname [info script]] layers.tcl]
+source [file join [file dirname [info script]] .. eco_common.tcl]
 set block [ord::get_db_block]
 set started [clock seconds]
 
-set to_route 0
+set unrouted_nets [eco_unrouted_nets]
+set to_route [llength $unrouted_nets]
 set names [open $::env(ROUND_NETS) w]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    incr to_route
-    puts $names [$net getName]
-  }
-}
+foreach net $unrouted_nets { puts $names [$net getName] }
 close $names
 if {$to_route == 0} {
   puts "ECO round: 0 nets routed, 0 violations, 0 nets without wires, every net kept"
@@ -60,11 +56,7 @@ foreach item $kept {
   if {[[$net getWire] length] != $data} { incr changed }
 }
 if {$changed > 0} { utl::error FLW 951 "$changed kept nets did not get their own wire back unchanged" }
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr unrouted }
-}
+set unrouted [llength [eco_unrouted_nets]]
 puts [format "ECO round: %d nets routed, %d violations, %d nets without wires, %d nets kept unchanged, %.1f min" \
   $to_route $violations $unrouted [llength $kept] [expr {([clock seconds] - $started) / 60.0}]]
 write_db $::env(ROUND_OUT)

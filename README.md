@@ -55,7 +55,7 @@ Weaknesses known and not yet mended:
 - The `scan_out` ports reach 374.6 ps of slew at SS with the func SDC's 4 fF load, since their chain-end AND2 gates are not moved to the pins (`scan_out[5]` stands 182.1 um from its gate). Every functional output is at 47.9 ps or less now that the port buffers are placed at their pins (flow/port_buffers.tcl). Measured on the flow's final database of route-7 (runs/route-7.rst), not measured again on route-10. Sign-off does not judge a port's slew, and the timing models carry it to the top.
 - The `scan_en` tree had a series chain of about 13 hold buffers at the port and about 20 slew buffers in series, because the flow SDC timed `scan_en` from the clock port (runs/eco-3.rst). It now counts from the mean clock arrival, and on route-10's final database the port drives two hold buffers and its port buffer in series; the slew-buffer depth behind them was not measured again.
 - The QN nets of the `u_capture_drain` capture-queue flops (SDFHx1, the only scan flop) drive the next flop's SI and a functional load up to 101 um away. The route stage now buffers them by its 35% slew margin on the global route (runs/route-10.rst), but the placement still leaves those flops far from their loads.
-- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool finds six lines of the same shape in flow/eco.tcl and flow/eco_swap.tcl (the slew report parsing), eight equal lines in flow/eco_trial/keep.py and flow/gds_wires.py (the walk over a wire's shapes), and eight in flow/eco_trial/retry_round.tcl and flow/eco.tcl (the list of nets without wires, since flow/eco.tcl runs as a whole when sourced), left so because flow/gds_wires.py and flow/eco.tcl are inputs of the GDS and ECO stages of route-10's build.
+- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool still finds the verdict procedure and database opening at the head of each check script (scripts/), each with its own names and, in two, its own format; the library list of flow/views.tcl in scripts/check_abstract.tcl and the chain tracing of flow/scan_stitch.tcl in scripts/check_scan.tcl, which the checks keep as their own so as not to share code with what they check; and lines of the same shape in flow/macros.tcl and flow/regions.tcl, flow/cts.mk and flow/place.mk, and the heads of flow/hold_fast.tcl, flow/grt_repair.tcl and flow/report_cts.tcl, left so because a change there redoes every stage from the floorplan or the clock tree on.
 
 ## Use
 
@@ -70,7 +70,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make route`, `make final` | global routing, then slew at SS (35% margin) and hold at FF alone repaired on the global route (flow/grt_repair.tcl), detailed routing, filler cells, the final database, SPEF and GDS |
 | `make eco` | the ECO stage on the routed block (flow/eco.tcl): threshold-voltage swaps for setup, which keep their wires, and where misses remain, repair at SS and at FF on extracted parasitics, a buffer part way along a wire still near the slew limit, and then a new route of every signal net; with swaps alone the flow's routing is kept |
 | `make eco-trial`, `make eco-retry` | outside the flow, on the build's ECO hold-pass database: the incremental route of runs/eco-4.rst (kept wires as fixed shapes), which fails on route-8's ECO, and that of runs/eco-5.rst (the router's own incremental route, started again after each DRT-1231) (flow/eco_trial/) |
-| `make eco-swap`, `make eco-gds` | the swap stage (flow/eco_swap.tcl: drivers of pins that the new route left near the slew limit go to SLVT on the routed database, checked at FF), the finish and the GDS under the flow variant eco; then the wire ends of the database that the streamed GDS lacks are added to it (flow/gds_wires.py, flow/gds_stubs.py). The views, the sign-off run and the own checks read this final database and GDS |
+| `make eco-swap`, `make eco-gds` | the swap stage (flow/eco_swap.tcl: drivers of pins that the new route left near the slew limit go to SLVT on the routed database, checked at FF), the finish and the GDS under the flow variant eco; then the wire ends of the database that the streamed GDS lacks are added to it (flow/gds_wires.py, flow/gds_stubs.py). The ECO and swap stages share the list of nets without wires and the slew report parsing (flow/eco_common.tcl), and flow/gds_wires.py shares the walk over a wire's shapes (flow/wire_shapes.py); the ECO trial's scripts (flow/eco_trial/) read both. The views, the sign-off run and the own checks read this final database and GDS |
 | `make views` | the hand-off views under build/views/ (doc/integration.rst); `make views-copy` puts the abstract and the timing models into views/ |
 | `make signoff` | the whole sign-off run on the final database and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make release` | the sign-off run with the release bars (`--release`), which also plants the faults that need the clock tree or the routed block and compares its figures with runs/signoff.csv, and the own checks; the command refuses `--record` with `--release`, so `make signoff SIGNOFF_FLAGS=--record` comes first |
