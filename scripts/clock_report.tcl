@@ -57,17 +57,9 @@ if {$mode eq "shift"} {
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-if {$spef_file ne ""} {
-  read_spef $spef_file
-  set parasitics "SPEF [file tail $spef_file]"
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
-set database [expr {[string first [pwd]/ [file normalize $odb_file]] == 0 ?
-  [string range [file normalize $odb_file] [string length [pwd]/] end] : [file tail $odb_file]}]
+source [file join [file dirname [info script]] report_inputs.tcl]
+set parasitics [read_parasitics $spef_file]
+set database [database_name $odb_file]
 puts "CLOCK REPORT $mode mode, $corner corner, $database, parasitics from $parasitics (ps)"
 
 # TREES

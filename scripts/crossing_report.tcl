@@ -204,17 +204,9 @@ set ::env(FRL_ROOT) [pwd]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-if {$spef_file ne ""} {
-  read_spef $spef_file
-  set parasitics "SPEF [file tail $spef_file]"
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
-set database [expr {[string first [pwd]/ [file normalize $odb_file]] == 0 ?
-  [string range [file normalize $odb_file] [string length [pwd]/] end] : [file tail $odb_file]}]
+source [file join [file dirname [info script]] report_inputs.tcl]
+set parasitics [read_parasitics $spef_file]
+set database [database_name $odb_file]
 puts "CROSSING REPORT func mode, $corner corner, $database, parasitics from $parasitics (ps)"
 
 # PATHS
