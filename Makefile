@@ -218,3 +218,31 @@ crossing-report:
 	  openroad -exit -no_init scripts/crossing_report.tcl
 	@awk -F'\t' 'NF > 1 && $$1 !~ /direction/ { rows++; for (column = 6; column <= 11; column++) if ($$column !~ /^-?[0-9.]+$$/ && (column <= 9 || $$3 != "port")) { print "FAIL crossing-report: no figure in column " column ": " $$0; bad++ } } \
 	  END { if (!rows) { print "FAIL crossing-report: no endpoint lines"; exit 1 } if (bad) exit 1; print "PASS crossing-report: " rows " endpoints with setup and hold slack at SS and FF" }' $(CROSSING_DOC)
+
+.PHONY: digest digest-copy digest-check
+
+# PLACEMENT DIGEST
+# Every instance of the hand-off database with its master, place, orientation and status,
+# and a hash of the base layers of its GDS (scripts/placement_digest.tcl). A release commits
+# its digest as release/frl_decoder-RELEASE.placement.tsv.gz, and the base of a metal-only
+# ECO is compared with it before the ECO (scripts/compare_digest.tcl). Both read the
+# hand-off files as they are built and remake nothing.
+RELEASE        ?= 1.1
+DIGEST_DIR      = build/digest
+DIGEST_ODB     ?= $(ECO_ODB)
+DIGEST_GDS     ?= $(ECO_GDS)
+DIGEST_BUILT    = $(DIGEST_DIR)/frl_decoder.placement.tsv.gz
+DIGEST_RELEASED = release/frl_decoder-$(RELEASE).placement.tsv.gz
+
+digest:
+	DIGEST_ODB=$(DIGEST_ODB) DIGEST_GDS=$(DIGEST_GDS) DIGEST_FILE=$(DIGEST_BUILT) DIGEST_PYTHON=$(FLOW_PYTHON) \
+	  openroad -exit -no_init scripts/placement_digest.tcl
+
+digest-copy:
+	@gzip -t $(DIGEST_BUILT) 2>/dev/null || { echo "FAIL digest-copy: no readable $(DIGEST_BUILT), run make digest"; exit 1; }
+	mkdir -p release
+	cp $(DIGEST_BUILT) $(DIGEST_RELEASED)
+
+digest-check:
+	DIGEST_REFERENCE=$(DIGEST_RELEASED) DIGEST_ODB=$(DIGEST_ODB) DIGEST_GDS=$(DIGEST_GDS) DIGEST_FILE=$(DIGEST_DIR)/check/frl_decoder.placement.tsv.gz \
+	  DIGEST_PYTHON=$(FLOW_PYTHON) openroad -exit -no_init scripts/compare_digest.tcl

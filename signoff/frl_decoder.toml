@@ -219,6 +219,18 @@ says = "FAIL abstract/slow/figures"
 needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb", "build/flow/results/asap7/frl_decoder/eco/6_final.spef", "build/views/frl_decoder_slow.lib", "build/views/frl_decoder_slow_early.lib"]
 release = true
 
+# The digest compare of the hand-off database with the release's committed digest, on a
+# base in which one filler stands a site to the right (run with a release, which commits
+# the digest first).
+
+[[fault]]
+name = "digest_moved_filler"
+build = "env FAULT_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb openroad -exit -no_init tests/faults/digest_moved_filler.tcl"
+command = "make digest-check"
+says = "FAIL digest: 1 moved"
+needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb", "build/flow/results/asap7/frl_decoder/eco/6_final.gds"]
+release = true
+
 # HAND-OFF VIEWS
 # The abstract and the timing models kept in views/ are those that make views writes. The
 # pattern of the models takes the late and the early library of each corner.

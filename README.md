@@ -74,6 +74,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make views` | the hand-off views under build/views/ (doc/integration.rst); `make views-copy` puts the abstract and the timing models into views/ |
 | `make signoff` | the whole sign-off run on the final database and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make release` | the sign-off run with the release bars (`--release`), which also plants the faults that need the clock tree or the routed block and compares its figures with runs/signoff.csv, and the own checks; the command refuses `--record` with `--release`, so `make signoff SIGNOFF_FLAGS=--record` comes first |
+| `make digest`, `make digest-copy`, `make digest-check` | the placement digest of the hand-off database and GDS in build/digest/: every instance with its master, place, orientation and status, taps and fill included, and a hash of the GDS base layers (scripts/placement_digest.tcl); its copy into release/ as frl_decoder-$(RELEASE).placement.tsv.gz (`RELEASE=1.1`); the compare of the hand-off database and GDS with that committed digest (scripts/compare_digest.tcl), which fails on any instance added, removed, moved, re-mastered, re-oriented or of another placement status, and on any difference of the die, the core or a base layer |
 | `make abstract-check`, `make crossing-report` | the timing models against the block; doc/crossing_report.rst from the own checks' crossing tables |
 | `make scan-check`, `make scan-shift` | the chain check and the scan shift simulation on the placed database |
 | `make stage-times` | the elapsed time and peak memory of every flow stage |
@@ -94,7 +95,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | model/ | generator of the known-answer cases in tests/cases/ |
 | constraints/ | one SDC per mode (func, shift) |
 | flow/ | ORFS configuration and the floorplan, pin, macro, power-grid, region, scan, clock-tree, hold, routing and view scripts; flow/eco_trial/ holds the incremental ECO routes of runs/eco-4.rst and runs/eco-5.rst, outside the flow |
-| scripts/ | own checks: floorplan, cells and M7 reserve, chains and scan shift, clock trees, crossing report, four-state reset check |
+| scripts/ | own checks: floorplan, cells and M7 reserve, chains and scan shift, clock trees, crossing report, four-state reset check; the placement digest and its compare |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | views/ | the abstract LEF and the timing models at SS, TT and FF, as `make views` writes them |
 | doc/ | specification, interface and integration notes, design review, verification notes |
