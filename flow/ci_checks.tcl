@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] .. scripts spare_map.tcl]
 read_db $::env(CHECK_ODB)
 set ::env(FRL_ROOT) [pwd]
 
@@ -19,12 +20,22 @@ proc verdict {item passed detail} {
 # sign-off command's early run instead.
 set setup_report [with_output_to_variable report { check_setup -verbose }]
 set unconstrained 0
+set unclocked_count 0
+set unclocked {}
 set other_warnings {}
+set section ""
 foreach line [split $report \n] {
   if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> count]} {
     set unconstrained $count
+    set section endpoints
+  } elseif {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $line -> count]} {
+    set unclocked_count $count
+    set section unclocked
   } elseif {[regexp {^Warning: There} $line]} {
     lappend other_warnings [string trim $line]
+    set section other
+  } elseif {$section eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend unclocked $pin
   }
 }
 if {$mode eq "shift"} {
@@ -34,13 +45,54 @@ if {$mode eq "shift"} {
     "$unconstrained unconstrained endpoints [join $other_warnings {; }]"
 }
 
+# SPARE CLOCKS
+# A spare flop or latch has its clock on its group's tie net, and OpenSTA lists such a pin
+# as an unclocked register pin although the tie cell holds it at 0. Those pins are accepted,
+# in the spare map's count of flops and latches; any other unclocked pin fails. Should
+# OpenSTA list none of them, the spares on their tie nets are still held to the map.
+set block [ord::get_db_block]
+set tied {}
+set untied {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g(\d\d)_} [$inst getName] -> group] || ![[$inst getMaster] isSequential]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [$net getName] eq "spare_g${group}_tie0"} {
+    lappend tied [$inst getName]/CLK
+  } else {
+    lappend untied [$inst getName]
+  }
+}
+set others [lmap pin $unclocked {expr {$pin in $tied ? [continue] : $pin}}]
+set seen [expr {[llength $unclocked] - [llength $others]}]
+set spare_count [expr {[llength $tied] + [llength $untied]}]
+set map_file [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : "build/flow/spare_map.tsv"}]
+if {$spare_count == 0 && ![file exists $map_file]} {
+  set map_detail "no spare flops or latches and no spare map"
+  set map_agrees 1
+} elseif {[catch {spare_map_registers $map_file} listed]} {
+  set map_detail "spare map: $listed"
+  set map_agrees 0
+} else {
+  set map_detail "[llength $listed] in the spare map"
+  set map_agrees [expr {[llength $listed] == [llength $tied]}]
+}
+set detail "$unclocked_count unclocked register pins, $seen of them tied spare clocks"
+if {[llength $unclocked] != $unclocked_count} { append detail ", [llength $unclocked] of them listed" }
+if {[llength $others]} { append detail ", others [lrange $others 0 4]" }
+append detail "; [llength $tied] spare flops and latches on their tie nets"
+if {[llength $untied]} { append detail ", [llength $untied] not: [lrange $untied 0 4]" }
+append detail "; $map_detail"
+if {$mode ne "shift"} {
+  verdict "unclocked/$mode" [expr {$map_agrees && ![llength $untied] && ![llength $others] &&
+                                  [llength $unclocked] == $unclocked_count && $seen in [list 0 [llength $tied]]}] $detail
+}
+
 if {$mode ne "flow"} {
   if {$failures} { exit 1 }
   exit 0
 }
 
 # MACRO PLACEMENT
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set macros {}

@@ -248,9 +248,10 @@ eco-gds: eco-swap
 
 # CI CHECKS
 # The placed database is read with each SDC (the flow's, func and shift), in three sessions
-# of two threads side by side. A check fails on an unconstrained endpoint, an SDC object
-# that matches nothing, an illegal macro placement or an unconnected supply, and a session
-# that fails or ends without its verdicts fails too.
+# of two threads side by side. A check fails on an unconstrained endpoint, an unclocked
+# register pin other than a spare's tied clock, an SDC object that matches nothing, an
+# illegal macro placement or an unconnected supply, and a session that fails or ends
+# without its verdicts fails too.
 FLOW_CHECKS = $(FLOW_BUILD)/checks
 CHECK_SDCS  = flow:flow/frl_decoder.sdc func:constraints/func.sdc shift:constraints/shift.sdc
 

@@ -98,15 +98,24 @@ proc scan_place_beside {inst anchor} {
 # FLOPS AND TREES
 set flops {}
 set sync_flops {}
+set spares {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match SDFH* $master_name]} {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [$inst getName]
+  } elseif {[string match SDFH* $master_name]} {
     lappend flops $inst
   } elseif {[string match DFFASRHQN* $master_name]} {
     lappend sync_flops $inst
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
     utl::error FLW 713 "[$inst getName] ($master_name) has no scan input"
   }
+}
+# The spare groups are made after the stitch (flow/spares.tcl). Stitched, a spare flop's
+# tied clock would trace to no tree root, and a synchronizer's scan mux could take its tie
+# net for scan_en, so the stitch stops on any spare cell.
+if {[llength $spares]} {
+  utl::error FLW 723 "spare cells before the scan stitch: [llength $spares], [lrange [lsort $spares] 0 2]"
 }
 if {[llength $flops] == 0} {
   utl::error FLW 714 "no SDFH flops to stitch"

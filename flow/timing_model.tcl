@@ -178,6 +178,7 @@ foreach load $loads {
 # Insertion of each clock port, earliest and latest over its registers, for the top's tree
 set insertion {}
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} continue
   foreach clock [get_property $pin clocks] {
     set port [dict get $clock_ports [get_name $clock]]
     foreach edge {rise fall} {

@@ -16,7 +16,8 @@ set units [$block getDbUnitsPerMicron]
 
 # KINDS
 # Fill, decap and tap cells and the macros are counted apart and left out of the share.
-# Ties count as logic.
+# Ties count as logic. The spare groups' cells are a kind of their own and count in the
+# share.
 proc cell_kind {master} {
   set name [$master getName]
   if {[$master isBlock]} { return macro }
@@ -35,7 +36,7 @@ set flavours {}
 set unknown {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set kind [cell_kind $master]
+  set kind [expr {[string match spare_* [$inst getName]] ? "spare" : [cell_kind $master]}]
   dict incr counts $kind
   dict set areas $kind [expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0.0) +
                               [$master getArea] / double($units * $units)}]
@@ -52,7 +53,7 @@ puts "CELLS OF [file tail $odb_file]"
 puts [format "%-18s %8s %12s" kind cells "area (um2)"]
 set counted 0
 set counted_area 0.0
-foreach kind {flop latch "clock gate" "buffer/inverter" logic} {
+foreach kind {flop latch "clock gate" "buffer/inverter" logic spare} {
   set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
   set area [expr {[dict exists $areas $kind] ? [dict get $areas $kind] : 0.0}]
   puts [format "%-18s %8d %12.1f" $kind $count $area]

@@ -264,25 +264,34 @@ verdict routing_layers [expr {$high == 0 && $wires_above == 0 && $wires_in_bands
 
 # FLOP TYPES
 # Every flop is SDFHx1, except the reset synchronizers' flops with asynchronous reset, and
-# the only latches are the chains' lockup latches.
+# the only latches are the chains' lockup latches. The spare groups' flops and latches are
+# counted apart.
 set scan 0
 set synchronizers 0
 set lockups 0
+set spare_flops 0
+set spare_latches 0
 set others {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^SDFHx1_} $master]} {
+  set name [$inst getName]
+  if {[regexp {^spare_g\d\d_dff_\d+$} $name] && [regexp {^SDFHx1_} $master]} {
+    incr spare_flops
+  } elseif {[regexp {^spare_g\d\d_latch_\d+$} $name] && [regexp {^DLLx1_} $master]} {
+    incr spare_latches
+  } elseif {[regexp {^SDFHx1_} $master] && ![string match spare_* $name]} {
     incr scan
-  } elseif {[regexp {^DFFASRHQN} $master] && [string match u_clock_reset/*rst* [$inst getName]]} {
+  } elseif {[regexp {^DFFASRHQN} $master] && [string match u_clock_reset/*rst* $name]} {
     incr synchronizers
-  } elseif {[regexp {^DLLx[0-9]+_} $master] && [string match scan_lockup_* [$inst getName]]} {
+  } elseif {[regexp {^DLLx[0-9]+_} $master] && [string match scan_lockup_* $name]} {
     incr lockups
   } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
-    lappend others "[$inst getName]:$master"
+    lappend others "$name:$master"
   }
 }
 verdict flop_types [expr {![llength $others] && $synchronizers <= 4}] \
-  "$scan SDFHx1, $synchronizers reset synchronizer flops, $lockups lockup latches (DLL of any drive), [llength $others] others [lrange $others 0 4]"
+  "$scan SDFHx1, $synchronizers reset synchronizer flops, $lockups lockup latches (DLL of any drive),\
+  $spare_flops spare flops, $spare_latches spare latches, [llength $others] others [lrange $others 0 4]"
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures items"

@@ -7,6 +7,7 @@ proc verdict {item passed detail} {
 
 set odb_file [expr {[info exists ::env(SCAN_ODB)] ? $::env(SCAN_ODB) : "build/flow/results/asap7/frl_decoder/base/4_cts.odb"}]
 set chains_file [expr {[info exists ::env(SCAN_CHAINS_FILE)] ? $::env(SCAN_CHAINS_FILE) : "build/flow/scan_chains.tsv"}]
+set map_file [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : "build/flow/spare_map.tsv"}]
 set chain_count 8
 set tree_roots {
   core u_clock_reset/u_core_mux/u_mux
@@ -21,6 +22,7 @@ if {![file exists $odb_file]} {
 }
 read_db $odb_file
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] spare_map.tcl]
 
 proc signal_pins {inst direction} {
   set pins {}
@@ -151,9 +153,13 @@ proc scan_loads {net parity} {
 
 if {[catch {
   # SCAN FLOPS
+  # Spare flops and latches are counted apart and stay off the chains.
   set scan_flops [dict create]
+  set spares {}
   foreach inst [$block getInsts] {
-    if {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      if {[[$inst getMaster] isSequential]} { lappend spares [$inst getName] }
+    } elseif {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} {
       dict set scan_flops [$inst getName] [clock_tree $inst]
     }
   }
@@ -167,6 +173,7 @@ if {[catch {
   set broken {}
   set lockup_faults {}
   set gate_faults {}
+  set spares_on_chains {}
   for {set k 0} {$k < $chain_count} {incr k} {
     set port [$block findBTerm "scan_in\[$k\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
@@ -187,6 +194,11 @@ if {[catch {
         break
       }
       lassign [lindex $loads 0] kind inst parity
+      if {$kind ne "port" && [string match spare_* [$inst getName]]} {
+        lappend spares_on_chains "chain $k: [$inst getName] after [llength $flops] flops"
+        lappend broken "chain $k: spare [$inst getName]"
+        break
+      }
       switch $kind {
         flop - sync {
           set name [$inst getName]
@@ -264,6 +276,7 @@ if {[catch {
   set enable_faults 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* $master]} {
       if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { incr enable_faults }
     } elseif {[string match DFFASRHQN* $master]} {
@@ -278,6 +291,23 @@ if {[catch {
     }
   }
   verdict scan_enable [expr {$enable_faults == 0}] "$enable_faults scan flops or synchronizer muxes not selected by scan_en"
+
+  # SPARES
+  # The map's flops and latches, where the map exists, are those of the database.
+  if {![file exists $map_file]} {
+    set map_detail "no spare map"
+    set map_agrees 1
+  } elseif {[catch {spare_map_registers $map_file} listed]} {
+    set map_detail "spare map: $listed"
+    set map_agrees 0
+  } else {
+    set map_detail "[llength $listed] in the spare map"
+    set map_agrees [expr {[llength $listed] == [llength $spares]}]
+  }
+  set spare_latches [llength [lmap name $spares {expr {[regexp {_latch_\d+$} $name] ? $name : [continue]}}]]
+  set detail "[expr {[llength $spares] - $spare_latches}] spare flops and $spare_latches spare latches"
+  append detail [expr {[llength $spares_on_chains] ? ", on a chain: [join [lrange $spares_on_chains 0 2] {; }]" : ", none on a chain"}]
+  verdict spares [expr {$map_agrees && ![llength $spares_on_chains]}] "$detail; $map_detail"
 
   # CHAIN FILE
   # The shift simulation takes lengths and parities from this file, so it must match the

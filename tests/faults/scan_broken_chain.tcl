@@ -6,6 +6,7 @@ read_db $odb_file
 set block [ord::get_db_block]
 set names {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} { lappend names [$inst getName] }
 }
 set flop [$block findInst [lindex [lsort $names] [expr {[llength $names] / 2}]]]

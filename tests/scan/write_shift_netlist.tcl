@@ -3,7 +3,8 @@
 # or latch, or a scan output, are written. The cone stops at flop and latch outputs, and at
 # clock-gate enables, which test_mode overrides. Everything else is removed, so its nets are
 # left undriven and read as X: a chain that depends on functional logic then fails instead of
-# passing by chance.
+# passing by chance. Spare flops and latches start no cone, since they stand off the
+# chains with every input tied.
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 
@@ -17,6 +18,7 @@ proc driver_of {net} {
 set pending {}
 set kept [dict create]
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   switch -glob $master {
     SDFH*      { set pins {SI SE CLK} }
@@ -51,9 +53,12 @@ while {[llength $pending]} {
   }
 }
 
+# The spare gates are dont_touch, which odb will not destroy, so the mark is lifted here, in
+# this session's copy only.
 set removed 0
 foreach inst [$block getInsts] {
   if {![dict exists $kept [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
   }
