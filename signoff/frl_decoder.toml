@@ -126,8 +126,26 @@ command = "env SCAN_ODB=build/flow/results/asap7/frl_decoder/base/3_place.odb ba
 says = "SCAN FAIL"
 needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb", "build/flow/scan_chains.tsv"]
 
+# Spare cells are made after the scan stitch (flow/spares.tcl). One spare group planted into
+# the database ahead of the detailed-placement hook stops the stitch there.
+
+[[fault]]
+name = "spare_before_stitch"
+build = "env FAULT_ODB=build/flow/results/asap7/frl_decoder/base/3_4_place_resized.odb openroad -exit -no_init tests/faults/spare_groups.tcl"
+command = "env SCAN_ODB=build/flow/results/asap7/frl_decoder/base/3_4_place_resized.odb SCAN_CHAINS_FILE=build/faults/scan_chains.tsv openroad -exit -no_init flow/scan_stitch.tcl"
+says = "spare cells before the scan stitch"
+needs = ["build/flow/results/asap7/frl_decoder/base/3_4_place_resized.odb"]
+
 # The flow and floorplan checks of CI, each seen to fail on a placed database or SDC made
-# wrong on purpose.
+# wrong on purpose. The flow check accepts the tied clock pins of the spare flops and
+# latches alone, so one functional flop with its clock pin cut fails it.
+
+[[fault]]
+name = "flow_cut_clock"
+build = "openroad -exit -no_init tests/faults/flow_cut_clock.tcl"
+command = "make flow-checks"
+says = "FAIL unclocked/func"
+needs = ["build/flow/results/asap7/frl_decoder/base/3_place.odb"]
 
 [[fault]]
 name = "unconstrained_output"
