@@ -63,7 +63,7 @@ flow_hash = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/frl_decoder.sdc constraints/func.sdc flow/pins.tcl flow/scan_flops.tcl flow/macros.tcl flow/pdn.tcl flow/bands.tcl
-PLACE_INPUTS     = flow/place.mk flow/regions.tcl flow/release_regions.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
+PLACE_INPUTS     = flow/place.mk flow/regions.tcl flow/release_regions.tcl flow/macro_registers.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/hold_fast.tcl flow/frl_decoder.sdc constraints/func.sdc
 ROUTE_INPUTS     = flow/route.mk flow/route_pre.tcl flow/grt_repair.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
 
@@ -73,7 +73,7 @@ PLACE_HASH     = $(call flow_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH))
 CTS_HASH       = $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 ROUTE_HASH     = $(call flow_hash,$(ROUTE_INPUTS),$(CTS_HASH))
 
-.PHONY: flow-synth flow-floorplan flow-place place cts hold-fast route grt-repair final eco views flow-checks early floorplan-check flow-report flow-report-cts flow-hashes stage-times
+.PHONY: flow-synth flow-floorplan flow-place place cts hold-fast route grt-repair final eco views flow-checks early floorplan-check flow-report capture-report flow-report-cts flow-hashes stage-times
 
 flow-synth: $(FAST_MACRO_LIBS)
 	@mkdir -p $(FLOW_STAMPS)
@@ -286,6 +286,13 @@ floorplan-check:
 flow-report:
 	REPORT_ODB=$(PLACED_ODB) openroad -exit -no_init -threads $(FLOW_CORES) flow/report_place.tcl 2>&1 | \
 	  grep -v "STA-1111\|STA-1212\|STA-1140" | tee $(FLOW_BUILD)/place_report.txt
+
+# The u_capture_drain flops' output nets with their farthest loads, and the repair buffers
+# on them, on the placed database or CAPTURE_ODB.
+CAPTURE_ODB ?= $(PLACED_ODB)
+
+capture-report:
+	REPORT_ODB=$(CAPTURE_ODB) openroad -exit -no_init scripts/report_capture.tcl
 
 flow-report-cts:
 	for corner in slow fast; do \
