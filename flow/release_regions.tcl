@@ -11,3 +11,5 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 utl::info FLW 24 "released the unit regions"
+
+source [file join [file dirname [info script]] macro_registers.tcl]
