@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function faults xcheck bench mutants coverage picture signoff release own-checks scan-check scan-shift clean
+.PHONY: all ci function faults xcheck bench mutants coverage picture signoff release own-checks spare-check scan-check scan-shift clean
 
 all: function xcheck place early floorplan-check scan-check faults signoff
 
@@ -218,3 +218,25 @@ crossing-report:
 	  openroad -exit -no_init scripts/crossing_report.tcl
 	@awk -F'\t' 'NF > 1 && $$1 !~ /direction/ { rows++; for (column = 6; column <= 11; column++) if ($$column !~ /^-?[0-9.]+$$/ && (column <= 9 || $$3 != "port")) { print "FAIL crossing-report: no figure in column " column ": " $$0; bad++ } } \
 	  END { if (!rows) { print "FAIL crossing-report: no endpoint lines"; exit 1 } if (bad) exit 1; print "PASS crossing-report: " rows " endpoints with setup and hold slack at SS and FF" }' $(CROSSING_DOC)
+
+# SPARE CHECK
+# The tree, routed and hand-off databases against the committed spare map (flow/spare_map.tsv),
+# each in a session of its own.
+SPARE_DIR  = build/spare_check
+SPARE_ODBS = cts:$(CTS_ODB) route:$(ROUTED_ODB) eco:$(ECO_ODB)
+
+spare-check:
+	@rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)
+	@status=0; \
+	for entry in $(SPARE_ODBS); do \
+	  stage=$${entry%%:*}; odb=$${entry#*:}; log=$(SPARE_DIR)/$$stage.log; \
+	  if [ ! -f $$odb ]; then echo "FAIL spare-check/$$stage: no database $$odb"; status=1; continue; fi; \
+	  SPARE_ODB=$$odb openroad -exit -no_init scripts/check_spares.tcl > $$log 2>&1; code=$$?; \
+	  grep -E "^(PASS|FAIL|NOTE) " $$log | sed "s|^\([A-Z]*\) |\1 $$stage/|"; \
+	  if grep -q "^FAIL " $$log; then \
+	    status=1; \
+	  elif [ $$code != 0 ] || ! grep -q "^PASS spares/total " $$log; then \
+	    echo "FAIL spare-check/$$stage: exit status $$code before the last verdict, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

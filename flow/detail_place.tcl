@@ -32,6 +32,12 @@ foreach port [concat [get_ports {scan_in[*]}] [get_ports scan_clk]] {
     -buffer_name scan_port_buffer_[incr port_buffers]
 }
 utl::info FLW 722 "$port_buffers scan port buffers"
+
+# SPARE CELLS
+# The groups are made after the stitch, so that the stitcher never sees a spare flop, and
+# are fixed before the last legalization.
+source $::env(FRL_ROOT)/flow/spares.tcl
+
 detailed_placement
 optimize_mirroring
 

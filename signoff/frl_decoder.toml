@@ -207,6 +207,25 @@ says = "FAIL m7_reserve/wires"
 needs = ["build/flow/results/asap7/frl_decoder/eco/6_final.odb"]
 release = true
 
+# The spare check on the clock-tree database, with one spare moved by two sites and with one
+# removed (run with a release, since CI stops before the tree).
+
+[[fault]]
+name = "spares_moved"
+build = "openroad -exit -no_init tests/faults/spares_moved.tcl"
+command = "env SPARE_ODB=build/flow/results/asap7/frl_decoder/base/4_cts.odb openroad -exit -no_init scripts/check_spares.tcl"
+says = "FAIL spares/location"
+needs = ["build/flow/results/asap7/frl_decoder/base/4_cts.odb"]
+release = true
+
+[[fault]]
+name = "spares_removed"
+build = "openroad -exit -no_init tests/faults/spares_removed.tcl"
+command = "env SPARE_ODB=build/flow/results/asap7/frl_decoder/base/4_cts.odb openroad -exit -no_init scripts/check_spares.tcl"
+says = "FAIL spares/present"
+needs = ["build/flow/results/asap7/frl_decoder/base/4_cts.odb"]
+release = true
+
 # The abstract check's figures item on the routed database, with the arcs of one input
 # removed from the late and early SS timing models (run with a release, since CI stops
 # before routing). The slack item fails on a clean copy too, so it is left out here.
