@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function faults xcheck bench mutants coverage picture signoff release own-checks scan-check scan-shift clean
+.PHONY: all ci function faults xcheck bench mutants coverage picture signoff release own-checks spare-check scan-check scan-shift clean
 
 all: function xcheck place early floorplan-check scan-check faults signoff
 
@@ -246,3 +246,25 @@ digest-copy:
 digest-check:
 	DIGEST_REFERENCE=$(DIGEST_RELEASED) DIGEST_ODB=$(DIGEST_ODB) DIGEST_GDS=$(DIGEST_GDS) DIGEST_FILE=$(DIGEST_DIR)/check/frl_decoder.placement.tsv.gz \
 	  DIGEST_PYTHON=$(FLOW_PYTHON) openroad -exit -no_init scripts/compare_digest.tcl
+
+# SPARE CHECK
+# The tree, routed and hand-off databases against the committed spare map (flow/spare_map.tsv),
+# each in a session of its own.
+SPARE_DIR  = build/spare_check
+SPARE_ODBS = cts:$(CTS_ODB) route:$(ROUTED_ODB) eco:$(ECO_ODB)
+
+spare-check:
+	@rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)
+	@status=0; \
+	for entry in $(SPARE_ODBS); do \
+	  stage=$${entry%%:*}; odb=$${entry#*:}; log=$(SPARE_DIR)/$$stage.log; \
+	  if [ ! -f $$odb ]; then echo "FAIL spare-check/$$stage: no database $$odb"; status=1; continue; fi; \
+	  SPARE_ODB=$$odb openroad -exit -no_init scripts/check_spares.tcl > $$log 2>&1; code=$$?; \
+	  grep -E "^(PASS|FAIL|NOTE) " $$log | sed "s|^\([A-Z]*\) |\1 $$stage/|"; \
+	  if grep -q "^FAIL " $$log; then \
+	    status=1; \
+	  elif [ $$code != 0 ] || ! grep -q "^PASS spares/total " $$log; then \
+	    echo "FAIL spare-check/$$stage: exit status $$code before the last verdict, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
