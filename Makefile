@@ -121,6 +121,8 @@ own-checks:
 	SCAN_ODB=$(OWN_ODB) openroad -exit -no_init scripts/check_scan.tcl > $(OWN_DIR)/scan.log 2>&1; echo $$? > $(OWN_DIR)/scan.status & \
 	SCAN_ODB=$(OWN_ODB) bash scripts/scan_shift.sh > $(OWN_DIR)/shift.log 2>&1; echo $$? > $(OWN_DIR)/shift.status & \
 	bash scripts/xcheck.sh > $(OWN_DIR)/xcheck.log 2>&1; echo $$? > $(OWN_DIR)/xcheck.status & \
+	$(MAKE) --no-print-directory spare-check > $(OWN_DIR)/spares.log 2>&1; echo $$? > $(OWN_DIR)/spares.status & \
+	$(MAKE) --no-print-directory digest-check > $(OWN_DIR)/digest.log 2>&1; echo $$? > $(OWN_DIR)/digest.status & \
 	wait
 	@for corner in slow fast typical; do \
 	  for mode in func shift; do \

@@ -67,3 +67,29 @@ S4    A packet with an uncorrectable error can be turned into a   minor     A pa
 S5    The width of ``trig_out`` is undefined, so adjacent         minor     ``trig_out`` is one clk_core cycle high per event, rising one   Bench run ``trigger`` with matches in adjacent clk_div4
       triggers merge or count four times.                                   cycle after a change of ``trig_phase[1]``.                      cycles.
 ====  ==========================================================  ========  ==============================================================  =========================================================
+
+Spare cells
+===========
+
+The spare-cell plan of release 1.1 was read against the flow and the checks that collect flops.
+
+====  ==========================================================  ========  ==============================================================  =========================================================
+#     failing case                                                severity  fix                                                             test or run
+====  ==========================================================  ========  ==============================================================  =========================================================
+E1    Spares made before the stitch reach the scan stitcher,      serious   Spares are made at the end of the detailed-placement hook,      Fault ``spare_before_stitch``: one group planted before
+      which traces a tied clock to no root or wires a scan mux              after the stitch and the scan port buffers. The stitcher skips  the stitch, and the stitch stops (FLW-0723).
+      to a spare's tie net.                                                 ``spare_*`` and stops if any spare exists, and every script
+                                                                            that collects flops skips them by name.
+E2    Tied spare clocks read as unclocked register pins and fail  serious   The flow check accepts exactly the tied ``spare_g*`` clock      Fault ``flow_cut_clock``: one functional flop with its
+      the flow check on a clean copy.                                       pins, in the map's count of flops and latches.                  clock cut fails the flow check, beside the 50 tied spare
+                                                                                                                                            clocks, which pass.
+E3    A spare check against a map taken from the final database   serious   flow/spares.tcl writes the reference map when it makes the      Faults ``spares_moved`` and ``spares_removed`` on the
+      always passes.                                                        groups. The check compares the tree, routed and hand-off        tree database, and ``make spare-check`` in the own
+                                                                            databases with it, and the total with groups times the mix.     checks.
+E4    A used spare flop with its scan input tied, or stitched     minor     A used flop joins a 1,400-flop chain next to a flop of its      Open until release 1.2, whose ECO reruns the chain check
+      into a 1,401-flop chain, breaks full scan or the chain                tree, or through a spare latch (every fourth group). The ECO    and the shift simulation. In 1.1 the chain check counts
+      check. A crossing between trees needs a lockup latch.                 rewrites the chain file and reruns the shift simulation.        the spares apart and fails a spare on a chain.
+E5    A metal-only check against a rebuild of 1.1 passes a base   serious   Release 1.1 commits a placement digest of its hand-off          Fault ``digest_moved_filler``: the digest compare fails
+      that differs from the released one.                                   database (instances, taps and fill, and a hash of the GDS base  on a base with one filler moved by a site.
+                                                                            layers), named in the release table.
+====  ==========================================================  ========  ==============================================================  =========================================================

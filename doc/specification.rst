@@ -260,6 +260,36 @@ The die is a 1.6:1 rectangle with its long edges west and east, at 52% starting 
 - Signal routing uses M1 to M7. A third of the M7 tracks, in three vertical bands of equal width, stays free for the analyzer's host-interface buses.
 - Power: M1 and M2 follow-pins, M5 vertical and M6 horizontal straps, M7 vertical straps as the supply pins; the macro supply pins on M4 join the M5 straps.
 
+Spare cells
+-----------
+
+A metal-only ECO needs spare cells in the base layers, so the block carries 40 spare groups from release 1.1. Each group is a fixed mix that builds the usual small ECO:
+
+================  =======================  =====  ==================================================
+kind              cell                     count  use
+================  =======================  =====  ==================================================
+inv               INVx1, INVx2 (RVT)       2      inversion, a small repeater
+buf               BUFx2 (RVT)              1      a repeater or hold delay
+nand2, nor2       NAND2x1, NOR2x1 (RVT)    2 + 2  any two-input function with the inverters
+aoi22, oai22      AOI22x1, OAI22x1 (RVT)   1 + 1  a gated term or a select with inversion
+xor2              XOR2x1 (RVT)             1      parity, a comparator bit
+ao22              AO22x1 (RVT)             1      a mux with one inverter
+dff               SDFHx1 (LVT)             1      a register, the only scan flop of the library
+latch             DLLx1 (RVT)              1      in every fourth group: a lockup between trees
+tielo, tiehi      TIELOx1, TIEHIx1 (RVT)   1 + 1  the group's tie-low net and a spare tie-high
+================  =======================  =====  ==================================================
+
+The gates are x1 or x2 and RVT, never SLVT, so they add no leakage to the SLVT share and drive a few tens of microns like the logic around them. The flop is the SDFHx1 that every functional register uses, so an ECO register stitches into a chain like any other, and the latch is the DLLx1 of the lockup latches. A group has 14 cells, 15 with the latch, and the 40 groups hold 570 cells and 65.2 um2, about 1% of the cells and 0.8% of the standard-cell area. The area share is below the plan's 1.5% because ASAP7's small gates make a light mix.
+
+The groups stand on a grid of 8 rows and 5 columns (four between the west edge and the stream column and one in the east channel), at a pitch of about 19.5 by 22.9 um. Each group takes the nearest free span of two adjacent rows to its grid point, clear of the taps, the macros and their halos, the port-buffer strips along the edges and the clock root. The places depend on the floorplan alone, so every build gives the same spare map. flow/spares.tcl makes the groups at the end of the detailed-placement hook, after the scan stitch and the scan port buffers, fixes them, and then lets the last legalization move the logic around them.
+
+Every spare input, the flop's clock, scan enable, scan input and data included, is tied to the group's TIELO net (``spare_gNN_tie0``), and every output is left open. The gates, ties, latches and tie nets are ``dont_touch``. The flops are not, because the tree builder stops on a ``dont_touch`` flop, and their tied clock keeps them out of every tree. Cells are named by group (``spare_gNN_KIND_k``).
+
+- Scan. The functional flops stay full scan. The spare flops stay outside the chains while unused, and the chain check counts them apart, against the map. An ECO that uses a spare flop stitches it into a 1,400-flop chain next to a flop of the same tree, or through a spare latch, rewrites the chain file and reruns the shift simulation. A used flop's scan input is never tied.
+- Flow checks. A tied spare clock pin is the only unclocked register pin that the flow check accepts, and their number must equal the map's flops and latches.
+- Sign-off. The spares are no finding in equivalence, LVS or the electrical checks. Their tied inputs are constants and their open outputs drive nothing.
+- Map and digest. flow/spares.tcl writes the reference map (instance, master, place, orientation and the tie net of each input) when it makes the groups, and the committed copy is flow/spare_map.tsv. scripts/check_spares.tcl compares the tree, routed and hand-off databases with it, and the total with 40 groups of the mix. Each release commits a placement digest of its hand-off database (release/, scripts/placement_digest.tcl), which the base of a metal-only ECO must match before the ECO starts.
+
 Clock budget
 ------------
 
