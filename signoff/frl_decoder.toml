@@ -84,6 +84,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another; transparent while the launching clock is low"
 
+[[allow]]
+what = "latch"
+names = ["spare_g*_latch_*"]
+reason = "spare latches, one in every fourth spare group, for a lockup that a later ECO may need; clock and data tied low, output open"
+
 # SCAN
 
 [[inserted]]
