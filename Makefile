@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function faults xcheck bench mutants coverage picture signoff release own-checks scan-check scan-shift clean
+.PHONY: all ci function faults xcheck bench mutants coverage picture signoff release own-checks scan-check scan-shift port-slew-check scan-en-check clean
 
 all: function xcheck place early floorplan-check scan-check faults signoff
 
@@ -144,6 +144,51 @@ own-checks:
 	  grep -hE "^(PASS|FAIL) |^(SCAN|XCHECK) (PASS|FAIL)" $$log || { echo "FAIL $$name: no verdict, see $$log"; status=1; }; \
 	  [ "$$(cat $(OWN_DIR)/$$name.status 2>/dev/null)" = 0 ] || { echo "FAIL $$name: exit status $$(cat $(OWN_DIR)/$$name.status 2>/dev/null), see $$log"; status=1; }; \
 	done; \
+	exit $$status
+
+# PORT SLEW
+# The slew at every output port, which sign-off does not judge, against Liberty's 320 ps
+# max_transition, on the ECO stage's database with its SPEF at SS, TT and FF in both modes
+# (scripts/check_port_slew.tcl): six sessions of two threads side by side, each of which
+# must end in its verdict.
+PORT_DIR  = build/own/port_slew
+PORT_ODB  = $(ECO_ODB)
+PORT_SPEF = $(ECO_SPEF)
+
+port-slew-check:
+	@rm -rf $(PORT_DIR) && mkdir -p $(PORT_DIR)
+	@for corner in slow typical fast; do \
+	  for mode in func shift; do \
+	    ( PORT_ODB=$(PORT_ODB) PORT_SPEF=$(PORT_SPEF) FLOW_CORNER=$$corner PORT_MODE=$$mode \
+	        openroad -exit -no_init -threads 2 scripts/check_port_slew.tcl > $(PORT_DIR)/$${mode}_$$corner.log 2>&1; \
+	      echo $$? > $(PORT_DIR)/$${mode}_$$corner.status ) & \
+	  done; \
+	done; \
+	wait
+	@status=0; \
+	for corner in slow typical fast; do \
+	  for mode in func shift; do \
+	    log=$(PORT_DIR)/$${mode}_$$corner.log; \
+	    grep -hE "^worst |^(PASS|FAIL) " $$log; \
+	    grep -qE "^(PASS|FAIL) port-slew/$$mode/$$corner " $$log || { echo "FAIL port-slew/$$mode/$$corner: no verdict, see $$log"; status=1; }; \
+	    [ "$$(cat $(PORT_DIR)/$${mode}_$$corner.status 2>/dev/null)" = 0 ] || { echo "FAIL port-slew/$$mode/$$corner: exit status $$(cat $(PORT_DIR)/$${mode}_$$corner.status 2>/dev/null), see $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# SCAN ENABLE TREE
+# The scan_en network of the ECO stage's database with its SPEF at SS (scripts/check_scan_en.tcl):
+# no repeaters in series at the port, every scan flop's SE pin reached, no pin of the tree over
+# 320 ps; the depth from the port to each SE pin is noted.
+SCAN_EN_ODB  = $(ECO_ODB)
+SCAN_EN_SPEF = $(ECO_SPEF)
+
+scan-en-check:
+	@mkdir -p build/own
+	@SCAN_EN_ODB=$(SCAN_EN_ODB) SCAN_EN_SPEF=$(SCAN_EN_SPEF) openroad -exit -no_init -threads 2 scripts/check_scan_en.tcl > build/own/scan_en.log 2>&1; \
+	status=$$?; \
+	grep -hE "^(PASS|FAIL|NOTE) |^SCAN EN CHECK" build/own/scan_en.log; \
+	grep -qE "^SCAN EN CHECK (PASS|FAIL)" build/own/scan_en.log || { echo "FAIL scan_en: no verdict, see build/own/scan_en.log"; status=1; }; \
 	exit $$status
 
 clean:
