@@ -53,8 +53,11 @@ while {[llength $pending]} {
   }
 }
 
-# The spare gates are dont_touch, which odb will not destroy, so the mark is lifted here, in
-# this session's copy only.
+# The spare gates and tie nets are dont_touch, and odb will neither destroy such a cell nor
+# disconnect a pin from such a net, so the mark is lifted here, in this session's copy only.
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {![dict exists $kept [$inst getName]]} {

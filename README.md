@@ -75,6 +75,9 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make signoff` | the whole sign-off run on the final database and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make release` | the sign-off run with the release bars (`--release`), which also plants the faults that need the clock tree or the routed block and compares its figures with runs/signoff.csv, and the own checks; the command refuses `--record` with `--release`, so `make signoff SIGNOFF_FLAGS=--record` comes first |
 | `make digest`, `make digest-copy`, `make digest-check` | the placement digest of the hand-off database and GDS in build/digest/: every instance with its master, place, orientation and status, taps and fill included, and a hash of the GDS base layers (scripts/placement_digest.tcl); its copy into release/ as frl_decoder-$(RELEASE).placement.tsv.gz (`RELEASE=1.1`); the compare of the hand-off database and GDS with that committed digest (scripts/compare_digest.tcl), which fails on any instance added, removed, moved, re-mastered, re-oriented or of another placement status, and on any difference of the die, the core or a base layer |
+| `make spare-check` | the spare cells of the tree, routed and hand-off databases against the committed map flow/spare_map.tsv (scripts/check_spares.tcl): every spare of the map where the map puts it, of its master and orientation, fixed, every input on its group's tie net and every output open, no other `spare_*` cell, 40 groups of the mix; the map of the build must equal the committed one |
+| `make port-slew-check`, `make scan-en-check` | the slew at every output port against Liberty's 320 ps at SS, TT and FF in both modes (scripts/check_port_slew.tcl); the `scan_en` tree's repeaters in series at the port, its depth to every SE pin and its worst slew at SS (scripts/check_scan_en.tcl) |
+| `make capture-report` | the output nets of the `u_capture_drain` registers by distance to their farthest load (scripts/report_capture.tcl), on the placed database or `CAPTURE_ODB` |
 | `make abstract-check`, `make crossing-report` | the timing models against the block; doc/crossing_report.rst from the own checks' crossing tables |
 | `make scan-check`, `make scan-shift` | the chain check and the scan shift simulation on the placed database |
 | `make stage-times` | the elapsed time and peak memory of every flow stage |
@@ -95,8 +98,9 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | model/ | generator of the known-answer cases in tests/cases/ |
 | constraints/ | one SDC per mode (func, shift) |
 | flow/ | ORFS configuration and the floorplan, pin, macro, power-grid, region, scan, clock-tree, hold, routing and view scripts; flow/eco_trial/ holds the incremental ECO routes of runs/eco-4.rst and runs/eco-5.rst, outside the flow |
-| scripts/ | own checks: floorplan, cells and M7 reserve, chains and scan shift, clock trees, crossing report, four-state reset check; the placement digest and its compare |
+| scripts/ | own checks: floorplan, cells and M7 reserve, chains and scan shift, clock trees, crossing report, four-state reset check, spare cells, output-port slew and the `scan_en` tree; the placement digest and its compare |
 | signoff/ | sign-off configuration, locked limits and the pending list |
+| release/ | the placement digest of each release's hand-off database, written by `make digest` |
 | views/ | the abstract LEF and the timing models at SS, TT and FF, as `make views` writes them |
 | doc/ | specification, interface and integration notes, design review, verification notes |
 | runs/ | table of runs, a record of each run that decided something, and runs/signoff.csv (written by `signoff run --record`) |
