@@ -57,6 +57,16 @@ Weaknesses known and not yet mended:
 - The QN nets of the `u_capture_drain` capture-queue flops (SDFHx1, the only scan flop) drive the next flop's SI and a functional load up to 101 um away. The route stage now buffers them by its 35% slew margin on the global route (runs/route-10.rst), but the placement still leaves those flops far from their loads.
 - The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool still finds the verdict procedure and database opening at the head of each check script (scripts/), each with its own names and, in two, its own format; the library list of flow/views.tcl in scripts/check_abstract.tcl and the chain tracing of flow/scan_stitch.tcl in scripts/check_scan.tcl, which the checks keep as their own so as not to share code with what they check; and lines of the same shape in flow/macros.tcl and flow/regions.tcl, flow/cts.mk and flow/place.mk, and the heads of flow/hold_fast.tcl, flow/grt_repair.tcl and flow/report_cts.tcl, left so because a change there redoes every stage from the floorplan or the clock tree on.
 
+## Releases
+
+A release is named by its commit in this table; the repository carries no tags.
+
+| release | commit | build | sign-off run | release run | verdict |
+|---|---|---|---|---|---|
+| 1.0 | 1ac8101 | route-8: one make of bb3b015 from an empty build folder (runs/route-8.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of bb3b015 | `make release` on a checkout of 1ac8101, route-8's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` |
+| none | 73f372b | route-10: one make of ea38273 from an empty build folder (runs/route-10.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of aac1d18 | `make release` on a clean checkout of 10ebb9f, route-10's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`; main after 1ac8101 carries these figures, which no release names |
+| 1.1 | (this release) | route-11 | | | |
+
 ## Use
 
 The project needs these tools on the machine: `signoff` (the sign-off command, which judges every check), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
