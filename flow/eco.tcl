@@ -23,7 +23,7 @@
 #   ECO_OUT       the database written (with its .sdc beside it)
 #   ECO_DONT_USE  the flow's dont-use list
 set pass $::env(ECO_PASS)
-set ::env(FLOW_CORNER) [dict get {setup slow plan slow hold fast route slow} $pass]
+set ::env(FLOW_CORNER) [dict get {setup slow plan slow hold fast shift fast route slow} $pass]
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 read_db $::env(ECO_ODB)
@@ -33,8 +33,15 @@ set units [$block getDbUnitsPerMicron]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set started [clock seconds]
 
+# The shift pass times scan shift as sign-off does (constraints/shift.sdc), since the flow SDC
+# counts scan_in from clk_core's mean arrival and scan shift from scan_clk's: in route-11 two
+# paths from scan_in[2] met hold at FF on the flow SDC and missed by up to 6.1 ps in shift.
 set ::clock_tree_built 1
-source flow/frl_decoder.sdc
+if {$pass eq "shift"} {
+  source constraints/shift.sdc
+} else {
+  source flow/frl_decoder.sdc
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(ECO_DONT_USE)
 set_routing_layers -clock M4-M7
@@ -236,7 +243,7 @@ proc inside_core {x y} {
 proc eco_clean {pass} {
   if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} { return 0 }
   if {[worst_slack -min] < 0} { return 0 }
-  return [expr {$pass eq "hold" || [worst_slack -max] >= 0}]
+  return [expr {$pass in {hold shift} || [worst_slack -max] >= 0}]
 }
 
 # The three threshold-voltage flavours of a cell share its layout and pins, so a swap between
@@ -266,8 +273,8 @@ proc eco_repair {pass} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     repair_timing -setup -setup_margin 5 -verbose
     repair_timing -hold -hold_margin 10 -verbose
-  } elseif {![eco_clean hold]} {
-    repair_timing -hold -hold_margin 5 -verbose
+  } elseif {![eco_clean hold] || $pass eq "shift"} {
+    repair_timing -hold -hold_margin [expr {$pass eq "shift" ? 10 : 5}] -verbose
   }
 }
 
@@ -347,7 +354,7 @@ eco_repair $pass
 eco_legalize
 eco_summary estimated
 set clean [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
-set clean [expr {$clean && ($pass eq "hold" || [worst_slack -max] >= 0) && [worst_slack -min] >= 0}]
+set clean [expr {$clean && ($pass in {hold shift} || [worst_slack -max] >= 0) && [worst_slack -min] >= 0}]
 if {!$clean} {
   eco_repair $pass
   eco_legalize

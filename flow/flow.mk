@@ -155,7 +155,7 @@ ECO_ROUTED  = $(ECO_RESULTS)/5_3_eco_routed.odb
 ECO_ODB     = $(ECO_RESULTS)/6_final.odb
 ECO_GDS     = $(ECO_RESULTS)/6_final.gds
 ECO_SPEF    = $(ECO_RESULTS)/6_final.spef
-ECO_INPUTS  = flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
+ECO_INPUTS  = flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc constraints/shift.sdc
 ECO_HASH    = $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH))
 SWAP_INPUTS = flow/eco_swap.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
 SWAP_HASH   = $(call flow_hash,$(SWAP_INPUTS),$(ECO_HASH))
@@ -206,7 +206,9 @@ eco: final
 	    $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_setup.log && \
 	  ECO_PASS=hold ECO_ODB=$(ECO_RESULTS)/5_3_eco_setup.odb ECO_OUT=$(ECO_RESULTS)/5_3_eco_hold.odb $(ECO_ENV) \
 	    $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_hold.log && \
-	  ECO_PASS=route ECO_ODB=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_OUT=$(ECO_ROUTED) $(ECO_ENV) \
+	  ECO_PASS=shift ECO_ODB=$(ECO_RESULTS)/5_3_eco_hold.odb ECO_OUT=$(ECO_RESULTS)/5_3_eco_shift.odb $(ECO_ENV) \
+	    $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco_shift.log && \
+	  ECO_PASS=route ECO_ODB=$(ECO_RESULTS)/5_3_eco_shift.odb ECO_OUT=$(ECO_ROUTED) $(ECO_ENV) \
 	    $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_route.log && \
 	  test -f $(ECO_ROUTED) && echo $(ECO_HASH) > $(FLOW_STAMPS)/eco; \
 	fi
