@@ -34,8 +34,9 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set started [clock seconds]
 
 # The shift pass times scan shift as sign-off does (constraints/shift.sdc), since the flow SDC
-# counts scan_in from clk_core's mean arrival and scan shift from scan_clk's: in route-11 two
-# paths from scan_in[2] met hold at FF on the flow SDC and missed by up to 6.1 ps in shift.
+# counts scan_in from clk_core's mean arrival and scan shift from scan_clk's. In route-11 two
+# paths from scan_in[2] met hold at FF on the flow SDC and missed by up to 6.1 ps in shift at
+# sign-off, where this session read +3.3 ps, so its hold margin is 20 ps.
 set ::clock_tree_built 1
 if {$pass eq "shift"} {
   source constraints/shift.sdc
@@ -274,7 +275,7 @@ proc eco_repair {pass} {
     repair_timing -setup -setup_margin 5 -verbose
     repair_timing -hold -hold_margin 10 -verbose
   } elseif {![eco_clean hold] || $pass eq "shift"} {
-    repair_timing -hold -hold_margin [expr {$pass eq "shift" ? 10 : 5}] -verbose
+    repair_timing -hold -hold_margin [expr {$pass eq "shift" ? 20 : 5}] -verbose
   }
 }
 
