@@ -65,3 +65,9 @@ route-10,ea38273,eco 6_final (sign-off),func,FF,236.1,0.0,6.5,0,0,9303.0,61790
 route-10,ea38273,eco 6_final (sign-off),shift,SS,4432.0,0.0,8.7,0,0,9303.0,61790
 route-10,ea38273,eco 6_final (sign-off),shift,TT,4507.1,0.0,8.0,0,0,9303.0,61790
 route-10,ea38273,eco 6_final (sign-off),shift,FF,4550.8,0.0,5.4,0,0,9303.0,61790
+route-11,45bf09e,eco 6_final (sign-off),func,SS,6.9,0.0,21.4,0,0,9418.5,62937
+route-11,45bf09e,eco 6_final (sign-off),func,TT,172.8,0.0,14.8,0,0,9418.5,62937
+route-11,45bf09e,eco 6_final (sign-off),func,FF,241.0,0.0,3.9,0,0,9418.5,62937
+route-11,45bf09e,eco 6_final (sign-off),shift,SS,4447.1,0.0,3.1,0,0,9418.5,62937
+route-11,45bf09e,eco 6_final (sign-off),shift,TT,4520.2,0.0,0.6,0,0,9418.5,62937
+route-11,45bf09e,eco 6_final (sign-off),shift,FF,4562.2,0.0,-6.1,0,0,9418.5,62937

@@ -52,9 +52,10 @@ Open:
 The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-10 has 61,790 standard cells (9,303.0 um2) with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
 
 Weaknesses known and not yet mended:
-- The `scan_out` ports reach 374.6 ps of slew at SS with the func SDC's 4 fF load, since their chain-end AND2 gates are not moved to the pins (`scan_out[5]` stands 182.1 um from its gate). Every functional output is at 47.9 ps or less now that the port buffers are placed at their pins (flow/port_buffers.tcl). Measured on the flow's final database of route-7 (runs/route-7.rst), not measured again on route-10. Sign-off does not judge a port's slew, and the timing models carry it to the top.
-- The `scan_en` tree had a series chain of about 13 hold buffers at the port and about 20 slew buffers in series, because the flow SDC timed `scan_en` from the clock port (runs/eco-3.rst). It now counts from the mean clock arrival, and on route-10's final database the port drives two hold buffers and its port buffer in series; the slew-buffer depth behind them was not measured again.
-- The QN nets of the `u_capture_drain` capture-queue flops (SDFHx1, the only scan flop) drive the next flop's SI and a functional load up to 101 um away. The route stage now buffers them by its 35% slew margin on the global route (runs/route-10.rst), but the placement still leaves those flops far from their loads.
+- The `scan_en` port drives a series chain of three repeaters (`hold5543 > hold5534 > input734` in route-11, `make scan-en-check`, which fails on it and stays outside the own checks while this is open). About 40 lane-3 SE pins beside the port miss hold at FF from `scan_en` before the tree stage's fast-corner repair (flow/hold_fast.tcl), and the resizer delays a path at its first driver that takes a buffer, which is the port's net. Keeping that net `dont_touch` moved the chain one level down. tests/trials/hold_scan_en.tcl delays the short SE pins on their own nets and keeps the tree's inner nets from the repair, which on route-10's tree database left no chain at the port and no SE pin under 15 ps at FF. It is not in the flow, since the route-stage and ECO hold passes would need the same guard (runs/route-11.rst). The tree's worst slew is 184.5 ps at SS and its depth to an SE pin at most 25 repeaters.
+- The spare groups hold 0.8% of the standard-cell area, below the plan's 1.5%, since ASAP7's gates are small and the mix is fixed. On a trial placement 221 of 53,639 cells stood more than 15 um from a group (at most 20.6 um), nearly all beside the packet column, where the grid has no column.
+- Using a spare flop (design-review E4) is tested only by release 1.2's ECO, which must stitch it into a 1,400-flop chain and rerun the chain check and the shift simulation.
+- The ten farthest loads of the `u_capture_drain` flops are now control flops that reach both ends of the column by design (57 to 93 um, `stream_next[7]`, `read_macro[4]`, the `beat_macro` selects); the capture registers stand within 30.5 um of their functional loads (runs/place-9.rst, runs/route-11.rst).
 - The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool still finds the verdict procedure and database opening at the head of each check script (scripts/), each with its own names and, in two, its own format; the library list of flow/views.tcl in scripts/check_abstract.tcl and the chain tracing of flow/scan_stitch.tcl in scripts/check_scan.tcl, which the checks keep as their own so as not to share code with what they check; and lines of the same shape in flow/macros.tcl and flow/regions.tcl, flow/cts.mk and flow/place.mk, and the heads of flow/hold_fast.tcl, flow/grt_repair.tcl and flow/report_cts.tcl, left so because a change there redoes every stage from the floorplan or the clock tree on.
 
 ## Releases
