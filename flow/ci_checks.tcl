@@ -69,12 +69,8 @@ set map_file [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : "build/
 if {$spare_count == 0 && ![file exists $map_file]} {
   set map_detail "no spare flops or latches and no spare map"
   set map_agrees 1
-} elseif {[catch {spare_map_registers $map_file} listed]} {
-  set map_detail "spare map: $listed"
-  set map_agrees 0
 } else {
-  set map_detail "[llength $listed] in the spare map"
-  set map_agrees [expr {[llength $listed] == [llength $tied]}]
+  lassign [spare_map_agrees $map_file [llength $tied]] map_agrees map_detail
 }
 set detail "$unclocked_count unclocked register pins, $seen of them tied spare clocks"
 if {[llength $unclocked] != $unclocked_count} { append detail ", [llength $unclocked] of them listed" }

@@ -297,12 +297,8 @@ if {[catch {
   if {![file exists $map_file]} {
     set map_detail "no spare map"
     set map_agrees 1
-  } elseif {[catch {spare_map_registers $map_file} listed]} {
-    set map_detail "spare map: $listed"
-    set map_agrees 0
   } else {
-    set map_detail "[llength $listed] in the spare map"
-    set map_agrees [expr {[llength $listed] == [llength $spares]}]
+    lassign [spare_map_agrees $map_file [llength $spares]] map_agrees map_detail
   }
   set spare_latches [llength [lmap name $spares {expr {[regexp {_latch_\d+$} $name] ? $name : [continue]}}]]
   set detail "[expr {[llength $spares] - $spare_latches}] spare flops and $spare_latches spare latches"

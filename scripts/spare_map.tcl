@@ -18,3 +18,10 @@ proc spare_map_registers {file_name} {
   }
   return $registers
 }
+
+# Whether the map lists as many spare flops and latches as the database holds, with the
+# figure for the verdict.
+proc spare_map_agrees {file_name count} {
+  if {[catch {spare_map_registers $file_name} listed]} { return [list 0 "spare map: $listed"] }
+  return [list [expr {[llength $listed] == $count}] "[llength $listed] in the spare map"]
+}
