@@ -56,7 +56,7 @@ Weaknesses known and not yet mended:
 - The spare groups hold 0.8% of the standard-cell area, below the plan's 1.5%, since ASAP7's gates are small and the mix is fixed. On a trial placement 221 of 53,639 cells stood more than 15 um from a group (at most 20.6 um), nearly all beside the packet column, where the grid has no column.
 - Using a spare flop (design-review E4) is tested only by release 1.2's ECO, which must stitch it into a 1,400-flop chain and rerun the chain check and the shift simulation.
 - The ten farthest loads of the `u_capture_drain` flops are now control flops that reach both ends of the column by design (57 to 93 um, `stream_next[7]`, `read_macro[4]`, the `beat_macro` selects); the capture registers stand within 30.5 um of their functional loads (runs/place-9.rst, runs/route-11.rst).
-- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool still finds the verdict procedure and database opening at the head of each check script (scripts/), each with its own names and, in two, its own format; the library list of flow/views.tcl in scripts/check_abstract.tcl and the chain tracing of flow/scan_stitch.tcl in scripts/check_scan.tcl, which the checks keep as their own so as not to share code with what they check; and lines of the same shape in flow/macros.tcl and flow/regions.tcl, flow/cts.mk and flow/place.mk, and the heads of flow/hold_fast.tcl, flow/grt_repair.tcl and flow/report_cts.tcl, left so because a change there redoes every stage from the floorplan or the clock tree on.
+- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool still finds the verdict procedure and database opening at the head of each check script (scripts/), each with its own names and, in two, its own format; the library list of flow/views.tcl in scripts/check_abstract.tcl and the chain tracing of flow/scan_stitch.tcl in scripts/check_scan.tcl, which the checks keep as their own so as not to share code with what they check; and lines of the same shape in flow/macros.tcl and flow/regions.tcl, flow/cts.mk and flow/place.mk, and the heads of flow/hold_fast.tcl, flow/grt_repair.tcl and flow/report_cts.tcl, left so because a change there redoes every stage from the floorplan or the clock tree on. Release 1.1 adds lines of the same shape in flow/spares.tcl and flow/regions.tcl (both placement inputs), the heads of scripts/check_port_slew.tcl and scripts/check_scan_en.tcl like those of the other checks, and tests/trials/hold_scan_en.tcl, which is flow/hold_fast.tcl with the trial's changes.
 
 ## Releases
 
