@@ -143,3 +143,22 @@ clk_core insertion, SS                   302.3 ps          301.5 ps
 Without the spares route-11 has 62,367 standard cells. The own floorplan check counts
 9,523 um2 of cells with the taps and 58.2% utilization with the macros; less the spares'
 65.2 um2 that is 9,457.8 um2 and 57.9%.
+
+route-12: the ECO stage with its shift pass
+-------------------------------------------
+
+``make signoff`` in a checkout of 292c7f7, with a copy of route-11's build, found every stage
+through the flow's final database ``inputs unchanged`` and ran the ECO stage again from
+21:28. The ECO stage's passes (``make stage-times``, seconds): setup 158, hold 83, shift 92,
+route 2,211, swap 75 and its check 83, fill, report and GDS 213, 2,915 in all. ::
+
+  ECO pass shift: hold WNS 3.3 to 20.0 ps, TNS 0.0 to 0.0 ps
+  ECO pass shift: slew violations 0 to 0, capacitance violations 0 to 0, 429 new instances, 858 nets to route, 1.4 min
+  ECO signal wires removed: 61765, besides the 858 nets that the edit passes changed
+  ECO routed   slow corner: setup WNS      7.7 ps, TNS        0.0 ps; hold WNS      4.9 ps, TNS        0.0 ps
+  ECO route pass: 62623 nets routed, 0 violations, 36.7 min
+  SWAP 0 cells to SLVT, 1.1 min
+
+The spare map of the build is equal to flow/spare_map.tsv. The views of route-12 and its
+placement digest (137,507 instances: 62,796 standard cells, 570 of them spares, 3,580 taps,
+70,552 fill, 9 macros) are committed in 7341cc1.
