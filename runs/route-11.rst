@@ -160,5 +160,5 @@ route 2,211, swap 75 and its check 83, fill, report and GDS 213, 2,915 in all. :
   SWAP 0 cells to SLVT, 1.1 min
 
 The spare map of the build is equal to flow/spare_map.tsv. The views of route-12 and its
-placement digest (137,507 instances: 62,796 standard cells, 570 of them spares, 3,580 taps,
+placement digest (137,507 instances: 62,796 standard cells besides 570 spares, 3,580 taps,
 70,552 fill, 9 macros) are committed in 7341cc1.
