@@ -4,52 +4,52 @@
 
 ![frl_decoder, routed](doc/layout.png)
 
-The routed block after the ECO and swap stages (route-10, built from commit ea38273): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
+The routed block after the ECO and swap stages (route-12: the flow stages of commit 45bf09e and the ECO stage of 292c7f7): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png, drawn from route-10, adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
 
 ## Status
 
-Signed off. `make signoff` on a clean checkout of ea38273, with build/ a link to an empty cache folder, built the whole block in one make (synthesis, the flow with the route-stage repair, the ECO, swap and GDS stages, the views) and ran the sign-off and the own checks, in 2 h 08 min on 12 threads (route-10, runs/route-10.rst). That run failed only `rebuilt`, since views/ still held route-8's views. aac1d18 commits the views of that build (`make views-copy`), and `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of aac1d18 with the same build (every stage `inputs unchanged`) gave
+Release 1.1 is built but not signed off: one item is open. Release 1.1 adds 40 spare groups (570 cells, doc/specification.rst), moves the scan_out buffers to their pins and the capture registers to their loads, and commits a placement digest of the hand-off database (release/frl_decoder-1.1.placement.tsv.gz).
 
-    SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record
+`make signoff` on a clean checkout of 45bf09e, with build/ a link to an empty cache folder, built every stage in one make to the ECO's GDS in 1 h 37 min on 12 threads (route-11, runs/route-11.rst). Its sign-off failed only hold in scan shift at FF (-6.1 ps from `scan_in[2]`), since the flow SDC times scan_in from clk_core's mean arrival and scan shift from scan_clk's. The ECO stage then gained a shift pass that repairs hold at FF on the shift SDC (292c7f7), and ran again on route-11's flow database with every earlier stage `inputs unchanged` (route-12). It added 429 hold buffers and routed every signal net again (36.7 min, 0 violations). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 7341cc1 (route-12's views and digest committed) gave
 
-with lock (2 of 2), rebuilt (7 of 7) and faults (11 of 11) among the passes, and every own check passed. runs/signoff.csv is from that run. signoff/pending is empty. The figures below are route-10's unless a row names another run.
+    SIGNOFF FAIL frl_decoder (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, record
 
-The ECO stage of route-10 made one threshold-voltage swap and kept the flow's routing (`ECO the edit passes changed no net: the routing of the flow is kept`), so it took 9.9 min against route-8's 41 min. The slew and hold misses that made route-8's ECO route the whole block again are now repaired on the global route, before detailed routing (flow/grt_repair.tcl), and `scan_en` and `test_mode` count from the mean clock arrival in the flow SDC (runs/route-9.rst, runs/route-10.rst).
-
-Release 1.0 is tag v1.0 on commit 1ac8101 (route-8). `make release` there with route-8's build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv of that time (record 17 of 17), and the own checks passed. `make release` on a clean checkout of 10ebb9f with route-10's build (every stage `inputs unchanged`) gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with all 16 faults planted and caught and the figures equal to runs/signoff.csv (record 17 of 17), and the own checks passed. No new release tag was made.
+with one endpoint short: `hold/shift/FF -2.8 ps, scan_in[1] to u_video_packer/hold_data[108] SI`. Lock (2 of 2), rebuilt (7 of 7), structure, equiv, lvs, electrical and faults (13 of 13) passed, and every own check passed, the spare check on the tree, routed and hand-off databases and the port-slew check among them. The item stands in signoff/pending. `signoff run signoff/frl_decoder.toml --record` on a clean checkout of 64dabca (pending listed) with the same build gave `SIGNOFF OPEN frl_decoder (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, record`, and runs/signoff.csv is from that run. `make release` was not run, since the release bars allow nothing open. The figures below are route-12's unless a row names another run.
 
 Open:
+- Hold in scan shift at FF misses by 2.8 ps on one endpoint, the first flop of a chain behind `scan_in[1]` (signoff/pending). Two attempts: route-11 without a shift pass (-6.1 ps, two endpoints) and route-12 with the ECO's shift pass at a 20 ps margin, which read +20.0 ps on its own timing. Sign-off's 5% OCV and the new route took that margin. The next attempt is to time the shift pass with sign-off's derates, or to count scan_in from scan_clk's mean arrival in the flow SDC so that the route stage repairs these paths before detailed routing.
+- The `scan_en` port drives a series chain of three repeaters (signoff/pending as `scan_en_series_chain`, and the weakness below).
 - When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (the flow's own detailed route takes 32 min on route-10). The incremental routes tried did not close: runs/eco-2.rst stopped with DRT-1231, runs/eco-4.rst (kept wires as fixed shapes, `make eco-trial`) failed sign-off's corner and end-of-line rules, and runs/eco-5.rst (`make eco-retry`) started the router's own incremental route again after each DRT-1231, as the tool notes advise. On route-10's block with 15 hold buffers added, each of three rounds stopped on one more untouched pin, 336 violations on kept clock wires stayed from the second iteration on, and each round took as long as a full route (24 to 41 min on 8 threads). The scripts stand outside the flow in flow/eco_trial/.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
-| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-10 sign-off) |
+| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-12 sign-off) |
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
 | island latency, last character to packet-buffer write | at most 24 clk_core cycles | 16 to 19 from the last group's arrival at every write (bound 22, allowing 2 for a packet that ends on lane 1), by an assertion in `packet_writer`; last character to `trig_out` at most 28 passes at the ports | RTL bench runs, all ten |
 | trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 at every pulse, by an assertion in `trigger` | RTL bench runs, all ten |
-| setup WNS, routed (func SS / TT / FF) | 0 | pass: +17.9 / +165.0 / +236.1 ps | route-10, sign-off |
-| hold WNS, routed (func SS / TT / FF) | 0 | pass: +24.6 / +16.7 / +6.5 ps | route-10, sign-off |
-| shift mode, routed (SS / TT / FF) | 0 | pass: setup +4,432 / +4,507 / +4,551 ps, hold +8.7 / +8.0 / +5.4 ps (worst from `scan_in[6]`), recovery and removal met | route-10, sign-off |
-| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 273.9 ps at SS (limit 320); output ports, which have no Liberty limit, below | route-10, sign-off electrical |
-| skew within a domain (SS, routed) | at most 80 ps | clk_core 50.9, clk_div2 29.9, clk_div4 44.4, pclk 26.7 ps; 50.9 ps over all four trees on scan_clk | route-10, own clock report |
-| skew at crossing flops (SS / FF, routed) | at most 80 ps | 19.9 / 21.9 ps to clk_div2, 41.9 / 37.2 ps to clk_div4 | route-10, own clock report |
-| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 302.3 ps, clk_div2 298.1, clk_div4 297.0 ps; pclk 303.0 ps (project target 320) | route-10, own clock report |
-| clock-pin slew at TT, routed | at most 60 ps | 54.1 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 28.1 to 38.4 ps on the core trees | route-10, own clock report and sign-off clocks |
-| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints, no negative slack at SS or FF (doc/crossing_report.rst) | route-10, crossing report |
+| setup WNS, routed (func SS / TT / FF) | 0 | pass: +7.7 / +168.1 / +238.2 ps | route-12, sign-off |
+| hold WNS, routed (func SS / TT / FF) | 0 | pass: +22.3 / +15.3 / +5.6 ps | route-12, sign-off |
+| shift mode, routed (SS / TT / FF) | 0 | **miss**: hold +3.1 / +0.8 / **-2.8 ps** (one endpoint at FF, from `scan_in[1]`, signoff/pending); setup +4,449 / +4,522 / +4,563 ps; recovery and removal met | route-12, sign-off |
+| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 294.6 ps at SS (limit 320); every output port at most 47.8 ps at SS, 34.6 at TT, 27.3 at FF, against Liberty's 320 ps (own port-slew check; route-10's `scan_out[5]` read 370.0 ps) | route-12, sign-off electrical and own port-slew check |
+| skew within a domain (SS, routed) | at most 80 ps | clk_core 46.8, clk_div2 36.2, clk_div4 46.4, pclk 23.1 ps; 52.9 ps over all four trees on scan_clk | route-12, own clock report |
+| skew at crossing flops (SS / FF, routed) | at most 80 ps | 22.5 / 26.8 ps to clk_div2, 30.0 / 25.9 ps to clk_div4 | route-12, own clock report |
+| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 301.1 ps, clk_div2 307.3, clk_div4 303.5 ps | route-12, own clock report |
+| clock-pin slew at TT, routed | at most 60 ps | 50.6 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 30.5 to 34.5 ps on the core trees | route-12, own clock report and sign-off clocks |
+| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints at SS and FF in the own crossing report of route-12; doc/crossing_report.rst still holds route-10's tables | route-12, own crossing report |
 | divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-10 sign-off gatesim |
-| SLVT share | at most 25% of cells | 21.2% of 61,790 cells | route-10, own cell check |
-| utilization, region density | 52% start, 60% per region | 57.6% routed with taps and macros; regions 32.0% to 55.7% | route-10, sign-off and own floorplan check |
-| routing | no violation, M7 bands free | pass: 0 router violations, no open, 617,969 um of wire; no signal wire or strap in the M7 bands | route-10, sign-off routing and own M7 check |
-| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (21,178 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck) | route-10, sign-off |
-| static IR drop | at most 3% per rail | 0.68% VDD, 0.65% VSS (4.8 mV) at 30.1 mW | route-10, sign-off |
-| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist | route-10, own checks |
-| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-10, own abstract check |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-10 sign-off |
-| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-10 sign-off |
-| logic checks of the final netlist | pass | equiv, rtl, structure, crossings and gatesim pass | route-10, sign-off |
-| four-state reset check (own script) | no control output unknown after reset | none unknown in 7,061 samples (RTL) | route-10, own checks |
+| SLVT share | at most 25% of cells | 20.8% of 63,366 cells (spares included) | route-12, own cell check |
+| utilization, region density | 52% start, 60% per region | 58.4% routed with taps, macros and spares (58.0% without the spares' 65.2 um2); regions 31.2% to 55.7% | route-12, own floorplan check |
+| routing | no violation, M7 bands free | pass: 0 router violations, no open, 621,209 um of wire; no signal wire or strap in the M7 bands | route-12, sign-off routing and own M7 check |
+| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (21,135 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck); the spares are no finding | route-12, sign-off |
+| static IR drop | at most 3% per rail | 0.66% at 30.2 mW | route-12, sign-off |
+| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist; 40 spare flops and 10 spare latches outside the chains, as the map lists | route-12, own checks |
+| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-12, own abstract check |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-12 sign-off |
+| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-12 sign-off |
+| logic checks of the final netlist | pass | equiv, rtl, structure (spare latches listed), crossings and gatesim pass | route-12, sign-off |
+| four-state reset check (own script) | no control output unknown after reset | none unknown (RTL) | route-12, own checks |
 
-The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-10 has 61,790 standard cells (9,303.0 um2) with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
+The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-12 has 63,366 standard cells (9,449.8 um2), of which 570 are spares (65.2 um2), so 62,796 without them, with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
 
 Weaknesses known and not yet mended:
 - The `scan_en` port drives a series chain of three repeaters (`hold5543 > hold5534 > input734` in route-11, `make scan-en-check`, which fails on it and stays outside the own checks while this is open). About 40 lane-3 SE pins beside the port miss hold at FF from `scan_en` before the tree stage's fast-corner repair (flow/hold_fast.tcl), and the resizer delays a path at its first driver that takes a buffer, which is the port's net. Keeping that net `dont_touch` moved the chain one level down. tests/trials/hold_scan_en.tcl delays the short SE pins on their own nets and keeps the tree's inner nets from the repair, which on route-10's tree database left no chain at the port and no SE pin under 15 ps at FF. It is not in the flow, since the route-stage and ECO hold passes would need the same guard (runs/route-11.rst). The tree's worst slew is 184.5 ps at SS and its depth to an SE pin at most 25 repeaters.
@@ -66,7 +66,7 @@ A release is named by its commit in this table; the repository carries no tags.
 |---|---|---|---|---|---|
 | 1.0 | 1ac8101 | route-8: one make of bb3b015 from an empty build folder (runs/route-8.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of bb3b015 | `make release` on a checkout of 1ac8101, route-8's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` |
 | none | 73f372b | route-10: one make of ea38273 from an empty build folder (runs/route-10.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of aac1d18 | `make release` on a clean checkout of 10ebb9f, route-10's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`; main after 1ac8101 carries these figures, which no release names |
-| 1.1 | (this release) | route-11 | | | |
+| 1.1 | not released | route-11 (one make of 45bf09e from an empty build folder) with route-12's ECO stage (292c7f7), runs/route-11.rst | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 7341cc1; `signoff run --record` on 64dabca with signoff/pending | not run: the release bars allow nothing open | `SIGNOFF OPEN frl_decoder (not signed off): 29 passed; open: slack` (hold in shift at FF, -2.8 ps); digest release/frl_decoder-1.1.placement.tsv.gz |
 
 ## Use
 
@@ -95,7 +95,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
-`make ci` (`.ci/run` with an empty HOME) printed `ci: 42 passed, 0 failed` on a clean clone of 10ebb9f, in about 15 min, with no other run on the machine.
+`make ci` (`.ci/run` with an empty HOME) printed `ci: 45 passed, 0 failed` on a clean clone of 64dabca, in 22 min beside a sign-off run on the same machine.
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
