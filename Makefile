@@ -108,8 +108,8 @@ release: views
 # M7 reserve, the chains and a shift through them, the clock trees in both modes at both
 # corners and at typical (where the clock slew limit is stated), the crossing report of the three related clocks, the timing
 # models against the block, the four-state reset check, the spares against their map on the tree,
-# routed and hand-off databases, the placement digest against the release's, and the slew at
-# every output port. Sessions of two threads run side by side; every log must end in its verdicts.
+# routed and hand-off databases, the placement digest against the release's, the scan_en
+# tree, and the slew at every output port. Sessions of two threads run side by side; every log must end in its verdicts.
 OWN_DIR  = build/own
 OWN_ODB  = $(ECO_ODB)
 OWN_SPEF = $(ECO_SPEF)
@@ -125,6 +125,7 @@ own-checks:
 	bash scripts/xcheck.sh > $(OWN_DIR)/xcheck.log 2>&1; echo $$? > $(OWN_DIR)/xcheck.status & \
 	$(MAKE) --no-print-directory spare-check > $(OWN_DIR)/spares.log 2>&1; echo $$? > $(OWN_DIR)/spares.status & \
 	$(MAKE) --no-print-directory digest-check > $(OWN_DIR)/digest.log 2>&1; echo $$? > $(OWN_DIR)/digest.status & \
+	$(MAKE) --no-print-directory scan-en-check > $(OWN_DIR)/scan_en.log 2>&1; echo $$? > $(OWN_DIR)/scan_en.status & \
 	wait
 	@for corner in slow fast typical; do \
 	  for mode in func shift; do \

@@ -5,7 +5,9 @@ clock_tree_balance
 
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which the tree has just
-# set, so the flow SDC is read again.
+# set, so the flow SDC is read again. at_mean_arrival picks the register nearest the mean
+# when the SDC is read, so the wires are estimated first, and again after the SDC (set_load).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FRL_ROOT)/flow/frl_decoder.sdc
 estimate_parasitics -placement

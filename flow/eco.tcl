@@ -26,6 +26,7 @@ set pass $::env(ECO_PASS)
 set ::env(FLOW_CORNER) [dict get {setup slow plan slow hold fast shift fast route slow} $pass]
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] scan_enable.tcl]
 read_db $::env(ECO_ODB)
 set ::env(FRL_ROOT) [pwd]
 set block [ord::get_db_block]
@@ -34,16 +35,25 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set started [clock seconds]
 
 # The shift pass times scan shift as sign-off does (constraints/shift.sdc), since the flow SDC
-# counts scan_in from clk_core's mean arrival and scan shift from scan_clk's. In route-11 two
+# counts scan_in from clk_core's mean arrival and scan shift from scan_clk's (route-11: two
 # paths from scan_in[2] met hold at FF on the flow SDC and missed by up to 6.1 ps in shift at
-# sign-off, where this session read +3.3 ps, so its hold margin is 20 ps.
-set ::clock_tree_built 1
-if {$pass eq "shift"} {
-  source constraints/shift.sdc
-} else {
-  source flow/frl_decoder.sdc
+# sign-off).
+# at_mean_arrival picks the register nearest the mean clock arrival when the SDC is read. Read
+# before the parasitics, it picked its reference from the tree without wires, and on
+# route-11's hold-pass database this session read +3.3 ps of hold in shift at FF where
+# sign-off read -6.1 ps. So the edit passes read the SDC once the extraction is read, as
+# sign-off reads it after its own, and read the extraction again after it (set_load in the
+# SDC); the route pass reads it at the start.
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  if {$::pass eq "shift"} {
+    source constraints/shift.sdc
+  } else {
+    source flow/frl_decoder.sdc
+  }
+  set_propagated_clock [all_clocks]
 }
-set_propagated_clock [all_clocks]
+if {$pass eq "route"} { eco_constraints }
 set_dont_use $::env(ECO_DONT_USE)
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
@@ -161,6 +171,8 @@ proc eco_parasitics {} {
   return $carried
 }
 remove_fillers
+eco_parasitics
+eco_constraints
 set carried [eco_parasitics]
 puts "ECO nets from an earlier pass timed on estimated wires: [llength $carried]"
 eco_summary [expr {$pass eq "plan" ? "plan" : "before"}]
@@ -274,8 +286,18 @@ proc eco_repair {pass} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     repair_timing -setup -setup_margin 5 -verbose
     repair_timing -hold -hold_margin 10 -verbose
-  } elseif {![eco_clean hold] || $pass eq "shift"} {
-    repair_timing -hold -hold_margin [expr {$pass eq "shift" ? 20 : 5}] -verbose
+  } elseif {![eco_clean hold]} {
+    # Where the route pass will route the block again anyway, since an earlier pass changed
+    # nets, the shift pass repairs to 20 ps: route-12's new route took up to 23 ps of hold in
+    # shift at FF from what the pass had left. Otherwise to 10 ps, and only where hold is missed.
+    set margin [expr {$pass eq "hold" ? 5 : ([llength [eco_unrouted_nets]] > 0 ? 20 : 10)}]
+    if {$pass eq "hold"} {
+      # The scan_en tree kept from the repair, so that a short SE pin is delayed on its own
+      # net (flow/scan_enable.tcl); scan shift holds scan_en by case analysis.
+      set kept [scan_enable_keep [ord::get_db_block]]
+    }
+    repair_timing -hold -hold_margin $margin -verbose
+    if {$pass eq "hold"} { scan_enable_release $kept }
   }
 }
 

@@ -64,8 +64,8 @@ flow_hash = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/frl_decoder.sdc constraints/func.sdc flow/pins.tcl flow/scan_flops.tcl flow/macros.tcl flow/pdn.tcl flow/bands.tcl
 PLACE_INPUTS     = flow/place.mk flow/regions.tcl flow/release_regions.tcl flow/macro_registers.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl
-CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/hold_fast.tcl flow/frl_decoder.sdc constraints/func.sdc
-ROUTE_INPUTS     = flow/route.mk flow/route_pre.tcl flow/grt_repair.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
+CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/hold_fast.tcl flow/scan_enable.tcl flow/frl_decoder.sdc constraints/func.sdc
+ROUTE_INPUTS     = flow/route.mk flow/route_pre.tcl flow/grt_repair.tcl flow/scan_enable.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc constraints/shift.sdc
 
 SYNTH_HASH     = $(call flow_hash,$(SYNTH_INPUTS),$(RTL_FILES) $(FLOW_DONT_USE))
 FLOORPLAN_HASH = $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(FLOW_DIE_AREA) $(FLOW_CORE_AREA))
@@ -126,14 +126,16 @@ route: cts
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && echo $(ROUTE_HASH) > $(FLOW_STAMPS)/route; \
 	fi
 
-# Slew at the slow corner and hold at the fast corner alone, repaired again on the global
-# route before detailed routing (flow/grt_repair.tcl).
+# Slew at the slow corner, and hold at the fast corner alone in function and in scan shift,
+# repaired again on the global route before detailed routing (flow/grt_repair.tcl).
 GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
 grt-repair:
 	GRT_PASS=slew GRT_ODB=$(GRT_ODB) GRT_DONT_USE="$(FLOW_DONT_USE)" \
 	  $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/grt_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_slew.log && \
 	GRT_PASS=hold GRT_ODB=$(GRT_ODB) GRT_DONT_USE="$(FLOW_DONT_USE)" \
-	  $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/grt_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_hold.log
+	  $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/grt_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_hold.log && \
+	GRT_PASS=shift GRT_ODB=$(GRT_ODB) GRT_DONT_USE="$(FLOW_DONT_USE)" \
+	  $(STAGE_TIME) openroad -exit -no_init -threads $(FLOW_CORES) flow/grt_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt_shift.log
 
 # The final stage writes the database, netlist, SPEF and the report, then the GDS.
 final: route
@@ -155,7 +157,7 @@ ECO_ROUTED  = $(ECO_RESULTS)/5_3_eco_routed.odb
 ECO_ODB     = $(ECO_RESULTS)/6_final.odb
 ECO_GDS     = $(ECO_RESULTS)/6_final.gds
 ECO_SPEF    = $(ECO_RESULTS)/6_final.spef
-ECO_INPUTS  = flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS  = flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/scan_enable.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc constraints/shift.sdc
 ECO_HASH    = $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH))
 SWAP_INPUTS = flow/eco_swap.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc
 SWAP_HASH   = $(call flow_hash,$(SWAP_INPUTS),$(ECO_HASH))

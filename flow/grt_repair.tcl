@@ -11,23 +11,37 @@
 #          on the u_apb_regs snapshot flops, where a session of the fast corner alone reads
 #          +2.4 ps on the same parasitics (route-9), and the extraction -0.1 ps; here the
 #          fast corner alone repairs hold to a margin of 12 ps, in a second round too
-#          where legalization and the new routes leave less than 8 ps.
+#          where legalization and the new routes leave less than 8 ps;
+#   shift  scan shift timed as sign-off times it (constraints/shift.sdc) at the fast corner:
+#          the flow SDC counts scan_in from clk_core's mean arrival and scan shift from
+#          scan_clk's, so route-11's flow read its scan_in paths clean where sign-off found
+#          hold in shift 6.1 ps short at FF; here they are repaired to 15 ps before detailed
+#          routing, in a second round too where less than 10 ps is left.
 # Each pass reads the global-route database, repairs on the global router's parasitics,
 # legalizes the new and resized cells, routes their nets globally and writes the database.
-#   GRT_PASS      slew (at the slow corner) or hold (at the fast corner)
+#   GRT_PASS      slew (at the slow corner), hold or shift (at the fast corner)
 #   GRT_ODB       the database, read and written
 #   GRT_DONT_USE  the flow's dont-use list
 set pass $::env(GRT_PASS)
-set ::env(FLOW_CORNER) [dict get {slew slow hold fast} $pass]
+set ::env(FLOW_CORNER) [dict get {slew slow hold fast shift fast} $pass]
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(GRT_ODB)
 set ::env(FRL_ROOT) [pwd]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# at_mean_arrival picks the register nearest the mean clock arrival when the SDC is read, so
+# the SDC is read once the global routes are estimated, as sign-off reads it after its
+# extraction, and the estimate is made again after it (set_load in the SDC).
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
-source flow/frl_decoder.sdc
+if {$pass eq "shift"} {
+  source constraints/shift.sdc
+} else {
+  source flow/frl_decoder.sdc
+}
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] scan_enable.tcl]
 set_dont_use $::env(GRT_DONT_USE)
 # The flow's routing layers and global-route adjustments (flow/config.mk, flow/route_pre.tcl).
 set_routing_layers -clock M4-M7
@@ -50,8 +64,14 @@ proc grt_round {pass} {
     repair_design -slew_margin 35 -cap_margin 10 -verbose
     # Buffers on slow nets shorten some short paths: hold at this corner keeps 10 ps.
     repair_timing -hold -hold_margin 10 -verbose
+  } elseif {$pass eq "shift"} {
+    repair_timing -hold -hold_margin 15 -verbose
   } else {
+    # The scan_en tree kept from the repair, so that a short SE pin is delayed on its own net
+    # (flow/scan_enable.tcl).
+    set kept [scan_enable_keep [ord::get_db_block]]
     repair_timing -hold -hold_margin 12 -verbose
+    scan_enable_release $kept
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file [file rootname $::env(GRT_ODB)]_${pass}_congestion.rpt
@@ -67,7 +87,7 @@ grt_round $pass
 grt_summary round1
 # Legalization moves cells and the new routes differ from the estimate's, so where a second
 # look finds hold under 8 ps at the fast corner, a second round repairs it.
-if {$pass eq "hold" && [worst_slack -min] < 8.0} {
+if {($pass eq "hold" && [worst_slack -min] < 8.0) || ($pass eq "shift" && [worst_slack -min] < 10.0)} {
   grt_round $pass
   grt_summary round2
 }
