@@ -163,10 +163,10 @@ in its gatesim, from three random starts and from all ones. Each of these runs c
 releases, the first reset and 40 more of 0 to 29 clk_core edges released at random points of
 the clk_core and pclk periods. In every one, ``trig_phase[0]`` first changed 5 cycles and
 ``trig_phase[1]`` 7 cycles after the release. The last whole sign-off run with gatesim was
-route-10's (runs/route-10.rst, commit aac1d18), whose gatesim passed 20 of 20 items. In it
-``divider_phase`` passed on the synthesized and on the final netlist from seed1, seed2, seed3
-and all ones, 8 of 8 netlist runs, each with the 5 and 7 cycles above at all 41 releases
-(route-8, route-6, route-5 and route-3 gave the same 8 of 8).
+route-13's (runs/route-13.rst, the recorded run on commit 168a4de), whose gatesim passed 20 of
+20 items. In it ``divider_phase`` passed on the synthesized and on the final netlist from
+seed1, seed2, seed3 and all ones, 8 of 8 netlist runs, each with the 5 and 7 cycles above at
+all 41 releases (route-10, route-8, route-6, route-5 and route-3 gave the same 8 of 8).
 
 Two assertions in the RTL hold the latency limits in every RTL bench run. They do not survive synthesis, so gatesim does not repeat them.
 

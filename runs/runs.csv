@@ -71,3 +71,9 @@ route-11,45bf09e,eco 6_final (sign-off),func,FF,241.0,0.0,3.9,0,0,9418.5,62937
 route-11,45bf09e,eco 6_final (sign-off),shift,SS,4447.1,0.0,3.1,0,0,9418.5,62937
 route-11,45bf09e,eco 6_final (sign-off),shift,TT,4520.2,0.0,0.6,0,0,9418.5,62937
 route-11,45bf09e,eco 6_final (sign-off),shift,FF,4562.2,0.0,-6.1,0,0,9418.5,62937
+route-13,e19b6d7,eco 6_final (sign-off),func,SS,0.6,0.0,27.9,0,0,9413.9,62835
+route-13,e19b6d7,eco 6_final (sign-off),func,TT,164.0,0.0,17.0,0,0,9413.9,62835
+route-13,e19b6d7,eco 6_final (sign-off),func,FF,234.4,0.0,5.5,0,0,9413.9,62835
+route-13,e19b6d7,eco 6_final (sign-off),shift,SS,4433.2,0.0,5.5,0,0,9413.9,62835
+route-13,e19b6d7,eco 6_final (sign-off),shift,TT,4506.3,0.0,4.3,0,0,9413.9,62835
+route-13,e19b6d7,eco 6_final (sign-off),shift,FF,4549.5,0.0,2.5,0,0,9413.9,62835

@@ -4,59 +4,62 @@
 
 ![frl_decoder, routed](doc/layout.png)
 
-The routed block after the ECO and swap stages (route-12: the flow stages of commit 45bf09e and the ECO stage of 292c7f7): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png, drawn from route-10, adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
+The routed block after the ECO and swap stages (route-13, one make of commit e19b6d7): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
 
 ## Status
 
-Release 1.1 is built but not signed off: one item is open. Release 1.1 adds 40 spare groups (570 cells, doc/specification.rst), moves the scan_out buffers to their pins and the capture registers to their loads, and commits a placement digest of the hand-off database (release/frl_decoder-1.1.placement.tsv.gz).
+Release 1.1 is signed off. It adds 40 spare groups (570 cells, doc/specification.rst), moves the scan_out buffers to their pins and the capture registers to their loads, and commits a placement digest of the hand-off database (release/frl_decoder-1.1.placement.tsv.gz).
 
-`make signoff` on a clean checkout of 45bf09e, with build/ a link to an empty cache folder, built every stage in one make to the ECO's GDS in 1 h 37 min on 12 threads (route-11, runs/route-11.rst). Its sign-off failed only hold in scan shift at FF (-6.1 ps from `scan_in[2]`), since the flow SDC times scan_in from clk_core's mean arrival and scan shift from scan_clk's. The ECO stage then gained a shift pass that repairs hold at FF on the shift SDC (292c7f7), and ran again on route-11's flow database with every earlier stage `inputs unchanged` (route-12). It added 429 hold buffers and routed every signal net again (36.7 min, 0 violations). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 7341cc1 (route-12's views and digest committed) gave
+`make signoff` on a clean checkout of e19b6d7, with build/ a link to an empty cache folder, built every stage in one make to the ECO's GDS in 2 h 08 min on 12 threads (route-13, runs/route-13.rst). With route-13's views and digest committed (168a4de), `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 168a4de found every stage `inputs unchanged` and gave
 
-    SIGNOFF FAIL frl_decoder (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record
 
-with one endpoint short: `hold/shift/FF -2.8 ps, scan_in[1] to u_video_packer/hold_data[108] SI`. Lock (2 of 2), rebuilt (7 of 7), structure, equiv, lvs, electrical and faults (13 of 13) passed, and every own check passed, the spare check on the tree, routed and hand-off databases and the port-slew check among them. The item stands in signoff/pending. `signoff run signoff/frl_decoder.toml --record` on a clean checkout of 64dabca (pending listed) with the same build gave `SIGNOFF OPEN frl_decoder (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, record`, and runs/signoff.csv is from that run. `make release` was not run, since the release bars allow nothing open. The figures below are route-12's unless a row names another run.
+with every own check passing, the spare check, the port-slew check and the scan_en check among them, and signoff/pending empty. runs/signoff.csv is from that run.
+
+route-13 closed the two items that route-12 left open:
+- Hold in scan shift at FF (route-11 -6.1 ps, route-12 -2.8 ps, route-13 +2.5 ps). The port budgets count from the register that `at_mean_arrival` finds nearest the mean clock arrival when the SDC is read, and the flow's repair sessions read their SDC before any parasitics, so on route-13's flow database they took a register 13.1 ps later than the mean (tests/trials/reference_pin.tcl). Every repair session now reads its SDC after the wires are estimated or extracted, and the route stage repairs hold in scan shift at FF before detailed routing.
+- The `scan_en` port drove three repeaters in series. The tree stage's fast-corner pass now delays the short SE pins on nets of their own, and every hold pass keeps the tree's inner nets from the repair (flow/scan_enable.tcl). `make scan-en-check` is one of the own checks and passes (one repeater at the port, at most 23 deep, worst slew 217.8 ps at SS).
 
 Open:
-- Hold in scan shift at FF misses by 2.8 ps on one endpoint, the first flop of a chain behind `scan_in[1]` (signoff/pending). Two attempts: route-11 without a shift pass (-6.1 ps, two endpoints) and route-12 with the ECO's shift pass at a 20 ps margin, which read +20.0 ps on its own timing. Sign-off's 5% OCV and the new route took that margin. The next attempt is to time the shift pass with sign-off's derates, or to count scan_in from scan_clk's mean arrival in the flow SDC so that the route stage repairs these paths before detailed routing.
-- The `scan_en` port drives a series chain of three repeaters (signoff/pending as `scan_en_series_chain`, and the weakness below).
-- When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (the flow's own detailed route takes 32 min on route-10). The incremental routes tried did not close: runs/eco-2.rst stopped with DRT-1231, runs/eco-4.rst (kept wires as fixed shapes, `make eco-trial`) failed sign-off's corner and end-of-line rules, and runs/eco-5.rst (`make eco-retry`) started the router's own incremental route again after each DRT-1231, as the tool notes advise. On route-10's block with 15 hold buffers added, each of three rounds stopped on one more untouched pin, 336 violations on kept clock wires stayed from the second iteration on, and each round took as long as a full route (24 to 41 min on 8 threads). The scripts stand outside the flow in flow/eco_trial/.
+- When the ECO's edit passes add or resize cells, its route pass still routes every signal net again. In route-13 four buffers part way along one 90 um net cost a new route of 41 min, and the new route took 10 ps of hold in shift at FF from `scan_in[6]` (12.5 ps in the ECO's shift pass, 2.5 ps at sign-off). The incremental routes tried did not close: runs/eco-2.rst stopped with DRT-1231, runs/eco-4.rst (kept wires as fixed shapes, `make eco-trial`) failed sign-off's corner and end-of-line rules, and runs/eco-5.rst (`make eco-retry`) started the router's own incremental route again after each DRT-1231, as the tool notes advise. On route-10's block with 15 hold buffers added, each of three rounds stopped on one more untouched pin, 336 violations on kept clock wires stayed from the second iteration on, and each round took as long as a full route (24 to 41 min on 8 threads). The scripts stand outside the flow in flow/eco_trial/.
+- Setup at SS is met by 0.6 ps and hold in shift at FF by 2.5 ps (route-13), thinner than route-10's +17.9 and +5.4 ps.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
-| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-12 sign-off) |
+| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-13 sign-off) |
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
 | island latency, last character to packet-buffer write | at most 24 clk_core cycles | 16 to 19 from the last group's arrival at every write (bound 22, allowing 2 for a packet that ends on lane 1), by an assertion in `packet_writer`; last character to `trig_out` at most 28 passes at the ports | RTL bench runs, all ten |
 | trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 at every pulse, by an assertion in `trigger` | RTL bench runs, all ten |
-| setup WNS, routed (func SS / TT / FF) | 0 | pass: +7.7 / +168.1 / +238.2 ps | route-12, sign-off |
-| hold WNS, routed (func SS / TT / FF) | 0 | pass: +22.3 / +15.3 / +5.6 ps | route-12, sign-off |
-| shift mode, routed (SS / TT / FF) | 0 | **miss**: hold +3.1 / +0.8 / **-2.8 ps** (one endpoint at FF, from `scan_in[1]`, signoff/pending); setup +4,449 / +4,522 / +4,563 ps; recovery and removal met | route-12, sign-off |
-| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 294.6 ps at SS (limit 320); every output port at most 47.8 ps at SS, 34.6 at TT, 27.3 at FF, against Liberty's 320 ps (own port-slew check; route-10's `scan_out[5]` read 370.0 ps) | route-12, sign-off electrical and own port-slew check |
-| skew within a domain (SS, routed) | at most 80 ps | clk_core 46.8, clk_div2 36.2, clk_div4 46.4, pclk 23.1 ps; 52.9 ps over all four trees on scan_clk | route-12, own clock report |
-| skew at crossing flops (SS / FF, routed) | at most 80 ps | 22.5 / 26.8 ps to clk_div2, 30.0 / 25.9 ps to clk_div4 | route-12, own clock report |
-| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 301.1 ps, clk_div2 307.3, clk_div4 303.5 ps | route-12, own clock report |
-| clock-pin slew at TT, routed | at most 60 ps | 50.6 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 30.5 to 34.5 ps on the core trees | route-12, own clock report and sign-off clocks |
-| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints at SS and FF in the own crossing report of route-12; doc/crossing_report.rst still holds route-10's tables | route-12, own crossing report |
-| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-10 sign-off gatesim |
-| SLVT share | at most 25% of cells | 20.8% of 63,366 cells (spares included) | route-12, own cell check |
-| utilization, region density | 52% start, 60% per region | 58.4% routed with taps, macros and spares (58.0% without the spares' 65.2 um2); regions 31.2% to 55.7% | route-12, own floorplan check |
-| routing | no violation, M7 bands free | pass: 0 router violations, no open, 621,209 um of wire; no signal wire or strap in the M7 bands | route-12, sign-off routing and own M7 check |
-| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (21,135 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck); the spares are no finding | route-12, sign-off |
-| static IR drop | at most 3% per rail | 0.66% at 30.2 mW | route-12, sign-off |
-| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist; 40 spare flops and 10 spare latches outside the chains, as the map lists | route-12, own checks |
-| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-12, own abstract check |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-12 sign-off |
-| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-12 sign-off |
-| logic checks of the final netlist | pass | equiv, rtl, structure (spare latches listed), crossings and gatesim pass | route-12, sign-off |
-| four-state reset check (own script) | no control output unknown after reset | none unknown (RTL) | route-12, own checks |
+| setup WNS, routed (func SS / TT / FF) | 0 | pass: +0.6 / +164.0 / +234.4 ps | route-13, sign-off |
+| hold WNS, routed (func SS / TT / FF) | 0 | pass: +27.9 / +17.0 / +5.5 ps | route-13, sign-off |
+| shift mode, routed (SS / TT / FF) | 0 | pass: hold +5.5 / +4.3 / +2.5 ps (from `scan_in[6]`); setup +4,433 / +4,506 / +4,550 ps; recovery and removal met | route-13, sign-off |
+| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 284.7 ps at SS (limit 320); every output port at most 46.6 ps at SS, 33.7 at TT, 26.4 at FF, against Liberty's 320 ps (own port-slew check; route-10's `scan_out[5]` read 370.0 ps) | route-13, sign-off electrical and own port-slew check |
+| skew within a domain (SS, routed) | at most 80 ps | clk_core 57.9, clk_div2 22.5, clk_div4 53.4, pclk 21.6 ps; 58.1 ps over all four trees on scan_clk | route-13, own clock report |
+| skew at crossing flops (SS / FF, routed) | at most 80 ps | 25.9 / 27.9 ps to clk_div2, 32.3 / 27.0 ps to clk_div4 | route-13, own clock report |
+| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 312.6 ps, clk_div2 291.2, clk_div4 307.9 ps | route-13, own clock report |
+| clock-pin slew at TT, routed | at most 60 ps | 52.4 ps at `u_clock_reset/apb_rst_stage_2` (pclk), 31.7 to 37.3 ps on the core trees | route-13, own clock report and sign-off clocks |
+| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints at SS and FF (doc/crossing_report.rst) | route-13, own crossing report |
+| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-13 sign-off gatesim |
+| SLVT share | at most 25% of cells | 21.0% of 62,835 cells (spares included) | route-13, own cell check |
+| utilization, region density | 52% start, 60% per region | 58.2% routed with taps, macros and spares (57.9% without the spares' 65.2 um2); regions 31.2% to 55.7% | route-13, own floorplan check |
+| routing | no violation, M7 bands free | pass: 0 router violations, no open, 620,250 um of wire; no signal wire or strap in the M7 bands | route-13, sign-off routing and own M7 check |
+| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (21,046 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck); the spares are no finding | route-13, sign-off |
+| static IR drop | at most 3% per rail | 0.66% (VSS; VDD 0.65%) at 30.19 mW | route-13, sign-off |
+| scan | eight balanced chains, full scan | 8 chains of 1,400 and 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist; 40 spare flops and 10 spare latches outside the chains, as the map lists; `scan_en` drives one repeater at the port, at most 23 deep, worst slew 217.8 ps at SS | route-13, own checks |
+| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-13, own abstract check |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | route-13 sign-off |
+| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-13 sign-off |
+| logic checks of the final netlist | pass | equiv, rtl, structure (spare latches listed), crossings and gatesim pass | route-13, sign-off |
+| four-state reset check (own script) | no control output unknown after reset | none unknown (RTL) | route-13, own checks |
 
-The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-12 has 63,366 standard cells (9,449.8 um2), of which 570 are spares (65.2 um2), so 62,796 without them, with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
+The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-13 has 62,835 standard cells (9,413.9 um2), of which 570 are spares (65.2 um2), so 62,265 without them, with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
 
 Weaknesses known and not yet mended:
-- The `scan_en` port drives a series chain of three repeaters (`hold5543 > hold5534 > input734` in route-11, `make scan-en-check`, which fails on it and stays outside the own checks while this is open). About 40 lane-3 SE pins beside the port miss hold at FF from `scan_en` before the tree stage's fast-corner repair (flow/hold_fast.tcl), and the resizer delays a path at its first driver that takes a buffer, which is the port's net. Keeping that net `dont_touch` moved the chain one level down. tests/trials/hold_scan_en.tcl delays the short SE pins on their own nets and keeps the tree's inner nets from the repair, which on route-10's tree database left no chain at the port and no SE pin under 15 ps at FF. It is not in the flow, since the route-stage and ECO hold passes would need the same guard (runs/route-11.rst). The tree's worst slew is 184.5 ps at SS and its depth to an SE pin at most 25 repeaters.
+- Setup at SS is met by 0.6 ps (`u_apb_regs/reg_addr[3]` to `u_trigger/pattern_word[0][31]`) and hold in scan shift at FF by 2.5 ps (`scan_in[6]`), on route-13. The ECO's new route of every signal net moves such paths by up to 10 ps (above), and a rebuild at another thread count routes differently, so a later build can miss either by a few ps.
 - The spare groups hold 0.8% of the standard-cell area, below the plan's 1.5%, since ASAP7's gates are small and the mix is fixed. On a trial placement 221 of 53,639 cells stood more than 15 um from a group (at most 20.6 um), nearly all beside the packet column, where the grid has no column.
 - Using a spare flop (design-review E4) is tested only by release 1.2's ECO, which must stitch it into a 1,400-flop chain and rerun the chain check and the shift simulation.
-- The ten farthest loads of the `u_capture_drain` flops are now control flops that reach both ends of the column by design (57 to 93 um, `stream_next[7]`, `read_macro[4]`, the `beat_macro` selects); the capture registers stand within 30.5 um of their functional loads (runs/place-9.rst, runs/route-11.rst).
-- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool still finds the verdict procedure and database opening at the head of each check script (scripts/), each with its own names and, in two, its own format; the library list of flow/views.tcl in scripts/check_abstract.tcl and the chain tracing of flow/scan_stitch.tcl in scripts/check_scan.tcl, which the checks keep as their own so as not to share code with what they check; and lines of the same shape in flow/macros.tcl and flow/regions.tcl, flow/cts.mk and flow/place.mk, and the heads of flow/hold_fast.tcl, flow/grt_repair.tcl and flow/report_cts.tcl, left so because a change there redoes every stage from the floorplan or the clock tree on. Release 1.1 adds lines of the same shape in flow/spares.tcl and flow/regions.tcl (both placement inputs), the heads of scripts/check_port_slew.tcl and scripts/check_scan_en.tcl like those of the other checks, and tests/trials/hold_scan_en.tcl, which is flow/hold_fast.tcl with the trial's changes.
+- The ten farthest loads of the `u_capture_drain` flops are now control flops that reach both ends of the column by design (57 to 93 um, `stream_next[7]`, `read_macro[4]`, the `beat_macro` selects); the capture registers stand within 30.5 um of their functional loads (runs/place-9.rst, runs/route-11.rst). `make capture-report` on route-13's hand-off database gave the same ten nets, 57.3 to 93.4 um.
+- The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool still finds the verdict procedure and database opening at the head of each check script (scripts/), each with its own names and, in two, its own format; the library list of flow/views.tcl in scripts/check_abstract.tcl and the chain tracing of flow/scan_stitch.tcl in scripts/check_scan.tcl, which the checks keep as their own so as not to share code with what they check; and lines of the same shape in flow/macros.tcl and flow/regions.tcl, flow/cts.mk and flow/place.mk, and the heads of flow/hold_fast.tcl, flow/grt_repair.tcl and flow/report_cts.tcl, left so because a change there redoes every stage from the floorplan or the clock tree on. Release 1.1 adds lines of the same shape in flow/spares.tcl and flow/regions.tcl (both placement inputs), the heads of scripts/check_port_slew.tcl and scripts/check_scan_en.tcl like those of the other checks. Release 1.1 also adds flow/scan_enable.tcl, which the tree, route and ECO hold passes share.
 
 ## Releases
 
@@ -77,8 +80,8 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make ci` | the test command (`.ci/run`): lock, design, bench, coverage and mutants through `signoff` and the four-state reset check, beside the flow through placement; then `signoff run --early` in both modes, the floorplan and chain checks and the faults that need at most the placed database, side by side |
 | `make bench` | `signoff run signoff/frl_decoder.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching and scan port buffers under build/flow/ |
-| `make cts` | the clock tree (flow/clock_tree.tcl) and hold repair at the fast corner alone |
-| `make route`, `make final` | global routing, then slew at SS (35% margin) and hold at FF alone repaired on the global route (flow/grt_repair.tcl), detailed routing, filler cells, the final database, SPEF and GDS |
+| `make cts` | the clock tree (flow/clock_tree.tcl) and hold repair at the fast corner alone, with the short SE pins delayed on nets of their own and the `scan_en` tree kept from the repair (flow/hold_fast.tcl, flow/scan_enable.tcl) |
+| `make route`, `make final` | global routing, then slew at SS (35% margin), hold at FF alone and hold in scan shift at FF (constraints/shift.sdc) repaired on the global route (flow/grt_repair.tcl), detailed routing, filler cells, the final database, SPEF and GDS |
 | `make eco` | the ECO stage on the routed block (flow/eco.tcl): threshold-voltage swaps for setup, which keep their wires, and where misses remain, repair at SS and at FF on extracted parasitics, a buffer part way along a wire still near the slew limit, and then a new route of every signal net; with swaps alone the flow's routing is kept |
 | `make eco-trial`, `make eco-retry` | outside the flow, on the build's ECO hold-pass database: the incremental route of runs/eco-4.rst (kept wires as fixed shapes), which fails on route-8's ECO, and that of runs/eco-5.rst (the router's own incremental route, started again after each DRT-1231) (flow/eco_trial/) |
 | `make eco-swap`, `make eco-gds` | the swap stage (flow/eco_swap.tcl: drivers of pins that the new route left near the slew limit go to SLVT on the routed database, checked at FF), the finish and the GDS under the flow variant eco; then the wire ends of the database that the streamed GDS lacks are added to it (flow/gds_wires.py, flow/gds_stubs.py). The ECO and swap stages share the list of nets without wires and the slew report parsing (flow/eco_common.tcl), and flow/gds_wires.py shares the walk over a wire's shapes (flow/wire_shapes.py); the ECO trial's scripts (flow/eco_trial/) read both. The views, the sign-off run and the own checks read this final database and GDS |
