@@ -159,3 +159,18 @@ build, found every stage ``inputs unchanged``, wrote the views again and gave::
 runs/signoff.csv is from that run. signoff/pending is empty. The first sign-off run of the
 build (before the views were committed) had failed only ``rebuilt`` (the committed views were
 route-12's) and ``slack`` on the pending row for hold in shift, which no longer failed.
+
+Release
+-------
+
+``make release`` on a clean checkout of 01c4e37 (runs/signoff.csv of the recorded run
+committed), with the same build, gave::
+
+  PASS  faults       21 of 21 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels
+
+The release's own faults were caught: ``spares_moved`` (``FAIL spares/location``),
+``spares_removed`` (``FAIL spares/present``) and ``digest_moved_filler`` (``FAIL digest: 1
+moved``). Every own check passed again. ``.ci/run`` with an empty HOME on a clean clone of
+01c4e37 printed ``ci: 45 passed, 0 failed`` in 22 min, beside the release run.

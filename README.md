@@ -14,14 +14,14 @@ Release 1.1 is signed off. It adds 40 spare groups (570 cells, doc/specification
 
     SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record
 
-with every own check passing, the spare check, the port-slew check and the scan_en check among them, and signoff/pending empty. runs/signoff.csv is from that run.
+with every own check passing, the spare check, the port-slew check and the scan_en check among them, and signoff/pending empty. runs/signoff.csv is from that run. `make release` on a clean checkout of 01c4e37 with the same build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with 21 of 21 faults caught and every own check passing. Release 1.1 is commit 01c4e37.
 
 route-13 closed the two items that route-12 left open:
 - Hold in scan shift at FF (route-11 -6.1 ps, route-12 -2.8 ps, route-13 +2.5 ps). The port budgets count from the register that `at_mean_arrival` finds nearest the mean clock arrival when the SDC is read, and the flow's repair sessions read their SDC before any parasitics, so on route-13's flow database they took a register 13.1 ps later than the mean (tests/trials/reference_pin.tcl). Every repair session now reads its SDC after the wires are estimated or extracted, and the route stage repairs hold in scan shift at FF before detailed routing.
 - The `scan_en` port drove three repeaters in series. The tree stage's fast-corner pass now delays the short SE pins on nets of their own, and every hold pass keeps the tree's inner nets from the repair (flow/scan_enable.tcl). `make scan-en-check` is one of the own checks and passes (one repeater at the port, at most 23 deep, worst slew 217.8 ps at SS).
 
 Open:
-- When the ECO's edit passes add or resize cells, its route pass still routes every signal net again. In route-13 four buffers part way along one 90 um net cost a new route of 41 min, and the new route took 10 ps of hold in shift at FF from `scan_in[6]` (12.5 ps in the ECO's shift pass, 2.5 ps at sign-off). The incremental routes tried did not close: runs/eco-2.rst stopped with DRT-1231, runs/eco-4.rst (kept wires as fixed shapes, `make eco-trial`) failed sign-off's corner and end-of-line rules, and runs/eco-5.rst (`make eco-retry`) started the router's own incremental route again after each DRT-1231, as the tool notes advise. On route-10's block with 15 hold buffers added, each of three rounds stopped on one more untouched pin, 336 violations on kept clock wires stayed from the second iteration on, and each round took as long as a full route (24 to 41 min on 8 threads). The scripts stand outside the flow in flow/eco_trial/.
+- When the ECO's edit passes add or resize cells, its route pass still routes every signal net again. In route-13 four buffers part way along one 90 um net cost a new route of 41 min, and the worst hold in shift at FF went from 12.5 ps in the ECO's shift pass, before the new route, to 2.5 ps at sign-off (`scan_in[6]`). The incremental routes tried did not close: runs/eco-2.rst stopped with DRT-1231, runs/eco-4.rst (kept wires as fixed shapes, `make eco-trial`) failed sign-off's corner and end-of-line rules, and runs/eco-5.rst (`make eco-retry`) started the router's own incremental route again after each DRT-1231, as the tool notes advise. On route-10's block with 15 hold buffers added, each of three rounds stopped on one more untouched pin, 336 violations on kept clock wires stayed from the second iteration on, and each round took as long as a full route (24 to 41 min on 8 threads). The scripts stand outside the flow in flow/eco_trial/.
 - Setup at SS is met by 0.6 ps and hold in shift at FF by 2.5 ps (route-13), thinner than route-10's +17.9 and +5.4 ps.
 
 | target | the specification's limit | measured | run |
@@ -55,7 +55,7 @@ Open:
 The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the current RTL gives 51,785 at 9. Routed after the ECO, route-13 has 62,835 standard cells (9,413.9 um2), of which 570 are spares (65.2 um2), so 62,265 without them, with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
 
 Weaknesses known and not yet mended:
-- Setup at SS is met by 0.6 ps (`u_apb_regs/reg_addr[3]` to `u_trigger/pattern_word[0][31]`) and hold in scan shift at FF by 2.5 ps (`scan_in[6]`), on route-13. The ECO's new route of every signal net moves such paths by up to 10 ps (above), and a rebuild at another thread count routes differently, so a later build can miss either by a few ps.
+- Setup at SS is met by 0.6 ps (`u_apb_regs/reg_addr[3]` to `u_trigger/pattern_word[0][31]`) and hold in scan shift at FF by 2.5 ps (`scan_in[6]`), on route-13. The ECO's new route of every signal net took 10 ps from the worst hold in shift (above), and a rebuild at another thread count routes differently, so a later build can miss either by a few ps.
 - The spare groups hold 0.8% of the standard-cell area, below the plan's 1.5%, since ASAP7's gates are small and the mix is fixed. On a trial placement 221 of 53,639 cells stood more than 15 um from a group (at most 20.6 um), nearly all beside the packet column, where the grid has no column.
 - Using a spare flop (design-review E4) is tested only by release 1.2's ECO, which must stitch it into a 1,400-flop chain and rerun the chain check and the shift simulation.
 - The ten farthest loads of the `u_capture_drain` flops are now control flops that reach both ends of the column by design (57 to 93 um, `stream_next[7]`, `read_macro[4]`, the `beat_macro` selects); the capture registers stand within 30.5 um of their functional loads (runs/place-9.rst, runs/route-11.rst). `make capture-report` on route-13's hand-off database gave the same ten nets, 57.3 to 93.4 um.
@@ -69,7 +69,7 @@ A release is named by its commit in this table; the repository carries no tags.
 |---|---|---|---|---|---|
 | 1.0 | 1ac8101 | route-8: one make of bb3b015 from an empty build folder (runs/route-8.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of bb3b015 | `make release` on a checkout of 1ac8101, route-8's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` |
 | none | 73f372b | route-10: one make of ea38273 from an empty build folder (runs/route-10.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of aac1d18 | `make release` on a clean checkout of 10ebb9f, route-10's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`; main after 1ac8101 carries these figures, which no release names |
-| 1.1 | not released | route-11 (one make of 45bf09e from an empty build folder) with route-12's ECO stage (292c7f7), runs/route-11.rst | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 7341cc1; `signoff run --record` on 64dabca with signoff/pending | not run: the release bars allow nothing open | `SIGNOFF OPEN frl_decoder (not signed off): 29 passed; open: slack` (hold in shift at FF, -2.8 ps); digest release/frl_decoder-1.1.placement.tsv.gz |
+| 1.1 | 01c4e37 | route-13: one make of e19b6d7 from an empty build folder (runs/route-13.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 168a4de | `make release` on a clean checkout of 01c4e37, route-13's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` (21 of 21 faults, the release's `spares_moved`, `spares_removed` and `digest_moved_filler` among them); digest release/frl_decoder-1.1.placement.tsv.gz |
 
 ## Use
 
@@ -98,7 +98,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
-`make ci` (`.ci/run` with an empty HOME) printed `ci: 45 passed, 0 failed` on a clean clone of 64dabca, in 22 min beside a sign-off run on the same machine.
+`make ci` (`.ci/run` with an empty HOME) printed `ci: 45 passed, 0 failed` on a clean clone of 01c4e37, in 22 min beside a release run on the same machine.
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
