@@ -128,7 +128,8 @@ address               name             access  domain    fields
 0x044                 UNCORRECTABLE    RO      clk_div4  snapshot of the packets with some code uncorrectable
 0x048                 TRIGGERS         RO      clk_div4  snapshot of the trigger events
 0x080                 TRIG_ENABLE      RW      clk_div4  [TRIG_PATTERNS-1:0] pattern enables
-0x084                 SEQ_CTRL         RW      clk_div4  [1:0] LAST, the last sequencer stage
+0x084                 SEQ_CTRL         RW      clk_div4  [1:0] LAST, the last sequencer stage,
+                                                         [4] METADATA, Audio Metadata packets also match
 0x088                 SEQ_STATE        RO      clk_div4  [1:0] the current sequencer stage
 0x090 + 4s, s = 0..3  SEQ_STAGE        RW      clk_div4  [TRIG_PATTERNS-1:0] patterns that advance stage s
 0x400 + 0x40p + 4w    VALUE            RW      clk_div4  pattern p value, bits 32w+31 to 32w (w = 0..7)
@@ -136,6 +137,11 @@ address               name             access  domain    fields
 ====================  ===============  ======  ========  =====================================================
 
 Value and mask are 248 bits, so word 7 holds bits 247:224 in its bits 23:0.
+
+Audio Metadata match
+--------------------
+
+``SEQ_CTRL.METADATA`` was added in release 1.2. While it is 1, a corrected packet with HB0 = ``0x0D`` (Audio Metadata) is an audio packet for every pattern. The other rules of the match stand: a packet with an uncorrectable header never matches, and an uncorrectable subpacket blocks a pattern whose mask selects a bit of it. While METADATA is 0, which is its value after the core reset, the trigger behaves exactly as in release 1.1. A write of ``SEQ_CTRL`` sets LAST and METADATA together, so software that changes one field writes the other with its current value. Release 1.1 reads bit 4 as 0 and ignores its write.
 
 Counters and snapshots
 ----------------------
@@ -154,6 +160,9 @@ APB access against the running core          Control and pattern registers take 
 pattern write against a match                A write to an enabled pattern is refused with PSLVERR. A pattern is enabled and disabled
                                              between two packets. Every write to TRIG_ENABLE, SEQ_CTRL or SEQ_STAGE returns the
                                              sequencer to stage 0.
+METADATA write against arriving packets      Each packet is matched entirely with the old or entirely with the new value, and every
+                                             packet whose last character arrives after the write has completed sees the new value.
+                                             The write returns the sequencer to stage 0.
 buffer read against a write                  Never on one address in one cycle: a read of a slot comes at least one clk_core cycle
                                              after its write edge, and a write at least one cycle after the slot's last read.
 full buffer                                  The whole incoming word or packet is dropped and counted; the buffer's content is kept.

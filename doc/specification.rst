@@ -129,6 +129,8 @@ Trigger
 
 A corrected packet is an audio packet when its header type HB0 is one of the HDMI audio sample types ``0x02``, ``0x07``, ``0x08``, ``0x09``, ``0x0B``, ``0x0C``, ``0x0E`` and ``0x0F``. Only audio packets are matched.
 
+From release 1.2, the control bit ``SEQ_CTRL.METADATA`` lets a capture start on an Audio Metadata packet (HB0 = ``0x0D``), which carries the channel layout of 3D and multi-stream audio. While METADATA is 1, a corrected packet with HB0 = ``0x0D`` is an audio packet for every pattern, and every other rule of the match below applies to it unchanged. While it is 0, its reset value, the filter is exactly that of release 1.1, so software that writes only ``SEQ_CTRL.LAST`` sees no change. Release 1.1 reads bit 4 of ``SEQ_CTRL`` as 0 and ignores its write.
+
 The block has ``TRIG_PATTERNS`` patterns. The specification plans 8 and accepts 4 to 12; the first synthesis counted 47,415 cells at 8, about 2,600 of them per pattern, so the block carries 9, the count that comes nearest the planned 50,000 cells. Pattern p holds a 248-bit value and mask and an enable. They are compared with the corrected data ``D = {S3[55:0], S2[55:0], S1[55:0], S0[55:0], H[23:0]}``. Pattern p matches a packet when:
 
 - the packet is an audio packet and pattern p is enabled,
@@ -138,7 +140,7 @@ The block has ``TRIG_PATTERNS`` patterns. The specification plans 8 and accepts 
 
 A packet with an uncorrectable header never matches. An uncorrectable subpacket that the mask leaves out does not stop a match.
 
-The sequencer has four stages, 0 to ``SEQ_CTRL.LAST``. In stage s, a packet that matches any pattern selected by ``SEQ_STAGE[s]`` moves the sequencer to stage s + 1, or, in the last stage, gives a trigger event and returns it to stage 0. Other packets leave the stage as it is. Every write to ``TRIG_ENABLE``, ``SEQ_CTRL`` or a ``SEQ_STAGE`` register returns the sequencer to stage 0, so a rewritten pattern never meets a sequence half done.
+The sequencer has four stages, 0 to ``SEQ_CTRL.LAST``. In stage s, a packet that matches any pattern selected by ``SEQ_STAGE[s]`` moves the sequencer to stage s + 1, or, in the last stage, gives a trigger event and returns it to stage 0. Other packets leave the stage as it is. Every write to ``TRIG_ENABLE``, ``SEQ_CTRL`` or a ``SEQ_STAGE`` register returns the sequencer to stage 0, so a rewritten pattern never meets a sequence half done. A write that changes METADATA therefore also restarts the sequence, and the new value applies from a packet boundary, as for every control register.
 
 Value and mask are written only while the pattern's enable is 0, and a pattern is used whole from the clk_div4 edge after its enable is set. A write to an enabled pattern's value or mask has no effect and ends with PSLVERR.
 

@@ -2,7 +2,7 @@
 Verification
 ============
 
-The block is verified at its ports by one self-checking testbench, ``frl_decoder_tb`` (tb/frl_decoder_tb.sv). It was written from the specification (doc/specification.rst) and the interface notes (doc/interface.rst), not from the RTL. Expected results come from a reference model (tb/frl_model_pkg.sv), which is itself checked against known-answer cases from an independent generator (model/gen_cases.tcl). The bench instantiates ``frl_decoder`` once as ``dut`` with its default parameters, drives only its inputs and reads only its outputs. Verilator builds it with ``--binary --timing``. Ten runs are selected by ``+test=NAME``, and each one ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+The block is verified at its ports by one self-checking testbench, ``frl_decoder_tb`` (tb/frl_decoder_tb.sv). It was written from the specification (doc/specification.rst) and the interface notes (doc/interface.rst), not from the RTL. Expected results come from a reference model (tb/frl_model_pkg.sv), which is itself checked against known-answer cases from an independent generator (model/gen_cases.tcl). The bench instantiates ``frl_decoder`` once as ``dut`` with its default parameters, drives only its inputs and reads only its outputs. Verilator builds it with ``--binary --timing``. Runs are selected by ``+test=NAME``: ten in release 1.1, and ``metadata`` joins them in release 1.2, whose bench, model and RTL are release 1.1's with eco/eco1/eco1.patch applied to a copy. Each one ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
 Bench
 =====
@@ -154,8 +154,20 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
        random points of the clk_core and pclk periods: the first change of each ``trig_phase`` bit comes
        the same number of cycles after every release, and bit 1 changes only with bit 0.
      - R7
+   * - ``metadata``
+     - ``SEQ_CTRL`` reads 0 after reset and 0x13 after a write of all ones, METADATA and LAST are written
+       apart, an APB reset keeps METADATA and a core reset clears it. Nine patterns with HB0 fixed to
+       0x0D, left free or fixed to an audio type, each given Audio Metadata packets that are clean, have a
+       wrong masked bit, a corrected header, an uncorrectable header that still reads 0x0D, or a double
+       error in a selected or an unselected subpacket, together with audio and other types: with METADATA
+       at its reset value, set and clear. All 256 types against a zero mask with METADATA set trigger on
+       the eight audio types and 0x0D alone. A two-stage sequence on Audio Metadata packets is returned to
+       stage 0 by every write of ``SEQ_CTRL``, holds while METADATA is clear and triggers once. METADATA
+       written eight times under traffic: each Audio Metadata packet matches as the value written before
+       it, or, when its match window overlaps an access, as the old or the new value.
+     -
 
-The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all ten. The deliberate fault tests/faults/divider_decode.patch moves the clk_div4 decode from phase count 3 to 2. With it applied and the RTL assertions switched off (``--no-assert``), every run fails at cycle 44, the first clk_div4 edge after reset, with ``trig_phase[1]`` changing in a cycle in which ``trig_phase[0]`` does not. Without it every run passes.
+The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all eleven. The deliberate fault tests/faults/divider_decode.patch moves the clk_div4 decode from phase count 3 to 2. With it applied and the RTL assertions switched off (``--no-assert``), every run fails at cycle 44, the first clk_div4 edge after reset, with ``trig_phase[1]`` changing in a cycle in which ``trig_phase[0]`` does not. Without it every run passes.
 
 The divider-phase result of requirement 9 comes from the run ``divider_phase``. It passes on
 the RTL in every bench run of the sign-off command, and on the synthesized and final netlists
@@ -185,7 +197,7 @@ What the ports do not show
 - The rule that a counter event at the snapshot edge goes into the new count is checked only as no event lost or counted twice across a ``TAKE`` with ``CLEAR`` under traffic, not at the edge itself.
 - A core reset clears every register that an overlapping APB access could write, so "effect at most once" cannot be seen. Only "never after the reset" is checked.
 - ``LANE_OVERFLOW`` is checked with one silent lane while hunting, where the count is exact. Overflow while locked is not checked.
-- Configuration is changed only while no packet is in flight, except for the rewrite of a disabled pattern. The packet boundary at which a change takes effect is not checked.
+- Configuration is changed only while no packet is in flight, except for the rewrite of a disabled pattern and the writes of METADATA under traffic in the ``metadata`` run. There each packet is held only to the values written before and during its match window, so the exact packet boundary at which a change takes effect is not checked.
 - The latency runs use 63% valid, the specified line rate. At 100% valid a deskew FIFO backlog left by a hunt never drains, and the trigger latency grows by that backlog. This was seen after a core reset released with characters already arriving: 41 to 43 cycles against 28. The island assertion does not see such a backlog, because the timestamp is taken when the group leaves the FIFOs.
 - Scan shift is not exercised. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
@@ -226,11 +238,12 @@ A second draw (``--seed 2``) was run for review, on the same RTL: 26 of 30 and 1
 Running the bench
 =================
 
-The sign-off command builds the bench and runs all ten runs::
+The sign-off command builds the bench and runs its runs, ten for release 1.1 and eleven on the patched copy of release 1.2 (``make eco1-src`` first)::
 
     signoff run signoff/frl_decoder.toml --only design,bench --out build/tb/bench
+    signoff run signoff/frl_decoder_eco1.toml --only design,bench --out build/tb/bench_eco1
 
-All ten runs pass on the current RTL. Together they take about 1.8 s of simulation, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
+All eleven runs pass on the release 1.2 RTL. On the release 1.1 RTL, ``metadata`` and ``apb`` fail at the read-back of ``SEQ_CTRL`` bit 4, and ``metadata`` also wherever an Audio Metadata packet should have triggered. In two sign-off bench runs the eleven runs took 1.0 and 1.9 s of simulation together, ``metadata`` 0.10 and 0.22 s of it, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
 
     signoff run signoff/frl_decoder.toml --only mutants --out build/tb/mutants
 

@@ -12,12 +12,21 @@ if {![file exists $odb_file]} {
 }
 read_db $odb_file
 set block [ord::get_db_block]
+
+# USED SPARES
+source [file join [file dirname [info script]] spare_map.tcl]
+if {[catch {spare_used_load flow/spare_map.tsv} used]} {
+  verdict 0 cells/used_spares $used
+  puts "CELL CHECK FAILED: $failures items"
+  exit 1
+}
+
 set units [$block getDbUnitsPerMicron]
 
 # KINDS
 # Fill, decap and tap cells and the macros are counted apart and left out of the share.
-# Ties count as logic. The spare groups' cells are a kind of their own and count in the
-# share.
+# Ties count as logic. The unused spares are a kind of their own and count in the share;
+# a used spare counts as the cell it is.
 proc cell_kind {master} {
   set name [$master getName]
   if {[$master isBlock]} { return macro }
@@ -36,7 +45,7 @@ set flavours {}
 set unknown {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set kind [expr {[string match spare_* [$inst getName]] ? "spare" : [cell_kind $master]}]
+  set kind [expr {[spare_is_unused [$inst getName]] ? "spare" : [cell_kind $master]}]
   dict incr counts $kind
   dict set areas $kind [expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0.0) +
                               [$master getArea] / double($units * $units)}]
@@ -77,7 +86,7 @@ foreach flavour {SLVT LVT RVT} {
 puts ""
 
 verdict [expr {![llength $unknown]}] cells/flavour "[llength $unknown] cells of no known flavour [lsort -unique $unknown]"
-verdict [expr {$counted > 0}] cells/count "$counted standard cells counted"
+verdict [expr {$counted > 0}] cells/count "$counted standard cells counted[expr {[llength $used] ? ", [llength $used] used spares among them by kind" : ""}]"
 set slvt [expr {[dict exists $flavours SLVT] ? [dict get $flavours SLVT] : 0}]
 set share [expr {100.0 * $slvt / max(1, $counted)}]
 verdict [expr {$counted > 0 && $share <= 25.0}] cells/slvt [format "%.1f%% <= 25.0%% (%d of %d cells)" $share $slvt $counted]

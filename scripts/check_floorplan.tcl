@@ -12,6 +12,15 @@ if {![file exists $odb_file]} {
 }
 read_db $odb_file
 set block [ord::get_db_block]
+
+# USED SPARES
+source [file join [file dirname [info script]] spare_map.tcl]
+if {[catch {spare_used_load flow/spare_map.tsv} used]} {
+  verdict used_spares 0 $used
+  puts "FLOORPLAN CHECK FAILED: $failures items"
+  exit 1
+}
+
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -243,33 +252,39 @@ verdict routing_layers [expr {$high == 0 && $wires_above == 0 && $wires_in_bands
 
 # FLOP TYPES
 # Every flop is SDFHx1, except the reset synchronizers' flops with asynchronous reset, and
-# the only latches are the chains' lockup latches. The spare groups' flops and latches are
-# counted apart.
+# the only latches are the chains' lockup latches. The unused spare flops and latches are
+# counted apart; a used spare flop counts as SDFHx1 and a used spare latch as a lockup.
 set scan 0
 set synchronizers 0
 set lockups 0
 set spare_flops 0
 set spare_latches 0
+set used_flops 0
+set used_lockups 0
 set others {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  if {[regexp {^spare_g\d\d_dff_\d+$} $name] && [regexp {^SDFHx1_} $master]} {
+  set unused [spare_is_unused $name]
+  if {$unused && [regexp {^spare_g\d\d_dff_\d+$} $name] && [regexp {^SDFHx1_} $master]} {
     incr spare_flops
-  } elseif {[regexp {^spare_g\d\d_latch_\d+$} $name] && [regexp {^DLLx1_} $master]} {
+  } elseif {$unused && [regexp {^spare_g\d\d_latch_\d+$} $name] && [regexp {^DLLx1_} $master]} {
     incr spare_latches
-  } elseif {[regexp {^SDFHx1_} $master] && ![string match spare_* $name]} {
+  } elseif {[regexp {^SDFHx1_} $master] && !$unused} {
     incr scan
+    incr used_flops [spare_is_used $name]
   } elseif {[regexp {^DFFASRHQN} $master] && [string match u_clock_reset/*rst* $name]} {
     incr synchronizers
-  } elseif {[regexp {^DLLx[0-9]+_} $master] && [string match scan_lockup_* $name]} {
+  } elseif {[regexp {^DLLx[0-9]+_} $master] && ([string match scan_lockup_* $name] || [spare_is_used $name])} {
     incr lockups
+    incr used_lockups [spare_is_used $name]
   } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
     lappend others "$name:$master"
   }
 }
+set used_detail [expr {[llength $used] ? ", $used_flops of the SDFHx1 and $used_lockups of the lockups used spares" : ""}]
 verdict flop_types [expr {![llength $others] && $synchronizers <= 4}] \
-  "$scan SDFHx1, $synchronizers reset synchronizer flops, $lockups lockup latches (DLL of any drive),\
+  "$scan SDFHx1, $synchronizers reset synchronizer flops, $lockups lockup latches (DLL of any drive)$used_detail,\
   $spare_flops spare flops, $spare_latches spare latches, [llength $others] others [lrange $others 0 4]"
 
 if {$failures} {

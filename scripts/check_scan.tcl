@@ -9,12 +9,6 @@ set odb_file [expr {[info exists ::env(SCAN_ODB)] ? $::env(SCAN_ODB) : "build/fl
 set chains_file [expr {[info exists ::env(SCAN_CHAINS_FILE)] ? $::env(SCAN_CHAINS_FILE) : "build/flow/scan_chains.tsv"}]
 set map_file [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : "build/flow/spare_map.tsv"}]
 set chain_count 8
-set tree_roots {
-  core u_clock_reset/u_core_mux/u_mux
-  pclk u_clock_reset/u_pclk_mux/u_mux
-  div2 u_clock_reset/u_div2_gate/u_icg
-  div4 u_clock_reset/u_div4_gate/u_icg
-}
 
 if {![file exists $odb_file]} {
   verdict database 0 "$odb_file not found"
@@ -23,141 +17,31 @@ if {![file exists $odb_file]} {
 read_db $odb_file
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] spare_map.tcl]
+source [file join [file dirname [info script]] scan_trace.tcl]
 
-proc signal_pins {inst direction} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    if {[$iterm getIoType] eq $direction} { lappend pins $iterm }
-  }
-  return $pins
+# USED SPARES
+# A spare that the ECO's table lists is a functional cell here: a used flop is counted,
+# traced and must be on a chain, a used latch must stand in one as a lockup.
+if {[catch {spare_used_load $map_file} used]} {
+  verdict used_spares 0 $used
+  puts "SCAN CHECK FAIL ($failures)"
+  exit 1
 }
-
-proc output_net {inst} {
-  set outputs [signal_pins $inst OUTPUT]
-  if {[llength $outputs] != 1} { return NULL }
-  return [[lindex $outputs 0] getNet]
-}
-
-proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
-}
-
-proc is_inverter {inst} {
-  return [string match INV* [[$inst getMaster] getName]]
-}
-
-# Port behind which a net lies, followed back through buffers and inverters. The scan_en
-# tree can stand more than 32 repeaters deep after slew and hold repair (its chain of slew
-# buffers and the hold buffers at its port), so the walk stops only at 256.
-proc source_port {net} {
-  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![is_repeater $driver]} { return "" }
-    set net [[lindex [signal_pins $driver INPUT] 0] getNet]
-  }
-  return ""
-}
-
-# Output ports that a net reaches through buffers.
-proc sink_ports {net} {
-  set ports {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL"} continue
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} { lappend pending [output_net $inst] }
-    }
-  }
-  return $ports
-}
-
-proc clock_tree {inst} {
-  global tree_roots
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    dict for {tree root} $tree_roots {
-      if {[$driver getName] eq $root} { return $tree }
-    }
-    set inputs [signal_pins $driver INPUT]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[llength $inputs] == 1} {
-      set net [[lindex $inputs 0] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-# Scan loads of a net, through buffers, hold buffers and inverters: a scan flop's SI, a
-# lockup latch's D, a synchronizer mux's data pin paired with scan_en, an output gate, or a
-# scan output left ungated. Repair may swap the mux's A pins or the gate's inputs.
-proc scan_loads {net parity} {
-  set loads {}
-  set pending [list [list $net $parity]]
-  set seen {}
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net parity
-    if {$net eq "NULL" || $net in $seen} continue
-    lappend seen $net
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-        lappend loads [list port [$bterm getName] $parity]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[is_repeater $inst]} {
-        lappend pending [list [output_net $inst] [expr {$parity ^ [is_inverter $inst]}]]
-      } elseif {[string match SDFH* $master] && $pin eq "SI"} {
-        lappend loads [list flop $inst $parity]
-      } elseif {[string match DLL* $master] && $pin eq "D"} {
-        lappend loads [list lockup $inst $parity]
-      } elseif {[string match AO22* $master] && $pin in {A1 A2} &&
-                [source_port [[$inst findITerm [expr {$pin eq "A1" ? "A2" : "A1"}]] getNet]] eq "scan_en"} {
-        foreach load [[output_net $inst] getITerms] {
-          if {[string match DFFASRHQN* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
-            lappend loads [list sync [$load getInst] $parity]
-          }
-        }
-      } elseif {[string match AND2* $master] && [string match scan_out* [lindex [sink_ports [output_net $inst]] 0]]} {
-        lappend loads [list gate $inst $parity]
-      }
-    }
-  }
-  return $loads
+if {[llength $used]} {
+  verdict used_spares 1 "[llength $used] in [spare_used_file]: [join [lrange [lsort $used] 0 4] {, }]"
 }
 
 if {[catch {
   # SCAN FLOPS
-  # Spare flops and latches are counted apart and stay off the chains.
+  # Unused spare flops and latches are counted apart and stay off the chains.
   set scan_flops [dict create]
   set spares {}
+  set used_registers {}
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[spare_is_used [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend used_registers [$inst getName]
+    }
+    if {[spare_is_unused [$inst getName]]} {
       if {[[$inst getMaster] isSequential]} { lappend spares [$inst getName] }
     } elseif {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} {
       dict set scan_flops [$inst getName] [clock_tree $inst]
@@ -174,6 +58,7 @@ if {[catch {
   set lockup_faults {}
   set gate_faults {}
   set spares_on_chains {}
+  set used_on_chains [dict create]
   for {set k 0} {$k < $chain_count} {incr k} {
     set port [$block findBTerm "scan_in\[$k\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
@@ -194,10 +79,13 @@ if {[catch {
         break
       }
       lassign [lindex $loads 0] kind inst parity
-      if {$kind ne "port" && [string match spare_* [$inst getName]]} {
+      if {$kind ne "port" && [spare_is_unused [$inst getName]]} {
         lappend spares_on_chains "chain $k: [$inst getName] after [llength $flops] flops"
         lappend broken "chain $k: spare [$inst getName]"
         break
+      }
+      if {$kind ne "port" && [spare_is_used [$inst getName]]} {
+        dict set used_on_chains [$inst getName] "chain $k after [llength $flops] flops"
       }
       switch $kind {
         flop - sync {
@@ -276,7 +164,7 @@ if {[catch {
   set enable_faults 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} continue
+    if {[spare_is_unused [$inst getName]]} continue
     if {[string match SDFH* $master]} {
       if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { incr enable_faults }
     } elseif {[string match DFFASRHQN* $master]} {
@@ -293,17 +181,36 @@ if {[catch {
   verdict scan_enable [expr {$enable_faults == 0}] "$enable_faults scan flops or synchronizer muxes not selected by scan_en"
 
   # SPARES
-  # The map's flops and latches, where the map exists, are those of the database.
+  # The map's flops and latches less the used ones, where the map exists, are the unused
+  # ones of the database.
   if {![file exists $map_file]} {
     set map_detail "no spare map"
     set map_agrees 1
+  } elseif {[catch {spare_map_registers $map_file} listed]} {
+    set map_detail "spare map: $listed"
+    set map_agrees 0
   } else {
-    lassign [spare_map_agrees $map_file [llength $spares]] map_agrees map_detail
+    set unused_listed [lmap name $listed {expr {[spare_is_used $name] ? [continue] : $name}}]
+    set map_agrees [expr {[llength $unused_listed] == [llength $spares]}]
+    set map_detail "[llength $listed] in the spare map"
+    if {[llength $unused_listed] < [llength $listed]} {
+      append map_detail " less [expr {[llength $listed] - [llength $unused_listed]}] used"
+    }
   }
   set spare_latches [llength [lmap name $spares {expr {[regexp {_latch_\d+$} $name] ? $name : [continue]}}]]
   set detail "[expr {[llength $spares] - $spare_latches}] spare flops and $spare_latches spare latches"
   append detail [expr {[llength $spares_on_chains] ? ", on a chain: [join [lrange $spares_on_chains 0 2] {; }]" : ", none on a chain"}]
-  verdict spares [expr {$map_agrees && ![llength $spares_on_chains]}] "$detail; $map_detail"
+  append detail "; $map_detail"
+  set used_off {}
+  foreach name [lsort $used_registers] {
+    if {[dict exists $used_on_chains $name]} {
+      append detail "; used $name on [dict get $used_on_chains $name]"
+    } else {
+      append detail "; used $name on no chain"
+      lappend used_off $name
+    }
+  }
+  verdict spares [expr {$map_agrees && ![llength $spares_on_chains] && ![llength $used_off]}] $detail
 
   # CHAIN FILE
   # The shift simulation takes lengths and parities from this file, so it must match the

@@ -14,6 +14,15 @@ if {![file isfile $odb_file] || ![file isfile $spef_file]} {
 }
 set limit 320.0
 
+# USED SPARES
+# A used spare flop is a scan flop, so its SE pin must be reached.
+source [file join [file dirname [info script]] spare_map.tcl]
+if {[catch {spare_used_load flow/spare_map.tsv} used]} {
+  verdict 0 scan_en/used_spares $used
+  puts "SCAN EN CHECK FAIL: $failures items"
+  exit 1
+}
+
 proc is_repeater {cell} {
   return [regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]
 }
@@ -106,7 +115,10 @@ if {[catch {
   # DEPTH
   set flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr flops }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![spare_is_unused [$inst getName]]} { incr flops }
+  }
+  if {[llength $used]} {
+    puts "NOTE scan_en/used_spares [llength $used] in [spare_used_file], whose flops count as scan flops: [join [lsort $used] {, }]"
   }
   set reached [tcl::mathop::+ 0 {*}[dict values $depths]]
   verdict [expr {$reached == $flops && $flops > 0}] scan_en/reach "$reached of $flops scan flops' SE pins reached from the port"

@@ -86,6 +86,19 @@ if {[file exists $rebuilt]} {
   puts "NOTE spares/rebuilt_map no $rebuilt, the committed map alone is the reference"
 }
 
+# USED SPARES
+# A spare that the ECO's table lists is held to the table instead of the map: present, of
+# the same master, place and orientation, with exactly the table's connections. The
+# table is read against the committed map, so a row of another master or place fails here.
+source [file join [file dirname [info script]] spare_map.tcl]
+if {[catch {spare_used_load $committed} used]} {
+  verdict 0 spares/used "cannot read the ECO's table: $used"
+  exit 1
+}
+if {[llength $used]} {
+  verdict 1 spares/used "[spare_used_file] lists [llength $used] used spares, each at its map master, place and orientation"
+}
+
 # GROUPS AGAINST THE MIX
 set groups {}
 dict for {name row} $map {
@@ -131,6 +144,7 @@ set unfixed {}
 set wrong_inputs {}
 set wrong_outputs {}
 set touchable {}
+set wrong_connections {}
 dict for {name row} $map {
   lassign $row master x y orient inputs
   set inst [$block findInst $name]
@@ -149,6 +163,20 @@ dict for {name row} $map {
     lappend moved "$name at $x_db $y_db [$inst getOrient]"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend unfixed "$name [$inst getPlacementStatus]" }
+  if {[spare_is_used $name]} {
+    set db_connections {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+      lappend db_connections [[$iterm getMTerm] getName]=[[$iterm getNet] getName]
+    }
+    set listed [spare_used_connections $name]
+    set only_database [lmap pin $db_connections {expr {$pin in $listed ? [continue] : $pin}}]
+    set only_table [lmap pin $listed {expr {$pin in $db_connections ? [continue] : $pin}}]
+    if {[llength $only_database] || [llength $only_table]} {
+      lappend wrong_connections "$name database [join $only_database ,] table [join $only_table ,]"
+    }
+    continue
+  }
   set db_inputs {}
   regexp {^(spare_g[0-9]{2})_([a-z0-9]+)_} $name -> group kind
   foreach iterm [$inst getITerms] {
@@ -172,6 +200,10 @@ verdict_list spares/master $wrong_master "every spare of its map master" "spares
 verdict_list spares/location $moved "every spare at its map location and orientation" "spares moved or turned"
 verdict_list spares/fixed $unfixed "every spare FIRM or LOCKED" "spares not fixed"
 verdict_list spares/inputs $wrong_inputs "every input on its map net" "spares with an input off its map net"
+if {[llength $used]} {
+  verdict_list spares/used_connections $wrong_connections "[llength $used] used spares with exactly the table's connections" \
+    "used spares whose connections differ from the table"
+}
 verdict_list spares/outputs $wrong_outputs "every output open, the TIELO outputs on their tie nets" "outputs on a net"
 verdict_list spares/dont_touch $touchable "every spare gate, tie and latch dont_touch" "spare gates, ties or latches without dont_touch"
 

@@ -23,6 +23,11 @@ if {$corner ni {slow fast typical} || $mode ni {func shift} || ![file exists $od
   verdict 0 clock/$run "needs FLOW_CORNER slow, fast or typical, CLOCK_MODE func or shift, CLOCK_ODB and an existing CLOCK_SPEF if set"
   exit 1
 }
+source [file join [file dirname [info script]] spare_map.tcl]
+if {[catch {spare_used_load flow/spare_map.tsv} used]} {
+  verdict 0 clock/$run/used_spares $used
+  exit 1
+}
 
 # The flow knows the slow and fast corners only. The typical corner is read here for the
 # clock slew limit, which is stated at TT.
@@ -177,6 +182,29 @@ foreach {tree root} $roots {
       dict set tree_figures $tree [list $low $mean $high $slew_worst $latest_pin $slew_pin]
       lappend scan_arrivals {*}$all_arrivals
     }
+  }
+}
+
+# USED SPARES
+# Unused spares hold their clock pins on tie nets, off every tree. A spare flop or latch
+# that the ECO uses must be a clocked sink like any other register.
+if {[llength $used]} {
+  section spares/$run {
+    set registers 0
+    set unclocked {}
+    foreach name [lsort $used] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+      incr registers
+      set pin $name/CLK
+      if {[info exists sink_tree($pin)] && [dict exists $arrival $pin]} {
+        puts [format "NOTE spares/%s %s on %s at %.1f ps" $run $pin $sink_tree($pin) [dict get $arrival $pin]]
+      } else {
+        lappend unclocked $pin
+      }
+    }
+    verdict [expr {![llength $unclocked]}] spares/$run \
+      "$registers used spare registers, [llength $unclocked] not clocked by a tree [lrange $unclocked 0 2]"
   }
 }
 

@@ -198,6 +198,11 @@ if {$corner ni {slow fast} || ![file exists $odb_file] || $table_file eq "" ||
   verdict 0 crossing/$corner "needs FLOW_CORNER slow or fast, CLOCK_ODB, CROSSING_TSV and an existing CLOCK_SPEF if set"
   exit 1
 }
+source [file join [file dirname [info script]] spare_map.tcl]
+if {[catch {spare_used_load flow/spare_map.tsv} used]} {
+  verdict 0 crossing/$corner/used_spares $used
+  exit 1
+}
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 read_db $odb_file
 set ::env(FRL_ROOT) [pwd]
@@ -290,6 +295,7 @@ puts $output "# $database, $corner corner, parasitics from $parasitics"
 puts $output [join $columns \t]
 set figures_by_direction {}
 set untimed {}
+set used_crossings {}
 set skew_failures 0
 foreach {from to} $directions {
   set direction "$from>$to"
@@ -303,6 +309,7 @@ foreach {from to} $directions {
       set capture_pin [lindex [dict get $checks [lindex [dict keys $checks] 0]] 5]
       set kind [endpoint_kind $capture_pin $endpoint]
       set row [list $direction $endpoint $kind]
+      set at_used [spare_is_used [file dirname $endpoint]]
       foreach check {setup hold} {
         if {![dict exists $checks $check]} {
           lappend untimed "$endpoint ($check)"
@@ -325,11 +332,13 @@ foreach {from to} $directions {
           }
         }
         set launch [expr {[string first / $start] < 0 ? $start : [file dirname $start]}]
+        if {[spare_is_used $launch]} { set at_used 1 }
         lappend row $launch $relation $window [format %.1f $slack] $skew
         if {$check eq "setup" && ($setup_worst eq "" || $slack < $setup_worst)} { set setup_worst $slack }
         if {$check eq "hold" && ($hold_worst eq "" || $slack < $hold_worst)} { set hold_worst $slack }
       }
       puts $output [join $row \t]
+      if {$at_used} { lappend used_crossings "$direction $endpoint" }
     }
   }
   dict set figures_by_direction $direction [list $count $setup_worst $hold_worst $skew_worst]
@@ -348,6 +357,11 @@ foreach {from to} $directions {
     [figure [expr {$skew eq "" ? "" : abs($skew)}]]]
 }
 puts ""
+
+# A used spare is timed like any other register, so its crossings are in the table.
+if {[llength $used]} {
+  puts "NOTE crossing/$corner/used_spares [llength $used] in [spare_used_file], [llength $used_crossings] endpoints at or from them [lrange $used_crossings 0 4]"
+}
 
 # The design crosses between clk_core and each divided clock in both directions, so an
 # empty one means the search or the constraints went wrong.

@@ -3,7 +3,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-build=build/scan/shift
+build=${SCAN_SHIFT_DIR:-build/scan/shift}
 odb_file=${SCAN_ODB:-build/flow/results/asap7/frl_decoder/base/4_cts.odb}
 chains_file=${SCAN_CHAINS_FILE:-build/flow/scan_chains.tsv}
 time_limit=600
@@ -32,6 +32,7 @@ if ! SCAN_ODB=$odb_file SCAN_NETLIST=$build/frl_decoder.v timeout "$time_limit" 
   tail -5 "$build/netlist.log"
   fail "netlist not written, log in $build/netlist.log"
 fi
+grep "^used spares" "$build/netlist.log" || true
 grep "^shift cone" "$build/netlist.log" || fail "no shift cone in $build/netlist.log"
 
 # CELL MODELS

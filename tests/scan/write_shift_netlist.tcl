@@ -3,10 +3,18 @@
 # or latch, or a scan output, are written. The cone stops at flop and latch outputs, and at
 # clock-gate enables, which test_mode overrides. Everything else is removed, so its nets are
 # left undriven and read as X: a chain that depends on functional logic then fails instead of
-# passing by chance. Spare flops and latches start no cone, since they stand off the
-# chains with every input tied.
+# passing by chance. Unused spare flops and latches start no cone, since they stand off the
+# chains with every input tied; a spare that the ECO's table lists is a functional cell.
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. .. scripts spare_map.tcl]
+if {[catch {spare_used_load flow/spare_map.tsv} used]} {
+  puts "SHIFT CONE ERROR: $used"
+  exit 1
+}
+if {[llength $used]} {
+  puts "used spares: [llength $used] in [spare_used_file], [join [lsort $used] {, }]"
+}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -18,7 +26,7 @@ proc driver_of {net} {
 set pending {}
 set kept [dict create]
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} continue
+  if {[spare_is_unused [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   switch -glob $master {
     SDFH*      { set pins {SI SE CLK} }
