@@ -86,10 +86,34 @@ E2    Tied spare clocks read as unclocked register pins and fail  serious   The 
 E3    A spare check against a map taken from the final database   serious   flow/spares.tcl writes the reference map when it makes the      Faults ``spares_moved`` and ``spares_removed`` on the
       always passes.                                                        groups. The check compares the tree, routed and hand-off        tree database, and ``make spare-check`` in the own
                                                                             databases with it, and the total with groups times the mix.     checks.
-E4    A used spare flop with its scan input tied, or stitched     minor     A used flop joins a 1,400-flop chain next to a flop of its      Open until release 1.2, whose ECO reruns the chain check
-      into a 1,401-flop chain, breaks full scan or the chain                tree, or through a spare latch (every fourth group). The ECO    and the shift simulation. In 1.1 the chain check counts
-      check. A crossing between trees needs a lockup latch.                 rewrites the chain file and reruns the shift simulation.        the spares apart and fails a spare on a chain.
+E4    A used spare flop with its scan input tied, or stitched     minor     A used flop joins a 1,400-flop chain next to a flop of its      Release 1.2: ``spare_g28_dff_0`` sits in chain 4 between
+      into a 1,401-flop chain, breaks full scan or the chain                tree, or through a spare latch (every fourth group). The ECO    ``last_stage[1]`` and ``last_stage[0]`` (1,401 flops); the
+      check. A crossing between trees needs a lockup latch.                 rewrites the chain file and reruns the shift simulation.        chain file is written from the eco1 database and the chain
+                                                                                                                                            check and shift simulation pass on it. Fault
+                                                                                                                                            ``eco1_flop_off_chain`` fails the chain check.
 E5    A metal-only check against a rebuild of 1.1 passes a base   serious   Release 1.1 commits a placement digest of its hand-off          Fault ``digest_moved_filler``: the digest compare fails
       that differs from the released one.                                   database (instances, taps and fill, and a hash of the GDS base  on a base with one filler moved by a site.
                                                                             layers), named in the release table.
+====  ==========================================================  ========  ==============================================================  =========================================================
+
+Release 1.2 ECO
+===============
+
+The plan of the Audio Metadata match as a metal-only ECO was worked through against the spare map, the flow and the checks.
+
+====  ==========================================================  ========  ==============================================================  =========================================================
+#     failing case                                                severity  fix                                                             test or run
+====  ==========================================================  ========  ==============================================================  =========================================================
+M1    Scripts that skip ``spare_*`` by name skip the used flop,   serious   Every flop collector skips only unused spares, the map less     The chain check, clock report and crossing report on eco1
+      so its crossings, clock stub and chain membership go                  the ECO's table (eco/eco1/used_spares.tsv, read through         name ``spare_g28_dff_0`` (runs/eco1.rst); fault
+      unchecked and 1.2 hands off 1.1's crossing report.                    ``SPARE_USED``); the own checks rerun on eco1, whose views      ``eco1_flop_off_chain``.
+                                                                            and crossing report are handed off.
+M2    The ECO's connections eat the 0.6 ps of setup at SS.        serious   Before the spares are chosen, eco/eco1/slack_table.tcl reports  The slack table before and after the ECO in
+                                                                            the SS setup and FF hold slack of every endpoint fed by a       runs/eco1.rst; sign-off slack of eco1 at SS, TT and FF.
+                                                                            touched net with the estimated added delay; a net joins only
+                                                                            with 10 ps to spare, and each new term enters an early input.
+M3    The router moves untouched nets and clock trunks.           serious   The touched nets are routed in a scratch session from the DEF   Frozen figures of the eco1 sign-off (``nets_rerouted``,
+                                                                            with every other net held as special wiring, and the wiring     M5 to M7 unchanged) and the clock report against
+                                                                            is copied back (eco/eco1/route.py, eco/eco1/splice.py), on M2   route-13's.
+                                                                            to M4 alone.
 ====  ==========================================================  ========  ==============================================================  =========================================================

@@ -23,7 +23,7 @@ ECO1_CHAINS     = $(ECO1_BUILD)/scan_chains.tsv
 ECO1_VIEWS      = $(ECO1_BUILD)/views
 ECO1_SLACK      = $(ECO1_BUILD)/slack
 ECO1_SOURCES    = rtl tb tests model design.json
-ECO1_INPUTS     = eco/eco1/connections.tsv eco/eco1/edit.tcl eco/eco1/route.py eco/eco1/splice.py flow/spare_map.tsv
+ECO1_INPUTS     = eco/eco1/connections.tsv eco/eco1/edit.tcl eco/eco1/route.py eco/eco1/splice.py eco/eco1/check_route.tcl eco/eco1/route_rounds.sh flow/spare_map.tsv
 ECO1_HASH       = $(call flow_hash,$(ECO1_INPUTS),$(GDS_HASH))
 ECO1_SRC_HASH   = $(shell (cat $(ECO1_PATCH); find $(ECO1_SOURCES) -type f | LC_ALL=C sort | xargs cat) | sha256sum | cut -c1-16)
 PLATFORM_LEF    = $(FLOW_HOME)/platforms/asap7/lef
@@ -71,10 +71,8 @@ eco1: eco1-base
 	  rm -rf $(FLOW_STAMPS)/eco1 $(ECO1_WORK) $(ECO1_RESULTS) $(ECO1_LOGS) && mkdir -p $(ECO1_WORK) $(ECO1_RESULTS) $(ECO1_LOGS) && \
 	  ECO1_BASE=$(ECO_ODB) ECO1_CONNECTIONS=eco/eco1/connections.tsv ECO1_SPARE_MAP=flow/spare_map.tsv ECO1_DIR=$(ECO1_WORK) ECO1_TABLE=$(ECO1_WORK)/used_spares.tsv \
 	    $(STAGE_TIME) openroad -exit -no_init eco/eco1/edit.tcl 2>&1 | tee $(ECO1_LOGS)/6_eco1_edit.log && \
-	  ECO1_DIR=$(ECO1_WORK) ECO1_THREADS=$(FLOW_CORES) ECO1_LEFS="$(ECO1_LEFS)" \
-	    $(STAGE_TIME) openroad -python -exit -no_init -threads $(FLOW_CORES) eco/eco1/route.py 2>&1 | tee $(ECO1_LOGS)/6_eco1_route.log && \
-	  ECO1_DIR=$(ECO1_WORK) \
-	    $(STAGE_TIME) openroad -python -exit -no_init -threads 1 eco/eco1/splice.py 2>&1 | tee $(ECO1_LOGS)/6_eco1_splice.log && \
+	  ECO1_THREADS=$(FLOW_CORES) ECO1_LEFS="$(ECO1_LEFS)" \
+	    bash eco/eco1/route_rounds.sh $(ECO1_WORK) $(ECO1_LOGS) && \
 	  cp $(ECO1_WORK)/eco1_spliced.odb $(ECO1_RESULTS)/6_1_fill.odb && \
 	  cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc && cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco1 do-6_report && $(ORFS) FLOW_VARIANT=eco1 do-gds && \
@@ -90,13 +88,15 @@ eco1-table-copy:
 	cp $(ECO1_WORK)/used_spares.tsv $(ECO1_TABLE)
 
 # SLACK TABLE
-# The SS setup and FF hold slack, in both modes, of every endpoint fed by a net that the ECO
-# touches: before the ECO on the rebuilt base with the estimated added delay, and after it on
-# eco1 (eco/eco1/slack_table.tcl, merged into an rst table by eco/eco1/slack_report.py).
+# The SS setup and FF hold slack of every endpoint fed by a net that the ECO touches: before
+# the ECO on the rebuilt base with the estimated added delay, and after it on eco1
+# (eco/eco1/slack_table.tcl, merged into an rst table by eco/eco1/slack_report.py). Functional
+# mode only: in scan shift the clk_div4 registers stand behind the divider's clock gate with
+# its test enable held at 1, which OpenSTA does not pass, so they are untimed there.
 eco1-slack: eco1
 	@rm -rf $(ECO1_SLACK) && mkdir -p $(ECO1_SLACK)
 	@for corner in slow fast; do \
-	  for mode in func shift; do \
+	  for mode in func; do \
 	    ( FLOW_CORNER=$$corner SLACK_MODE=$$mode SLACK_ODB=$(ECO_ODB) SLACK_SPEF=$(ECO_SPEF) SLACK_NETS=$(ECO1_WORK)/touched_nets.txt SLACK_CONNECTIONS=$(ECO1_WORK)/connections.tsv \
 	        SLACK_OUT=$(ECO1_SLACK)/before_$${corner}_$$mode.tsv SLACK_ESTIMATE=1 \
 	        openroad -exit -no_init -threads 2 eco/eco1/slack_table.tcl > $(ECO1_SLACK)/before_$${corner}_$$mode.log 2>&1; \

@@ -57,6 +57,19 @@ for net in nets:
     held += 1
 print(f"ECO1 ROUTE {held} nets held as special wiring, {shapes} shapes; {len(touched)} nets to route")
 
+# OBSTRUCTIONS
+# Violations that the rule check found between new and held wires in an earlier round, each
+# kept free of new wiring with a margin of 10 nm.
+units = block.getDbUnitsPerMicron()
+obstruction_file = os.path.join(work, "obstructions.tsv")
+if os.path.isfile(obstruction_file):
+    for line in open(obstruction_file):
+        layer_name, *corners, kind = line.rstrip("\n").split("\t")
+        x1, y1, x2, y2 = (round(float(value) * units) for value in corners)
+        margin = round(0.010 * units)
+        odb.dbObstruction_create(block, block.getTech().findLayer(layer_name), x1 - margin, y1 - margin, x2 + margin, y2 + margin)
+        print(f"ECO1 ROUTE obstruction on {layer_name} at {corners} ({kind})")
+
 # ROUTE
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString("set_routing_layers -signal M2-M4")

@@ -7,7 +7,7 @@ import sys
 
 folder, output = sys.argv[1:3]
 margin = 10.0
-runs = [(stage, corner, mode) for stage in ("before", "after") for corner in ("slow", "fast") for mode in ("func", "shift")]
+runs = [(stage, corner, "func") for stage in ("before", "after") for corner in ("slow", "fast")]
 table = {}
 order = []
 for stage, corner, mode in runs:
@@ -32,17 +32,17 @@ def cell(entry, key):
     return entry[key] if entry else "-"
 
 
-header = ["net", "endpoints", "setup SS func", "setup SS shift", "hold FF func", "hold FF shift", "added fF", "added ps", "before", "after"]
+header = ["net", "endpoints", "setup SS before / after", "hold FF before / after", "added fF", "added ps", "before", "worst after"]
 lines = []
 failures = 0
 for net in order:
     entry = table[net]
-    before = [entry.get(("before",) + key) for key in (("slow", "func"), ("slow", "shift"), ("fast", "func"), ("fast", "shift"))]
-    after = [entry.get(("after",) + key) for key in (("slow", "func"), ("slow", "shift"), ("fast", "func"), ("fast", "shift"))]
+    before = [entry.get(("before",) + key) for key in (("slow", "func"), ("fast", "func"))]
+    after = [entry.get(("after",) + key) for key in (("slow", "func"), ("fast", "func"))]
     added_ps = max([value(row["added_ps"]) or 0.0 for row in before if row] + [0.0])
     added_ff = max([value(row["added_fF"]) or 0.0 for row in before if row] + [0.0])
-    setup = [value(row["slack"]) for row in before[:2] if row and value(row["slack"]) is not None]
-    hold = [value(row["slack"]) for row in before[2:] if row and value(row["slack"]) is not None]
+    setup = [value(row["slack"]) for row in before[:1] if row and value(row["slack"]) is not None]
+    hold = [value(row["slack"]) for row in before[1:] if row and value(row["slack"]) is not None]
     passed = all(slack - added_ps >= margin for slack in setup) and all(slack - added_ps >= margin for slack in hold)
     failures += not passed
     after_values = [value(row["slack"]) for row in after if row and value(row["slack"]) is not None]

@@ -45,54 +45,69 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Endpoint and slack of each path through the net's loads; for a clock net, of the paths that
-# its registers launch and capture. Path objects last only until the next search, so each
-# search's figures are taken at once.
-proc endpoint_slacks {paths} {
-  set figures {}
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$slack eq "INF" || $slack eq "-INF"} continue
-    lappend figures [list [get_full_name [get_property $path endpoint]] $slack]
-  }
-  return $figures
-}
-
-proc net_paths {net kind} {
-  set loads {}
-  set clock_pins {}
+# Endpoints fed by the net: the register and macro input pins and output ports reached from
+# its loads through logic, and for a clock net the data pins of its registers and the
+# endpoints that their outputs feed. Each endpoint's slack is its worst over every path that
+# ends there.
+proc net_endpoints {net} {
+  set endpoints {}
+  set queue {}
+  set seen [dict create]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend clock_pins [pin_name $iterm]
+      foreach data [$inst getITerms] {
+        if {[$data isInputSignal] && [[$data getMTerm] getName] ne "CLK" && [$data getNet] ne "NULL"} { lappend endpoints [get_pins [pin_name $data]] }
+        if {[$data isOutputSignal] && [$data getNet] ne "NULL"} { lappend queue [$data getNet] }
+      }
     } else {
-      lappend loads [pin_name $iterm]
+      lappend queue $net
+      break
     }
   }
-  set figures {}
-  if {[llength $loads]} {
-    lappend figures {*}[endpoint_slacks [find_timing_paths -through [get_pins $loads] -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
-  }
-  foreach clock_pin $clock_pins {
-    regsub {/CLK$} $clock_pin {} inst
-    lappend figures {*}[endpoint_slacks [find_timing_paths -from [get_pins $clock_pin] -path_delay $kind -group_path_count 1000 -endpoint_path_count 1]]
-    foreach data {D SI SE} {
-      set data_pin [get_pins -quiet $inst/$data]
-      if {[llength $data_pin]} { lappend figures {*}[endpoint_slacks [find_timing_paths -to $data_pin -path_delay $kind -group_path_count 10 -endpoint_path_count 1]] }
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend endpoints [get_ports [$bterm getName]] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend endpoints [get_pins [pin_name $iterm]]
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
     }
   }
-  return $figures
+  return $endpoints
 }
 
-proc worst {figures} {
+proc load_arrival {pin kind} {
+  set latest -1e9
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_${kind}_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} { set latest [expr {max($latest, $value)}] }
+  }
+  return $latest
+}
+
+proc worst {endpoints kind} {
   set slack ""
-  set endpoints {}
-  foreach figure $figures {
-    lassign $figure endpoint value
-    lappend endpoints $endpoint
+  set count 0
+  foreach pin $endpoints {
+    set value [get_property $pin slack_$kind]
+    if {![string is double -strict $value] || abs($value) > 1e6} continue
+    incr count
     if {$slack eq "" || $value < $slack} { set slack $value }
   }
-  return [list $slack [llength [lsort -unique $endpoints]]]
+  return [list $slack $count]
 }
 
 set kind [expr {$corner eq "slow" ? "max" : "min"}]
@@ -101,7 +116,8 @@ puts $channel [join {net corner mode check endpoints slack added_fF added_ps} \t
 foreach name $nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} { puts "FAIL slack-table: no net $name"; exit 1 }
-  lassign [worst [net_paths $net $kind]] slack endpoints
+  set fed [net_endpoints $net]
+  lassign [worst $fed $kind] slack endpoints
   set capacitance ""
   set delay ""
   if {$estimate && [dict exists $added $name] && $slack ne ""} {
@@ -119,10 +135,20 @@ foreach name $nets {
       set lib_pin [get_lib_pins -of_objects [get_lib_cells */[[$inst getMaster] getName]] -filter "name == $pin"]
       set capacitance [expr {$capacitance + [get_property [lindex $lib_pin 0] capacitance] + $wire_capacitance * $nearest / 1000.0}]
     }
+    # The added delay is the largest change of arrival at the net's loads.
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [get_pins [pin_name $iterm]] }
+    }
+    set arrivals {}
+    foreach pin $loads { lappend arrivals [load_arrival $pin $kind] }
     set_load -pin_load $capacitance [get_nets $name]
-    lassign [worst [net_paths $net $kind]] loaded
+    set delay 0.0
+    foreach pin $loads before $arrivals {
+      set delay [expr {max($delay, [load_arrival $pin $kind] - $before)}]
+    }
     set_load -pin_load 0 [get_nets $name]
-    set delay [format %.1f [expr {abs($slack - $loaded)}]]
+    set delay [format %.1f $delay]
     set capacitance [format %.2f $capacitance]
   }
   set check [expr {$kind eq "max" ? "setup" : "hold"}]
