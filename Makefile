@@ -227,6 +227,7 @@ clean:
 # The abstract and the late and early timing models of each corner are kept in views/,
 # copied from the built views. The model writer writes no date or path, and the copy fails
 # if one appears.
+COMMITTED_VIEWS_DIR = views
 COMMITTED_VIEWS = frl_decoder.lef frl_decoder_slow.lib frl_decoder_typical.lib frl_decoder_fast.lib \
   frl_decoder_slow_early.lib frl_decoder_typical_early.lib frl_decoder_fast_early.lib
 
@@ -237,8 +238,8 @@ views-copy:
 	    echo "FAIL views-copy: $(VIEWS_DIR)/$$file holds a path or a date"; exit 1; \
 	  fi; \
 	done
-	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEWS_DIR)/
 
 # ABSTRACT CHECK
 # Slack at every budgeted port at SS, TT and FF, from each corner's late and early timing

@@ -117,3 +117,8 @@ eco1-slack: eco1
 # VIEWS
 eco1-views: eco1
 	@$(MAKE) --no-print-directory views-write VIEWS_DIR=$(ECO1_VIEWS) VIEWS_ODB=$(ECO1_ODB) VIEWS_SPEF=$(ECO1_SPEF) VIEWS_GDS=$(ECO1_GDS)
+
+# The abstract and timing models of release 1.2, kept in views/eco1/.
+.PHONY: eco1-views-copy
+eco1-views-copy:
+	@$(MAKE) --no-print-directory views-copy VIEWS_DIR=$(ECO1_VIEWS) COMMITTED_VIEWS_DIR=views/eco1
