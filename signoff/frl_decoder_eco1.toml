@@ -144,7 +144,7 @@ needs = ["build/eco1/design.json"]
 name = "eco1_flop_off_chain"
 build = "openroad -exit -no_init tests/faults/eco1_flop_off_chain.tcl"
 command = "env SCAN_ODB=build/flow/results/asap7/frl_decoder/eco1/6_final.odb SCAN_CHAINS_FILE=build/eco1/scan_chains.tsv SPARE_USED=eco/eco1/used_spares.tsv openroad -exit -no_init scripts/check_scan.tcl"
-says = "FAIL chains"
+says = "FAIL coverage"
 needs = ["build/flow/results/asap7/frl_decoder/eco1/6_final.odb", "build/eco1/scan_chains.tsv"]
 release = true
 

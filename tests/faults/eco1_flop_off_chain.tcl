@@ -1,6 +1,6 @@
 # deliberate test bug: the METADATA flop is cut out of chain 4 on the eco1 database, with
 # last_stage[0] taking its scan input from last_stage[1] again and the flop's own scan input
-# tied low, so the chain check with the ECO's table fails with "FAIL chains".
+# tied low, so the chain check with the ECO's table fails with "FAIL coverage".
 set odb_file build/flow/results/asap7/frl_decoder/eco1/6_final.odb
 read_db $odb_file
 set block [ord::get_db_block]
