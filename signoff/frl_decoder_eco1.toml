@@ -20,7 +20,8 @@ keep = ["base_layers", "pins", "outline", "ports"]
 layers = ["M5", "M6", "M7"]
 
 # No cell is added, removed, moved or resized, and only the nets that the ECO cuts or makes
-# are routed again: 14 nets that gained or lost a pin and 7 new ones (eco/eco1/connections.tsv).
+# are routed again: 15 nets that gained or lost a pin, the three groups' tie nets among them,
+# and 8 new ones (eco/eco1/connections.tsv).
 
 [[goal]]
 figure = "cells_added"
@@ -40,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 23
 
 # MODES
 
