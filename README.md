@@ -8,6 +8,8 @@ The routed block after the ECO and swap stages (route-13, one make of commit e19
 
 ## Status
 
+Release 1.2 (the Audio Metadata match, ``SEQ_CTRL[4]`` METADATA, as a metal-only ECO on release 1.1) is built but not yet signed off: its record and release runs were not made. make rebuilt release 1.1's base from an empty build folder with a digest equal to release 1.1's (route-15), and the ECO (eco/eco1/, flow variant eco1) uses 8 spares of groups 13, 23 and 28, adds, moves, removes and resizes no cell, and routes only its 23 touched nets on M2 to M4 in a scratch session with every other net held as special wiring (runs/eco1.rst). A trial sign-off of eco1 on route-13's build passed 29 checks, equiv, frozen, routing, drc, gatesim and the bench with the new ``metadata`` test among them (setup at SS +0.65 ps, hold in shift at FF +2.4 ps), and failed only on rebuilt, record and a goal since mended; every own check passed on eco1. Open: the record and release runs of both configurations on the final commit (signoff/pending), so release 1.2 has no row in the release table yet.
+
 Release 1.1 is signed off. It adds 40 spare groups (570 cells, doc/specification.rst), moves the scan_out buffers to their pins and the capture registers to their loads, and commits a placement digest of the hand-off database (release/frl_decoder-1.1.placement.tsv.gz).
 
 `make signoff` on a clean checkout of e19b6d7, with build/ a link to an empty cache folder, built every stage in one make to the ECO's GDS in 2 h 08 min on 12 threads (route-13, runs/route-13.rst). With route-13's views and digest committed (168a4de), `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 168a4de found every stage `inputs unchanged` and gave
@@ -57,7 +59,8 @@ The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000
 Weaknesses known and not yet mended:
 - Setup at SS is met by 0.6 ps (`u_apb_regs/reg_addr[3]` to `u_trigger/pattern_word[0][31]`) and hold in scan shift at FF by 2.5 ps (`scan_in[6]`), on route-13. The ECO's new route of every signal net took 10 ps from the worst hold in shift (above), and a rebuild at another thread count routes differently, so a later build can miss either by a few ps.
 - The spare groups hold 0.8% of the standard-cell area, below the plan's 1.5%, since ASAP7's gates are small and the mix is fixed. On a trial placement 221 of 53,639 cells stood more than 15 um from a group (at most 20.6 um), nearly all beside the packet column, where the grid has no column.
-- Using a spare flop (design-review E4) is tested only by release 1.2's ECO, which must stitch it into a 1,400-flop chain and rerun the chain check and the shift simulation.
+- Release 1.2's slack table (runs/eco1.rst) has functional-mode figures only: in scan shift the clk_div4 registers stand behind a clock gate whose test enable is held at 1, which OpenSTA does not pass. flow/timing_model.tcl (frozen with release 1.1's flow) still leaves `spare_*` clock pins out of the models' insertion figures, the used METADATA flop among them; its leaf's other 12 sinks set the same figure.
+- The ECO's scratch router does not check corner spacing against the held wiring; a rule-check round with obstructions (eco/eco1/route_rounds.sh) mends it, and an obstruction on a pin's access cannot be routed.
 - The ten farthest loads of the `u_capture_drain` flops are now control flops that reach both ends of the column by design (57 to 93 um, `stream_next[7]`, `read_macro[4]`, the `beat_macro` selects); the capture registers stand within 30.5 um of their functional loads (runs/place-9.rst, runs/route-11.rst). `make capture-report` on route-13's hand-off database gave the same ten nets, 57.3 to 93.4 um.
 - The island-latency assertion bounds the lane-1 wait rather than measuring it; the crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool still finds the verdict procedure and database opening at the head of each check script (scripts/), each with its own names and, in two, its own format; the library list of flow/views.tcl in scripts/check_abstract.tcl and the chain tracing of flow/scan_stitch.tcl in scripts/check_scan.tcl, which the checks keep as their own so as not to share code with what they check; and lines of the same shape in flow/macros.tcl and flow/regions.tcl, flow/cts.mk and flow/place.mk, and the heads of flow/hold_fast.tcl, flow/grt_repair.tcl and flow/report_cts.tcl, left so because a change there redoes every stage from the floorplan or the clock tree on. Release 1.1 adds lines of the same shape in flow/spares.tcl and flow/regions.tcl (both placement inputs), the heads of scripts/check_port_slew.tcl and scripts/check_scan_en.tcl like those of the other checks. Release 1.1 also adds flow/scan_enable.tcl, which the tree, route and ECO hold passes share.
 
@@ -86,7 +89,10 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make eco-trial`, `make eco-retry` | outside the flow, on the build's ECO hold-pass database: the incremental route of runs/eco-4.rst (kept wires as fixed shapes), which fails on route-8's ECO, and that of runs/eco-5.rst (the router's own incremental route, started again after each DRT-1231) (flow/eco_trial/) |
 | `make eco-swap`, `make eco-gds` | the swap stage (flow/eco_swap.tcl: drivers of pins that the new route left near the slew limit go to SLVT on the routed database, checked at FF), the finish and the GDS under the flow variant eco; then the wire ends of the database that the streamed GDS lacks are added to it (flow/gds_wires.py, flow/gds_stubs.py). The ECO and swap stages share the list of nets without wires and the slew report parsing (flow/eco_common.tcl), and flow/gds_wires.py shares the walk over a wire's shapes (flow/wire_shapes.py); the ECO trial's scripts (flow/eco_trial/) read both. The views, the sign-off run and the own checks read this final database and GDS |
 | `make views` | the hand-off views under build/views/ (doc/integration.rst); `make views-copy` puts the abstract and the timing models into views/ |
-| `make signoff` | the whole sign-off run on the final database and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make eco1-src`, `make eco1-synth`, `make bench-eco1` | release 1.2's patched copy of rtl/, tb/, tests/, model/ and design.json (eco/eco1/eco1.patch) under build/eco1/src, its synthesis, and its bench through `signoff` |
+| `make eco1`, `make eco1-views`, `make eco1-slack` | release 1.1's base rebuilt and compared with its digest, then the metal-only ECO (eco/eco1/edit.tcl, route_rounds.sh, route.py, splice.py, check_route.tcl) as flow variant eco1, its views in build/eco1/views/, and the slack table of the touched nets before and after it |
+| `make own-checks-eco1` | the own checks on the eco1 database, with the ECO's table of used spares (eco/eco1/used_spares.tsv) and the chain file written from the database (scripts/write_scan_chains.tcl) |
+| `make signoff` | the whole sign-off run on the final database and the project's own checks (`make own-checks`), then the same for release 1.2 (signoff/frl_decoder_eco1.toml, `make own-checks-eco1`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make release` | the sign-off run with the release bars (`--release`), which also plants the faults that need the clock tree or the routed block and compares its figures with runs/signoff.csv, and the own checks; the command refuses `--record` with `--release`, so `make signoff SIGNOFF_FLAGS=--record` comes first |
 | `make digest`, `make digest-copy`, `make digest-check` | the placement digest of the hand-off database and GDS in build/digest/: every instance with its master, place, orientation and status, taps and fill included, and a hash of the GDS base layers (scripts/placement_digest.tcl); its copy into release/ as frl_decoder-$(RELEASE).placement.tsv.gz (`RELEASE=1.1`); the compare of the hand-off database and GDS with that committed digest (scripts/compare_digest.tcl), which fails on any instance added, removed, moved, re-mastered, re-oriented or of another placement status, and on any difference of the die, the core or a base layer |
 | `make spare-check` | the spare cells of the tree, routed and hand-off databases against the committed map flow/spare_map.tsv (scripts/check_spares.tcl): every spare of the map where the map puts it, of its master and orientation, fixed, every input on its group's tie net and every output open, no other `spare_*` cell, 40 groups of the mix; the map of the build must equal the committed one |
