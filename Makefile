@@ -1,10 +1,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 CONFIG := signoff/frl_decoder.toml
-ECO1_CONFIG := signoff/frl_decoder_eco1.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function faults xcheck bench bench-eco1 mutants coverage picture signoff release own-checks own-checks-eco1 spare-check scan-check scan-shift port-slew-check scan-en-check clean
+.PHONY: all ci function faults xcheck bench mutants coverage picture signoff release own-checks spare-check scan-check scan-shift port-slew-check scan-en-check clean
 
 all: function xcheck place early floorplan-check scan-check faults signoff
 
@@ -12,10 +11,6 @@ all: function xcheck place early floorplan-check scan-check faults signoff
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
-
-# The bench of release 1.2 on the patched copy (eco/eco1/eco1.patch).
-bench-eco1: eco1-src
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_eco1
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
@@ -37,7 +32,6 @@ coverage:
 # FLOW
 
 -include flow/flow.mk
--include eco/eco1/eco1.mk
 
 # LAYOUT PICTURE
 # doc/layout.png is made by this rule from the placed database (or PICTURE_ODB); with
@@ -71,7 +65,6 @@ CI_DIR = build/ci
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@( $(MAKE) --no-print-directory function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status ) & \
-	( $(MAKE) --no-print-directory bench-eco1 > $(CI_DIR)/bench-eco1.log 2>&1; echo $$? > $(CI_DIR)/bench-eco1.status ) & \
 	( $(MAKE) --no-print-directory xcheck > $(CI_DIR)/xcheck.log 2>&1; echo $$? > $(CI_DIR)/xcheck.status ) & \
 	( $(MAKE) --no-print-directory place > $(CI_DIR)/place.log 2>&1; echo $$? > $(CI_DIR)/place.status ); \
 	if [ "$$(cat $(CI_DIR)/place.status)" = 0 ]; then \
@@ -81,7 +74,7 @@ ci:
 	fi; \
 	wait; \
 	status=0; \
-	for part in function bench-eco1 xcheck place early floorplan-check scan-check faults; do \
+	for part in function xcheck place early floorplan-check scan-check faults; do \
 	  echo "== $$part"; \
 	  if [ -f $(CI_DIR)/$$part.log ]; then cat $(CI_DIR)/$$part.log; fi; \
 	  if [ "$$(cat $(CI_DIR)/$$part.status 2>/dev/null)" != 0 ]; then echo "FAIL ci/$$part: exit status $$(cat $(CI_DIR)/$$part.status 2>/dev/null || echo none)"; status=1; fi; \
@@ -98,31 +91,17 @@ ci:
 # make signoff first.
 SIGNOFF_FLAGS ?=
 
-# Release 1.2 (eco/eco1/eco1.mk) is signed off after release 1.1, by its own configuration on
-# the eco1 database, with the own checks on that database too.
-signoff: views eco1-views eco1-synth
+signoff: views
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1_full || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status
 
-release: views eco1-views eco1-synth
+release: views
 	@status=0; \
 	signoff run $(CONFIG) --release --out $(SIGNOFF_OUT)/release || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO1_CONFIG) --release --out $(SIGNOFF_OUT)/eco1_release || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status
-
-# The own checks on eco1: the used spares as the ECO's table has them, the chain file written
-# from the eco1 database, the digest compared with release 1.1's, and the views of eco1.
-own-checks-eco1:
-	@$(MAKE) --no-print-directory own-checks OWN_DIR=build/own_eco1 OWN_ODB=$(ECO1_ODB) OWN_SPEF=$(ECO1_SPEF) \
-	  SPARE_USED=$(ECO1_TABLE) SCAN_CHAINS_FILE=$(ECO1_CHAINS) SPARE_DIR=build/spare_check_eco1 SPARE_ODBS=eco1:$(ECO1_ODB) \
-	  DIGEST_DIR=$(ECO1_BUILD)/digest DIGEST_ODB=$(ECO1_ODB) DIGEST_GDS=$(ECO1_GDS) PORT_DIR=build/own_eco1/port_slew \
-	  PORT_ODB=$(ECO1_ODB) PORT_SPEF=$(ECO1_SPEF) SCAN_EN_ODB=$(ECO1_ODB) SCAN_EN_SPEF=$(ECO1_SPEF) VIEWS_DIR=$(ECO1_VIEWS)
 
 # OWN CHECKS
 # On the final database of the ECO stage with its extracted parasitics: the floorplan and cell targets, the

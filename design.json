@@ -44,7 +44,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=divider_phase"
+      "+test=divider_phase",
+      "+test=metadata"
     ]
   },
   "spec": "doc/specification.rst",

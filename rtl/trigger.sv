@@ -68,12 +68,14 @@ module trigger #(
 
   // CONTROL REGISTERS
   logic [1:0]               last_stage;
+  logic                     metadata;       // Audio Metadata packets also match
   logic [TRIG_PATTERNS-1:0] stage_select [4];
 
   always_ff @(posedge div4_clk) begin
     if (core_rst) begin
       pattern_enable <= '0;
       last_stage <= 2'd0;
+      metadata <= 1'b0;
       for (int s = 0; s < 4; s++) begin
         stage_select[s] <= '0;
       end
@@ -83,6 +85,7 @@ module trigger #(
       end
       if (control_write) begin
         last_stage <= write_data[1:0];
+        metadata <= write_data[4];
       end
       if (stage_write) begin
         stage_select[write_addr[3:2]] <= write_data[TRIG_PATTERNS-1:0];
@@ -99,6 +102,7 @@ module trigger #(
   always_comb begin
     case (corrected_header[7:0])
       8'h02, 8'h07, 8'h08, 8'h09, 8'h0B, 8'h0C, 8'h0E, 8'h0F: audio_packet = 1'b1;
+      8'h0D: audio_packet = metadata;
       default: audio_packet = 1'b0;
     endcase
   end
@@ -270,7 +274,7 @@ module trigger #(
     control_word_now = 32'd0;
     case (reg_addr[4:2])
       TRIG_ENABLE_ADDR[4:2]: control_word_now[TRIG_PATTERNS-1:0] = pattern_enable;
-      SEQ_CTRL_ADDR[4:2]: control_word_now[1:0] = last_stage;
+      SEQ_CTRL_ADDR[4:2]: control_word_now[4:0] = {metadata, 2'd0, last_stage};
       SEQ_STATE_ADDR[4:2]: control_word_now[1:0] = sequencer_stage;
       3'd4, 3'd5, 3'd6, 3'd7: control_word_now[TRIG_PATTERNS-1:0] = stage_select[reg_addr[3:2]];
       default: control_word_now = 32'd0;

@@ -248,6 +248,8 @@ package frl_model_pkg;
 
   // AUDIO FILTER
 
+  localparam bit [7:0] AUDIO_METADATA = 8'h0D;
+
   function automatic bit is_audio(bit [7:0] packet_type);
     case (packet_type)
       8'h02, 8'h07, 8'h08, 8'h09, 8'h0B, 8'h0C, 8'h0E, 8'h0F: return 1'b1;
@@ -263,6 +265,7 @@ package frl_model_pkg;
     bit [247:0] mask[MAX_PATTERNS];
     bit [MAX_PATTERNS-1:0] enable;
     bit [1:0] last;
+    bit metadata;                 // SEQ_CTRL.METADATA
     bit [MAX_PATTERNS-1:0] stage_select[4];
     int stage;
 
@@ -278,15 +281,20 @@ package frl_model_pkg;
       end
       enable = '0;
       last = '0;
+      metadata = 1'b0;
       for (int s = 0; s < 4; s++)
         stage_select[s] = '0;
       stage = 0;
     endfunction
 
+    function bit audio_packet(bit [7:0] packet_type);
+      return is_audio(packet_type) || (metadata && packet_type == AUDIO_METADATA);
+    endfunction
+
     function bit pattern_matches(int p, decoded_packet packet);
       bit [247:0] data;
       bit [247:0] selected;
-      if (!enable[p] || !is_audio(packet.packet_type()) || packet.header_uncorrectable)
+      if (!enable[p] || !audio_packet(packet.packet_type()) || packet.header_uncorrectable)
         return 1'b0;
       data = packet.trigger_data();
       if (((data ^ value[p]) & mask[p]) != 0)
