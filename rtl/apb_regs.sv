@@ -393,27 +393,26 @@ module apb_regs #(
   // trigger read takes its response one cycle later, in ENGINE_READ.
   assign response_load = ((engine_state == ENGINE_EXECUTE) && !decode_trigger_read) || (engine_state == ENGINE_READ);
 
+  // The response registers have no core reset. They load before every ack and
+  // hold until the bridge has sampled them, so a core reset between the core's
+  // answer and the bridge's sample leaves the answer that the bridge then returns.
   clock_gate u_response_gate (
     .clk         (core_clk),
-    .enable      (response_load | core_rst),
+    .enable      (response_load),
     .test_enable (test_mode),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (core_rst || decode_error) begin
+    if (decode_error) begin
       response_data <= 32'd0;
     end else begin
       response_data <= read_value;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      response_error <= 1'b0;
-    end else if (response_load) begin
-      response_error <= decode_error;
-    end
+  always_ff @(posedge response_clk) begin
+    response_error <= decode_error;
   end
 
   // CONTROL REGISTER

@@ -4,6 +4,7 @@ module classifier (
   input  logic        core_rst,
   input  logic        locked,
   input  logic        payload_valid,
+  input  logic        payload_front,
   input  logic [63:0] payload_data,
   input  logic [1:0]  payload_type,
   input  logic [4:0]  payload_index,
@@ -11,6 +12,7 @@ module classifier (
   output logic [63:0] video_data,
   output logic        video_flush,
   output logic        island_valid,
+  output logic        island_front,
   output logic [63:0] island_data,
   output logic        island_first,
   output logic        island_last,
@@ -22,6 +24,7 @@ module classifier (
 
   logic        stage_video;
   logic        stage_island;
+  logic        stage_front;
   logic        stage_other;
   logic        stage_last;
   logic [63:0] stage_data;
@@ -34,11 +37,13 @@ module classifier (
     if (core_rst) begin
       stage_video <= 1'b0;
       stage_island <= 1'b0;
+      stage_front <= 1'b0;
       stage_other <= 1'b0;
       locked_previous <= 1'b0;
     end else begin
       stage_video <= payload_valid && (payload_type == TYPE_VIDEO);
       stage_island <= payload_valid && (payload_type == TYPE_ISLAND);
+      stage_front <= payload_front && (payload_type == TYPE_ISLAND);
       stage_other <= payload_valid && (payload_type != TYPE_ISLAND);
       locked_previous <= locked;
     end
@@ -51,16 +56,19 @@ module classifier (
 
   // ISLAND RUNS
   // Lock is lost only at a start slot, after payload group 31 has closed every run.
+  // A front half opens no run and ends none.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       island_valid <= 1'b0;
+      island_front <= 1'b0;
       island_first <= 1'b0;
       island_last <= 1'b0;
       run_break <= 1'b0;
       run_open <= 1'b0;
     end else begin
       island_valid <= stage_island;
-      island_first <= stage_island && !run_open;
+      island_front <= stage_front;
+      island_first <= (stage_island || stage_front) && !run_open;
       island_last <= stage_island && stage_last;
       run_break <= stage_other && run_open;
       if (stage_island) begin

@@ -4,10 +4,12 @@ module framer (
   input  logic        core_rst,
   input  logic        test_mode,
   input  logic        group_valid,
+  input  logic        group_front,
   input  logic [63:0] group_data,
   output logic        realign,
   output logic        locked,
   output logic        payload_valid,
+  output logic        payload_front,
   output logic [63:0] payload_data,
   output logic [1:0]  payload_type,
   output logic [4:0]  payload_index,
@@ -38,6 +40,7 @@ module framer (
   logic        reject;
   logic        lost;
   logic        deliver;
+  logic        deliver_front;
   logic        map_load;
   logic        map_clk;
   logic [63:0] map;
@@ -150,15 +153,19 @@ module framer (
   end
 
   // PAYLOAD
+  // A front half belongs to the group in the current slot and moves no state.
   assign deliver = take && locked && !missed && !slot[5];
+  assign deliver_front = group_front && !realign && locked && !missed && !slot[5];
   assign group_type = map[{slot[4:0], 1'b0} +: 2];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       payload_valid <= 1'b0;
+      payload_front <= 1'b0;
       reserved_group <= 1'b0;
     end else begin
       payload_valid <= deliver;
+      payload_front <= deliver_front;
       reserved_group <= deliver && (group_type == 2'd3);
     end
   end

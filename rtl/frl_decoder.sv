@@ -52,10 +52,12 @@ module frl_decoder #(
   // FRONT END
   logic        realign;
   logic        group_valid;
+  logic        group_front;
   logic [63:0] group_data;
   logic [2:0]  overflow_count;
   logic        locked;
   logic        payload_valid;
+  logic        payload_front;
   logic [63:0] payload_data;
   logic [1:0]  payload_type;
   logic [4:0]  payload_index;
@@ -67,6 +69,7 @@ module frl_decoder #(
   logic [63:0] video_data;
   logic        video_flush;
   logic        island_valid;
+  logic        island_front;
   logic [63:0] island_data;
   logic        island_first;
   logic        island_last;
@@ -171,6 +174,7 @@ module frl_decoder #(
     .frl_valid      (frl_valid),
     .realign        (realign),
     .group_valid    (group_valid),
+    .group_front    (group_front),
     .group_data     (group_data),
     .overflow_count (overflow_count)
   );
@@ -180,10 +184,12 @@ module frl_decoder #(
     .core_rst       (core_rst),
     .test_mode      (test_mode),
     .group_valid    (group_valid),
+    .group_front    (group_front),
     .group_data     (group_data),
     .realign        (realign),
     .locked         (locked),
     .payload_valid  (payload_valid),
+    .payload_front  (payload_front),
     .payload_data   (payload_data),
     .payload_type   (payload_type),
     .payload_index  (payload_index),
@@ -196,6 +202,7 @@ module frl_decoder #(
     .core_rst      (core_rst),
     .locked        (locked),
     .payload_valid (payload_valid),
+    .payload_front (payload_front),
     .payload_data  (payload_data),
     .payload_type  (payload_type),
     .payload_index (payload_index),
@@ -203,6 +210,7 @@ module frl_decoder #(
     .video_data    (video_data),
     .video_flush   (video_flush),
     .island_valid  (island_valid),
+    .island_front  (island_front),
     .island_data   (island_data),
     .island_first  (island_first),
     .island_last   (island_last),
@@ -235,6 +243,7 @@ module frl_decoder #(
     .core_rst         (core_rst),
     .test_mode        (test_mode),
     .island_valid     (island_valid),
+    .island_front     (island_front),
     .island_data      (island_data),
     .island_first     (island_first),
     .island_last      (island_last),

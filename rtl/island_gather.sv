@@ -4,6 +4,7 @@ module island_gather (
   input  logic         core_rst,
   input  logic         test_mode,
   input  logic         island_valid,
+  input  logic         island_front,   // lanes 0 and 1 of the next group alone
   input  logic [63:0]  island_data,
   input  logic         island_first,
   input  logic         island_last,
@@ -24,11 +25,14 @@ module island_gather (
   logic         current_shift;
   logic [2:0]   current_count;
   logic         complete;
+  logic         complete_front;  // packet ends on lane 1 of a front half
+  logic         finish;
+  logic         remainder;       // lanes 2 and 3 after a front half completed
   logic         truncated;
   logic [63:0]  rotated_data;
 
   // TIME
-  // The hand-off write comes four cycles after the packet's last group leaves the lane FIFOs,
+  // The hand-off write comes four cycles after the packet's last characters leave the lane FIFOs,
   // so the counter starts at minus four and the stored value is TIME of that cycle.
   // The upper half counts on a registered carry, to keep the increment short.
   always_ff @(posedge core_clk) begin
@@ -48,11 +52,25 @@ module island_gather (
   assign current_shift = island_first ? 1'b0 : shift;
   assign current_count = island_first ? 3'd0 : group_count;
   assign complete = island_valid && (current_count == 3'd4);
+  assign finish = complete || complete_front;
+
+  // EARLY COMPLETION
+  // A packet at offset 0 ends on lane 1, so a front half of its last group
+  // completes it. The group itself follows as the first group of the next
+  // packet at offset 2, of which it carries characters 0 and 1, so the count
+  // restarts at 0 with the shift set. Later front halves of the same group then
+  // find a count of 0 and do nothing.
+  assign complete_front = island_front && (current_count == 3'd4) && !current_shift;
+  assign remainder = current_shift && (current_count == 3'd0);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       select <= 1'b0;
       shift <= 1'b0;
+      group_count <= 3'd0;
+    end else if (complete_front) begin
+      select <= !select;
+      shift <= 1'b1;
       group_count <= 3'd0;
     end else if (complete) begin
       select <= !select;
@@ -66,7 +84,8 @@ module island_gather (
 
   // RUN END
   // Two characters left at the end of a run are padding, more make a truncated packet.
-  assign truncated = (island_valid && island_last && !complete)
+  // The remainder of a group whose front half completed a packet is such padding.
+  assign truncated = (island_valid && island_last && !complete && !remainder)
                   || (run_break && (shift ? (group_count >= 3'd2) : (group_count != 3'd0)));
 
   always_ff @(posedge core_clk) begin
@@ -96,7 +115,7 @@ module island_gather (
 
     // The group that completes a packet at character 0 also brings the first two
     // characters of the next packet, into the other entry.
-    assign own = island_valid && (select == 1'(entry));
+    assign own = (island_valid || complete_front) && (select == 1'(entry));
     assign spill = complete && !current_shift && (select != 1'(entry));
     assign entry_shift = own ? current_shift : 1'b1;
     assign entry_count = own ? current_count : 3'd0;
@@ -123,7 +142,7 @@ module island_gather (
     end
 
     always_ff @(posedge entry_clk) begin
-      if (complete && (select == 1'(entry))) begin
+      if (finish && (select == 1'(entry))) begin
         packet_time <= time_count;
       end
     end
@@ -132,7 +151,7 @@ module island_gather (
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
         handoff_toggle[entry] <= 1'b0;
-      end else if (complete && (select == 1'(entry))) begin
+      end else if (finish && (select == 1'(entry))) begin
         handoff_toggle[entry] <= !handoff_toggle[entry];
       end
     end

@@ -7,6 +7,7 @@ module lane_deskew (
   input  logic [3:0]  frl_valid,
   input  logic        realign,
   output logic        group_valid,
+  output logic        group_front,    // lanes 0 and 1 of the next group alone
   output logic [63:0] group_data,
   output logic [2:0]  overflow_count
 );
@@ -30,6 +31,7 @@ module lane_deskew (
   logic        all_filled;
   logic        all_start;
   logic        group_pop;
+  logic        front_ready;
 
   // INPUT REGISTERS
   always_ff @(posedge core_clk) begin
@@ -194,12 +196,21 @@ module lane_deskew (
     end
   end
 
+  // FRONT HALF
+  // A packet that ends on lane 1 needs nothing from lanes 2 and 3 of its last
+  // group, which may come up to 16 characters later. Lanes 0 and 1 of the next
+  // group are shown on their own while lanes 2 and 3 are still empty, without a
+  // pop, so the packet can complete now. The group leaves whole later.
+  assign front_ready = aligned && !realign && lane_filled[0] && lane_filled[1] && !all_filled;
+
   // GROUP OUTPUT
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       group_valid <= 1'b0;
+      group_front <= 1'b0;
     end else begin
       group_valid <= group_pop;
+      group_front <= front_ready;
     end
   end
 

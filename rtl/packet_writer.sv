@@ -94,16 +94,14 @@ module packet_writer (
     end
   end
 
-  // Island latency at the write edge, from the cycle of the last group's arrival.
+  // Island latency at the write edge, from the packet's own last-arriving character.
   // Sampled here, time_count is TIME minus 4 of the cycle that the write edge ends,
-  // and the timestamp is TIME two cycles after the arrival, so the latency is their
-  // difference plus 4, 2 and the edge's own cycle. A packet that ends on lane 1 has
-  // its last character up to two cycles before its group's last one, so the bound
-  // here is 22 and the limit of 24 holds from the packet's own last character.
+  // and the timestamp is TIME two cycles after that character is at frl_data, so the
+  // latency is their difference plus 4, 2 and the edge's own cycle.
   always @(posedge div4_clk) begin
     if (!core_rst && packet_wen) begin
-      assert (32'(time_count - packet_wdata_0[55:24] + 32'd7) <= 32'd22)
-        else $error("packet_writer: slot %0d written %0d cycles after its last group arrived, limit 22", packet_waddr, 32'(time_count - packet_wdata_0[55:24] + 32'd7));
+      assert (32'(time_count - packet_wdata_0[55:24] + 32'd7) <= 32'd24)
+        else $error("packet_writer: slot %0d written %0d cycles after its last character arrived, limit 24", packet_waddr, 32'(time_count - packet_wdata_0[55:24] + 32'd7));
     end
   end
 
