@@ -21,11 +21,13 @@ R2    300 ps and 350 ps insertion targets give 100 ps of skew     serious   One 
                                                                                                                                             tree (runs/route-4.rst).
 R3    A video word completed at t is overwritten at t+1 before    serious   clk_core holding register with a toggle flag; the clk_div2      Assertion in ``video_packer``; bench run ``buffers``
       the next clk_div2 edge takes it.                                      word register takes each held word exactly once.                with gaps of 0 to 3 cycles between video groups.
-R4    With 16 characters of lane skew, a count from the first     serious   The latency counts from the packet's last-arriving character.   Bench run ``latency``, random skew, last character on
-      lane's character exceeds 24 cycles.                                                                                                   lane 1 and on lane 3.
-R5    A toggle handshake is left out of step by a reset of one    serious   Four-phase level handshake, idle equal to reset, a core         Bench runs ``reset_core`` and ``reset_apb``.
-      side: an access is lost, repeated or hangs.                           reset flag that ends accesses with PSLVERR, holding
-                                                                            registers that load only when idle.
+R4    With 16 characters of lane skew, a count from the first     serious   The latency counts from the packet's last-arriving character.   Bench runs ``latency`` (random skew, last character on
+      lane's character exceeds 24 cycles.                                   A packet that ends on lane 1 completes on the front half of     lane 1 and on lane 3) and ``lane1_latency`` (lanes 2 and
+                                                                            its last group, without lanes 2 and 3.                          3 of the last group 0 to 13 cycles late); the island
+                                                                                                                                            assertion in ``packet_writer``.
+R5    A toggle handshake is left out of step by a reset of one    serious   Four-phase level handshake, idle equal to reset, a core         Bench runs ``reset_core``, ``reset_apb`` and
+      side: an access is lost, repeated or hangs.                           reset flag that ends accesses with PSLVERR, holding             ``apb_core_reset`` (a core reset swept cycle by cycle
+                                                                            registers that load only when idle.                             over reads of ``ID`` and of an unmapped address).
 R6    Shift mode leaves about 220 ports without delays and the    serious   Shift SDC gives every data port 2 ns; functional paths          ``signoff run --early`` in both modes in CI; a whole
       pclk-to-clk_core hold paths unrepaired.                               between the pclk and clk_core trees are cut for hold in shift   sign-off run in shift mode on the routed block
                                                                             mode only; the flow repairs with ``test_mode`` and              (runs/route-2.rst): setup passes; hold misses from the scan

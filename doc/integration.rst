@@ -39,12 +39,6 @@ frl_decoder_func.sdc       constraints of the functional mode
 frl_decoder_shift.sdc      constraints of scan shift
 =========================  ==============================================================
 
-Release 1.2 adds ``SEQ_CTRL.METADATA`` (doc/interface.rst) as a metal-only ECO on release 1.1
-(eco/eco1/). Its views are written by ``make eco1-views`` from the eco1 database into
-build/eco1/views/, and its abstract and timing models are kept in views/eco1/. The base layers,
-pins, outline and ports equal release 1.1's, so the abstract is the same, and the timing
-models differ only where the ECO's wires load a path to a port.
-
 The timing models of a corner are written in a session of that corner alone, since a
 session that holds several corners gives the fast view the slow clock-to-output and hides
 hold at the top. flow/timing_model.tcl measures the block in that session, on the ECO

@@ -74,16 +74,18 @@ Video groups carry DSC bytes. They are packed in arrival order into 128-bit word
 Deskew and framing
 ==================
 
-Each lane has a 32-entry FIFO behind its input register. A character that arrives at a full FIFO is dropped and counted in ``LANE_OVERFLOW``.
+Each lane has a 32-entry FIFO behind its input register. A character that arrives at a full FIFO is dropped and counted in ``LANE_OVERFLOW``. A FIFO that holds 32 characters at an edge drops the character written at that edge, even if its head leaves at the same edge.
 
-While the framer is not locked, each lane whose FIFO head is not the start character discards that head, one per cycle, and a lane whose head is the start character waits. A waiting lane also discards its start character when it holds more than 17 characters more than another lane that is not empty, because that lane has already passed the same group. When all four heads are the start character, the four lanes are aligned and leave their FIFOs together from then on, one group per cycle when all four FIFOs hold a character. The aligned offsets absorb up to 16 characters of skew between any two lanes, and an empty lane is never passed over, so a silent lane holds the others until their FIFOs overflow.
+While the framer is not locked, each lane whose FIFO head is not the start character discards that head, one per cycle, and a lane whose head is the start character waits. A waiting lane also discards its start character when it holds more than 17 characters more than another lane that is not empty, because that lane has already passed the same group. The 17-character rule compares the fill levels of the cycle before, and a lane that it marks discards its start character even in a cycle in which all four heads are start characters. When all four heads are the start character, the four lanes are aligned and leave their FIFOs together from then on, one group per cycle when all four FIFOs hold a character. The aligned offsets absorb up to 16 characters of skew between any two lanes, and an empty lane is never passed over, so a silent lane holds the others until their FIFOs overflow.
+
+While aligned, a group whose lanes 0 and 1 are in their FIFOs and whose lane 2 or 3 is not yet is also passed on as a front half, lanes 0 and 1 alone, in each such cycle, without leaving the FIFOs. A packet at offset 0 ends on lane 1, so it completes on the front half of its last group and does not wait for lanes 2 and 3, which may come up to 16 characters later. The group leaves whole once all four lanes hold it, and its lanes 2 and 3 then start the next packet or are the padding. Front halves change no framer state and are used only to complete such a packet.
 
 The framer counts groups from the aligned start group. It expects the next start group 34 groups later:
 
 - Hunting: an aligned start group moves to the first check.
-- First and second check: a start group where expected moves on; anything else rejects the alignment. The search then resumes on each lane from its character of the group that failed the check, so a start character in payload data costs one super-block and never blocks lock.
+- First and second check: a start group where expected moves on; anything else rejects the alignment. The search then resumes on each lane from its character of the group that failed the check. A lane that held more than 28 characters when the check fails does not step back and hunts on from its head. A start character in payload data costs one super-block and never blocks lock while every lane is valid on at most 80% of cycles. Above that, with lane skew, a hunt can fail to complete, because the FIFOs never drain.
 - Locked after two super-blocks in a row with the start group where expected. The super-block whose start group completes the lock is the first whose payload is delivered.
-- While locked, the lane offsets are frozen, whatever the lanes carry. A super-block whose start group is missing is dropped whole. Two missing start groups in a row lose lock (``LOCK_LOSS``), and the search starts again as above. A start group where expected clears the miss count.
+- While locked, the lane offsets are frozen, whatever the lanes carry. A super-block whose start group is missing is dropped whole. Two missing start groups in a row lose lock (``LOCK_LOSS``), and the search resumes, as after a rejected check, on each lane from its character of the second missing start group. A start group where expected clears the miss count.
 
 Payload groups are delivered only while locked.
 
@@ -122,14 +124,14 @@ Island hand-off
 Timestamp
 ---------
 
-``TIME`` is a 32-bit count of clk_core cycles that wraps and is cleared by the core reset. A packet's timestamp is the value of ``TIME`` in the cycle in which its last group leaves the deskew FIFOs. While the latest lane's FIFO holds no backlog (see Latency), that cycle comes two cycles after the cycle in which the group's last-arriving character is at ``frl_data``, one for the input register and one for the FIFO write. The difference of two timestamps therefore equals the difference of the arrival cycles of the two packets' last groups.
+``TIME`` is a 32-bit count of clk_core cycles that wraps and is cleared by the core reset. ``TIME`` is 0 in the first clk_core cycle after the internal core reset releases, the cycle in which the phase counter is 0. A packet's timestamp is the value of ``TIME`` in the cycle in which its last characters are read from the deskew FIFOs: its last group, or the front half of it for a packet that ends on lane 1. While the FIFOs hold no backlog (see Latency), that cycle comes two cycles after the packet's last-arriving character is at ``frl_data``, one for the input register and one for the FIFO write. It comes three cycles after when that character is in the group before the packet's last group, because groups leave the FIFOs one per cycle.
 
 Trigger
 -------
 
 A corrected packet is an audio packet when its header type HB0 is one of the HDMI audio sample types ``0x02``, ``0x07``, ``0x08``, ``0x09``, ``0x0B``, ``0x0C``, ``0x0E`` and ``0x0F``. Only audio packets are matched.
 
-From release 1.2, the control bit ``SEQ_CTRL.METADATA`` lets a capture start on an Audio Metadata packet (HB0 = ``0x0D``), which carries the channel layout of 3D and multi-stream audio. While METADATA is 1, a corrected packet with HB0 = ``0x0D`` is an audio packet for every pattern, and every other rule of the match below applies to it unchanged. While it is 0, its reset value, the filter is exactly that of release 1.1, so software that writes only ``SEQ_CTRL.LAST`` sees no change. Release 1.1 reads bit 4 of ``SEQ_CTRL`` as 0 and ignores its write.
+The control bit ``SEQ_CTRL.METADATA`` lets a capture start on an Audio Metadata packet (HB0 = ``0x0D``), which carries the channel layout of 3D and multi-stream audio. While METADATA is 1, a corrected packet with HB0 = ``0x0D`` is an audio packet for every pattern, and every other rule of the match below applies to it unchanged. While it is 0, its reset value, only the audio sample types match, so software that writes only ``SEQ_CTRL.LAST`` sees the filter of release 1.1, which reads bit 4 of ``SEQ_CTRL`` as 0 and ignores its write.
 
 The block has ``TRIG_PATTERNS`` patterns. The specification plans 8 and accepts 4 to 12; the first synthesis counted 47,415 cells at 8, about 2,600 of them per pattern, so the block carries 9, the count that comes nearest the planned 50,000 cells. Pattern p holds a 248-bit value and mask and an enable. They are compared with the corrected data ``D = {S3[55:0], S2[55:0], S1[55:0], S0[55:0], H[23:0]}``. Pattern p matches a packet when:
 
@@ -149,23 +151,21 @@ Each trigger event gives ``trig_out`` high for exactly one clk_core cycle. Event
 Latency
 -------
 
-The island latency counts from the packet's last-arriving character at ``frl_data``. A character on an early lane waits in its FIFO for the latest lane, so a count from that character would include the lane skew. Latencies are counted from the cycle in which the character is at ``frl_data``, so the edge of the input register is the first cycle.
+The island latency counts from the packet's last-arriving character at ``frl_data``. A character on an early lane waits in its FIFO for the latest lane, so a count from that character would include the lane skew. Only the packet's own characters count: a packet that ends on lane 1 completes on the front half of its last group, so lanes 2 and 3 of that group, which carry padding or the next packet, do not delay it. Latencies are counted from the cycle in which the character is at ``frl_data``, so the edge of the input register is the first cycle.
 
 =====================================================  ================
 island packet, last-arriving character to write        clk_core cycles
 =====================================================  ================
 input register, deskew, framer, classifier, gather     7 to 8
-wait for the group's other lanes, when the packet      0 to 2
-ends on lane 1
 wait for the next clk_div4 edge                        1 to 4
 correction                                             4
 packet-buffer write                                    4
-total (the specification's limit: 24)                  16 to 22
+total (the specification's limit: 24)                  16 to 20
 =====================================================  ================
 
-The figures assume that the latest lane's FIFO holds no backlog. Alignment can leave a backlog of up to 17 characters, and the FIFOs drain one character per cycle faster than the lanes fill them only while the lanes are valid on fewer than all cycles: at the line rate of 63% the backlog is gone within about 50 cycles, while at 100% valid it stays, and the latency grows by the backlog.
+The deskew figure is 8 when the packet's last-arriving character is in the group before its last group (see Timestamp). The figures assume that the FIFOs hold no backlog. Alignment can leave a backlog of up to 17 characters, and the FIFOs drain one character per cycle faster than the lanes fill them only while the lanes are valid on fewer than all cycles: at the line rate of 63% the backlog is gone within about 50 cycles, while at 100% valid it stays, and the latency grows by the backlog. Lock itself is certain only up to 80% valid (see Deskew and framing).
 
-The packet-buffer write is the clk_div4 edge at which the macros sample ``wen_in``. A corrected packet reaches ``trig_out`` after the match (4), the sequencer (4) and the retiming to clk_core (2): 10 cycles from the clk_div4 edge that registers the corrected packet, against the specification's limit of 16. From the last-arriving character, ``trig_out`` therefore rises at most 28 cycles later.
+The packet-buffer write is the clk_div4 edge at which the macros sample ``wen_in``. A corrected packet reaches ``trig_out`` after the match (4), the sequencer (4) and the retiming to clk_core (2): 10 cycles from the clk_div4 edge that registers the corrected packet, against the specification's limit of 16. That edge comes 4 cycles before the write, so from the last-arriving character ``trig_out`` rises at most 26 cycles later.
 
 Throughput
 ----------
@@ -233,7 +233,7 @@ reset                   what it resets
 
 Each reset passes a synchronizer with asynchronous assertion and release on its own clock, bypassed in test mode. All other registers have synchronous reset, because no ASAP7 scan flop has an asynchronous one. A bank clock gate is opened while its domain's reset is asserted.
 
-A core reset alone clears the lane FIFOs, lock, both buffers and their pointers, the counters, the patterns, the sequencer and the control registers, and drops the item in flight on the capture port. ``cap_tvalid`` is low from the first clk_core edge after ``rst_core_n`` asserts, and the first beat after release starts a new item. The capture consumer must therefore be reset with ``rst_core_n``. The APB bridge answers every access during a core reset, and for a short time after it, with PSLVERR.
+A core reset alone clears the lane FIFOs, lock, both buffers and their pointers, the counters, the patterns, the sequencer and the control registers, and drops the item in flight on the capture port. ``cap_tvalid`` is low from the first clk_core edge after ``rst_core_n`` asserts, and the first beat after release starts a new item. The capture consumer must therefore be reset with ``rst_core_n``. The APB bridge answers every access during a core reset, and for at most N_RESET pclk cycles after ``rst_core_n`` rises, with PSLVERR.
 
 An APB reset alone returns the bridge to idle. The core side sees the request fall and returns to idle as well. An access in flight is either completed by the core once or not at all, and no new access is started by the reset.
 
@@ -242,7 +242,7 @@ APB handshake
 
 The bridge passes each access to clk_core by a four-phase level handshake. ``req`` and ``ack`` are both 0 when idle and after either reset, so a reset on either side returns its half to idle and never looks like a new request. The address, data and direction holding registers load only while ``req`` and ``ack`` are both 0.
 
-A clk_core flag ``core_in_reset`` is set while the core reset is asserted. It stays set after release until the bridge has answered that it has seen the flag with ``req`` low: the bridge raises ``reset_seen`` one pclk cycle after it has dropped ``req``, and the core clears the flag when it sees ``reset_seen``. The bridge lowers ``reset_seen`` when the flag has cleared, and the core accepts a request only while the flag is clear and ``reset_seen`` is low. This order makes a short core reset visible to the bridge however short it is, so an access that overlaps a core reset takes effect at most once and never after the reset. It ends with PSLVERR unless the core had already answered it when the flag reached the bridge (the flag crosses a two-flop synchronizer, so the bound is about four pclk cycles before the access would complete). While the bridge sees the flag, it ends every access with PSLVERR and PRDATA 0 and raises no request; if the flag rises while the bridge waits for ``ack``, the bridge drops ``req`` and ends the access with PSLVERR.
+A clk_core flag ``core_in_reset`` is set while the core reset is asserted. It stays set after release until the bridge has answered that it has seen the flag with ``req`` low: the bridge raises ``reset_seen`` one pclk cycle after it has dropped ``req``, and the core clears the flag when it sees ``reset_seen``. The bridge lowers ``reset_seen`` when the flag has cleared, and the core accepts a request only while the flag is clear and ``reset_seen`` is low. This order makes a short core reset visible to the bridge however short it is, so an access that overlaps a core reset takes effect at most once and never after the reset. It ends with PSLVERR unless the core had already answered it when the flag reached the bridge (the flag crosses a two-flop synchronizer, so the bound is about four pclk cycles before the access would complete). The core's response registers have no core reset: they load before every answer and hold until the bridge has taken them, so an answered access returns the core's answer even when the reset asserts before the bridge takes it. While the bridge sees the flag, it ends every access with PSLVERR and PRDATA 0 and raises no request; if the flag rises while the bridge waits for ``ack``, the bridge drops ``req`` and ends the access with PSLVERR.
 
 Test mode
 ---------
@@ -318,4 +318,7 @@ a review or a failing test, named in its commit message. The latency assertions 
 capture queue, read by a registered pointer so that ``cap_tready`` would reach no data
 register, was tried after the sign-off run of runs/route-3.rst and withdrawn: its output
 path missed setup by 141 ps at placement (runs/place-7.rst). An ECO of the frozen design is
-a script on its database, with any RTL change as a patch under eco/.
+a script on its database, with any RTL change as a patch under eco/. Release 1.3 is a new
+layout of changed RTL: it takes ``SEQ_CTRL.METADATA`` into the trigger, completes a packet
+that ends on lane 1 on the front half of its last group, and takes the APB response
+registers out of the core reset (runs/route-16.rst).

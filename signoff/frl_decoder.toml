@@ -33,8 +33,8 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 # The APB bridge on pclk passes each access to clk_core by a four-phase level handshake.
 # req, ack, the core-in-reset flag and its acknowledge each cross through sync_2ff. The
 # address, data and direction are held on pclk while req is high and taken on clk_core once
-# the synchronized req is seen; the read data and error are held on clk_core until the
-# synchronized ack is seen on pclk.
+# the synchronized req is seen; the read data and error load on clk_core before ack rises and,
+# with no core reset, hold until the core accepts the next request, after req has dropped.
 
 [[crossing]]
 scheme = "synchroniser"
@@ -65,7 +65,7 @@ reason = "held on pclk from the request until the acknowledge, taken on clk_core
 scheme = "qualified"
 from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
 to = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
-reason = "held on clk_core until the request drops, taken on pclk after the synchronized ack"
+reason = "loaded on clk_core before the acknowledge and held, with no reset, until the next request is accepted, which comes after the request drops; taken on pclk after the synchronized ack"
 
 # STRUCTURE
 

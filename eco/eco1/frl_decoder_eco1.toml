@@ -143,7 +143,7 @@ needs = ["build/eco1/design.json"]
 # The chain check on eco1 with the METADATA flop cut out of chain 4.
 [[fault]]
 name = "eco1_flop_off_chain"
-build = "openroad -exit -no_init tests/faults/eco1_flop_off_chain.tcl"
+build = "openroad -exit -no_init eco/eco1/faults/eco1_flop_off_chain.tcl"
 command = "env SCAN_ODB=build/flow/results/asap7/frl_decoder/eco1/6_final.odb SCAN_CHAINS_FILE=build/eco1/scan_chains.tsv SPARE_USED=eco/eco1/used_spares.tsv openroad -exit -no_init scripts/check_scan.tcl"
 says = "FAIL coverage"
 needs = ["build/flow/results/asap7/frl_decoder/eco1/6_final.odb", "build/eco1/scan_chains.tsv"]
@@ -152,7 +152,7 @@ release = true
 # An ECO that moves one spare: the spare check and the digest compare on eco1.
 [[fault]]
 name = "eco1_spare_moved"
-build = "env FAULT_ODB=build/flow/results/asap7/frl_decoder/eco1/6_final.odb openroad -exit -no_init tests/faults/eco1_spare_moved.tcl"
+build = "env FAULT_ODB=build/flow/results/asap7/frl_decoder/eco1/6_final.odb openroad -exit -no_init eco/eco1/faults/eco1_spare_moved.tcl"
 command = "env SPARE_ODB=build/flow/results/asap7/frl_decoder/eco1/6_final.odb SPARE_USED=eco/eco1/used_spares.tsv openroad -exit -no_init scripts/check_spares.tcl"
 says = "FAIL spares/location"
 needs = ["build/flow/results/asap7/frl_decoder/eco1/6_final.odb"]
@@ -160,7 +160,7 @@ release = true
 
 [[fault]]
 name = "eco1_spare_moved_digest"
-build = "env FAULT_ODB=build/flow/results/asap7/frl_decoder/eco1/6_final.odb openroad -exit -no_init tests/faults/eco1_spare_moved.tcl"
+build = "env FAULT_ODB=build/flow/results/asap7/frl_decoder/eco1/6_final.odb openroad -exit -no_init eco/eco1/faults/eco1_spare_moved.tcl"
 command = "make digest-check DIGEST_ODB=build/flow/results/asap7/frl_decoder/eco1/6_final.odb DIGEST_GDS=build/flow/results/asap7/frl_decoder/eco1/6_final.gds"
 says = "FAIL digest: 1 moved"
 needs = ["build/flow/results/asap7/frl_decoder/eco1/6_final.odb", "build/flow/results/asap7/frl_decoder/eco1/6_final.gds"]
