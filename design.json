@@ -42,10 +42,11 @@
       "+test=latency",
       "+test=trigger",
       "+test=apb",
-      "+test=reset_core",
+      "+test=reset_core,divider_phase",
       "+test=reset_apb",
-      "+test=divider_phase",
-      "+test=metadata"
+      "+test=metadata",
+      "+test=apb_core_reset",
+      "+test=lane1_latency"
     ]
   },
   "spec": "doc/specification.rst",

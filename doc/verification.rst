@@ -2,7 +2,7 @@
 Verification
 ============
 
-The block is verified at its ports by one self-checking testbench, ``frl_decoder_tb`` (tb/frl_decoder_tb.sv). It was written from the specification (doc/specification.rst) and the interface notes (doc/interface.rst), not from the RTL. Expected results come from a reference model (tb/frl_model_pkg.sv), which is itself checked against known-answer cases from an independent generator (model/gen_cases.tcl). The bench instantiates ``frl_decoder`` once as ``dut`` with its default parameters, drives only its inputs and reads only its outputs. Verilator builds it with ``--binary --timing``. Runs are selected by ``+test=NAME``: ten in release 1.1, and ``metadata`` joins them in release 1.2, whose bench, model and RTL are release 1.1's with eco/eco1/eco1.patch applied to a copy. Each one ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+The block is verified at its ports by one self-checking testbench, ``frl_decoder_tb`` (tb/frl_decoder_tb.sv). It was written from the specification (doc/specification.rst) and the interface notes (doc/interface.rst), not from the RTL. Expected results come from a reference model (tb/frl_model_pkg.sv), which is itself checked against known-answer cases from an independent generator (model/gen_cases.tcl). The bench instantiates ``frl_decoder`` once as ``dut`` with its default parameters, drives only its inputs and reads only its outputs. Verilator builds it with ``--binary --timing``. Runs are selected by ``+test=NAME``: ten in release 1.1, and ``metadata`` joins them in release 1.2, whose bench, model and RTL are release 1.1's with eco/eco1/eco1.patch applied to a copy. ``apb_core_reset`` and ``lane1_latency`` came later. ``+test`` also takes a comma-separated list, run in that order in one simulation. The sign-off command allows twelve runs, so ``reset_core`` and ``divider_phase`` share one (``+test=reset_core,divider_phase``). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
 Bench
 =====
@@ -15,6 +15,8 @@ clocks                   clk_core from ``+period_ns`` (0.9412 ns), pclk and scan
 lanes                    One character queue per lane. Valid is given on 63 of every 100 cycles, spread evenly with a
                          phase per lane, on every cycle, or per group with 0 to 3 idle cycles between groups. Skew is made
                          by junk characters ahead of a lane's first group. Idle lanes carry random data or hold the last.
+                         In ``lane1_latency`` lanes 2 and 3 follow lanes 0 and 1 at most one character ahead, and hold
+                         back the characters of chosen groups for k cycles after lane 1 has sent its own.
 stream                   Super-blocks are built from a map: island runs of whole packets with padding, cut packets, video,
                          gap and reserved runs. Each super-block is given to the model when it is queued.
 capture consumer         ``cap_tready`` is high, low, random at a set percentage, or high one cycle in N. The AXI4-Stream
@@ -31,6 +33,8 @@ watchdog                 Each run fails if it has not finished within its simula
 
 Each run is a sequence of streams. A stream starts after a core reset and is compared with the model when it ends: every captured video word and packet in order per TID, every trigger pulse in order, and the counters through ``SNAPSHOT``. Configuration is written to the block and to the model at the same time, while no packet is in flight, so that the model applies it at the same packet boundary as the block.
 
+``TIME`` is not visible at the ports, so the bench places its zero by ``trig_phase``. ``TIME`` and the phase counter are both 0 in the first clk_core cycle after the internal reset releases, the clk_div2 gate passes the second edge after that, and ``trig_phase[0]`` registers the toggle one edge later. The first change of ``trig_phase[0]`` after a release is therefore seen three cycles after the cycle in which ``TIME`` was 0.
+
 Model
 -----
 
@@ -38,7 +42,7 @@ The package tb/frl_model_pkg.sv holds:
 
 - BCH(32,24) and BCH(64,56) encoding and decoding with g(x) = x^8 + x^7 + x^6 + 1 and the bit order of the specification (bit 0 the highest power), by long division, and the packet interleave.
 - The receiver, which takes deskewed groups and follows the specification: hunting, two checks and lock, dropped super-blocks and lock loss, the map, video packing into 128-bit words, island runs with padding and cut packets, correction and flags, the packet-buffer words, the counters, the audio filter, the patterns with their rules for uncorrectable codes, and the sequencer.
-- The capture checker, which compares captured items with the receiver per TID, checks timestamps as differences of arrival cycles and measures the trigger latency from each packet's last-arriving character.
+- The capture checker, which compares captured items with the receiver per TID, checks each timestamp against ``TIME`` two cycles after the packet's own last-arriving character, and measures the trigger latency from that character. A packet's own characters exclude the padding and the next packet's characters in its last group.
 - The super-block builder, the packet sources and a record of every character given to each lane and the cycle in which it was sent.
 
 The receiver works on deskewed groups, which is exact while the lanes stay aligned. Where a run moves one lane against the others (a slip, or a start character on one lane while hunting), the bench rebuilds the groups from the lane record as the deskew aligns them, and the relock point is the one that the deskew rules of the specification give.
@@ -108,8 +112,8 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
    * - ``latency``
      - Four streams with lane skew 3/16/0/9, 0/5/11/16 and two random, about 80 matching audio packets
        each. ``trig_out`` rises at most 28 cycles after the packet's last-arriving character, with that
-       character on lane 1 and on lane 3; timestamps differ as the arrival cycles of the packets' last
-       groups.
+       character on lane 1 and on lane 3; every timestamp is ``TIME`` two cycles after that character.
+       Reports how many packets had their last group complete after their own last character.
      - R4
    * - ``trigger``
      - Patterns and masks over header and subpacket bytes with matching packets, a wrong masked bit,
@@ -152,7 +156,8 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
    * - ``divider_phase``
      - 40 core resets of random length (a pulse inside one clk_core cycle up to 30 cycles) released at
        random points of the clk_core and pclk periods: the first change of each ``trig_phase`` bit comes
-       the same number of cycles after every release, and bit 1 changes only with bit 0.
+       the same number of cycles after every release, and bit 1 changes only with bit 0. Runs after
+       ``reset_core`` in the same simulation.
      - R7
    * - ``metadata``
      - ``SEQ_CTRL`` reads 0 after reset and 0x13 after a write of all ones, METADATA and LAST are written
@@ -166,8 +171,26 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
        written eight times under traffic: each Audio Metadata packet matches as the value written before
        it, or, when its match window overlaps an access, as the old or the new value.
      -
+   * - ``apb_core_reset``
+     - A core reset of 12 clk_core cycles asserted in each cycle 0 to 63 after the setup phase of a read
+       of ``ID`` and of the unmapped address 0xFFC, with pclk at 10 ns and ``presetn`` high. A read of
+       ``ID`` that ends without PSLVERR returns 0x46524C44, and it must end with PSLVERR while the reset
+       asserts 40 ns or more before the fastest undisturbed read would complete. A read of 0xFFC always
+       ends with PSLVERR. A failed read returns 0. After each reset, ``ID`` is read until the bridge
+       has seen the release.
+     - R5, S3
+   * - ``lane1_latency``
+     - Lanes 0 and 1 valid on 63% of cycles, lanes 2 and 3 at most one character ahead of them. Each
+       super-block has five runs of five island groups, each one audio packet at offset 0 that ends on
+       lane 1 of the fifth group, whose lanes 2 and 3 carry the padding. In 28 super-blocks the third
+       packet's padding is held back for k = 0 to 13 cycles after its last character, twice over.
+       Pattern 0 has a zero mask, so every packet triggers. Every packet is captured as the model
+       gives it, ``trig_out`` rises at most 28 cycles after the packet's own last character, and the
+       timestamp is ``TIME`` two cycles after it. Reports the worst latency and timestamp offset for
+       each k.
+     - R4
 
-The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all eleven. The deliberate fault tests/faults/divider_decode.patch moves the clk_div4 decode from phase count 3 to 2. With it applied and the RTL assertions switched off (``--no-assert``), every run fails at cycle 44, the first clk_div4 edge after reset, with ``trig_phase[1]`` changing in a cycle in which ``trig_phase[0]`` does not. Without it every run passes.
+The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all of them. The deliberate fault tests/faults/divider_decode.patch moves the clk_div4 decode from phase count 3 to 2. With it applied and the RTL assertions switched off (``--no-assert``), every run fails at cycle 44, the first clk_div4 edge after reset, with ``trig_phase[1]`` changing in a cycle in which ``trig_phase[0]`` does not. Without it every run passes.
 
 The divider-phase result of requirement 9 comes from the run ``divider_phase``. It passes on
 the RTL in every bench run of the sign-off command, and on the synthesized and final netlists
@@ -191,9 +214,10 @@ What the ports do not show
 ==========================
 
 - The packet-buffer write edge is not visible. At the ports, the 24-cycle bound from the last character to the write and the 16-cycle bound from the corrected packet to ``trig_out`` are checked only together, as the 28-cycle bound from the last character to ``trig_out`` for matching audio packets. The two RTL assertions check them one by one, but on RTL only.
-- The island assertion counts from the last group's last-arriving character and allows for the wait of a packet that ends on lane 1 by its bound of 22, not by measuring it. The bench counts from the packet's own last character, but only to ``trig_out``.
+- The island assertion counts from the last group's last-arriving character and allows for the wait of a packet that ends on lane 1 by its bound of 22, not by measuring it. The bench counts from the packet's own last character, to ``trig_out`` and for the timestamp.
 - The pointer gaps at the macro pins (R1) are held by assertions in the RTL. The bench sees that no item is lost, repeated or corrupted, and that at least 256 words and 64 packets are kept. Items already taken into the drain add to that: the first drop came after 258 words and after 66 packets.
-- The bench checks timestamps as differences only. The two-cycle offset from the arrival of the last group is used by the island assertion but not checked at the ports.
+- The zero of ``TIME`` is taken from ``trig_phase``, as above. A fault that moved ``TIME`` and the phase counter together would not be seen in the timestamps.
+- The timestamp rule holds while the latest lane's FIFO holds no backlog. The runs leave no such backlog, so every timestamp is checked by that rule, and a run that left one would fail there.
 - The rule that a counter event at the snapshot edge goes into the new count is checked only as no event lost or counted twice across a ``TAKE`` with ``CLEAR`` under traffic, not at the edge itself.
 - A core reset clears every register that an overlapping APB access could write, so "effect at most once" cannot be seen. Only "never after the reset" is checked.
 - ``LANE_OVERFLOW`` is checked with one silent lane while hunting, where the count is exact. Overflow while locked is not checked.
@@ -243,7 +267,13 @@ The sign-off command builds the bench and runs its runs, ten for release 1.1 and
     signoff run signoff/frl_decoder.toml --only design,bench --out build/tb/bench
     signoff run signoff/frl_decoder_eco1.toml --only design,bench --out build/tb/bench_eco1
 
-All eleven runs pass on the release 1.2 RTL. On the release 1.1 RTL, ``metadata`` and ``apb`` fail at the read-back of ``SEQ_CTRL`` bit 4, and ``metadata`` also wherever an Audio Metadata packet should have triggered. In two sign-off bench runs the eleven runs took 1.0 and 1.9 s of simulation together, ``metadata`` 0.10 and 0.22 s of it, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
+All eleven runs passed on the release 1.2 RTL with the timestamp counted from the last group's arrival. Counted from the packet's own last character, every run fails on that RTL, and only the ``divider_phase`` part of the shared run passes:
+
+- ``lane1_latency``: ``trig_out`` 30 to 36 cycles after the packet's last character at a hold of 7 to 13 cycles, and timestamps late by the hold.
+- ``apb_core_reset``: a read of ``ID`` with the reset asserted 21 to 41 cycles after its setup phase ends without PSLVERR and returns 0, and a read of 0xFFC with the reset asserted 20 to 41 cycles after it ends without PSLVERR.
+- The other runs fail on timestamps alone, 1 or 2 cycles late. Each of these errors equals the wait from the packet's own last character to the last character of its group.
+
+signoff/pending lists each run. On the release 1.1 RTL, ``metadata`` and ``apb`` fail at the read-back of ``SEQ_CTRL`` bit 4, and ``metadata`` also wherever an Audio Metadata packet should have triggered. In two sign-off bench runs the eleven runs took 1.0 and 1.9 s of simulation together, ``metadata`` 0.10 and 0.22 s of it, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
 
     signoff run signoff/frl_decoder.toml --only mutants --out build/tb/mutants
 

@@ -97,18 +97,21 @@ module frl_decoder_tb;
 
   localparam bit [31:0] ID_VALUE = 32'h4652_4C44;
 
-  // Specification's bound from the last-arriving character to trig_out
+  // Specification's bound from the packet's own last-arriving character to trig_out
   localparam int TRIGGER_BOUND = 28;
 
   // RUN SETTINGS
 
   string test_name;
+  string run_list;
+  string run_names[$];
   real period_ns = 0.9412;
   longint unsigned seed = 64'd20261220;
   string checked[$];
   int patterns = MAX_PATTERNS;
   longint cycle = 0;
   real watchdog_ns = 60000.0;
+  realtime watchdog_start = 0.0;  // start of the current run of a sequence
 
   frl_random random;
   mixed_packet_source source;
@@ -125,16 +128,16 @@ module frl_decoder_tb;
   endfunction
 
   function automatic void record_check(string message);
-    checked.push_back(message);
+    checked.push_back($sformatf("%s checked: %s", test_name, message));
   endfunction
 
   task automatic finish_run();
     foreach (checked[i])
-      $display("%s checked: %s", test_name, checked[i]);
+      $display("%s", checked[i]);
     if (bench_log::errors == 0)
       $display("BENCH PASS");
     else begin
-      $display("%s: %0d errors", test_name, bench_log::errors);
+      $display("%s: %0d errors", run_list, bench_log::errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -161,7 +164,7 @@ module frl_decoder_tb;
     #1.0;
     forever begin
       #1000.0;
-      if ($realtime > watchdog_ns) begin
+      if ($realtime > watchdog_start + watchdog_ns) begin
         fail("watchdog: the run did not finish in time");
         finish_run();
       end
@@ -175,6 +178,7 @@ module frl_decoder_tb;
   localparam int VALID_FULL = 1;
   localparam int VALID_63 = 2;
   localparam int VALID_GAPS = 3;
+  localparam int VALID_TRAILING = 4;  // lanes 0 and 1 at 63%, lanes 2 and 3 following them
 
   int valid_mode = VALID_OFF;
   int valid_phase[4] = '{0, 0, 0, 0};
@@ -197,6 +201,12 @@ module frl_decoder_tb;
         return ((position + 1) * 63) / 100 != (position * 63) / 100;
       end
       VALID_GAPS: return gaps_valid;
+      VALID_TRAILING: begin
+        position = clock_edge + valid_phase[lane];
+        if (lane < 2)
+          return ((position + 1) * 63) / 100 != (position * 63) / 100;
+        return trailing_valid(lane, clock_edge);
+      end
       default: return 1'b0;
     endcase
   endfunction
@@ -300,6 +310,29 @@ module frl_decoder_tb;
     scoreboard.start(receiver, lane_base);
     feed_receiver = 1'b1;
     epoch_number++;
+  endfunction
+
+  // TRAILING LANES
+  // Lanes 2 and 3 send whenever that leaves them at most one character ahead of lanes 0 and 1.
+  // The lane 2 and 3 characters of a group in padding_hold wait until k cycles after lane 1 sent
+  // its character of that group; lanes 0 and 1 are decided first in each cycle.
+
+  int padding_hold[longint];      // group index to k
+
+  function automatic bit trailing_valid(int lane, longint clock_edge);
+    int index;
+    longint group;
+    longint lane1_cycle;
+    index = lanes.sent[lane].size();
+    group = longint'(index - lane_base[lane]);
+    for (int n = 0; n < 2; n++)
+      if (group > lanes.sent[n].size() - lane_base[n])
+        return 1'b0;
+    if (padding_hold.exists(group) && padding_hold[group] > 0) begin
+      lane1_cycle = lanes.arrival(1, lane_base[1] + int'(group));
+      return lane1_cycle >= 0 && clock_edge >= lane1_cycle + padding_hold[group];
+    end
+    return 1'b1;
   endfunction
 
   // SUPER-BLOCKS
@@ -466,6 +499,7 @@ module frl_decoder_tb;
   int reference_change1 = -1;
   int releases_measured = 0;
   int phase_counts[$];
+  longint time_zero = 0;          // cycle in which TIME was 0 after the last release
 
   always @(negedge rst_core_n)
     core_reset_event = 1'b1;
@@ -521,8 +555,14 @@ module frl_decoder_tb;
       if (last_change0 >= 0 && cycle - last_change0 != 2)
         fail($sformatf("trig_phase[0] changed %0d cycles after its last change", cycle - last_change0));
       last_change0 = cycle;
-      if (measuring && first_change0 < 0)
+      if (measuring && first_change0 < 0) begin
         first_change0 = int'(edges_since_release) - 1;
+
+        // TIME and the phase counter are 0 in the first cycle after the internal release. The
+        // clk_div2 gate passes the second edge after it and trig_phase[0] registers that toggle
+        // one edge later, so this change shows three cycles after the one in which TIME was 0.
+        time_zero = cycle - 3;
+      end
     end
     else if (last_change0 >= 0 && cycle - last_change0 > 2)
       fail("trig_phase[0] stopped changing");
@@ -851,6 +891,7 @@ module frl_decoder_tb;
   task automatic end_epoch(input string where, output int video_lost, output int packet_lost,
                            input bit allow_skips = 1'b0, input bit allow_tail = 1'b0);
     scoreboard.receiver = receiver;
+    scoreboard.time_zero = time_zero;
     video_lost = scoreboard.compare_videos(where, allow_skips, allow_tail);
     packet_lost = scoreboard.compare_packets(where, allow_skips, allow_tail);
     scoreboard.compare_triggers(where, allow_tail);
@@ -1469,6 +1510,8 @@ module frl_decoder_tb;
     int skews[4][4];
     int last_lane_count[4];
     int last_lane_worst[4];
+    int group_later;
+    int group_later_most;
 
     watchdog_ns = 40000.0;
     reset_all();
@@ -1479,6 +1522,8 @@ module frl_decoder_tb;
         skews[e][n] = random.below(17);
     last_lane_count = '{0, 0, 0, 0};
     last_lane_worst = '{0, 0, 0, 0};
+    group_later = 0;
+    group_later_most = 0;
 
     for (int e = 0; e < 4; e++) begin
       if (e > 0)
@@ -1509,6 +1554,17 @@ module frl_decoder_tb;
         if (scoreboard.trig_edges[k] - latest > last_lane_worst[lane])
           last_lane_worst[lane] = int'(scoreboard.trig_edges[k] - latest);
       end
+
+      // Packets whose last group completed after their own last character
+      foreach (receiver.packets[i]) begin
+        longint later;
+        int lane;
+        later = scoreboard.group_arrival(receiver.packets[i].last_group) - scoreboard.packet_arrival(receiver.packets[i], lane);
+        if (later > 0)
+          group_later++;
+        if (later > group_later_most)
+          group_later_most = int'(later);
+      end
     end
     source.audio_type = 8'h00;
 
@@ -1519,7 +1575,120 @@ module frl_decoder_tb;
     record_check($sformatf("%0d audio packets matched, trig_out %0d to %0d cycles after the packet's last-arriving character (bound %0d); last character on lane 1 in %0d packets (worst %0d), on lane 3 in %0d (worst %0d); skews 3/16/0/9, 0/5/11/16 and two random",
                            scoreboard.latency_count, scoreboard.latency_min, scoreboard.latency_max, TRIGGER_BOUND, last_lane_count[1], last_lane_worst[1],
                            last_lane_count[3], last_lane_worst[3]));
-    record_check($sformatf("timestamps of %0d packets: differences equal to differences of their last groups' arrival cycles", total_packets));
+    record_check($sformatf("timestamps of %0d packets, each TIME two cycles after the packet's own last-arriving character; in %0d of them the last group completed later, by up to %0d cycles",
+                           total_packets, group_later, group_later_most));
+  endtask
+
+  // LANE1_LATENCY
+  // Packets that end on lane 1, with lanes 2 and 3 holding back the padding of the last group
+  // for 0 to 13 cycles. Latency and timestamp count from the packet's own last character.
+
+  localparam int HOLD_STEPS = 14;
+
+  task automatic run_lane1_latency();
+    bit [63:0] map;
+    int sweeps;
+    int lag_most;
+    int held_packets;
+    int latency_most[HOLD_STEPS];
+    int offset_most[HOLD_STEPS];
+    string figures;
+
+    watchdog_ns = 20000.0;
+    reset_all();
+    write_ctrl(1'b1, 1'b1);
+    write_pattern(0, '0, '0);
+    write_sequencer(0, 1, 0, 0, 0);
+    write_enable(1);
+    source.audio_percent = 100;
+    source.audio_type = 8'h00;
+    source.single_error_percent = 0;
+    source.double_error_percent = 0;
+    valid_mode = VALID_TRAILING;
+    valid_phase = '{0, 0, 0, 0};
+    ready_mode = READY_HIGH;
+    begin_epoch('{0, 0, 0, 0});
+    map_queue.delete();
+    padding_hold.delete();
+
+    // Five runs of five island groups, one packet each at offset 0: its last character is on lane 1
+    // of the fifth group, whose lanes 2 and 3 carry the padding. The third run's padding is held.
+    map = runs_map('{2, 5, 0, 1, 2, 5, 0, 1, 2, 5, 0, 1, 2, 5, 0, 1, 2, 5, 0, 3});
+    sweeps = 2;
+    for (int b = 0; b < 4 + sweeps * HOLD_STEPS; b++) begin
+      super_block block;
+      bit swept;
+      swept = b >= 2 && b < 2 + sweeps * HOLD_STEPS;
+      block = new(b);
+      block.map = swept ? map : uniform_map(TYPE_GAP);
+      fill_super_block(block, random, source);
+      append_block(block);
+      if (swept)
+        padding_hold[block_start[b] + 18] = (b - 2) % HOLD_STEPS;
+    end
+    if (receiver.first_delivered != block_start[2])
+      fail("bench: the model does not lock on the third super-block");
+
+    // Lanes 2 and 3 behind lanes 0 and 1, within the interface's skew of 16
+    lag_most = 0;
+    while (!lanes_empty()) begin
+      @(posedge clk_core);
+      for (int n = 2; n < 4; n++) begin
+        int lag;
+        lag = (lanes.sent[0].size() - lane_base[0]) - (lanes.sent[n].size() - lane_base[n]);
+        if (lag > lag_most)
+          lag_most = lag;
+      end
+    end
+    if (lag_most > 16)
+      fail($sformatf("bench: lanes 2 and 3 fell %0d characters behind lanes 0 and 1", lag_most));
+    drain();
+    check_epoch("lanes 2 and 3 late by 0 to 13 cycles");
+    if (receiver.packets.size() != 5 * sweeps * HOLD_STEPS || receiver.triggers.size() != receiver.packets.size())
+      fail($sformatf("bench: %0d packets and %0d triggers in the model, %0d of each expected", receiver.packets.size(),
+                     receiver.triggers.size(), 5 * sweeps * HOLD_STEPS));
+
+    // Held packets: the hold as applied, trig_out and timestamp by k
+    for (int k = 0; k < HOLD_STEPS; k++) begin
+      latency_most[k] = -1000;
+      offset_most[k] = -1000;
+    end
+    held_packets = 0;
+    for (int i = 0; i < receiver.packets.size() && i < receiver.triggers.size(); i++) begin
+      expected_packet item;
+      longint own;
+      longint padding;
+      int lane;
+      int k;
+      item = receiver.packets[i];
+      if (!padding_hold.exists(item.last_group))
+        continue;
+      k = padding_hold[item.last_group];
+      held_packets++;
+      own = scoreboard.packet_arrival(item, lane);
+      padding = scoreboard.char_arrival(2, item.last_group);
+      if (scoreboard.char_arrival(3, item.last_group) > padding)
+        padding = scoreboard.char_arrival(3, item.last_group);
+      if (lane != 1 || item.last_lane != 1)
+        fail($sformatf("bench: held packet %0d has its last-arriving character on lane %0d", item.number, lane));
+      else if ((k > 0 && padding - own != k) || (k == 0 && padding > own))
+        fail($sformatf("bench: padding of packet %0d came %0d cycles after its last character, k = %0d", item.number,
+                       padding - own, k));
+      if (i < scoreboard.trig_edges.size() && scoreboard.trig_edges[i] - own > latency_most[k])
+        latency_most[k] = int'(scoreboard.trig_edges[i] - own);
+      if (i < scoreboard.packets.size()) begin
+        int offset;
+        offset = int'($signed(scoreboard.packets[i].word[0][55:24] - 32'(own + 2 - time_zero)));
+        if (offset > offset_most[k])
+          offset_most[k] = offset;
+      end
+    end
+    figures = "";
+    for (int k = 0; k < HOLD_STEPS; k++)
+      figures = {figures, $sformatf(" k=%0d:%0d/%0d", k, latency_most[k], offset_most[k])};
+    report({"by k, worst trig_out latency/timestamp offset:", figures});
+    record_check($sformatf("%0d audio packets ending on lane 1 at 63%% valid on lanes 0 and 1, %0d of them with lanes 2 and 3 holding back their group's padding for k = 0 to %0d cycles (lanes 2 and 3 up to %0d characters behind): every packet captured as the model gives it, trig_out at most %0d cycles and the timestamp TIME two cycles after the packet's own last character",
+                           receiver.packets.size(), held_packets, HOLD_STEPS - 1, lag_most, TRIGGER_BOUND));
   endtask
 
   // TRIGGER
@@ -2345,8 +2514,10 @@ module frl_decoder_tb;
   task automatic run_divider_phase();
     int shortest;
     int longest;
+    int releases_before;
 
     watchdog_ns = 30000.0;
+    releases_before = releases_measured;
     reset_all();
     shortest = 1000;
     longest = 0;
@@ -2379,10 +2550,10 @@ module frl_decoder_tb;
         longest = length;
     end
     wait_core_cycles(40);
-    if (releases_measured < 41)
-      fail($sformatf("only %0d core releases measured", releases_measured));
+    if (releases_measured - releases_before < 41)
+      fail($sformatf("only %0d core releases measured", releases_measured - releases_before));
     record_check($sformatf("%0d core releases (resets of %0d to %0d clk_core edges, release at random points of the clk_core and pclk periods): first change of trig_phase[0] %0d and of trig_phase[1] %0d cycles after every release; bit 1 changed only with bit 0, every 4 and 2 cycles",
-                           releases_measured, shortest, longest, reference_change0, reference_change1));
+                           releases_measured - releases_before, shortest, longest, reference_change0, reference_change1));
   endtask
 
   // METADATA
@@ -2744,14 +2915,137 @@ module frl_decoder_tb;
     check_counters("metadata");
   endtask
 
+  // APB_CORE_RESET
+  // A core reset of 12 clk_core cycles asserted at every cycle of a read of ID and of an unmapped
+  // address, counted from the setup phase.
+
+  localparam int SWEEP_CYCLES = 64;
+  localparam int SWEEP_RESET_CYCLES = 12;
+
+  task automatic run_apb_core_reset();
+    bit [11:0] addresses[2];
+    string names[2];
+    string outcome[2];
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    longint start_cycle;
+    int nominal;
+    int strict_cycles;
+    int refused;
+
+    watchdog_ns = 60000.0;
+    reset_all();
+    addresses = '{ADDR_ID, 12'hFFC};
+    names = '{"ID", "unmapped 0xFFC"};
+
+    // Fastest undisturbed read, in clk_core cycles from the setup phase
+    nominal = 1000;
+    for (int trial = 0; trial < 8; trial++) begin
+      @(posedge pclk);
+      #1.0;
+      start_cycle = cycle;
+      apb_access(1'b0, ADDR_ID, 32'd0, data, error, completed, 1'b1);
+      if (!completed || error || data != ID_VALUE)
+        fail($sformatf("read of ID without a reset: PSLVERR %0d, 0x%08x", error, data));
+      if (cycle - start_cycle < nominal)
+        nominal = int'(cycle - start_cycle);
+    end
+
+    // The interface requires PSLVERR when the reset asserts 40 ns or more before the access would
+    // complete. The reset asserts within cycle d, and the access completes no earlier than the
+    // fastest read less one cycle.
+    strict_cycles = nominal - 1 - int'($ceil(40.0 / period_ns + 0.3));
+
+    refused = 0;
+    for (int a = 0; a < 2; a++) begin
+      outcome[a] = "";
+      for (int d = 0; d < SWEEP_CYCLES; d++) begin
+        longint done;
+        @(posedge pclk);
+        #1.0;
+        start_cycle = cycle;
+        fork
+          begin
+            apb_access(1'b0, addresses[a], 32'd0, data, error, completed, 1'b1);
+            done = cycle - start_cycle;
+          end
+          begin
+            repeat (d) @(posedge clk_core);
+            #(period_ns * 0.3);
+            rst_core_n = 1'b0;
+            repeat (SWEEP_RESET_CYCLES) @(posedge clk_core);
+            #(period_ns * 0.6);
+            rst_core_n = 1'b1;
+          end
+        join
+        core_reset_model();
+        if (!completed)
+          fail($sformatf("read of %s with rst_core_n low from clk_core cycle %0d got no PREADY", names[a], d));
+        else begin
+          if (error && data != 0)
+            fail($sformatf("read of %s with rst_core_n low from clk_core cycle %0d ended with PSLVERR and PRDATA 0x%08x, not 0",
+                           names[a], d, data));
+          if (a == 0 && !error && data != ID_VALUE)
+            fail($sformatf("read of ID with rst_core_n low for %0d clk_core cycles from cycle %0d after its setup phase ended at cycle %0d with PSLVERR 0 and PRDATA 0x%08x, not 0x%08x",
+                           SWEEP_RESET_CYCLES, d, done, data, ID_VALUE));
+          if (a == 1 && !error)
+            fail($sformatf("read of unmapped 0xFFC with rst_core_n low for %0d clk_core cycles from cycle %0d after its setup phase ended at cycle %0d without PSLVERR",
+                           SWEEP_RESET_CYCLES, d, done));
+          if (a == 0 && !error && d <= strict_cycles)
+            fail($sformatf("read of ID ended at cycle %0d without PSLVERR, with rst_core_n low from cycle %0d, 40 ns or more before it would complete",
+                           done, d));
+          outcome[a] = {outcome[a], error ? "E" : "."};
+        end
+
+        // The bridge refuses accesses until it has seen the release
+        wait_core_ready();
+        refused += reset_reads_refused;
+      end
+    end
+    record_check($sformatf("core reset of %0d clk_core cycles asserted in each cycle 0 to %0d after the setup phase of a read (fastest read %0d cycles, PSLVERR required up to cycle %0d); PSLVERR (E) or served: ID %s, 0xFFC %s; a served ID read returns 0x%08x, a failed read 0",
+                           SWEEP_RESET_CYCLES, SWEEP_CYCLES - 1, nominal, strict_cycles, outcome[0], outcome[1], ID_VALUE));
+    record_check($sformatf("ID read back after each of the %0d resets once the bridge had seen the release (%0d reads refused before that)",
+                           2 * SWEEP_CYCLES, refused));
+  endtask
+
   // RUN SELECTION
   // Each run has its own process, so that the simulator builds each one as a separate function.
+  // +test takes one name or a comma-separated list, run in that order in one simulation.
 
-  bit [10:0] selected;
+  string known_runs[13] = '{"workload", "errors", "framing", "buffers", "latency", "trigger", "apb", "reset_core",
+                            "reset_apb", "divider_phase", "metadata", "apb_core_reset", "lane1_latency"};
+  int run_index = 0;
+  event run_event;
+
+  function automatic bit run_listed(string name);
+    foreach (run_names[i])
+      if (run_names[i] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic take_turn(string name);
+    while (run_names[run_index] != name)
+      @(run_event);
+    test_name = name;
+    watchdog_start = $realtime;
+  endtask
+
+  task automatic end_turn();
+    run_index++;
+    if (run_index == run_names.size())
+      finish_run();
+    producer_on = 1'b0;
+    flush_lanes();
+    ->run_event;
+  endtask
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string list;
+    int start;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
     source = new(random);
@@ -2760,110 +3054,141 @@ module frl_decoder_tb;
     scoreboard = new(lanes, TRIGGER_BOUND);
     mirror = new(MAX_PATTERNS);
     receiver = new(MAX_PATTERNS);
-    case (test_name)
-      "workload": selected = 11'b000_0000_0001;
-      "errors": selected = 11'b000_0000_0010;
-      "framing": selected = 11'b000_0000_0100;
-      "buffers": selected = 11'b000_0000_1000;
-      "latency": selected = 11'b000_0001_0000;
-      "trigger": selected = 11'b000_0010_0000;
-      "apb": selected = 11'b000_0100_0000;
-      "reset_core": selected = 11'b000_1000_0000;
-      "reset_apb": selected = 11'b001_0000_0000;
-      "divider_phase": selected = 11'b010_0000_0000;
-      "metadata": selected = 11'b100_0000_0000;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        run_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    test_name = list;
+    run_list = list;
+    foreach (run_names[i]) begin
+      bit known;
+      known = 1'b0;
+      foreach (known_runs[k])
+        if (known_runs[k] == run_names[i])
+          known = 1'b1;
+      if (!known) begin
+        fail($sformatf("unknown test %s", run_names[i]));
         finish_run();
       end
-    endcase
+    end
   end
 
   initial begin
     #0.001;
-    if (selected[0]) begin
+    if (run_listed("workload")) begin
+      take_turn("workload");
       run_workload();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0.001;
-    if (selected[1]) begin
+    if (run_listed("errors")) begin
+      take_turn("errors");
       run_errors();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0.001;
-    if (selected[2]) begin
+    if (run_listed("framing")) begin
+      take_turn("framing");
       run_framing();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0.001;
-    if (selected[3]) begin
+    if (run_listed("buffers")) begin
+      take_turn("buffers");
       run_buffers();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0.001;
-    if (selected[4]) begin
+    if (run_listed("latency")) begin
+      take_turn("latency");
       run_latency();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0.001;
-    if (selected[5]) begin
+    if (run_listed("trigger")) begin
+      take_turn("trigger");
       run_trigger();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0.001;
-    if (selected[6]) begin
+    if (run_listed("apb")) begin
+      take_turn("apb");
       run_apb();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0.001;
-    if (selected[7]) begin
+    if (run_listed("reset_core")) begin
+      take_turn("reset_core");
       run_reset_core();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0.001;
-    if (selected[8]) begin
+    if (run_listed("reset_apb")) begin
+      take_turn("reset_apb");
       run_reset_apb();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0.001;
-    if (selected[9]) begin
+    if (run_listed("divider_phase")) begin
+      take_turn("divider_phase");
       run_divider_phase();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     #0.001;
-    if (selected[10]) begin
+    if (run_listed("metadata")) begin
+      take_turn("metadata");
       run_metadata();
-      finish_run();
+      end_turn();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (run_listed("apb_core_reset")) begin
+      take_turn("apb_core_reset");
+      run_apb_core_reset();
+      end_turn();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (run_listed("lane1_latency")) begin
+      take_turn("lane1_latency");
+      run_lane1_latency();
+      end_turn();
     end
   end
 

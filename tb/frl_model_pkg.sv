@@ -1010,8 +1010,7 @@ package frl_model_pkg;
     longint trig_edges[$];
     int first_video_skip;
     int first_packet_skip;
-    bit timestamp_known;
-    bit [31:0] timestamp_offset;
+    longint time_zero;            // cycle in which TIME was 0
     int trigger_bound;
     int latency_min;
     int latency_max;
@@ -1023,6 +1022,7 @@ package frl_model_pkg;
       latency_min = 1000;
       latency_max = 0;
       latency_count = 0;
+      time_zero = 0;
       segment_split = 64'h7FFF_FFFF_FFFF;
     endfunction
 
@@ -1129,16 +1129,20 @@ package frl_model_pkg;
       return lost;
     endfunction
 
+    // TIME two cycles after the packet's own last-arriving character is at frl_data. Padding and
+    // the next packet's characters in its last group are not its own.
     function void check_timestamp(string where, expected_packet item, captured_item seen);
-      bit [31:0] offset;
-      offset = seen.word[0][55:24] - 32'(group_arrival(item.last_group));
-      if (!timestamp_known) begin
-        timestamp_known = 1'b1;
-        timestamp_offset = offset;
-      end
-      else if (offset != timestamp_offset)
-        bench_log::fail($sformatf("%s: packet %0d timestamp 0x%08x is off by %0d cycles against its last group's arrival",
-                                  where, item.number, seen.word[0][55:24], $signed(offset - timestamp_offset)));
+      longint arrival;
+      int lane;
+      bit [31:0] expected;
+      bit [31:0] timestamp;
+      arrival = packet_arrival(item, lane);
+      expected = 32'(arrival + 2 - time_zero);
+      timestamp = seen.word[0][55:24];
+      if (timestamp != expected)
+        bench_log::fail($sformatf("%s: packet %0d timestamp %0d, expected %0d (its last character on lane %0d at cycle %0d, its group's last at cycle %0d): %0d cycles off",
+                                  where, item.number, timestamp, expected, lane, arrival, group_arrival(item.last_group),
+                                  $signed(timestamp - expected)));
     endfunction
 
     function int expected_packet_count();
@@ -1160,7 +1164,6 @@ package frl_model_pkg;
       next = 0;
       lost = 0;
       first_packet_skip = -1;
-      timestamp_known = 1'b0;
       foreach (packets[i]) begin
         int found;
         found = -1;

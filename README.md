@@ -30,7 +30,7 @@ Open:
 |---|---|---|---|
 | line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-13 sign-off) |
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
-| island latency, last character to packet-buffer write | at most 24 clk_core cycles | 16 to 19 from the last group's arrival at every write (bound 22, allowing 2 for a packet that ends on lane 1), by an assertion in `packet_writer`; last character to `trig_out` at most 28 passes at the ports | RTL bench runs, all ten |
+| island latency, last character to packet-buffer write | at most 24 clk_core cycles | 16 to 19 from the last group's arrival at every write (bound 22, allowing 2 for a packet that ends on lane 1), by an assertion in `packet_writer`; last character to `trig_out` at most 28 fails at the ports for a packet that ends on lane 1 while lanes 2 and 3 hold back its group's padding (30 to 36 cycles at a hold of 7 to 13, bench `lane1_latency`, in signoff/pending) | RTL bench runs, all ten; `lane1_latency` |
 | trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 at every pulse, by an assertion in `trigger` | RTL bench runs, all ten |
 | setup WNS, routed (func SS / TT / FF) | 0 | pass: +0.6 / +164.0 / +234.4 ps | route-13, sign-off |
 | hold WNS, routed (func SS / TT / FF) | 0 | pass: +27.9 / +17.0 / +5.5 ps | route-13, sign-off |
