@@ -98,7 +98,7 @@ module frl_decoder_tb;
   localparam bit [31:0] ID_VALUE = 32'h4652_4C44;
 
   // Specification's bound from the packet's own last-arriving character to trig_out
-  localparam int TRIGGER_BOUND = 28;
+  localparam int TRIGGER_BOUND = 26;
 
   // RUN SETTINGS
 
@@ -1575,7 +1575,7 @@ module frl_decoder_tb;
     record_check($sformatf("%0d audio packets matched, trig_out %0d to %0d cycles after the packet's last-arriving character (bound %0d); last character on lane 1 in %0d packets (worst %0d), on lane 3 in %0d (worst %0d); skews 3/16/0/9, 0/5/11/16 and two random",
                            scoreboard.latency_count, scoreboard.latency_min, scoreboard.latency_max, TRIGGER_BOUND, last_lane_count[1], last_lane_worst[1],
                            last_lane_count[3], last_lane_worst[3]));
-    record_check($sformatf("timestamps of %0d packets, each TIME two cycles after the packet's own last-arriving character; in %0d of them the last group completed later, by up to %0d cycles",
+    record_check($sformatf("timestamps of %0d packets, each TIME two cycles after the packet's own last-arriving character (three after one of the group before its last group); in %0d of them the last group completed later, by up to %0d cycles",
                            total_packets, group_later, group_later_most));
   endtask
 
@@ -1687,8 +1687,8 @@ module frl_decoder_tb;
     for (int k = 0; k < HOLD_STEPS; k++)
       figures = {figures, $sformatf(" k=%0d:%0d/%0d", k, latency_most[k], offset_most[k])};
     report({"by k, worst trig_out latency/timestamp offset:", figures});
-    record_check($sformatf("%0d audio packets ending on lane 1 at 63%% valid on lanes 0 and 1, %0d of them with lanes 2 and 3 holding back their group's padding for k = 0 to %0d cycles (lanes 2 and 3 up to %0d characters behind): every packet captured as the model gives it, trig_out at most %0d cycles and the timestamp TIME two cycles after the packet's own last character",
-                           receiver.packets.size(), held_packets, HOLD_STEPS - 1, lag_most, TRIGGER_BOUND));
+    record_check($sformatf("%0d audio packets ending on lane 1 at 63%% valid on lanes 0 and 1, %0d of them with lanes 2 and 3 holding back their group's padding for k = 0 to %0d cycles (lanes 2 and 3 up to %0d characters behind): every packet captured as the model gives it, trig_out %0d to %0d cycles after the packet's own last-arriving character (bound %0d) and the timestamp TIME two cycles after it (three after one of the group before the last group)",
+                           receiver.packets.size(), held_packets, HOLD_STEPS - 1, lag_most, scoreboard.latency_min, scoreboard.latency_max, TRIGGER_BOUND));
   endtask
 
   // TRIGGER

@@ -1129,15 +1129,21 @@ package frl_model_pkg;
       return lost;
     endfunction
 
-    // TIME two cycles after the packet's own last-arriving character is at frl_data. Padding and
-    // the next packet's characters in its last group are not its own.
+    // TIME two cycles after the packet's own last-arriving character is at frl_data, or three
+    // cycles after a character of the group before its last group, since groups leave the
+    // FIFOs one per cycle. Padding and the next packet's characters in its last group are not
+    // its own.
     function void check_timestamp(string where, expected_packet item, captured_item seen);
       longint arrival;
+      longint leave;
       int lane;
       bit [31:0] expected;
       bit [31:0] timestamp;
       arrival = packet_arrival(item, lane);
-      expected = 32'(arrival + 2 - time_zero);
+      leave = arrival + 2;
+      if (item.last_group > item.first_group && group_arrival(item.last_group - 1) + 3 > leave)
+        leave = group_arrival(item.last_group - 1) + 3;
+      expected = 32'(leave - time_zero);
       timestamp = seen.word[0][55:24];
       if (timestamp != expected)
         bench_log::fail($sformatf("%s: packet %0d timestamp %0d, expected %0d (its last character on lane %0d at cycle %0d, its group's last at cycle %0d): %0d cycles off",
