@@ -2,7 +2,7 @@
 Verification
 ============
 
-The block is verified at its ports by one self-checking testbench, ``frl_decoder_tb`` (tb/frl_decoder_tb.sv). It was written from the specification (doc/specification.rst) and the interface notes (doc/interface.rst), not from the RTL. Expected results come from a reference model (tb/frl_model_pkg.sv), which is itself checked against known-answer cases from an independent generator (model/gen_cases.tcl). The bench instantiates ``frl_decoder`` once as ``dut`` with its default parameters, drives only its inputs and reads only its outputs. Verilator builds it with ``--binary --timing``. Runs are selected by ``+test=NAME``: ten in release 1.1, and ``metadata`` joins them in release 1.2, whose bench, model and RTL are release 1.1's with eco/eco1/eco1.patch applied to a copy. ``apb_core_reset`` and ``lane1_latency`` came later. ``+test`` also takes a comma-separated list, run in that order in one simulation. The sign-off command allows twelve runs, so ``reset_core`` and ``divider_phase`` share one (``+test=reset_core,divider_phase``). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+The block is verified at its ports by one self-checking testbench, ``frl_decoder_tb`` (tb/frl_decoder_tb.sv). It was written from the specification (doc/specification.rst) and the interface notes (doc/interface.rst), not from the RTL. Expected results come from a reference model (tb/frl_model_pkg.sv), which is itself checked against known-answer cases from an independent generator (model/gen_cases.tcl). The bench instantiates ``frl_decoder`` once as ``dut`` with its default parameters, drives only its inputs and reads only its outputs. Verilator builds it with ``--binary --timing``. Runs are selected by ``+test=NAME``, and ``+test`` also takes a comma-separated list, run in that order in one simulation. The sign-off command allows twelve runs, so ``reset_core`` and ``divider_phase`` share one (``+test=reset_core,divider_phase``). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
 Bench
 =====
@@ -42,7 +42,7 @@ The package tb/frl_model_pkg.sv holds:
 
 - BCH(32,24) and BCH(64,56) encoding and decoding with g(x) = x^8 + x^7 + x^6 + 1 and the bit order of the specification (bit 0 the highest power), by long division, and the packet interleave.
 - The receiver, which takes deskewed groups and follows the specification: hunting, two checks and lock, dropped super-blocks and lock loss, the map, video packing into 128-bit words, island runs with padding and cut packets, correction and flags, the packet-buffer words, the counters, the audio filter, the patterns with their rules for uncorrectable codes, and the sequencer.
-- The capture checker, which compares captured items with the receiver per TID, checks each timestamp against ``TIME`` two cycles after the packet's own last-arriving character, and measures the trigger latency from that character. A packet's own characters exclude the padding and the next packet's characters in its last group.
+- The capture checker, which compares captured items with the receiver per TID, checks each timestamp against ``TIME`` two cycles after the packet's own last-arriving character (three when that character is in the group before the packet's last group), and measures the trigger latency from that character. A packet's own characters exclude the padding and the next packet's characters in its last group.
 - The super-block builder, the packet sources and a record of every character given to each lane and the cycle in which it was sent.
 
 The receiver works on deskewed groups, which is exact while the lanes stay aligned. Where a run moves one lane against the others (a slip, or a start character on one lane while hunting), the bench rebuilds the groups from the lane record as the deskew aligns them, and the relock point is the one that the deskew rules of the specification give.
@@ -111,8 +111,9 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
      - R1, R3
    * - ``latency``
      - Four streams with lane skew 3/16/0/9, 0/5/11/16 and two random, about 80 matching audio packets
-       each. ``trig_out`` rises at most 28 cycles after the packet's last-arriving character, with that
-       character on lane 1 and on lane 3; every timestamp is ``TIME`` two cycles after that character.
+       each. ``trig_out`` rises at most 26 cycles after the packet's last-arriving character, with that
+       character on lane 1 and on lane 3; every timestamp is ``TIME`` two cycles after that character,
+       or three when it is in the group before the packet's last group.
        Reports how many packets had their last group complete after their own last character.
      - R4
    * - ``trigger``
@@ -185,9 +186,9 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
        lane 1 of the fifth group, whose lanes 2 and 3 carry the padding. In 28 super-blocks the third
        packet's padding is held back for k = 0 to 13 cycles after its last character, twice over.
        Pattern 0 has a zero mask, so every packet triggers. Every packet is captured as the model
-       gives it, ``trig_out`` rises at most 28 cycles after the packet's own last character, and the
-       timestamp is ``TIME`` two cycles after it. Reports the worst latency and timestamp offset for
-       each k.
+       gives it, ``trig_out`` rises at most 26 cycles after the packet's own last character, and the
+       timestamp is ``TIME`` two cycles after it, or three as above. Reports the worst latency and
+       timestamp offset for each k.
      - R4
 
 The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all of them. The deliberate fault tests/faults/divider_decode.patch moves the clk_div4 decode from phase count 3 to 2. With it applied and the RTL assertions switched off (``--no-assert``), every run fails at cycle 44, the first clk_div4 edge after reset, with ``trig_phase[1]`` changing in a cycle in which ``trig_phase[0]`` does not. Without it every run passes.
@@ -205,21 +206,22 @@ all 41 releases (route-10, route-8, route-6, route-5 and route-3 gave the same 8
 
 Two assertions in the RTL hold the latency limits in every RTL bench run. They do not survive synthesis, so gatesim does not repeat them.
 
-- At every packet-buffer write, ``packet_writer`` compares ``TIME`` with the timestamp being written. With the two-cycle offset of the timestamp, that gives the latency from the last group's last-arriving character to the write edge. It must be at most 22, because a packet that ends on lane 1 has its own last character up to two cycles before its group's last one, and the limit of 24 counts from the packet's character.
+- At every packet-buffer write, ``packet_writer`` compares ``TIME`` with the timestamp being written. The timestamp is ``TIME`` two cycles after the packet's own last-arriving character, so that gives the latency from that character to the write edge. Where the character is in the group before the packet's last group the timestamp comes a cycle later and the assertion counts one cycle short, so its bound is 23, which holds the limit of 24 in both cases.
 - At every ``trig_out`` pulse, ``trigger`` compares ``TIME`` with ``TIME`` at the clk_div4 edge that registered the packet of the event. Each start time moves through the match and sequencer stages with its packet's outcome. The depth must be at most 16.
 
-Over the ten runs (instrumented copy of the same RTL, not kept) the island latency was 16 to 19 cycles at every one of about 4,460 writes, and the trigger depth was 10 at every one of 892 pulses. The deliberate fault tests/faults/packet_write_delay.patch takes the packet writer's inputs through two more clk_div4 registers, so every write comes 8 cycles late. Nine runs then fail on the island assertion with 24 to 27 cycles, and ``divider_phase`` writes no packet. With the assertions switched off (``+verilator+noassert``), all ten runs pass with the fault, so only the assertion sees it. Two more clk_div4 registers behind the event toggle make the trigger assertion fail at 18 cycles in the seven runs that trigger. The bench sees that fault without the assertions too, as triggers 30 to 33 cycles after the last character against 28, so it is not kept as a fault.
+On release 1.1's RTL, over its ten runs (an instrumented copy, not kept), the island latency was 16 to 19 cycles from the last group's arrival at every one of about 4,460 writes, and the trigger depth was 10 at every one of 892 pulses. The present RTL was not instrumented: both assertions pass in all twelve runs, and the bench measures ``trig_out`` 21 to 25 cycles after the packet's own last-arriving character in ``latency`` and ``lane1_latency``. The deliberate fault tests/faults/packet_write_delay.patch takes the packet writer's inputs through two more clk_div4 registers, so every write comes 8 cycles late. Nine runs then fail on the island assertion with 24 to 27 cycles, and ``divider_phase`` writes no packet. With the assertions switched off (``+verilator+noassert``), all ten runs pass with the fault, so only the assertion sees it. Two more clk_div4 registers behind the event toggle make the trigger assertion fail at 18 cycles in the seven runs that trigger. The bench sees that fault without the assertions too, as triggers 30 to 33 cycles after the last character against 28, so it is not kept as a fault.
 
 What the ports do not show
 ==========================
 
-- The packet-buffer write edge is not visible. At the ports, the 24-cycle bound from the last character to the write and the 16-cycle bound from the corrected packet to ``trig_out`` are checked only together, as the 28-cycle bound from the last character to ``trig_out`` for matching audio packets. The two RTL assertions check them one by one, but on RTL only.
-- The island assertion counts from the last group's last-arriving character and allows for the wait of a packet that ends on lane 1 by its bound of 22, not by measuring it. The bench counts from the packet's own last character, to ``trig_out`` and for the timestamp.
+- The packet-buffer write edge is not visible. At the ports, the 24-cycle bound from the last character to the write and the 16-cycle bound from the corrected packet to ``trig_out`` are checked only together, as the 26-cycle bound from the last character to ``trig_out`` for matching audio packets. The two RTL assertions check them one by one, but on RTL only.
+- The island assertion counts from the timestamp, and the bench holds every timestamp to the packet's own last-arriving character at the ports, so the two together bound the write from that character. The assertion's bound of 23 is a cycle tighter than the limit for a packet whose last character is in its last group.
 - The pointer gaps at the macro pins (R1) are held by assertions in the RTL. The bench sees that no item is lost, repeated or corrupted, and that at least 256 words and 64 packets are kept. Items already taken into the drain add to that: the first drop came after 258 words and after 66 packets.
 - The zero of ``TIME`` is taken from ``trig_phase``, as above. A fault that moved ``TIME`` and the phase counter together would not be seen in the timestamps.
-- The timestamp rule holds while the latest lane's FIFO holds no backlog. The runs leave no such backlog, so every timestamp is checked by that rule, and a run that left one would fail there.
+- The timestamp rule holds while the FIFOs hold no backlog. The runs leave no such backlog, so every timestamp is checked by that rule, and a run that left one would fail there.
 - The rule that a counter event at the snapshot edge goes into the new count is checked only as no event lost or counted twice across a ``TAKE`` with ``CLEAR`` under traffic, not at the edge itself.
 - A core reset clears every register that an overlapping APB access could write, so "effect at most once" cannot be seen. Only "never after the reset" is checked.
+- ``apb_core_reset`` sweeps the reset over reads of ``ID`` and of an unmapped address only. A read of a register that the core reset clears, and a write, are covered by ``reset_core`` at a few points, not swept.
 - ``LANE_OVERFLOW`` is checked with one silent lane while hunting, where the count is exact. Overflow while locked is not checked.
 - Configuration is changed only while no packet is in flight, except for the rewrite of a disabled pattern and the writes of METADATA under traffic in the ``metadata`` run. There each packet is held only to the values written before and during its match window, so the exact packet boundary at which a change takes effect is not checked.
 - The latency runs use 63% valid, the specified line rate. At 100% valid a deskew FIFO backlog left by a hunt never drains, and the trigger latency grows by that backlog. This was seen after a core reset released with characters already arriving: 41 to 43 cycles against 28. The island assertion does not see such a backlog, because the timestamp is taken when the group leaves the FIFOs.
@@ -262,18 +264,11 @@ A second draw (``--seed 2``) was run for review, on the same RTL: 26 of 30 and 1
 Running the bench
 =================
 
-The sign-off command builds the bench and runs its runs, ten for release 1.1 and eleven on the patched copy of release 1.2 (``make eco1-src`` first)::
+The sign-off command builds the bench and runs its twelve runs::
 
     signoff run signoff/frl_decoder.toml --only design,bench --out build/tb/bench
-    signoff run signoff/frl_decoder_eco1.toml --only design,bench --out build/tb/bench_eco1
 
-All eleven runs passed on the release 1.2 RTL with the timestamp counted from the last group's arrival. Counted from the packet's own last character, every run fails on that RTL, and only the ``divider_phase`` part of the shared run passes:
-
-- ``lane1_latency``: ``trig_out`` 30 to 36 cycles after the packet's last character at a hold of 7 to 13 cycles, and timestamps late by the hold.
-- ``apb_core_reset``: a read of ``ID`` with the reset asserted 21 to 41 cycles after its setup phase ends without PSLVERR and returns 0, and a read of 0xFFC with the reset asserted 20 to 41 cycles after it ends without PSLVERR.
-- The other runs fail on timestamps alone, 1 or 2 cycles late. Each of these errors equals the wait from the packet's own last character to the last character of its group.
-
-signoff/pending lists each run. On the release 1.1 RTL, ``metadata`` and ``apb`` fail at the read-back of ``SEQ_CTRL`` bit 4, and ``metadata`` also wherever an Audio Metadata packet should have triggered. In two sign-off bench runs the eleven runs took 1.0 and 1.9 s of simulation together, ``metadata`` 0.10 and 0.22 s of it, against the 40 s allowed. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
+All twelve runs pass. On the RTL before the mends of the lane-1 latency and of the response registers (commit 3efc754), ``lane1_latency`` fails with ``trig_out`` 28 cycles after the packet's own last character against 26, ``apb_core_reset`` with a read of ``ID`` that ends without PSLVERR and returns 0 when the reset asserts 21 cycles after the setup phase, and every other run on timestamps 1 or 2 cycles late. In the sign-off bench runs the twelve runs take about 30 s with the build. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
 
     signoff run signoff/frl_decoder.toml --only mutants --out build/tb/mutants
 

@@ -97,11 +97,13 @@ module packet_writer (
   // Island latency at the write edge, from the packet's own last-arriving character.
   // Sampled here, time_count is TIME minus 4 of the cycle that the write edge ends,
   // and the timestamp is TIME two cycles after that character is at frl_data, so the
-  // latency is their difference plus 4, 2 and the edge's own cycle.
+  // latency is their difference plus 4, 2 and the edge's own cycle. The timestamp
+  // comes three cycles after the character when it is in the group before the
+  // packet's last group, so the bound here is 23 and the limit of 24 holds in both cases.
   always @(posedge div4_clk) begin
     if (!core_rst && packet_wen) begin
-      assert (32'(time_count - packet_wdata_0[55:24] + 32'd7) <= 32'd24)
-        else $error("packet_writer: slot %0d written %0d cycles after its last character arrived, limit 24", packet_waddr, 32'(time_count - packet_wdata_0[55:24] + 32'd7));
+      assert (32'(time_count - packet_wdata_0[55:24] + 32'd7) <= 32'd23)
+        else $error("packet_writer: slot %0d written %0d cycles after its last character arrived, limit 23 (24 less the cycle by which the timestamp can follow that character)", packet_waddr, 32'(time_count - packet_wdata_0[55:24] + 32'd7));
     end
   end
 
