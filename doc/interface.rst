@@ -43,7 +43,7 @@ Every output leaves a register. The scan ports stand in the RTL and the chains a
 Character bus
 -------------
 
-Each lane delivers one 16-bit character in each cycle in which its valid is 1. The lanes may be skewed against each other by up to 16 characters and their valids are independent. The block never pushes back. Lock is certain while every lane is valid on at most 80% of cycles. Above that, with lane skew, a hunt can fail to complete, because the FIFOs never drain. The character format, framing and lock are specified in the specification.
+Each lane delivers one 16-bit character in each cycle in which its valid is 1. The lanes may be skewed against each other by up to 16 characters and their valids are independent. The block never pushes back. Lock is certain while every lane is valid on at most 75% of cycles. Above that, with lane skew, a hunt can fail to complete, because the FIFOs never drain. The character format, framing and lock are specified in the specification.
 
 Capture stream
 ==============
@@ -80,7 +80,7 @@ Order and flow:
 - Video words leave in the order in which they were written, and packets in the order in which they were written. The drain chooses each item when it reads the item's first beat, up to four beats before that beat leaves the port. When both buffers hold an item at that choice, it alternates between them, so at the port an item waits at most two items of the other kind. Beyond that, the order between a video word and a packet is free.
 - Up to four beats that have been read from a buffer wait in the drain, and a slot is free once its last beat is read, so with ``cap_tready`` low the block holds up to 258 video words and 64 packets before a drop.
 - The AXI4-Stream rules hold: once ``cap_tvalid`` is 1 it stays 1, with TDATA, TID and TLAST stable, until a cycle in which ``cap_tready`` is 1. The only exception is the core reset.
-- With ``cap_tready`` high, the drain gives one beat per cycle while items are buffered. With the drain idle and ``cap_tready`` high, beat 0 of an item is on the port at most N_PORT clk_core cycles after its buffer write.
+- With ``cap_tready`` high, the drain gives one beat per cycle while items are buffered. With the drain idle and ``cap_tready`` high, beat 0 of an item is on the port at most 3 clk_core cycles after its buffer write.
 - ``rst_core_n`` is the reset of the capture interface. ``cap_tvalid`` is low from the first clk_core edge after ``rst_core_n`` asserts, the item in flight is dropped, and the first beat after release is beat 0 of a new item. Both buffers are empty after the reset.
 
 Trigger and phase
@@ -93,14 +93,14 @@ Trigger and phase
 APB
 ===
 
-The APB port is an APB3 completer with wait states, on pclk. Every access is passed to clk_core and takes several pclk cycles: PREADY rises at most N_READY pclk cycles after the setup phase, and at most N_READY2 for an access in the first pclk cycle after ``presetn`` releases. PSLVERR and PRDATA are valid in the cycle in which PREADY is 1. An access in the first pclk cycle after ``presetn`` releases is served normally, one or two cycles late.
+The APB port is an APB3 completer with wait states, on pclk. Every access is passed to clk_core and takes several pclk cycles: PREADY rises at most 5 pclk cycles after the setup phase, and at most 7 for an access in the first pclk cycle after ``presetn`` releases. PSLVERR and PRDATA are valid in the cycle in which PREADY is 1. An access in the first pclk cycle after ``presetn`` releases is served normally, one or two cycles late.
 
 An access ends with PSLVERR:
 
 - at an address that maps no register, or a pattern index of ``TRIG_PATTERNS`` or more (a read then returns 0, a write has no effect);
 - a write to a read-only register (no effect);
 - a write to the value or mask of an enabled pattern (no effect);
-- while the core is in reset, and for at most N_RESET pclk cycles after ``rst_core_n`` rises, until the bridge has seen that the core left reset (a read returns 0, a write has no effect).
+- while the core is in reset, and for at most 7 pclk cycles after ``rst_core_n`` rises, until the bridge has seen that the core left reset (a read returns 0, a write has no effect).
 
 An access that is in flight when the core reset asserts takes effect at most once, and never after the reset. It ends with PSLVERR if the bridge sees the core reset flag before the core's answer, which holds whenever the reset asserts at least 40 ns before the access would otherwise complete. Closer to the end of the access, the core may already have performed it, and it can then end without PSLVERR. A read then returns what the register held, and a write has taken effect before the reset, which clears it.
 
@@ -147,7 +147,7 @@ While ``SEQ_CTRL.METADATA`` is 1, a corrected packet with HB0 = ``0x0D`` (Audio 
 Counters and snapshots
 ----------------------
 
-Every counter is 32 bits, wraps, and counts in its own domain. A register write takes effect between its setup phase and PREADY. A counter counts its event at most N_COUNT clk_core cycles after the characters that cause it have all arrived at ``frl_data``. A write of ``SNAPSHOT`` with TAKE set copies every counter into its snapshot register, which the counter addresses read. Each counter is copied at its own domain's next edge, so the snapshot of a counter on clk_div4 may include events of up to three clk_core cycles more than that of a counter on clk_core. With CLEAR set as well, each counter restarts at the same edge: an event at that edge is counted in the new count and not in the snapshot, so no event is lost. CLEAR without TAKE clears the counters without a snapshot.
+Every counter is 32 bits, wraps, and counts in its own domain. A register write takes effect between its setup phase and PREADY. A counter counts its event at most 28 clk_core cycles after the characters that cause it have all arrived at ``frl_data``, while the lane FIFOs hold no backlog. A write of ``SNAPSHOT`` with TAKE set copies every counter into its snapshot register, which the counter addresses read. Each counter is copied at its own domain's next edge, so the snapshot of a counter on clk_div4 may include events of up to three clk_core cycles more than that of a counter on clk_core. With CLEAR set as well, each counter restarts at the same edge: an event at that edge is counted in the new count and not in the snapshot, so no event is lost. CLEAR without TAKE clears the counters without a snapshot.
 
 Requests that meet
 ==================

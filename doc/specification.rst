@@ -83,7 +83,7 @@ While aligned, a group whose lanes 0 and 1 are in their FIFOs and whose lane 2 o
 The framer counts groups from the aligned start group. It expects the next start group 34 groups later:
 
 - Hunting: an aligned start group moves to the first check.
-- First and second check: a start group where expected moves on; anything else rejects the alignment. The search then resumes on each lane from its character of the group that failed the check. A lane that held more than 28 characters when the check fails does not step back and hunts on from its head. A start character in payload data costs one super-block and never blocks lock while every lane is valid on at most 80% of cycles. Above that, with lane skew, a hunt can fail to complete, because the FIFOs never drain.
+- First and second check: a start group where expected moves on; anything else rejects the alignment. The search then resumes on each lane from its character of the group that failed the check. A lane that held more than 28 characters when the check fails does not step back and hunts on from its head. A start character in payload data costs one super-block and never blocks lock while every lane is valid on at most 75% of cycles. Above that, with lane skew, a hunt can fail to complete, because the FIFOs never drain.
 - Locked after two super-blocks in a row with the start group where expected. The super-block whose start group completes the lock is the first whose payload is delivered.
 - While locked, the lane offsets are frozen, whatever the lanes carry. A super-block whose start group is missing is dropped whole. Two missing start groups in a row lose lock (``LOCK_LOSS``), and the search resumes, as after a rejected check, on each lane from its character of the second missing start group. A start group where expected clears the miss count.
 
@@ -124,7 +124,7 @@ Island hand-off
 Timestamp
 ---------
 
-``TIME`` is a 32-bit count of clk_core cycles that wraps and is cleared by the core reset. ``TIME`` is 0 in the first clk_core cycle after the internal core reset releases, the cycle in which the phase counter is 0. A packet's timestamp is the value of ``TIME`` in the cycle in which its last characters are read from the deskew FIFOs: its last group, or the front half of it for a packet that ends on lane 1. While the FIFOs hold no backlog (see Latency), that cycle comes two cycles after the packet's last-arriving character is at ``frl_data``, one for the input register and one for the FIFO write. It comes three cycles after when that character is in the group before the packet's last group, because groups leave the FIFOs one per cycle.
+``TIME`` is a 32-bit count of clk_core cycles that wraps and is cleared by the core reset. ``TIME`` is 0 in the first clk_core cycle after the internal core reset releases, the cycle in which the phase counter is 0. A packet's timestamp is the value of ``TIME`` in the cycle in which its last characters are read from the deskew FIFOs: its last group, or the front half of it for a packet that ends on lane 1. While the FIFOs hold no backlog (see Latency), that cycle comes two cycles after the packet's last-arriving character is at ``frl_data``, one for the input register and one for the FIFO write. It comes three cycles after instead when the last-arriving characters include one of the group before the packet's last group, because groups leave the FIFOs one per cycle.
 
 Trigger
 -------
@@ -163,7 +163,7 @@ packet-buffer write                                    4
 total (the specification's limit: 24)                  16 to 20
 =====================================================  ================
 
-The deskew figure is 8 when the packet's last-arriving character is in the group before its last group (see Timestamp). The figures assume that the FIFOs hold no backlog. Alignment can leave a backlog of up to 17 characters, and the FIFOs drain one character per cycle faster than the lanes fill them only while the lanes are valid on fewer than all cycles: at the line rate of 63% the backlog is gone within about 50 cycles, while at 100% valid it stays, and the latency grows by the backlog. Lock itself is certain only up to 80% valid (see Deskew and framing).
+The deskew figure is 8 when the packet's last-arriving character is in the group before its last group (see Timestamp). The figures assume that the FIFOs hold no backlog. Alignment can leave a backlog of up to 17 characters, and the FIFOs drain one character per cycle faster than the lanes fill them only while the lanes are valid on fewer than all cycles: at the line rate of 63% the backlog is gone within about 50 cycles, while at 100% valid it stays, and the latency grows by the backlog. Lock itself is certain only up to 75% valid (see Deskew and framing).
 
 The packet-buffer write is the clk_div4 edge at which the macros sample ``wen_in``. A corrected packet reaches ``trig_out`` after the match (4), the sequencer (4) and the retiming to clk_core (2): 10 cycles from the clk_div4 edge that registers the corrected packet, against the specification's limit of 16. That edge comes 4 cycles before the write, so from the last-arriving character ``trig_out`` rises at most 26 cycles later.
 
@@ -233,7 +233,7 @@ reset                   what it resets
 
 Each reset passes a synchronizer with asynchronous assertion and release on its own clock, bypassed in test mode. All other registers have synchronous reset, because no ASAP7 scan flop has an asynchronous one. A bank clock gate is opened while its domain's reset is asserted.
 
-A core reset alone clears the lane FIFOs, lock, both buffers and their pointers, the counters, the patterns, the sequencer and the control registers, and drops the item in flight on the capture port. ``cap_tvalid`` is low from the first clk_core edge after ``rst_core_n`` asserts, and the first beat after release starts a new item. The capture consumer must therefore be reset with ``rst_core_n``. The APB bridge answers every access during a core reset, and for at most N_RESET pclk cycles after ``rst_core_n`` rises, with PSLVERR.
+A core reset alone clears the lane FIFOs, lock, both buffers and their pointers, the counters, the patterns, the sequencer and the control registers, and drops the item in flight on the capture port. ``cap_tvalid`` is low from the first clk_core edge after ``rst_core_n`` asserts, and the first beat after release starts a new item. The capture consumer must therefore be reset with ``rst_core_n``. The APB bridge answers every access during a core reset, and for at most 7 pclk cycles after ``rst_core_n`` rises, with PSLVERR.
 
 An APB reset alone returns the bridge to idle. The core side sees the request fall and returns to idle as well. An access in flight is either completed by the core once or not at all, and no new access is started by the reset.
 

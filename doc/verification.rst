@@ -227,6 +227,39 @@ What the ports do not show
 - The latency runs use 63% valid, the specified line rate. At 100% valid a deskew FIFO backlog left by a hunt never drains, and the trigger latency grows by that backlog. This was seen after a core reset released with characters already arriving: 41 to 43 cycles against 28. The island assertion does not see such a backlog, because the timestamp is taken when the group leaves the FIFOs.
 - Scan shift is not exercised. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
+Figures outside the bench
+=========================
+
+Six figures of the interface notes come from RTL simulations of scratch benches that are not kept, run on commit 254025e (the present RTL but for the bound of the island assertion). The bench does not check them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - stated
+     - simulation
+   * - lock certain up to this valid rate
+     - 75%
+     - 23,868 runs with 16 characters of skew, evenly spaced valids from 50% to 100% with equal, shared random and independent lane phases: a stray start character on one lane, start characters in payload, and a damaged start group before and after lock. Every run locked up to 77% with equal phases and up to 75% with independent ones, except the false lock below.
+   * - PSLVERR after ``rst_core_n`` rises
+     - 7 pclk cycles
+     - 104,000 runs over the reset phase, 22 reset lengths and back-to-back or spaced accesses: the last access with PSLVERR was sampled at the 7th pclk edge.
+   * - PREADY after the setup phase
+     - 5, and 7 after ``presetn``
+     - 171,000 accesses of every register kind: 4 after an idle cycle, 5 back to back; 6 for the first access after ``presetn``.
+   * - buffer write to beat 0 on the port
+     - 3 clk_core cycles
+     - 10,859 video and 5,157 packet writes with the drain idle: 3 every time.
+   * - counter event after its characters
+     - 28 clk_core cycles
+     - every counter, the slowest being ``TRIGGERS`` (24 to 28).
+   * - register write within the access
+     - between the setup phase and PREADY
+     - 22,800 writes of ``CTRL``, ``SEQ_CTRL`` and pattern words, each at least 26.8 ns before PREADY was sampled.
+
+The lock runs also found a false lock, which is not mended. With 16 characters of skew, a start group with one wrong character on the leading lane before lock leads to a lock in which every payload group is wrong, at every valid rate from 50% to 93%, and lock is never lost. Lanes one super-block apart differ by 18 characters, while the head order of ``lane_deskew`` uses a margin of 17 characters and is registered, so all four heads can be start characters of different super-blocks one cycle before the order marks the leading lane. With 15 characters of skew the same damage locks correctly. The bench has no such case.
+
 Mutants
 =======
 
