@@ -43,7 +43,8 @@ set started [clock seconds]
 # route-11's hold-pass database this session read +3.3 ps of hold in shift at FF where
 # sign-off read -6.1 ps. So the edit passes read the SDC once the extraction is read, as
 # sign-off reads it after its own, and read the extraction again after it (set_load in the
-# SDC); the route pass reads it at the start.
+# SDC); the route pass reads it at the start, for the SDC it writes, and again after its
+# extraction for its summary.
 proc eco_constraints {} {
   set ::clock_tree_built 1
   if {$::pass eq "shift"} {
@@ -137,8 +138,11 @@ if {$pass eq "route"} {
   check_placement
   write_db $::env(ECO_OUT)
   write_sdc [file rootname $::env(ECO_OUT)].sdc
-  # The summary's extraction comes after the database is written.
+  # The summary's extraction comes after the database is written, and the SDC is read
+  # again after it, as the edit passes read it.
   eco_extract
+  eco_constraints
+  read_spef [file rootname $::env(ECO_OUT)]_extracted.spef
   eco_summary routed
   puts [format "ECO route pass: %d nets routed, %d violations, %.1f min" \
     [expr {$removed + $changed_nets}] $violations [expr {([clock seconds] - $started) / 60.0}]]

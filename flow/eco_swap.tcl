@@ -24,16 +24,19 @@ set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set started [clock seconds]
 
-set ::clock_tree_built 1
-source flow/frl_decoder.sdc
-set_propagated_clock [all_clocks]
-
 set spef [file rootname $::env(SWAP_ODB)]_${step}_extracted.spef
 file delete $spef
 exec env EXTRACT_ODB=$::env(SWAP_ODB) EXTRACT_SPEF=$spef \
   openroad -exit -no_init -threads $::env(ECO_THREADS) flow/eco_extract.tcl >@ stdout 2>@ stderr
 if {![file exists $spef]} { utl::error FLW 940 "the extraction session wrote no $spef" }
 read_spef $spef
+
+# The SDC is read after the parasitics, as sign-off reads it: the port budgets count from
+# the register that at_mean_arrival finds nearest the mean clock arrival when the SDC is
+# read, and on a tree without wires that is another register (8 to 15 ps, runs/route-16.rst).
+set ::clock_tree_built 1
+source flow/frl_decoder.sdc
+set_propagated_clock [all_clocks]
 
 proc swap_report {label} {
   puts [format "SWAP %-7s %s corner: setup WNS %8.1f ps, hold WNS %8.1f ps, max slew violations %d, max capacitance violations %d" \
