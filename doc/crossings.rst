@@ -24,27 +24,26 @@ are listed but left out of the skew column below and of the 80 ps limit.
 Results
 -------
 
-All figures are from route-13 (runs/route-13.rst), the final database of the ECO and swap
-stages built by one make from an empty build folder. Its own checks ran in the sign-off run
-of that make, on commit e19b6d7, with the crossing script of that commit.
+All figures are from route-16 (runs/route-16.rst), the final database of the ECO and swap
+stages of release 1.3. Its own checks ran in the recorded sign-off run on commit d27aab3, and
 doc/crossing_report.rst was generated from the same tables. Slack and skew are in ps.
 
 ====================  =========================  ========  ========  =======  =======  =======  =======
 direction             endpoints                  setup SS  setup FF  hold SS  hold FF  skew SS  skew FF
 ====================  =========================  ========  ========  =======  =======  =======  =======
-clk_core to clk_div2  293 (289 flops, 4 gates)   132.5     369.0     56.1     21.4     25.9     27.9
-clk_div2 to clk_core  88 (70 flops, 9 gates,     205.3     520.3     92.2     40.5     22.9     23.2
+clk_core to clk_div2  293 (289 flops, 4 gates)   237.4     474.8     49.5     15.9     19.1     28.2
+clk_div2 to clk_core  88 (70 flops, 9 gates,     257.3     541.5     103.7    48.1     19.3     28.2
                       9 macros)
-clk_core to clk_div4  5,245 (5,230 flops,        57.4      256.9     55.0     11.4     29.9     27.0
+clk_core to clk_div4  5,246 (5,231 flops,        59.0      272.9     35.5     9.3      37.7     26.7
                       15 gates)
-clk_div4 to clk_core  389 (371 flops, 9 gates,   245.4     533.1     64.3     29.0     32.3     23.9
+clk_div4 to clk_core  388 (370 flops, 9 gates,   239.7     522.6     70.0     22.9     25.4     25.6
                       9 macros)
 clk_div2 to clk_div4  0                          \-        \-        \-       \-       \-       \-
 clk_div4 to clk_div2  0                          \-        \-        \-       \-       \-       \-
 ====================  =========================  ========  ========  =======  =======  =======  =======
 
 Every crossing meets setup and hold at both corners, and the worst skew at the crossing
-flops, 32.3 ps at SS, is within the 80 ps limit. The setup edges are one clk_core period
+flops, 37.7 ps at SS, is within the 80 ps limit. The setup edges are one clk_core period
 apart in every direction (the clk_core edge just before the divided capture edge, or the
 divided edge just before the next clk_core edge), and the hold edges coincide.
 
@@ -52,9 +51,7 @@ No path runs directly between clk_div2 and clk_div4. The video packer writes the
 buffer on clk_div2 and the island path writes the packet buffer on clk_div4, and the drain
 reads both on clk_core.
 
-The tightest cases are hold at FF into the divided clocks (11.4 ps into clk_div4 and
-21.4 ps into clk_div2). Into clk_div4 it is the trigger's sampled register-write strobe
-(``u_trigger/write_sampled``), which the core side of the APB bridge drives. Into clk_div2
-it is the video packer's buffer word (``u_video_packer/stream_wdata``), loaded from its
-holding register on clk_core. In both, launch and capture sit on different trees, and the
-divided tree's extra gate delay shows up as hold.
+The tightest case is hold at FF into clk_div4 (9.3 ps), the trigger's register-write
+address (``u_trigger/write_addr[5]``), which the core side of the APB bridge drives from
+``u_apb_regs/reg_addr``. Into clk_div2 it is 15.9 ps. Launch and capture sit on different
+trees, and the divided tree's extra gate delay shows up as hold.
