@@ -6,11 +6,12 @@ monitored port. These notes give the top-level owner what is needed to place, co
 time and power the copies. Ports and registers are specified in doc/interface.rst, and
 the function, clocking and floorplan in the specification.
 
-Every figure below names the run that produced it. Figures marked (route-13) come from the
-present hand-off, the final database of the ECO and swap stages of run route-13
-(runs/route-13.rst), and its own checks and sign-off run. route-13 built the block again from
-an empty build folder. Its abstract has the same pins and supply straps as route-5's, so the
-pin map and the straps marked (route-5) stand for it too. A few figures were measured on the
+Every figure below names the run that produced it. Figures marked (route-16) come from the
+present hand-off of release 1.3, the final database of the ECO and swap stages of run
+route-16 (runs/route-16.rst), and its own checks and recorded sign-off run. Figures marked
+(route-13) come from release 1.1's block and were not measured again. route-16's abstract has
+the same pins and supply straps as route-5's, so the pin map and the straps marked (route-5)
+stand for it too. A few figures were measured on the
 earlier blocks of route-8 (runs/route-8.rst) and route-3 (runs/route-3.rst) and are marked
 so.
 
@@ -134,7 +135,7 @@ Host bands on M7
 A third of the M7 tracks over the block stays free for the analyzer's host-interface
 buses: three vertical bands of 12.87 um, centred at one, three and five sixths of the die
 width, over the whole height of the die. The block has no wire, strap or pin on M7 there
-(scripts/check_routed.tcl, route-13: 603 of 1,810 M7 tracks, 33.3%).
+(scripts/check_routed.tcl, route-16: 603 of 1,810 M7 tracks, 33.3%).
 
 ====  =================  ============================================
 band  x (um)             may carry
@@ -173,7 +174,7 @@ Clocks
 ``clk_core`` is the root of the block's clk_core, clk_div2 and clk_div4 trees, and ``pclk``
 of the APB tree. ``scan_clk`` reaches every register through the clock muxes in test mode.
 The insertion from the port to the registers is what the top balances against. The table
-gives it from the clock report (scripts/clock_report.tcl, own checks of route-13), without
+gives it from the clock report (scripts/clock_report.tcl, own checks of route-16), without
 derates and with the SDC's BUFx4 driver at the port. The driver adds about 27 ps at SS
 (route-8, measured in a session with the driver taken off the clock ports). The figures are
 the min, mean and max over the registers of each tree, in ps.
@@ -181,27 +182,27 @@ the min, mean and max over the registers of each tree, in ps.
 ========  =====  =====================  =====================  =====================
 tree      mode   SS                     TT                     FF
 ========  =====  =====================  =====================  =====================
-clk_core  func   254.6 / 277.6 / 312.6  196.4 / 209.8 / 239.1  161.0 / 172.6 / 199.0
-clk_div2  func   268.7 / 278.9 / 291.2  197.3 / 207.6 / 212.8  157.1 / 167.9 / 173.2
-clk_div4  func   254.5 / 281.0 / 307.9  189.6 / 211.2 / 234.4  151.1 / 173.0 / 194.4
-pclk      func   283.1 / 287.3 / 304.7  213.1 / 216.3 / 226.1  170.5 / 176.7 / 182.2
+clk_core  func   233.5 / 271.5 / 293.6  181.8 / 206.0 / 222.9  149.3 / 170.4 / 187.0
+clk_div2  func   267.9 / 284.8 / 290.7  194.8 / 213.5 / 220.1  154.3 / 173.6 / 180.3
+clk_div4  func   256.2 / 276.2 / 304.8  182.0 / 207.1 / 235.2  141.5 / 169.5 / 197.6
+pclk      func   267.1 / 283.5 / 294.4  196.9 / 212.9 / 221.6  158.1 / 173.6 / 181.0
 ========  =====  =====================  =====================  =====================
 
-In shift the four trees carry ``scan_clk`` through the clock muxes, which adds about 27 ps
-to the core trees and about 6 ps to the APB tree at SS. clk_core's registers are then at
-282.0 / 305.0 / 340.0 ps, and all four trees span 281.9 to 340.0 ps at SS (174.2 to 222.1 ps
-at FF; route-13).
+In shift the four trees carry ``scan_clk`` through the clock muxes, which adds about 28 ps
+to the core trees and about 2 ps to the APB tree at SS. clk_core's registers are then at
+262.0 / 300.1 / 322.2 ps, and all four trees span 262.0 to 333.4 ps at SS (164.8 to 221.4 ps
+at FF; route-16).
 
 The timing models give the nominal insertion without a port driver, as the clock pins'
 ``min_clock_tree_path`` and ``max_clock_tree_path``. Each is the earliest and the latest
 arrival over every register that the port clocks, the divided clocks' registers included
-(rise edge, ps, written from route-13):
+(rise edge, ps, written from route-16):
 
 ========  =============  =============  =============
 port      SS             TT             FF
 ========  =============  =============  =============
-clk_core  216.1 / 289.4  167.3 / 225.3  138.5 / 189.9
-pclk      244.7 / 276.6  191.2 / 210.5  156.0 / 172.2
+clk_core  193.9 / 281.3  156.2 / 221.4  133.3 / 188.5
+pclk      223.6 / 259.7  171.7 / 202.2  141.7 / 168.8
 ========  =============  =============  =============
 
 The divided clocks exist only inside the block. ``trig_phase`` shows their phase at the
@@ -241,12 +242,12 @@ session sets none. Both have the same clocks and uncertainty, the SDC's BUFx4 dr
 data inputs, an undriven clock port, 4 fF on the outputs, and the budgets above. A port
 fails when the two slacks differ by more than 5 ps.
 
-On route-13's final database, with the models in views/, the check passes at SS, TT and FF
-(own checks of route-13). The table gives the largest difference of the model's slack from
+On route-16's final database, with the models in views/, the check passes at SS, TT and FF
+(own checks of route-16). The table gives the largest difference of the model's slack from
 the block's, and the number of the 434 figures of a corner that differ by more than 5 ps.
 The rows for BUFx2_ASAP7_75t_R and BUFx12_ASAP7_75t_R were measured on route-3's ECO
 database, with models of the same writer, in both sessions of the check run with that
-driving cell in place of BUFx4. The BUFx4 rows agreed on route-3 as on route-13.
+driving cell in place of BUFx4. The BUFx4 rows agreed on route-3 as on route-16.
 
 ==========  ===============================  =====  =====  =====
 driver      figure                           SS     TT     FF
@@ -323,22 +324,22 @@ OCV margin at the ports
 The check also notes the block's slack with the SDC's 5% derates (10% on the macros) minus
 its nominal slack, per class of port. It is the margin that a top must add at the block's
 ports when it times with the nominal models. The figures are in ps over every timed port
-of the class (own checks of route-13).
+of the class (own checks of route-16).
 
 =============  =====  ===============  ===============  ===============
 ports          check  SS               TT               FF
 =============  =====  ===============  ===============  ===============
-inputs         setup  -43.9 to -29.1   -32.7 to -22.1   -26.6 to -18.0
-inputs         hold   -33.7 to -28.9   -25.9 to -22.1   -21.0 to -18.0
-outputs        setup  -17.2 to -6.4    -11.9 to -4.3    -8.7 to -3.2
-outputs        hold   -15.9 to -6.0    -11.2 to -4.1    -8.3 to -3.0
+inputs         setup  -42.6 to -26.0   -31.6 to -19.8   -25.7 to -16.4
+inputs         hold   -32.5 to -25.6   -24.7 to -19.6   -20.3 to -16.2
+outputs        setup  -13.1 to -5.8    -9.0 to -3.7     -6.5 to -2.5
+outputs        hold   -12.7 to -5.5    -8.8 to -3.6     -6.3 to -2.5
 =============  =====  ===============  ===============  ===============
 
 A top that times with the models must take the OCV margin from the model's slack. With a
 BUFx4 driver the model adds no error of its own, so the margin is the block's derated slack
-against the model's at the worst port of each class. That is 44 ps of setup and 34 ps of
-hold margin at the inputs at SS (33 and 26 ps at TT, 27 and 21 ps at FF), and 17 ps of
-setup and 16 ps of hold margin at the outputs (12 and 11 ps at TT, 9 and 8 ps at FF).
+against the model's at the worst port of each class. That is 43 ps of setup and 33 ps of
+hold margin at the inputs at SS (32 and 25 ps at TT, 26 and 21 ps at FF), and 14 ps of
+setup and 13 ps of hold margin at the outputs (9 and 9 ps at TT, 7 and 7 ps at FF).
 With another driver the difference given above comes on top at the inputs.
 
 Resets
@@ -352,8 +353,8 @@ test mode both synchronizers are bypassed.
   the patterns, the sequencer and the control registers, and drops the item in flight on
   the capture port. ``cap_tvalid`` is low from the first clk_core edge after assertion,
   and the first beat after release starts a new item, so the capture consumer must be
-  reset with ``rst_core_n``. APB accesses during a core reset, and for a short time after
-  it, end with PSLVERR.
+  reset with ``rst_core_n``. APB accesses during a core reset, and for at most 7 pclk
+  cycles after ``rst_core_n`` rises, end with PSLVERR.
 - ``presetn`` resets the APB bridge on pclk. An APB reset alone returns the bridge to idle,
   and the core side follows. An access in flight is completed by the core once or not at
   all, and no new access is started by the reset.
@@ -367,9 +368,8 @@ Test
 ``test_mode`` selects ``scan_clk`` at every clock root, opens every clock gate and
 bypasses the reset synchronizers, so all registers shift on ``scan_clk`` with the
 dividers bypassed. ``scan_en`` selects the scan inputs. Eight chains run from
-``scan_in[k]`` to ``scan_out[k]``, of 1,401 flops (chains 0 to 2) and 1,400 flops (chains
-3 to 7), with three lockup latches where a chain changes clock tree (scripts/check_scan.tcl,
-own checks of route-13). The 40 spare flops and 10 spare latches are on no chain. ASAP7's
+``scan_in[k]`` to ``scan_out[k]``, of 1,401 flops each, with three lockup latches where a
+chain changes clock tree (scripts/check_scan.tcl, own checks of route-16). The 40 spare flops and 10 spare latches are on no chain. ASAP7's
 scan flop has only an inverted output, so a chain inverts or not as the stitching's chain
 description gives (build/flow/scan_chains.tsv). ``scan_out`` is 0 while ``test_mode``
 is 0. The shift constraints time every data port against ``scan_clk`` with a 2 ns budget.
@@ -385,14 +385,14 @@ Power and IR drop
 
 The specification's 3% static drop per rail is shared between the levels, since their
 drops add. The block's own share is its drop with the supply held ideal at its M7 straps,
-on the workload's activity at TT (sign-off of route-13):
+on the workload's activity at TT (sign-off of route-16):
 
 ======================  ========================================
-figure                  route-13
+figure                  route-16
 ======================  ========================================
-power on the workload   30.2 mW
-worst drop, VDD         0.65% (4.53 mV, at ``clk_core_gates_0_1``)
-worst drop, VSS         0.66% (4.63 mV, at ``clk_core_gates_0_1``)
+power on the workload   30.23 mW
+worst drop, VDD         0.66% (4.61 mV, at ``clk_core_gates_0_1``)
+worst drop, VSS         0.58% (4.06 mV, at ``clk_core_gates_0_2``)
 ======================  ========================================
 
 The top's own drop, from its bumps to the block's M7 straps, must therefore stay under

@@ -199,10 +199,11 @@ in its gatesim, from three random starts and from all ones. Each of these runs c
 releases, the first reset and 40 more of 0 to 29 clk_core edges released at random points of
 the clk_core and pclk periods. In every one, ``trig_phase[0]`` first changed 5 cycles and
 ``trig_phase[1]`` 7 cycles after the release. The last whole sign-off run with gatesim was
-route-13's (runs/route-13.rst, the recorded run on commit 168a4de), whose gatesim passed 20 of
-20 items. In it ``divider_phase`` passed on the synthesized and on the final netlist from
-seed1, seed2, seed3 and all ones, 8 of 8 netlist runs, each with the 5 and 7 cycles above at
-all 41 releases (route-10, route-8, route-6, route-5 and route-3 gave the same 8 of 8).
+route-16's (runs/route-16.rst, the recorded run on commit d27aab3), whose gatesim passed 24 of
+24 items. In it ``divider_phase``, which shares a run with ``reset_core``, passed on the
+synthesized and on the final netlist from seed1, seed2, seed3 and all ones, 8 of 8 netlist
+runs, each with the 5 and 7 cycles above at all 41 releases (route-13, route-10, route-8,
+route-6, route-5 and route-3 gave the same 8 of 8).
 
 Two assertions in the RTL hold the latency limits in every RTL bench run. They do not survive synthesis, so gatesim does not repeat them.
 
@@ -263,7 +264,7 @@ The lock runs also found a false lock, which is not mended. With 16 characters o
 Mutants
 =======
 
-The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. In its draw the bench catches 29 of the 30 (one more was proved equivalent) and 18 of the 20 (one more set aside by rule). Two earlier survivors, bit 26 of a pattern 6 value write stuck at 1 and a pattern 3 value word that was never written, are caught by the read-back of every pattern word in the ``apb`` run. The three that survive change nothing that the interface defines:
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. In the draw of the recorded sign-off run of route-16 (commit d27aab3) the bench catches 30 of the 30 (one more was proved equivalent) and 18 of the 20 (one more set aside by rule). Two earlier survivors, bit 26 of a pattern 6 value write stuck at 1 and a pattern 3 value word that was never written, are caught by the read-back of every pattern word in the ``apb`` run. The two that survive change nothing that the interface defines:
 
 .. list-table::
    :header-rows: 1
@@ -271,13 +272,7 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
 
    * - mutant
      - why no port shows it
-   * - rtl/apb_regs.sv, the condition that clears ``apb_prdata`` (APB reset, core reset flag, error)
-       stuck at 0
-     - The core's response register is cleared itself by a core reset and by a decode error, and no
-       access is accepted while the core reset flag is set, so every failed read still returns 0 with
-       PREADY. The mutant shows only after an APB reset, where PRDATA keeps the last read data in
-       place of 0 until the next access completes. PRDATA is defined only while PREADY is 1.
-   * - rtl/apb_regs.sv, the enable of the ``VIDEO_DROP`` counter's clock gate stuck at 1
+   * - rtl/apb_regs.sv, the enable of the clock gate of the clk_div2 counter 5 (``VIDEO_DROP``) stuck at 1
      - The gate only saves power. At an edge with neither an event nor a clear strobe the counter loads
        its own value plus 0, so the count and its snapshot are unchanged.
    * - rtl/island_gather.sv, the timestamp of hand-off entry 1 loaded at every write of the entry, not
@@ -287,7 +282,7 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
        is taken before it can change. The ``buffers`` run drives packets back to back at 100% valid, the
        case with the least margin, and every timestamp stays right under the mutant.
 
-A second draw (``--seed 2``) was run for review, on the same RTL: 26 of 30 and 18 of 20 were caught. One survivor, the ``ack`` synchronizer of the APB bridge resetting to 1, delayed an access in the first pclk cycle after ``presetn`` by a third cycle. The ``reset_apb`` run now requires such an access to complete at most two cycles later than the fastest of eight equal accesses without the reset, which catches it in that mutant's own run (the draw was not repeated). The other survivors show at no port in functional operation, or only where the interface leaves the port undefined:
+A second draw (``--seed 2``) ran on release 1.1's RTL: 26 of 30 and 18 of 20 were caught. One survivor, the ``ack`` synchronizer of the APB bridge resetting to 1, delayed an access in the first pclk cycle after ``presetn`` by a third cycle. The ``reset_apb`` run now requires such an access to complete at most two cycles later than the fastest of eight equal accesses without the reset, which catches it in that mutant's own run (the draw was not repeated). The other survivors show at no port in functional operation, or only where the interface leaves the port undefined:
 
 - The clock-gate enable of the ``ISLAND_TRUNC`` counter stuck at 1, drawn twice, is a power-saving gate like the one above.
 - The enable test in the trigger's pattern bank write stuck at 1 (pattern 0) removes a check that ``apb_regs`` already makes. A write to an enabled pattern is refused there with PSLVERR and never reaches the trigger. Accesses are served one at a time, and the enable is in place before the next access is decoded. The ``apb`` run writes to a value and a mask word of every enabled pattern and reads them back unchanged.

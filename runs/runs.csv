@@ -77,3 +77,11 @@ route-13,e19b6d7,eco 6_final (sign-off),func,FF,234.4,0.0,5.5,0,0,9413.9,62835
 route-13,e19b6d7,eco 6_final (sign-off),shift,SS,4433.2,0.0,5.5,0,0,9413.9,62835
 route-13,e19b6d7,eco 6_final (sign-off),shift,TT,4506.3,0.0,4.3,0,0,9413.9,62835
 route-13,e19b6d7,eco 6_final (sign-off),shift,FF,4549.5,0.0,2.5,0,0,9413.9,62835
+route-16,df248f1,5_1_grt (global route),func,SS,13.3,0.0,,0,,,
+route-16,df248f1,base 6_final (ECO setup pass before),func,SS,-27.2,-86.2,16.9,0,0,,
+route-16,d27aab3,eco 6_final (sign-off),func,SS,7.8,0.0,16.9,0,0,9384.6,62457
+route-16,d27aab3,eco 6_final (sign-off),func,TT,141.8,0.0,13.4,0,0,9384.6,62457
+route-16,d27aab3,eco 6_final (sign-off),func,FF,214.0,0.0,7.3,0,0,9384.6,62457
+route-16,d27aab3,eco 6_final (sign-off),shift,SS,4420.7,0.0,16.9,0,0,9384.6,62457
+route-16,d27aab3,eco 6_final (sign-off),shift,TT,4499.9,0.0,13.4,0,0,9384.6,62457
+route-16,d27aab3,eco 6_final (sign-off),shift,FF,4546.8,0.0,6.9,0,0,9384.6,62457
