@@ -93,8 +93,8 @@ extraction adds via resistance.
 The two SDCs stand alone. They source no installed tool, and each port budget is written
 as a number against a named register clock pin (``-reference_pin``), the register whose
 clock arrival was nearest the mean of its tree at SS when the views were written (on
-route-13, ``u_capture_drain/g_capture[2].data[41]`` for clk_core and
-``u_apb_regs/hold_addr[6]`` for pclk). On the route-3 database at SS, each gave the same
+route-16, ``u_capture_drain/g_capture[3].data[52]`` for clk_core and
+``u_apb_regs/hold_wdata[4]`` for pclk). On the route-3 database at SS, each gave the same
 slack at every port that we compared as the project's own SDC of its mode, and the same
 worst setup and hold (-13.1 and +19.3 ps in func). This comparison was not repeated on a
 later build. The generated clocks, case analysis and exceptions keep their reasons as
