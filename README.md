@@ -97,7 +97,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
-`make ci` (`.ci/run` with an empty HOME) printed `ci: 48 passed, 0 failed` on a clean clone of 062b2ef, with release 1.2's patched bench among its parts (16 of 16 items).
+`make ci` (`.ci/run` with an empty HOME) printed `ci: 45 passed, 0 failed` on a clean clone of 1d88025, in 11 min 32 s.
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
