@@ -108,6 +108,11 @@ fails = "bench"
 patch = "tests/faults/packet_write_delay.patch"
 fails = "bench"
 
+# Island hand-off toggles a clk_core cycle late, trig_out up to 27 cycles after the last character.
+[[fault]]
+patch = "tests/faults/handoff_delay.patch"
+fails = "bench"
+
 [[fault]]
 name = "xcheck_unreset_trigger"
 patch = "tests/faults/xcheck_unreset_trigger.patch"

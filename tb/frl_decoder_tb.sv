@@ -599,7 +599,7 @@ module frl_decoder_tb;
     if (trig_out && !previous_trig) begin
       if (!previous_change1)
         fail("trig_out rose other than one cycle after a change of trig_phase[1]");
-      scoreboard.trig_edges.push_back(cycle - 1);
+      scoreboard.trig_edges.push_back(cycle);
     end
     if (trig_out && previous_trig)
       fail("trig_out high for more than one cycle");
@@ -610,7 +610,9 @@ module frl_decoder_tb;
   endfunction
 
   // CLOCK EDGE
-  // Outputs are sampled before the edge updates them; inputs change after it.
+  // Outputs are sampled before the edge updates them; inputs change after it. A cycle is
+  // numbered by the edge that ends it, so a sample at edge N shows cycle N, and an input driven
+  // after edge N is at frl_data in cycle N + 1, which the input register takes at edge N + 1.
 
   always @(posedge clk_core) begin
     bit reset_now;

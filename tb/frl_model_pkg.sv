@@ -978,7 +978,7 @@ package frl_model_pkg;
   endclass
 
   // LANE RECORD
-  // Every character given to each lane, and the cycle in which it was sent (-1: never sent).
+  // Every character given to each lane, and the cycle in which it was at frl_data (-1: never sent).
 
   class lane_record;
     bit [15:0] history[4][$];
@@ -1007,7 +1007,7 @@ package frl_model_pkg;
     int segment_base[4];          // lane positions of the second alignment
     captured_item videos[$];
     captured_item packets[$];
-    longint trig_edges[$];
+    longint trig_edges[$];        // cycle in which trig_out was first high
     int first_video_skip;
     int first_packet_skip;
     longint time_zero;            // cycle in which TIME was 0
@@ -1209,7 +1209,9 @@ package frl_model_pkg;
       return lost;
     endfunction
 
-    // Trigger pulses against the model: count, order and the bound from the last-arriving character
+    // Trigger pulses against the model: count, order and the bound from the last-arriving character.
+    // The latency counts from the cycle in which that character is at frl_data, so a pulse first
+    // high in the cycle after the input register's edge counts 1.
     function void compare_triggers(string where, bit allow_tail);
       int count;
       count = receiver.triggers.size();
