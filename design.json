@@ -39,14 +39,14 @@
       "+test=errors",
       "+test=framing",
       "+test=buffers",
-      "+test=latency",
+      "+test=latency,lane1_latency",
       "+test=trigger",
       "+test=apb",
       "+test=reset_core,divider_phase",
       "+test=reset_apb",
       "+test=metadata",
       "+test=apb_core_reset",
-      "+test=lane1_latency"
+      "+test=skew_false_lock,skew_lock_loss"
     ]
   },
   "spec": "doc/specification.rst",

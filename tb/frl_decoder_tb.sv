@@ -179,8 +179,10 @@ module frl_decoder_tb;
   localparam int VALID_63 = 2;
   localparam int VALID_GAPS = 3;
   localparam int VALID_TRAILING = 4;  // lanes 0 and 1 at 63%, lanes 2 and 3 following them
+  localparam int VALID_RATE = 5;      // every lane on valid_percent of cycles, evenly spaced
 
   int valid_mode = VALID_OFF;
+  int valid_percent = 63;
   int valid_phase[4] = '{0, 0, 0, 0};
   bit lane_hold[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   bit hold_idle_data = 1'b0;
@@ -206,6 +208,10 @@ module frl_decoder_tb;
         if (lane < 2)
           return ((position + 1) * 63) / 100 != (position * 63) / 100;
         return trailing_valid(lane, clock_edge);
+      end
+      VALID_RATE: begin
+        position = clock_edge + valid_phase[lane];
+        return ((position + 1) * valid_percent) / 100 != (position * valid_percent) / 100;
       end
       default: return 1'b0;
     endcase
@@ -1514,9 +1520,12 @@ module frl_decoder_tb;
     int last_lane_worst[4];
     int group_later;
     int group_later_most;
+    int packets_before;
 
     watchdog_ns = 40000.0;
     reset_all();
+    scoreboard.clear_latency();
+    packets_before = total_packets;
     skews[0] = '{3, 16, 0, 9};
     skews[1] = '{0, 5, 11, 16};
     for (int e = 2; e < 4; e++)
@@ -1578,7 +1587,7 @@ module frl_decoder_tb;
                            scoreboard.latency_count, scoreboard.latency_min, scoreboard.latency_max, TRIGGER_BOUND, last_lane_count[1], last_lane_worst[1],
                            last_lane_count[3], last_lane_worst[3]));
     record_check($sformatf("timestamps of %0d packets, each TIME two cycles after the packet's own last-arriving character (three after one of the group before its last group); in %0d of them the last group completed later, by up to %0d cycles",
-                           total_packets, group_later, group_later_most));
+                           total_packets - packets_before, group_later, group_later_most));
   endtask
 
   // LANE1_LATENCY
@@ -1598,6 +1607,7 @@ module frl_decoder_tb;
 
     watchdog_ns = 20000.0;
     reset_all();
+    scoreboard.clear_latency();
     write_ctrl(1'b1, 1'b1);
     write_pattern(0, '0, '0);
     write_sequencer(0, 1, 0, 0, 0);
@@ -1691,6 +1701,250 @@ module frl_decoder_tb;
     report({"by k, worst trig_out latency/timestamp offset:", figures});
     record_check($sformatf("%0d audio packets ending on lane 1 at 63%% valid on lanes 0 and 1, %0d of them with lanes 2 and 3 holding back their group's padding for k = 0 to %0d cycles (lanes 2 and 3 up to %0d characters behind): every packet captured as the model gives it, trig_out %0d to %0d cycles after the packet's own last-arriving character (bound %0d) and the timestamp TIME two cycles after it (three after one of the group before the last group)",
                            receiver.packets.size(), held_packets, HOLD_STEPS - 1, lag_most, scoreboard.latency_min, scoreboard.latency_max, TRIGGER_BOUND));
+  endtask
+
+  // SKEW_FALSE_LOCK AND SKEW_LOCK_LOSS
+  // One lane 16 characters ahead of the other three, every lane valid on the same cycles. Its start
+  // character of one super-block is damaged, after a core reset or at the second missing start
+  // group of a lock loss. The other lanes must give up that start group, since the leading lane has
+  // passed it, and all four align on the next one, so that lock comes on the third whole start
+  // group and every item after it holds characters of one sent group.
+
+  int false_lock_rates[6] = '{50, 59, 63, 69, 75, 100};
+  int false_lock_streams;
+  int false_lock_wrong_streams;
+  int false_lock_videos;
+  int false_lock_packets;
+  int false_lock_wrong_items;
+
+  // Video and island runs, with no start character in the map or the payload
+  function automatic super_block clean_block(int number);
+    super_block block;
+    bit has_start;
+    block = new(number);
+    do begin
+      block.map = workload_map(random);
+      fill_super_block(block, random, source);
+      has_start = 1'b0;
+      for (int p = 1; p < SUPER_BLOCK_GROUPS; p++) begin
+        bit [63:0] group;
+        group = block.group(p);
+        for (int n = 0; n < 4; n++)
+          if (group[16 * n +: 16] == START_CHAR)
+            has_start = 1'b1;
+      end
+    end while (has_start);
+    return block;
+  endfunction
+
+  task automatic wait_lanes_sent(longint group);
+    for (int n = 0; n < 4; n++)
+      while (lanes.sent[n].size() <= lane_base[n] + group)
+        @(posedge clk_core);
+  endtask
+
+  // Delivery with the lanes aligned as sent, locked from the super-block that starts at group first
+  function automatic frl_receiver delivery_from(longint first);
+    frl_receiver model;
+    bit present;
+    model = new(patterns);
+    model.video_enable = mirror_video_enable;
+    model.packet_enable = mirror_packet_enable;
+    model.force_lock_next();
+    for (longint j = first; j < tx_count; j++)
+      model.feed(scoreboard.view_group(lane_base, j, present), j);
+    return model;
+  endfunction
+
+  // First sent group that carried this character on this lane, or -1
+  function automatic longint sent_group_of(int lane, bit [15:0] value);
+    for (longint j = 0; j < tx_count; j++) begin
+      bit present;
+      bit [15:0] sent;
+      sent = lanes.character(lane, lane_base[lane] + int'(j), present);
+      if (present && sent == value)
+        return j;
+    end
+    return -1;
+  endfunction
+
+  // Captured items that no delivery of the sent groups holds, the first of them described
+  function automatic int foreign_items(frl_receiver models[$], output string first);
+    int count;
+    count = 0;
+    first = "";
+    foreach (scoreboard.videos[i]) begin
+      bit [127:0] word;
+      bit found;
+      word = {scoreboard.videos[i].word[1], scoreboard.videos[i].word[0]};
+      found = 1'b0;
+      foreach (models[m])
+        foreach (models[m].videos[k])
+          if (models[m].videos[k].word == word)
+            found = 1'b1;
+      if (!found) begin
+        if (first == "")
+          first = $sformatf("video word %0d, its first group with lanes 0 to 3 from sent groups %0d/%0d/%0d/%0d",
+                            i, sent_group_of(0, word[15:0]), sent_group_of(1, word[31:16]),
+                            sent_group_of(2, word[47:32]), sent_group_of(3, word[63:48]));
+        count++;
+      end
+    end
+    foreach (scoreboard.packets[i]) begin
+      bit found;
+      found = 1'b0;
+      foreach (models[m])
+        foreach (models[m].packets[k])
+          if (models[m].packets[k].captured && capture_checker::packet_equal(models[m].packets[k], scoreboard.packets[i]))
+            found = 1'b1;
+      if (!found) begin
+        if (first == "")
+          first = $sformatf("packet %0d", i);
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // One stream. Case 1 (after_loss 0): five filler groups and eleven super-blocks, the first with
+  // the leading lane's start character wrong. Case 2: six clean super-blocks (locked on the third),
+  // one with all four start characters wrong, one with the leading lane's wrong, ten clean.
+  task automatic false_lock_stream(bit after_loss, int lead, int rate);
+    int skew[4];
+    int blocks;
+    int damaged;
+    int lock_block;
+    int wrong;
+    int matched_from;
+    int captured;
+    bit [31:0] status_locked;
+    bit [31:0] status_end;
+    bit promised;
+    string first_wrong;
+    string where;
+    frl_receiver models[$];
+
+    promised = rate <= 75;
+    where = $sformatf("lane %0d leading by 16, %0d%% valid", lead, rate);
+    restart_core();
+    write_ctrl(1'b1, 1'b1);
+    valid_mode = (rate >= 100) ? VALID_FULL : VALID_RATE;
+    valid_percent = rate;
+    valid_phase = '{0, 0, 0, 0};
+    ready_mode = READY_HIGH;
+    for (int n = 0; n < 4; n++)
+      skew[n] = (n == lead) ? 0 : 16;
+    begin_epoch(skew);
+    map_queue.delete();
+    blocks = after_loss ? 18 : 11;
+    damaged = after_loss ? 7 : 0;
+    lock_block = damaged + 3;
+    if (!after_loss)
+      for (int g = 0; g < 5; g++)
+        push_group(random.group());
+    for (int b = 0; b < blocks; b++) begin
+      super_block block;
+      block = clean_block(b);
+      if (after_loss && b == damaged - 1)
+        block.start_group = random.group();
+      if (b == damaged)
+        block.start_group[16 * lead +: 16] = random.character();
+      append_block(block);
+    end
+    if (receiver.first_delivered != block_start[after_loss ? 2 : lock_block]
+        || receiver.delivered_blocks != blocks - lock_block + (after_loss ? 4 : 0)
+        || receiver.lock_loss != (after_loss ? 1 : 0))
+      fail($sformatf("bench: %s: the model delivers %0d super-blocks from group %0d with %0d lock losses",
+                     where, receiver.delivered_blocks, receiver.first_delivered, receiver.lock_loss));
+
+    // STATUS one super-block after the lock and at the end
+    wait_lanes_sent(block_start[lock_block + 1] + 8);
+    wait_core_cycles(30);
+    apb_read(ADDR_STATUS, status_locked);
+    settle_capture();
+    apb_read(ADDR_STATUS, status_end);
+
+    // Items against every delivery that the sent groups allow
+    models.delete();
+    models.push_back(receiver);
+    for (int b = damaged + 1; b < blocks; b++)
+      models.push_back(delivery_from(block_start[b]));
+    wrong = foreign_items(models, first_wrong);
+    matched_from = -1;
+    if (scoreboard.silent_match(receiver))
+      matched_from = lock_block;
+    else if (!after_loss)
+      for (int b = 1; b < models.size(); b++)
+        if (matched_from < 0 && scoreboard.silent_match(models[b]))
+          matched_from = damaged + b;
+    captured = scoreboard.videos.size() + scoreboard.packets.size();
+    false_lock_streams++;
+    false_lock_videos += scoreboard.videos.size();
+    false_lock_packets += scoreboard.packets.size();
+    false_lock_wrong_items += wrong;
+    if (wrong > 0)
+      false_lock_wrong_streams++;
+    report($sformatf("%s: %0d video words and %0d packets captured (the model gives %0d and %0d), %0d of them wrong; %s (super-block %0d expected); STATUS %0d after the lock, %0d at the end",
+                     where, scoreboard.videos.size(), scoreboard.packets.size(), receiver.videos.size(),
+                     receiver.packets.size(), wrong,
+                     (matched_from < 0) ? "no whole delivery" : $sformatf("delivery from super-block %0d", matched_from),
+                     lock_block, status_locked, status_end));
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of %0d captured items hold characters of different sent groups, the first %s",
+                     where, wrong, captured, first_wrong));
+    else if (promised && (status_locked != 1 || status_end != 1)) begin
+      bit [31:0] overflow;
+      take_snapshot();
+      apb_read(ADDR_COUNTERS + 12'(4 * C_LANE_OVERFLOW), overflow);
+      fail($sformatf("%s: STATUS reads 0x%08x one super-block after the lock and 0x%08x at the end, expected 1; %0d of %0d items captured, LANE_OVERFLOW %0d",
+                     where, status_locked, status_end, captured, receiver.videos.size() + scoreboard.expected_packet_count(),
+                     overflow));
+    end
+    else if (promised) begin
+      check_epoch(where);
+      check_counters(where);
+    end
+    else if (captured > 0 && matched_from < 0)
+      fail($sformatf("%s: the captured items are no whole delivery from one super-block", where));
+  endtask
+
+  task automatic false_lock_sweep(bit after_loss);
+    int rates;
+    false_lock_streams = 0;
+    false_lock_wrong_streams = 0;
+    false_lock_videos = 0;
+    false_lock_packets = 0;
+    false_lock_wrong_items = 0;
+    source.audio_percent = 30;
+    source.audio_type = 8'h00;
+    source.single_error_percent = 2;
+    source.double_error_percent = 1;
+    rates = after_loss ? 5 : 6;
+    for (int lead = 0; lead < 4; lead++)
+      for (int r = 0; r < rates; r++)
+        false_lock_stream(after_loss, lead, false_lock_rates[r]);
+    source.audio_percent = 50;
+    source.single_error_percent = 0;
+    source.double_error_percent = 0;
+    report($sformatf("%0d streams, %0d video words and %0d packets captured, %0d items wrong in %0d streams",
+                     false_lock_streams, false_lock_videos, false_lock_packets, false_lock_wrong_items,
+                     false_lock_wrong_streams));
+  endtask
+
+  task automatic run_skew_false_lock();
+    watchdog_ns = 150000.0;
+    reset_all();
+    false_lock_sweep(1'b0);
+    record_check($sformatf("start character of the first super-block wrong on the lane 16 characters ahead, each lane leading, every lane valid at 50, 59, 63, 69 and 75%%: lock on the fourth super-block, STATUS.LOCKED 1 from the fifth to the end, every item and counter as the model gives; at 100%% every captured item a whole delivery from one super-block; %0d video words and %0d packets over %0d streams, %0d wrong",
+                           false_lock_videos, false_lock_packets, false_lock_streams, false_lock_wrong_items));
+  endtask
+
+  task automatic run_skew_lock_loss();
+    watchdog_ns = 150000.0;
+    reset_all();
+    false_lock_sweep(1'b1);
+    record_check($sformatf("locked with one lane 16 characters ahead, then a super-block with all four start characters wrong and one with the leading lane's wrong, each lane leading, every lane valid at 50, 59, 63, 69 and 75%%: lock lost once and taken again on the third super-block after, STATUS.LOCKED 1 from the next to the end, every item and counter as the model gives; %0d video words and %0d packets over %0d streams, %0d wrong",
+                           false_lock_videos, false_lock_packets, false_lock_streams, false_lock_wrong_items));
   endtask
 
   // TRIGGER
@@ -3015,8 +3269,9 @@ module frl_decoder_tb;
   // Each run has its own process, so that the simulator builds each one as a separate function.
   // +test takes one name or a comma-separated list, run in that order in one simulation.
 
-  string known_runs[13] = '{"workload", "errors", "framing", "buffers", "latency", "trigger", "apb", "reset_core",
-                            "reset_apb", "divider_phase", "metadata", "apb_core_reset", "lane1_latency"};
+  string known_runs[15] = '{"workload", "errors", "framing", "buffers", "latency", "trigger", "apb", "reset_core",
+                            "reset_apb", "divider_phase", "metadata", "apb_core_reset", "lane1_latency",
+                            "skew_false_lock", "skew_lock_loss"};
   int run_index = 0;
   event run_event;
 
@@ -3190,6 +3445,24 @@ module frl_decoder_tb;
     if (run_listed("lane1_latency")) begin
       take_turn("lane1_latency");
       run_lane1_latency();
+      end_turn();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (run_listed("skew_false_lock")) begin
+      take_turn("skew_false_lock");
+      run_skew_false_lock();
+      end_turn();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (run_listed("skew_lock_loss")) begin
+      take_turn("skew_lock_loss");
+      run_skew_lock_loss();
       end_turn();
     end
   end

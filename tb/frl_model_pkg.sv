@@ -1026,6 +1026,12 @@ package frl_model_pkg;
       segment_split = 64'h7FFF_FFFF_FFFF;
     endfunction
 
+    function void clear_latency();
+      latency_min = 1000;
+      latency_max = 0;
+      latency_count = 0;
+    endfunction
+
     function void start(frl_receiver model, int base[4]);
       receiver = model;
       lane_base = base;
@@ -1244,7 +1250,9 @@ package frl_model_pkg;
       next = 0;
       foreach (model.packets[i])
         if (model.packets[i].captured) begin
-          if (next >= packets.size() || !packet_equal(model.packets[i], packets[next]))
+          if (next >= packets.size())
+            return 1'b0;
+          if (!packet_equal(model.packets[i], packets[next]))
             return 1'b0;
           next++;
         end
