@@ -76,7 +76,7 @@ Deskew and framing
 
 Each lane has a 32-entry FIFO behind its input register. A character that arrives at a full FIFO is dropped and counted in ``LANE_OVERFLOW``. A FIFO that holds 32 characters at an edge drops the character written at that edge, even if its head leaves at the same edge.
 
-While the framer is not locked, each lane whose FIFO head is not the start character discards that head, one per cycle, and a lane whose head is the start character waits. A waiting lane also discards its start character when it holds more than 17 characters more than another lane that is not empty, because that lane has already passed the same group. The 17-character rule compares the fill levels of the cycle before, and a lane that it marks discards its start character even in a cycle in which all four heads are start characters. When all four heads are the start character, the four lanes are aligned and leave their FIFOs together from then on, one group per cycle when all four FIFOs hold a character. The aligned offsets absorb up to 16 characters of skew between any two lanes, and an empty lane is never passed over, so a silent lane holds the others until their FIFOs overflow.
+While the framer is not locked, each lane whose FIFO head is not the start character discards that head, one per cycle, and a lane whose head is the start character waits. A waiting lane also discards its start character when it holds more than 16 characters more than another lane that is not empty, because that lane's head has already passed the same group: with up to 16 characters of skew, heads on the start characters of one group differ in fill by at most 16, and heads on start characters one super-block apart by at least 34 - 16 = 18. The 16-character rule compares the fill levels of the same cycle, so it holds in the cycle in which a lane's start character reaches its head, however empty that lane was before, and a lane that it marks discards its start character even in a cycle in which all four heads are start characters. A dropped character (above) leaves a lane's fill short of its head's distance from its newest character, so a lane that drops one does not wait on a start character from the cycle of the drop until its FIFO has been empty while the lanes hunt. With skew within 16 characters the lanes therefore never align on start characters of different super-blocks, at any valid rate. When all four heads are the start character, the four lanes are aligned and leave their FIFOs together from then on, one group per cycle when all four FIFOs hold a character. The aligned offsets absorb up to 16 characters of skew between any two lanes, and an empty lane is never passed over, so a silent lane holds the others until their FIFOs overflow, and a lane that overflows then hunts on.
 
 While aligned, a group whose lanes 0 and 1 are in their FIFOs and whose lane 2 or 3 is not yet is also passed on as a front half, lanes 0 and 1 alone, in each such cycle, without leaving the FIFOs. A packet at offset 0 ends on lane 1, so it completes on the front half of its last group and does not wait for lanes 2 and 3, which may come up to 16 characters later. The group leaves whole once all four lanes hold it, and its lanes 2 and 3 then start the next packet or are the padding. Front halves change no framer state and are used only to complete such a packet.
 
@@ -85,7 +85,7 @@ The framer counts groups from the aligned start group. It expects the next start
 - Hunting: an aligned start group moves to the first check.
 - First and second check: a start group where expected moves on; anything else rejects the alignment. The search then resumes on each lane from its character of the group that failed the check. A lane that held more than 28 characters when the check fails does not step back and hunts on from its head. A start character in payload data costs one super-block and never blocks lock while every lane is valid on at most 75% of cycles. Above that, with lane skew, a hunt can fail to complete, because the FIFOs never drain.
 - Locked after two super-blocks in a row with the start group where expected. The super-block whose start group completes the lock is the first whose payload is delivered.
-- While locked, the lane offsets are frozen, whatever the lanes carry. A super-block whose start group is missing is dropped whole. Two missing start groups in a row lose lock (``LOCK_LOSS``), and the search resumes, as after a rejected check, on each lane from its character of the second missing start group. A start group where expected clears the miss count.
+- While locked, the lane offsets are frozen, whatever the lanes carry. A super-block whose start group is missing is dropped whole. Two missing start groups in a row lose lock (``LOCK_LOSS``), and the search resumes, as after a rejected check, on each lane from its character of the second missing start group. The lanes were aligned, so their heads then stand on one group, and a lane that slipped by up to 16 characters finds its start character within 16 characters. A lane that waits on its start character of that group therefore gives it up once another lane has discarded more than 16 characters since the step back. A start group where expected clears the miss count.
 
 Payload groups are delivered only while locked.
 

@@ -173,6 +173,7 @@ module frl_decoder #(
     .frl_data       (frl_data),
     .frl_valid      (frl_valid),
     .realign        (realign),
+    .lock_loss      (lock_loss),
     .group_valid    (group_valid),
     .group_front    (group_front),
     .group_data     (group_data),

@@ -6,6 +6,7 @@ module lane_deskew (
   input  logic [63:0] frl_data,
   input  logic [3:0]  frl_valid,
   input  logic        realign,
+  input  logic        lock_loss,      // with realign: lock lost
   output logic        group_valid,
   output logic        group_front,    // lanes 0 and 1 of the next group alone
   output logic [63:0] group_data,
@@ -25,8 +26,11 @@ module lane_deskew (
   logic [3:0]  head_start;
   logic [63:0] head_data;
   logic [5:0]  lane_fill [4];
-  logic [3:0]  behind_next;
   logic [3:0]  lane_behind;    // head behind another lane's head
+  logic [3:0]  lane_gap;       // a dropped character may lie between head and tail
+  logic [3:0]  lane_back;      // head on its character of a lost lock's last start group
+  logic [4:0]  lane_passed [4];  // characters discarded since that step back, to SKEW + 1
+  logic [3:0]  lane_stale;     // another lane has passed that group
   logic        aligned;
   logic        all_filled;
   logic        all_start;
@@ -98,8 +102,10 @@ module lane_deskew (
     assign head_data[16*lane +: 16] = head[15:0];
 
     // A start character waits for the other lanes unless another lane's head has
-    // already passed it.
-    assign head_start[lane] = lane_filled[lane] && head[16] && !lane_behind[lane];
+    // already passed it (lane_behind, and after a lock loss lane_stale), or unless
+    // the lane has dropped a character that its fill does not count (lane_gap).
+    assign head_start[lane] = lane_filled[lane] && head[16] && !lane_behind[lane] && !lane_stale[lane]
+                              && !lane_drop[lane] && !lane_gap[lane];
 
     assign lane_pop[lane] = group_pop || (lane_filled[lane] && !aligned && !realign && !head_start[lane]);
 
@@ -109,6 +115,30 @@ module lane_deskew (
     // rejected group and hunts again from there, so the start characters of the
     // lanes that were right are found again. A lane too full to step back hunts on.
     assign rewind = realign && lane_room[lane];
+
+    // Step back after a lock loss
+    // The lanes were aligned, so after the step back their heads stand on one group
+    // (the second missing start group), and a lane that slipped finds its start
+    // character within SKEW characters. A lane that has discarded more than SKEW
+    // characters since the step back has passed that group on its own lane, so the
+    // others give up their start characters of it (lane_stale).
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        lane_back[lane] <= 1'b0;
+      end else if (realign) begin
+        lane_back[lane] <= lock_loss && rewind;
+      end else if (lane_pop[lane]) begin
+        lane_back[lane] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst || realign) begin
+        lane_passed[lane] <= 5'd0;
+      end else if (lane_pop[lane] && !aligned && (lane_passed[lane] <= 5'(SKEW))) begin
+        lane_passed[lane] <= lane_passed[lane] + 5'd1;
+      end
+    end
 
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
@@ -144,6 +174,20 @@ module lane_deskew (
       end
     end
 
+    // Set by a dropped character and cleared once the FIFO is empty while the lanes
+    // hunt, so that no dropped character lies between the head and the newest
+    // character of a lane that waits. Not cleared while aligned, since a rejected
+    // check steps the lanes back over characters that they have already passed.
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        lane_gap[lane] <= 1'b0;
+      end else if (lane_drop[lane]) begin
+        lane_gap[lane] <= 1'b1;
+      end else if (!lane_filled[lane] && !aligned) begin
+        lane_gap[lane] <= 1'b0;
+      end
+    end
+
     always @(posedge core_clk) begin
       if (!core_rst) begin
         assert (read_select == (32'd1 << read_pointer[4:0]))
@@ -155,29 +199,37 @@ module lane_deskew (
   end
 
   // HEAD ORDER
-  // Lanes differ by at most SKEW characters at their inputs, so a lane that holds
-  // more than SKEW characters beyond another lane's fill has its head behind that
-  // lane's head. Its start character can never be aligned with the other lanes',
-  // and waiting on it would let a lane lock one super-block late or overflow.
-  // The order is registered, and a head may have advanced by one since, so the
-  // margin is one character more. One super-block apart, lanes still differ by
-  // more than that. An empty lane gives no order, so lanes wait on a silent lane.
+  // Lanes differ by at most SKEW characters at their inputs. Two heads on the start
+  // characters of one group therefore differ in fill by at most SKEW, and two heads
+  // on start characters one super-block (34 groups) apart by at least 34 - SKEW = 18,
+  // the later head's lane holding fewer. A lane that holds more than SKEW characters
+  // beyond another lane's fill has its head behind that lane's head, so its start
+  // character can never be aligned with that lane's. The order is taken from the
+  // fills of the present cycle, so it holds in the cycle in which the leading lane's
+  // next start character reaches its head, however empty that lane was before. An
+  // empty lane gives no order, so lanes wait on a silent lane. A dropped character
+  // leaves a lane's fill short of its head's distance from the newest character, so
+  // a lane that drops one does not wait on a start character until its FIFO has been
+  // empty while the lanes hunt.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      behind_next[lane] = 1'b0;
+      lane_behind[lane] = 1'b0;
       for (int other = 0; other < 4; other++) begin
-        if (lane_filled[other] && ({1'b0, lane_fill[lane]} > {1'b0, lane_fill[other]} + 7'(SKEW + 1))) begin
-          behind_next[lane] = 1'b1;
+        if (lane_filled[other] && ({1'b0, lane_fill[lane]} > {1'b0, lane_fill[other]} + 7'(SKEW))) begin
+          lane_behind[lane] = 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      lane_behind <= 4'b0;
-    end else begin
-      lane_behind <= behind_next;
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_stale[lane] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (lane_back[lane] && (lane_passed[other] > 5'(SKEW))) begin
+          lane_stale[lane] = 1'b1;
+        end
+      end
     end
   end
 
