@@ -2435,6 +2435,11 @@ module frl_decoder_tb;
     record_check("every counter against the model after TAKE; snapshot kept without TAKE; TAKE with CLEAR; CLEAR alone keeps the snapshot; TAKE with CLEAR under traffic loses and repeats no event; STATUS.LOCKED");
 
     // Characters at full lane FIFOs: lanes 0 to 2 wait on start characters, lane 3 sends nothing
+    // The silent lane is never passed over, so lanes 0 to 2 wait on their first start character
+    // until each FIFO holds 32. The 33rd character meets a full FIFO and is dropped. From the cycle
+    // of that drop the lane no longer waits on a start character, so its head leaves at the edge
+    // of the drop and at every edge after it. With one character a cycle the fill then stays at 31
+    // and no further character is dropped, one per lane. The lanes then drain while they hunt.
     restart_core();
     begin_epoch('{0, 0, 0, 0});
     map_queue.delete();
@@ -2444,10 +2449,26 @@ module frl_decoder_tb;
       for (int c = 0; c < 40; c++)
         push_lane_char(n, START_CHAR);
     wait_core_cycles(80);
-    check_counters("lane overflow", 3 * (40 - 32));
+    check_counters("lane overflow", 3 * 1);
     apb_check(ADDR_STATUS, 0, "STATUS while hunting");
+    record_check("LANE_OVERFLOW: 40 start characters on each of three lanes while the fourth is silent, one dropped per lane at the 32-entry FIFO, after which the lane hunts on; STATUS.LOCKED 0");
+
+    // Lock after the overflow
+    // Lanes 0 to 2 emptied while hunting, so they wait on start characters again, and lane 3
+    // now sends. The first start group sent is aligned, and the lock comes on the third.
+    write_ctrl(1'b1, 1'b1);
+    begin_epoch('{0, 0, 0, 0});
+    valid_mode = VALID_63;
+    valid_phase = '{0, 0, 0, 0};
+    for (int b = 0; b < 5; b++)
+      append_block(clean_block(b));
     lane_hold[3] = 1'b0;
-    record_check("LANE_OVERFLOW: 40 characters on each of three lanes while the fourth is silent, 8 dropped per lane at the 32-entry FIFOs");
+    settle_capture();
+    apb_check(ADDR_STATUS, 1, "STATUS after lane 3 resumes");
+    check_epoch("lock after lane overflow");
+    check_counters("lock after lane overflow", 3 * 1);
+    record_check($sformatf("after that overflow, five clean super-blocks on all four lanes with zero skew at 63%% valid: STATUS.LOCKED 1, %0d video words and %0d packets as the model gives from the third super-block, every counter as the model gives",
+                           scoreboard.videos.size(), scoreboard.packets.size()));
   endtask
 
   // RESET_CORE
