@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/frl_decoder.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function faults xcheck bench mutants coverage picture signoff release own-checks spare-check scan-check scan-shift port-slew-check scan-en-check clean
+.PHONY: all ci function faults xcheck bench mutants coverage lock-rate picture signoff release own-checks spare-check scan-check scan-shift port-slew-check scan-en-check clean
 
 all: function xcheck place early floorplan-check scan-check faults signoff
 
@@ -28,6 +28,14 @@ faults:
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# Lock and false-lock sweep of the deskew and framer over valid rate, lane phases, leading lane
+# and start-group damage, on the RTL; outside all, ci and the bench. About two minutes on four
+# processes. LOCK_RATE_FLAGS takes the script's settings, for example -count 10 -rates "63 75".
+LOCK_RATE_FLAGS ?=
+
+lock-rate:
+	tclsh tests/lock_rate/sweep.tcl $(LOCK_RATE_FLAGS)
 
 # FLOW
 
