@@ -76,7 +76,7 @@ Deskew and framing
 
 Each lane has a 32-entry FIFO behind its input register. A character that arrives at a full FIFO is dropped and counted in ``LANE_OVERFLOW``. A FIFO that holds 32 characters at an edge drops the character written at that edge, even if its head leaves at the same edge.
 
-While the framer is not locked, each lane whose FIFO head is not the start character discards that head, one per cycle, and a lane whose head is the start character waits. A waiting lane also discards its start character when it holds more than 16 characters more than another lane that is not empty, because that lane's head has already passed the same group: with up to 16 characters of skew, heads on the start characters of one group differ in fill by at most 16, and heads on start characters one super-block apart by at least 34 - 16 = 18. The 16-character rule compares the fill levels of the same cycle, so it holds in the cycle in which a lane's start character reaches its head, however empty that lane was before, and a lane that it marks discards its start character even in a cycle in which all four heads are start characters. A dropped character (above) leaves a lane's fill short of its head's distance from its newest character, so a lane that drops one does not wait on a start character from the cycle of the drop until its FIFO has been empty while the lanes hunt. With skew within 16 characters the lanes therefore never align on start characters of different super-blocks, at any valid rate. When all four heads are the start character, the four lanes are aligned and leave their FIFOs together from then on, one group per cycle when all four FIFOs hold a character. The aligned offsets absorb up to 16 characters of skew between any two lanes, and an empty lane is never passed over, so a silent lane holds the others until their FIFOs overflow, and a lane that overflows then hunts on.
+While the framer is not locked, each lane whose FIFO head is not the start character discards that head, one per cycle, and a lane whose head is the start character waits. A waiting lane also discards its start character when it holds more than 16 characters more than another lane that is not empty, because that lane's head has already passed the same group: with up to 16 characters of skew, heads on the start characters of one group differ in fill by at most 16, and heads on start characters one super-block apart by at least 34 - 16 = 18. The 16-character rule compares the fill levels of the same cycle, so it holds in the cycle in which a lane's start character reaches its head, however empty that lane was before, and a lane that it marks discards its start character even in a cycle in which all four heads are start characters. A dropped character (above) leaves a lane's fill short of its head's distance from its newest character, so a lane that drops one does not wait on a start character from the cycle of the drop, whose edge already takes its head, until its FIFO has been empty while the lanes hunt. With skew within 16 characters the lanes therefore never align on start characters of different super-blocks, at any valid rate. When all four heads are the start character, the four lanes are aligned and leave their FIFOs together from then on, one group per cycle when all four FIFOs hold a character. The aligned offsets absorb up to 16 characters of skew between any two lanes, and an empty lane is never passed over, so a silent lane holds the others until their FIFOs overflow, and a lane that overflows then hunts on.
 
 While aligned, a group whose lanes 0 and 1 are in their FIFOs and whose lane 2 or 3 is not yet is also passed on as a front half, lanes 0 and 1 alone, in each such cycle, without leaving the FIFOs. A packet at offset 0 ends on lane 1, so it completes on the front half of its last group and does not wait for lanes 2 and 3, which may come up to 16 characters later. The group leaves whole once all four lanes hold it, and its lanes 2 and 3 then start the next packet or are the padding. Front halves change no framer state and are used only to complete such a packet.
 
@@ -163,7 +163,7 @@ packet-buffer write                                    4
 total (the specification's limit: 24)                  16 to 20
 =====================================================  ================
 
-The deskew figure is 8 when the packet's last-arriving character is in the group before its last group (see Timestamp). The figures assume that the FIFOs hold no backlog. Alignment can leave a backlog of up to 17 characters, and the FIFOs drain one character per cycle faster than the lanes fill them only while the lanes are valid on fewer than all cycles: at the line rate of 63% the backlog is gone within about 50 cycles, while at 100% valid it stays, and the latency grows by the backlog. Lock itself is certain only up to 75% valid (see Deskew and framing).
+The deskew figure is 8 when the packet's last-arriving character is in the group before its last group (see Timestamp). The figures assume that the FIFOs hold no backlog. A clean hunt leaves a backlog of up to 17 characters at alignment; a hunt that passes over a damaged start group, after a core reset or a lock loss, can leave more, up to the FIFO's 32, since the lagging lanes may still hold characters when they reach the start group. The FIFOs drain one character per cycle faster than the lanes fill them only while the lanes are valid on fewer than all cycles: at the line rate of 63% they drain 0.37 characters a cycle, so 17 characters are gone within about 50 cycles, while at 100% valid the backlog stays, and the latency grows by the backlog. Lock itself is certain only up to 75% valid (see Deskew and framing).
 
 The packet-buffer write is the clk_div4 edge at which the macros sample ``wen_in``. A corrected packet reaches ``trig_out`` after the match (4), the sequencer (4) and the retiming to clk_core (2): 10 cycles from the clk_div4 edge that registers the corrected packet, against the specification's limit of 16. That edge comes 4 cycles before the write, so from the last-arriving character ``trig_out`` rises at most 26 cycles later.
 

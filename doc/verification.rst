@@ -2,7 +2,7 @@
 Verification
 ============
 
-The block is verified at its ports by one self-checking testbench, ``frl_decoder_tb`` (tb/frl_decoder_tb.sv). It was written from the specification (doc/specification.rst) and the interface notes (doc/interface.rst), not from the RTL. Expected results come from a reference model (tb/frl_model_pkg.sv), which is itself checked against known-answer cases from an independent generator (model/gen_cases.tcl). The bench instantiates ``frl_decoder`` once as ``dut`` with its default parameters, drives only its inputs and reads only its outputs. Verilator builds it with ``--binary --timing``. Runs are selected by ``+test=NAME``, and ``+test`` also takes a comma-separated list, run in that order in one simulation. The sign-off command allows twelve runs, so ``reset_core`` and ``divider_phase`` share one (``+test=reset_core,divider_phase``). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+The block is verified at its ports by one self-checking testbench, ``frl_decoder_tb`` (tb/frl_decoder_tb.sv). It was written from the specification (doc/specification.rst) and the interface notes (doc/interface.rst), not from the RTL. Expected results come from a reference model (tb/frl_model_pkg.sv), which is itself checked against known-answer cases from an independent generator (model/gen_cases.tcl). The bench instantiates ``frl_decoder`` once as ``dut`` with its default parameters, drives only its inputs and reads only its outputs. Verilator builds it with ``--binary --timing``. Runs are selected by ``+test=NAME``, and ``+test`` also takes a comma-separated list, run in that order in one simulation. The sign-off command allows twelve runs, so ``reset_core`` and ``divider_phase`` share one (``+test=reset_core,divider_phase``), as do ``latency`` and ``lane1_latency`` (``+test=latency,lane1_latency``, each clearing its own figures) and ``skew_false_lock`` and ``skew_lock_loss`` (``+test=skew_false_lock,skew_lock_loss``). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
 Bench
 =====
@@ -42,7 +42,7 @@ The package tb/frl_model_pkg.sv holds:
 
 - BCH(32,24) and BCH(64,56) encoding and decoding with g(x) = x^8 + x^7 + x^6 + 1 and the bit order of the specification (bit 0 the highest power), by long division, and the packet interleave.
 - The receiver, which takes deskewed groups and follows the specification: hunting, two checks and lock, dropped super-blocks and lock loss, the map, video packing into 128-bit words, island runs with padding and cut packets, correction and flags, the packet-buffer words, the counters, the audio filter, the patterns with their rules for uncorrectable codes, and the sequencer.
-- The capture checker, which compares captured items with the receiver per TID, checks each timestamp against ``TIME`` two cycles after the packet's own last-arriving character (three when that character is in the group before the packet's last group), and measures the trigger latency from that character. A packet's own characters exclude the padding and the next packet's characters in its last group.
+- The capture checker, which compares captured items with the receiver per TID, checks each timestamp against ``TIME`` two cycles after the packet's own last-arriving character (three when that character is in the group before the packet's last group), and measures the trigger latency from that character. Every latency is counted as the specification's Latency section counts it: a character's arrival is the cycle in which it is at ``frl_data`` and a pulse the cycle in which ``trig_out`` is high, so the bound of 26 fails a pulse 27 cycles after the character. A packet's own characters exclude the padding and the next packet's characters in its last group.
 - The super-block builder, the packet sources and a record of every character given to each lane and the cycle in which it was sent.
 
 The receiver works on deskewed groups, which is exact while the lanes stay aligned. Where a run moves one lane against the others (a slip, or a start character on one lane while hunting), the bench rebuilds the groups from the lane record as the deskew aligns them, and the relock point is the one that the deskew rules of the specification give.
@@ -136,7 +136,9 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
        until the bridge has seen the release. Counters against the model
        after ``TAKE``, kept without ``TAKE``, ``TAKE`` with ``CLEAR``, ``CLEAR`` alone, and ``TAKE`` with
        ``CLEAR`` under traffic (no event lost or counted twice). ``LANE_OVERFLOW`` with one lane silent
-       while hunting.
+       while hunting: lanes 0 to 2 wait on start characters until their FIFOs are full, each drops one
+       character and then hunts on (3); lane 3 then resumes, and five clean super-blocks lock and are
+       captured as the model gives them.
      -
    * - ``reset_core``
      - ``rst_core_n`` in mid-traffic with beat 3 of a packet waiting on a low ``cap_tready``:
@@ -190,6 +192,19 @@ The R and S numbers are the findings of the design review (doc/design_review.rst
        timestamp is ``TIME`` two cycles after it, or three as above. Reports the worst latency and
        timestamp offset for each k.
      - R4
+   * - ``skew_false_lock``
+     - One lane leads the others by 16 characters, each lane in turn, with every lane valid on the same
+       evenly spaced cycles at 50, 59, 63, 69, 75 and 100%. After a core reset the first super-block's
+       start character is damaged on the leading lane alone. Every captured item must come from one
+       sent group on all four lanes. Up to 75% the block must lock on the third whole start group after
+       the damage, ``STATUS.LOCKED`` read 1 one super-block later and at the end, and items, timestamps
+       and counters equal the model's; at 100%, where lock is not promised, only the items are held.
+     - S1
+   * - ``skew_lock_loss``
+     - The same lanes and rates from 50 to 75%: locked on four clean super-blocks, then two super-blocks
+       without a start group, the first with all four start characters wrong and the second with only the
+       leading lane's, then ten clean super-blocks. The same checks, the lock counted from the damage.
+     - S1
 
 The trigger and phase checks of the bench table run in every run, so a clk_div4 gate that opens on the wrong count fails all of them. The deliberate fault tests/faults/divider_decode.patch moves the clk_div4 decode from phase count 3 to 2. With it applied and the RTL assertions switched off (``--no-assert``), every run fails at cycle 44, the first clk_div4 edge after reset, with ``trig_phase[1]`` changing in a cycle in which ``trig_phase[0]`` does not. Without it every run passes.
 
@@ -210,7 +225,15 @@ Two assertions in the RTL hold the latency limits in every RTL bench run. They d
 - At every packet-buffer write, ``packet_writer`` compares ``TIME`` with the timestamp being written. The timestamp is ``TIME`` two cycles after the packet's own last-arriving character, so that gives the latency from that character to the write edge. Where the character is in the group before the packet's last group the timestamp comes a cycle later and the assertion counts one cycle short, so its bound is 23, which holds the limit of 24 in both cases.
 - At every ``trig_out`` pulse, ``trigger`` compares ``TIME`` with ``TIME`` at the clk_div4 edge that registered the packet of the event. Each start time moves through the match and sequencer stages with its packet's outcome. The depth must be at most 16.
 
-On release 1.1's RTL, over its ten runs (an instrumented copy, not kept), the island latency was 16 to 19 cycles from the last group's arrival at every one of about 4,460 writes, and the trigger depth was 10 at every one of 892 pulses. The present RTL was not instrumented: both assertions pass in all twelve runs, and the bench measures ``trig_out`` 21 to 25 cycles after the packet's own last-arriving character in ``latency`` and ``lane1_latency``. The deliberate fault tests/faults/packet_write_delay.patch takes the packet writer's inputs through two more clk_div4 registers, so every write comes 8 cycles late. Nine runs then fail on the island assertion with 24 to 27 cycles, and ``divider_phase`` writes no packet. With the assertions switched off (``+verilator+noassert``), all ten runs pass with the fault, so only the assertion sees it. Two more clk_div4 registers behind the event toggle make the trigger assertion fail at 18 cycles in the seven runs that trigger. The bench sees that fault without the assertions too, as triggers 30 to 33 cycles after the last character against 28, so it is not kept as a fault.
+On release 1.1's RTL, over its ten runs (an instrumented copy, not kept), the island latency was 16 to 19 cycles from the last group's arrival at every one of about 4,460 writes, and the trigger depth was 10 at every one of 892 pulses. The present RTL was not instrumented: both assertions pass in all twelve runs. In the specification's count the bench measures ``trig_out`` 22 to 26 cycles after the packet's own last-arriving character, in ``latency`` (339 packets; 25 at most with that character on lane 1, 26 on lane 3) and in ``lane1_latency`` (140 packets), which is the table's 16 to 20 cycles to the write plus 6.
+
+Three deliberate faults hold these checks, each run by the sign-off faults with ``fails = "bench"``. The run counts below are from the bench of commit cec3652 on release 1.3's RTL (twelve runs, before ``latency`` and ``lane1_latency`` shared one), each fault applied by hand in a scratch copy:
+
+- tests/faults/packet_write_delay.patch takes the packet writer's inputs through two more clk_div4 registers, so every write comes 8 cycles late. Eleven of the twelve runs fail on the island assertion in ``packet_writer``, at 25 to 27 cycles against 23; ``apb_core_reset`` passes. With the assertions switched off (``+verilator+noassert``) all twelve runs pass with it, since the write is not visible at the ports, so only the assertion sees it.
+- tests/faults/handoff_delay.patch takes the island hand-off toggles into ``bch_correct`` through one more clk_core register. ``trig_out`` then comes 23 to 27 cycles after the packet's own last character, and nine runs fail on the bound of 26, ``lane1_latency`` with ``trigger 38 (packet 38) came 27 cycles after its last character, bound 26``. Timestamps and both assertions are unaffected, so only the bench's trigger latency check sees it. With the pulse counted a cycle early, as the bench did before, every run passed with this fault and the worst pulse read 26.
+- tests/faults/divider_decode.patch, above.
+
+On release 1.1's RTL and bench, two more clk_div4 registers behind the event toggle made the trigger assertion fail at 18 cycles in the seven runs that trigger, and the bench saw that fault without the assertions too, as triggers 30 to 33 cycles after the last character against that bench's bound of 28, so it is not kept as a fault. It was not run on the present bench.
 
 What the ports do not show
 ==========================
@@ -223,15 +246,15 @@ What the ports do not show
 - The rule that a counter event at the snapshot edge goes into the new count is checked only as no event lost or counted twice across a ``TAKE`` with ``CLEAR`` under traffic, not at the edge itself.
 - A core reset clears every register that an overlapping APB access could write, so "effect at most once" cannot be seen. Only "never after the reset" is checked.
 - ``apb_core_reset`` sweeps the reset over reads of ``ID`` and of an unmapped address only. A read of a register that the core reset clears, and a write, are covered by ``reset_core`` at a few points, not swept.
-- ``LANE_OVERFLOW`` is checked with one silent lane while hunting, where the count is exact. Overflow while locked is not checked.
+- ``LANE_OVERFLOW`` is checked with one silent lane while hunting. The figure of 3 rests on the head leaving at the edge that drops the character, as the specification states. Overflow while locked, a drop while locked followed by a lock loss, and lane 3 resuming while the others still hold a backlog are not checked.
 - Configuration is changed only while no packet is in flight, except for the rewrite of a disabled pattern and the writes of METADATA under traffic in the ``metadata`` run. There each packet is held only to the values written before and during its match window, so the exact packet boundary at which a change takes effect is not checked.
-- The latency runs use 63% valid, the specified line rate. At 100% valid a deskew FIFO backlog left by a hunt never drains, and the trigger latency grows by that backlog. This was seen after a core reset released with characters already arriving: 41 to 43 cycles against 28. The island assertion does not see such a backlog, because the timestamp is taken when the group leaves the FIFOs.
+- The latency runs use 63% valid, the specified line rate. At 100% valid a deskew FIFO backlog left by a hunt never drains, and the trigger latency grows by that backlog. This was seen on release 1.1's RTL after a core reset released with characters already arriving: 41 to 43 cycles, by the bench's count of then, one short of the specification's, against that release's bound of 28. The island assertion does not see such a backlog, because the timestamp is taken when the group leaves the FIFOs.
 - Scan shift is not exercised. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
 Figures outside the bench
 =========================
 
-Six figures of the interface notes come from RTL simulations of scratch benches that are not kept, run on commit 254025e (the present RTL but for the bound of the island assertion). The bench does not check them.
+Six figures of the interface notes come from simulations outside the bench. The lock figure comes from the kept lock-rate sweep (below), the other five from RTL simulations of scratch benches that are not kept, run on commit 254025e (release 1.3's RTL but for the bound of the island assertion). The bench does not check them.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +265,7 @@ Six figures of the interface notes come from RTL simulations of scratch benches 
      - simulation
    * - lock certain up to this valid rate
      - 75%
-     - 23,868 runs with 16 characters of skew, evenly spaced valids from 50% to 100% with equal, shared random and independent lane phases: a stray start character on one lane, start characters in payload, and a damaged start group before and after lock. Every run locked up to 77% with equal phases and up to 75% with independent ones, except the false lock below.
+     - ``make lock-rate`` (tests/lock_rate/), 72,000 runs: 16 characters of skew with each lane leading, evenly spaced valids at 24 rates from 50% to 100% with equal, shared random and independent lane phases, 50 seeds each, in five cases: clean, a stray start character on one lane, start characters in payload, one wrong character in the first start group, and a lock loss whose second missing start group is wrong on the leading lane alone. Every captured item is checked to hold the four characters of one sent group. No run locked with the lanes on different groups. Every run up to 87% locked within the bound (delivery from the third super-block after the first clean start group, one later with a stray or payload start character). At 90% and above the damaged and the lock-loss runs lock late or not within the run's ten clean super-blocks; the clean, stray and payload runs lock within the bound at every rate.
    * - PSLVERR after ``rst_core_n`` rises
      - 7 pclk cycles
      - 104,000 runs over the reset phase, 22 reset lengths and back-to-back or spaced accesses: the last access with PSLVERR was sampled at the 7th pclk edge.
@@ -259,7 +282,7 @@ Six figures of the interface notes come from RTL simulations of scratch benches 
      - between the setup phase and PREADY
      - 22,800 writes of ``CTRL``, ``SEQ_CTRL`` and pattern words, each at least 26.8 ns before PREADY was sampled.
 
-The lock runs also found a false lock, which is not mended. With 16 characters of skew, a start group with one wrong character on the leading lane before lock leads to a lock in which every payload group is wrong, at every valid rate from 50% to 93%, and lock is never lost. Lanes one super-block apart differ by 18 characters, while the head order of ``lane_deskew`` uses a margin of 17 characters and is registered, so all four heads can be start characters of different super-blocks one cycle before the order marks the leading lane. With 15 characters of skew the same damage locks correctly. The bench has no such case.
+The lock-rate sweep runs outside CI, in about 2 minutes on four cores (``make lock-rate``; its table goes to build/lock_rate/summary.txt). It ended with ``LOCK RATE PASS: 72000 runs of 72000 in 1440 jobs, 0 failed, 0 false locks, 3420 not locked in time above 75%, 0 job errors`` on the RTL of commit 55d0bc8. On release 1.3's RTL the same sweep fails with 13,439 false locks, in the damaged and the lock-loss cases. It covers evenly spaced valids only, skew of exactly 16 on three lanes, ``cap_tready`` always high, fixed loss positions and no lane slip, and it checks neither counters, timestamps nor ``trig_out``. It runs on RTL only, with the kit's cell models for the clock gates.
 
 Mutants
 =======
@@ -296,7 +319,7 @@ The sign-off command builds the bench and runs its twelve runs::
 
     signoff run signoff/frl_decoder.toml --only design,bench --out build/tb/bench
 
-All twelve runs pass. On the RTL before the mends of the lane-1 latency and of the response registers (commit 3efc754), ``lane1_latency`` fails with ``trig_out`` 28 cycles after the packet's own last character against 26, ``apb_core_reset`` with a read of ``ID`` that ends without PSLVERR and returns 0 when the reset asserts 21 cycles after the setup phase, and every other run on timestamps 1 or 2 cycles late. In the sign-off bench runs the twelve runs take about 30 s with the build. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
+All twelve runs pass on commit a17c151. On release 1.3's RTL (commit e4aa496, before the deskew mend), ``skew_false_lock`` and ``skew_lock_loss`` fail in all 44 streams, with the lanes locked a super-block apart: ``lane 0 leading by 16, 50% valid: 61 of 61 captured items hold characters of different sent groups, the first video word 0, its first group with lanes 0 to 3 from sent groups 124/90/90/90``; the other runs pass there. In the sign-off bench runs the twelve runs take about 30 s with the build. The workload gives ``bench_line_gbps`` 42.803 and ``bench_lost_items`` 0. The mutants are run with::
 
     signoff run signoff/frl_decoder.toml --only mutants --out build/tb/mutants
 
