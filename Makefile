@@ -287,7 +287,7 @@ crossing-report:
 # its digest as release/frl_decoder-RELEASE.placement.tsv.gz, and the base of a metal-only
 # ECO is compared with it before the ECO (scripts/compare_digest.tcl). Both read the
 # hand-off files as they are built and remake nothing.
-RELEASE        ?= 1.3
+RELEASE        ?= 1.4
 DIGEST_DIR      = build/digest
 DIGEST_ODB     ?= $(ECO_ODB)
 DIGEST_GDS     ?= $(ECO_GDS)
