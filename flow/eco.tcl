@@ -372,6 +372,35 @@ if {$pass eq "setup"} {
       -location [inside_core [expr {$x - 3.0}] $y] -buffer_name eco_wclk_[incr wclk_buffers]
   }
   puts "ECO write clock buffers added: $wclk_buffers"
+
+  # REGISTER CLOCK PINS FAR FROM THEIR TREE BUFFER
+  # route-17's tree gave u_clock_reset/div2_toggle a clk_div2 leaf 109 um away, and its clock
+  # pin's slew was 161.6 ps at TT (limit 60); div4_toggle hung 89 um from its buffer. A
+  # register clock pin more than 60 um from the tree buffer that drives it gets a buffer half
+  # way, so that each half is a short wire.
+  set clock_buffers 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [pin_location $driver] driver_x driver_y
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] || ![[[$pin getInst] getMaster] isSequential]} continue
+      lassign [pin_location $pin] load_x load_y
+      set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+      if {$distance <= 60.0} continue
+      set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+      set location [inside_core [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]]
+      insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx12f_ASAP7_75t_R \
+        -location $location -buffer_name eco_clock_[incr clock_buffers]
+      puts [format "ECO clock pin %s: %.1f um from [[$driver getInst] getName], buffer eco_clock_%d at (%.1f, %.1f) um" \
+        $name $distance $clock_buffers {*}$location]
+    }
+  }
+  puts "ECO clock pin buffers added: $clock_buffers"
 }
 
 # REPAIR
