@@ -283,7 +283,7 @@ tielo, tiehi      TIELOx1, TIEHIx1 (RVT)   1 + 1  the group's tie-low net and a 
 
 The gates are x1 or x2 and RVT, never SLVT, so they add no leakage to the SLVT share and drive a few tens of microns like the logic around them. The flop is the SDFHx1 that every functional register uses, so an ECO register stitches into a chain like any other, and the latch is the DLLx1 of the lockup latches. A group has 14 cells, 15 with the latch, and the 40 groups hold 570 cells and 65.2 um2, about 1% of the cells and 0.8% of the standard-cell area. The area share is below the plan's 1.5% because ASAP7's small gates make a light mix.
 
-The groups stand on a grid of 8 rows and 5 columns (four between the west edge and the stream column and one in the east channel), at a pitch of about 19.5 by 22.9 um. Each group takes the nearest free span of two adjacent rows to its grid point, clear of the taps, the macros and their halos, the port-buffer strips along the edges and the clock root. The places follow the floorplan and the fixed cells near each grid point, so a rebuild of one netlist gives the same spare map, and the map is committed with each layout: release 1.3's route-16 put 36 of the 40 groups one site (0.054 um) east of release 1.1's places, for a cause not traced. flow/spares.tcl makes the groups at the end of the detailed-placement hook, after the scan stitch and the scan port buffers, fixes them, and then lets the last legalization move the logic around them.
+The groups stand on a grid of 8 rows and 5 columns (four between the west edge and the stream column and one in the east channel), at a pitch of about 19.5 by 22.9 um. Each group takes the nearest free span of two adjacent rows to its grid point, clear of the taps, the macros and their halos, the port-buffer strips along the edges and the clock root. The places follow the floorplan and the fixed cells near each grid point, and the map is committed with each layout: builds of different netlists have put 36 of the 40 groups one site (0.054 um) apart, for a cause not traced. Release 1.4's map equals release 1.1's. flow/spares.tcl makes the groups at the end of the detailed-placement hook, after the scan stitch and the scan port buffers, fixes them, and then lets the last legalization move the logic around them.
 
 Every spare input, the flop's clock, scan enable, scan input and data included, is tied to the group's TIELO net (``spare_gNN_tie0``), and every output is left open. The gates, ties, latches and tie nets are ``dont_touch``. The flops are not, because the tree builder stops on a ``dont_touch`` flop, and their tied clock keeps them out of every tree. Cells are named by group (``spare_gNN_KIND_k``).
 

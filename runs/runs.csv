@@ -85,3 +85,9 @@ route-16,d27aab3,eco 6_final (sign-off),func,FF,214.0,0.0,7.3,0,0,9384.6,62457
 route-16,d27aab3,eco 6_final (sign-off),shift,SS,4420.7,0.0,16.9,0,0,9384.6,62457
 route-16,d27aab3,eco 6_final (sign-off),shift,TT,4499.9,0.0,13.4,0,0,9384.6,62457
 route-16,d27aab3,eco 6_final (sign-off),shift,FF,4546.8,0.0,6.9,0,0,9384.6,62457
+route-17,f3cfa1c,eco 6_final (sign-off),func,SS,0.8,0.0,24.6,0,0,9588.2,62822
+route-17,f3cfa1c,eco 6_final (sign-off),func,TT,140.9,0.0,12.8,0,0,9588.2,62822
+route-17,f3cfa1c,eco 6_final (sign-off),func,FF,195.1,0.0,5.2,0,0,9588.2,62822
+route-17,f3cfa1c,eco 6_final (sign-off),shift,SS,4429.6,0.0,24.6,0,0,9588.2,62822
+route-17,f3cfa1c,eco 6_final (sign-off),shift,TT,4512.1,0.0,12.8,0,0,9588.2,62822
+route-17,f3cfa1c,eco 6_final (sign-off),shift,FF,4558.9,0.0,5.2,0,0,9588.2,62822

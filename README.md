@@ -4,59 +4,61 @@
 
 ![frl_decoder, routed](doc/layout.png)
 
-The routed block of release 1.3 after the ECO and swap stages (route-16, runs/route-16.rst): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
+The routed block of the present RTL after the ECO and swap stages (route-17, runs/route-17.rst; not signed off): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
 
 ## Status
 
-Release 1.3 is a new layout of changed RTL, and it is signed off. It takes the Audio Metadata match (`SEQ_CTRL[4]` METADATA) into the trigger, completes a packet that ends on lane 1 on the front half of its last group, so that lanes 2 and 3 of that group no longer delay it, and takes the APB response registers out of the core reset, so that a read that the core has answered keeps its data across a core reset that follows.
+Release 1.3 (commit 721e0fb) is the last signed-off release, and its layout is route-16. The present RTL differs from it in `lane_deskew`: with one lane 16 characters ahead of the others and its start character damaged, release 1.3 locks with the lanes a super-block apart and delivers every item wrong (bench runs `skew_false_lock` and `skew_lock_loss`, and 13,439 false locks in the 72,000 runs of `make lock-rate`). The present hunting rules never align lanes on different super-blocks while the skew is within 16 characters (doc/specification.rst, Deskew and framing), and on the present RTL all twelve bench runs and the lock-rate sweep pass. The bench also counts every latency as the specification counts it now, so its bound of 26 for `trig_out` fails at 27 (fault tests/faults/handoff_delay.patch).
 
-`make views` on a clean checkout of df248f1, with build/ a link to an empty cache folder, built every stage through the ECO stage in 1 h 23 min on 12 threads and stopped in the swap stage's check (FLW-0941), which read the SDC before the parasitics and so saw -8.2 ps of setup and -4.9 ps of hold on port paths where the same database reads +6.8 and +5.5 ps. With that mended (7d41a84), make redid the ECO, swap and view stages on the same build in 21 min (route-16, runs/route-16.rst). With route-16's views, pictures and digest committed (d27aab3), `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of d27aab3 found every stage `inputs unchanged` and gave
+The present RTL's layout, route-17 (runs/route-17.rst), is not signed off. One make of the RTL, in which every stage ran, built the block through the views in 147 min on 12 threads. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of f3cfa1c (route-17's views, pictures and digest) gave
 
-    SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF FAIL frl_decoder (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record
 
-Every own check of that run passed except the spare check, which compared the build with release 1.1's spare map: flow/spares.tcl placed 36 of the 40 groups one site east of release 1.1's places. route-16's map is committed as flow/spare_map.tsv (721e0fb), and runs/signoff.csv is from the recorded run. `make release` on a clean checkout of 721e0fb with the same build gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with 21 of 21 faults caught, the record of 17 figures met, and every own check passing, the spare check and the digest compare with release/frl_decoder-1.3.placement.tsv.gz among them. Release 1.3 is commit 721e0fb.
+The clocks check found three register clock pins that the tree hung on long wires: `u_clock_reset/div2_toggle` 109 um from its clk_div2 leaf buffer (161.6 ps of slew at TT against 60), `div4_toggle` (107.0 ps) and `apb_rst_stage_1` (92.5 ps on pclk). Every other check of the command passed, setup at SS by 0.8 ps. The own checks failed on the same three pins, on the spread of scan_clk over all four trees in shift at SS (81.7 ps against 80), and on the `scan_en` port: placement's repair put a second repeater (`wire2423`, BUFx24) behind the port buffer. The ECO stage now buffers register clock pins more than 60 um from their tree buffer (b4bb866); the `scan_en` repeater and the scan_clk spread need a new placement and tree, which this build did not get. runs/signoff.csv is still release 1.3's record.
 
 Release 1.2 (METADATA as a metal-only ECO on release 1.1) was built and passed a trial sign-off but was never signed off, and release 1.3 replaces it. Its patch, scripts, configuration and faults stay in eco/eco1/, outside the build and CI, and run at commit 2b68199 (runs/eco1.rst).
 
 Open and known weaknesses:
-- A false lock, found by the simulations behind the interface's lock figure (doc/verification.rst, Figures outside the bench) and not mended: with 16 characters of skew, a start group with one wrong character on the leading lane before lock gives a lock in which every payload group is wrong, at any valid rate from 50% to 93%, and lock is never lost. The head order of `lane_deskew` uses a margin of 17 characters and is registered, while lanes one super-block apart differ by 18. The bench has no such case.
-- Setup at SS is met by 7.8 ps (`cap_tready` to `u_capture_drain/cap_tdata[34]`) and hold at FF by 6.9 ps in shift (`frl_data[45]`) and 7.3 ps in function (`apb_paddr[10]` to `u_apb_regs/hold_addr[8]`). Detailed routing took 27.2 ps of setup that global routing had estimated, and two threshold-voltage swaps on the routed block gave it back. A later build can move these by a few ps.
-- When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (runs/eco-2.rst, runs/eco-4.rst, runs/eco-5.rst; the scripts stand outside the flow in flow/eco_trial/). route-16's ECO only swapped two cells and kept the flow's routing.
+- Lock is promised up to 75% valid. In the lock-rate sweep (`make lock-rate`, doc/verification.rst, Figures outside the bench) every run locked within the bound up to 87%; at 90% and above, a damaged first start group or a lock loss can leave the block unlocked beyond the run's ten clean super-blocks. At 100% valid a lane that has dropped a character waits on no start character until its FIFO empties, which then never happens, so the block may not lock again. A drop while locked keeps that rule on for the lane after a later lock loss until its FIFO empties; no run checks that case. The sweep covers evenly spaced valids only, skew of exactly 16, fixed loss positions and no lane slip, on RTL only.
+- `LANE_OVERFLOW` counts the characters dropped at full FIFOs, one per lane when a silent lane holds the others; the characters that a hunt discards are not counted.
+- route-17 meets setup at SS by 0.8 ps (the core reset synchronizer `u_clock_reset/core_rst_stage_2` to `u_trigger/g_pattern[3].mask[153]`) and hold at FF by 5.2 ps (`u_capture_drain/cap_tdata[11]`, scan input, in both modes). Detailed routing took 68 ps of the setup that global routing had estimated (+14.4 ps); 61 threshold-voltage swaps and 8 resized or new cells in the ECO stage gave it back, and the route pass that the new cells required took 4.3 ps. Release 1.3's route-16 met setup by 7.8 ps and hold by 6.9 ps.
+- When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (runs/eco-2.rst, runs/eco-4.rst, runs/eco-5.rst; the scripts stand outside the flow in flow/eco_trial/). route-17's ECO added and resized cells, so its route pass routed every signal net again (46 min).
+- route-17 fails sign-off and the own checks on three register clock pins hung on long tree wires, the own checks also on the scan_clk spread in shift at SS (81.7 ps against 80) and on a second repeater behind the `scan_en` port buffer, which placement's repair put there (Status).
 - The island assertion in `packet_writer` counts from the timestamp, which is two cycles after the packet's own last-arriving character, or three when that character is in the group before the packet's last group, so its bound is 23 against the limit of 24. The bench holds every timestamp to that rule at the ports. `apb_core_reset` sweeps the core reset over reads of `ID` and of an unmapped address only.
-- The interface figures for lock rate, PSLVERR after a core reset, PREADY, the port delay and counter events come from RTL simulations of scratch benches that are not kept (doc/verification.rst). A scratch bench there saw APB inputs driven by nonblocking assignment at the pclk edge taken at that same edge, through the clock mux, under Verilator. The project's bench drives the same way, and its register read-back of every register passes, but it was not checked for such a race.
-- flow/spares.tcl's header still says that every build of the floorplan gives the same spare map. route-16 did not, for a cause not traced. The comment is left, since a change there redoes every stage from placement.
+- The interface figures for PSLVERR after a core reset, PREADY, the port delay and counter events come from RTL simulations of scratch benches that are not kept (doc/verification.rst). A scratch bench there saw APB inputs driven by nonblocking assignment at the pclk edge taken at that same edge, through the clock mux, under Verilator. The project's bench drives the same way, and its register read-back of every register passes, but it was not checked for such a race.
+- flow/spares.tcl's header still says that every build of the floorplan gives the same spare map. Builds of different netlists have put 36 of the 40 groups one site apart (route-16 east of release 1.1's places, route-17 back on them), for a cause not traced. The comment is left, since a change there redoes every stage from placement.
 - The spare groups hold 0.8% of the standard-cell area, below the plan's 1.5%, since ASAP7's gates are small and the mix is fixed.
 - The crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool still finds the verdict procedure and database opening at the head of each check script (scripts/), the library list of flow/views.tcl in scripts/check_abstract.tcl and the chain tracing of flow/scan_stitch.tcl in scripts/check_scan.tcl, which the checks keep as their own so as not to share code with what they check, and lines of the same shape in flow/macros.tcl and flow/regions.tcl, flow/cts.mk and flow/place.mk, flow/spares.tcl and flow/regions.tcl, and the heads of flow/hold_fast.tcl, flow/grt_repair.tcl and flow/report_cts.tcl, left so because a change there redoes every stage from the floorplan or the clock tree on.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
-| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-16 sign-off) |
+| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-17 sign-off run) |
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
-| island latency, last character to packet-buffer write | at most 24 clk_core cycles | every write within 23 cycles of its timestamp (assertion in `packet_writer`), and every timestamp two cycles after the packet's own last-arriving character, or three after one of the group before its last group (bench, at the ports); `trig_out` 21 to 25 cycles after that character in `latency` and in `lane1_latency` (lanes 2 and 3 of the last group 0 to 13 cycles late), against the specification's 26 | RTL bench runs, all twelve (route-16 sign-off) |
+| island latency, last character to packet-buffer write | at most 24 clk_core cycles | every write within 23 cycles of its timestamp (assertion in `packet_writer`), and every timestamp two cycles after the packet's own last-arriving character, or three after one of the group before its last group (bench, at the ports); `trig_out` 22 to 26 cycles after that character, counted as the specification counts (the character's cycle at `frl_data` to the cycle in which `trig_out` is high), in `latency` and in `lane1_latency` (lanes 2 and 3 of the last group 0 to 13 cycles late), against the specification's 26 | RTL bench runs, all twelve (route-17 sign-off run) |
 | trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 at every pulse, by an assertion in `trigger` | RTL bench runs, all twelve |
-| setup WNS, routed (func SS / TT / FF) | 0 | pass: +7.8 / +141.8 / +214.0 ps | route-16, sign-off |
-| hold WNS, routed (func SS / TT / FF) | 0 | pass: +16.9 / +13.4 / +7.3 ps | route-16, sign-off |
-| shift mode, routed (SS / TT / FF) | 0 | pass: hold +16.9 / +13.4 / +6.9 ps; setup +4,420.7 / +4,499.9 / +4,546.8 ps; recovery and removal met | route-16, sign-off |
-| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 299.8 ps at SS (limit 320); every output port at most 42.6 ps at SS (own port-slew check) | route-16, sign-off electrical and own port-slew check |
-| skew within a domain (SS, routed) | at most 80 ps | clk_core 60.1, clk_div2 22.7, clk_div4 48.6, pclk 27.4 ps; 71.3 ps over all four trees on scan_clk | route-16, own clock report |
-| skew at crossing flops (SS / FF, routed) | at most 80 ps | 19.3 / 28.2 ps to clk_div2, 37.7 / 26.7 ps to clk_div4 | route-16, own clock report |
-| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 293.6 ps, clk_div2 290.7, clk_div4 304.8 ps | route-16, own clock report |
-| clock-pin slew at TT, routed | at most 60 ps | 49.6 ps at `u_clock_reset/apb_rst_stage_1` (pclk), 27.8 to 31.3 ps on the core trees | route-16, sign-off clocks and own clock report |
-| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints at SS and FF (doc/crossing_report.rst, doc/crossings.rst) | route-16, own crossing report |
-| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-16 sign-off gatesim |
-| SLVT share | at most 25% of cells | 19.4% of 62,457 cells (spares included) | route-16, own cell check |
-| utilization, region density | 52% start, 60% per region | 58.0% routed with taps, macros and spares; regions 31.4% to 55.6% | route-16, own floorplan check |
-| routing | no violation, M7 bands free | pass: 0 router violations, no open, 610,534 um of wire; no signal wire or strap in the M7 bands | route-16, sign-off routing and own M7 check |
-| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (20,764 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck); the spares are no finding | route-16, sign-off |
-| static IR drop | at most 3% per rail | 0.66% (VDD; VSS 0.58%) at 30.23 mW | route-16, sign-off |
-| scan | eight balanced chains, full scan | 8 chains of 1,401 flops, 3 lockup latches; shift simulation passes on the routed netlist; 40 spare flops and 10 spare latches outside the chains, as the map lists; `scan_en` drives one repeater at the port, at most 24 deep, worst slew 234.7 ps at SS | route-16, own checks |
-| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-16, own abstract check |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | route-16 sign-off |
-| coverage | 90% of lines and of branches | pass (100% of lines, 99% of branches) | route-16 sign-off |
-| logic checks of the final netlist | pass | equiv, rtl, structure (spare latches listed), crossings and gatesim pass | route-16, sign-off |
-| four-state reset check (own script) | no control output unknown after reset | none unknown (RTL) | route-16, own checks |
+| setup WNS, routed (func SS / TT / FF) | 0 | pass: +0.8 / +140.9 / +195.1 ps | route-17, sign-off |
+| hold WNS, routed (func SS / TT / FF) | 0 | pass: +24.6 / +12.8 / +5.2 ps | route-17, sign-off |
+| shift mode, routed (SS / TT / FF) | 0 | pass: hold +24.6 / +12.8 / +5.2 ps; setup +4,429.6 / +4,512.1 / +4,558.9 ps; recovery and removal met | route-17, sign-off |
+| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 284.2 ps at SS (limit 320); every output port at most 43.9 ps at SS (own port-slew check) | route-17, sign-off electrical and own port-slew check |
+| skew within a domain (SS, routed) | at most 80 ps | clk_core 36.6, clk_div2 49.3, clk_div4 70.4, pclk 35.9 ps; **fail**: 81.7 ps over all four trees on scan_clk | route-17, own clock report |
+| skew at crossing flops (SS / FF, routed) | at most 80 ps | 42.9 / 41.5 ps to clk_div2, 62.7 / 60.9 ps to clk_div4 | route-17, own clock report |
+| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 312.0 ps, clk_div2 331.3, clk_div4 351.2 ps | route-17, own clock report |
+| clock-pin slew at TT, routed | at most 60 ps | **fail**: 161.6 ps at `u_clock_reset/div2_toggle` (clk_div2), 107.0 at `div4_toggle`, 92.5 at `apb_rst_stage_1` (pclk), each on a long tree wire; clk_core 46.9 ps | route-17, sign-off clocks and own clock report |
+| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints at SS and FF, no negative slack; doc/crossing_report.rst and doc/crossings.rst are route-16's | route-17, own crossing checks |
+| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-17 sign-off gatesim |
+| SLVT share | at most 25% of cells | 19.7% of 62,822 cells (spares included) | route-17, own cell check |
+| utilization, region density | 52% start, 60% per region | 59.0% routed with taps, macros and spares; regions 31.2% to 58.6% | route-17, own floorplan check |
+| routing | no violation, M7 bands free | pass: 0 router violations, no open, 664,071 um of wire; no signal wire or strap in the M7 bands | route-17, sign-off routing and own M7 check |
+| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (23,354 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck); the spares are no finding | route-17, sign-off |
+| static IR drop | at most 3% per rail | 0.85% (VDD; VSS 0.73%) at 30.32 mW | route-17, sign-off |
+| scan | eight balanced chains, full scan | 8 chains of 1,404 flops, 3 lockup latches; 40 spare flops and 10 spare latches outside the chains, as the map lists; **fail**: `scan_en` drives two repeaters in series at the port (input734, wire2423); worst SE slew 226.8 ps at SS | route-17, own checks |
+| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-17, own abstract check |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | route-17 sign-off run |
+| coverage | 90% of lines and of branches | pass | route-17 sign-off run |
+| logic checks of the final netlist | pass | equiv, rtl, structure (spare latches listed), crossings and gatesim pass | route-17, sign-off |
+| four-state reset check (own script) | no control output unknown after reset | none unknown (RTL) | route-17, own checks |
 
-The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and release 1.3's RTL gives 51,827 at 9. Routed after the ECO, route-16 has 62,457 standard cells (9,384.6 um2), of which 570 are spares, with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
+The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the present RTL gives 52,028 at 9. Routed after the ECO, route-17 has 62,822 standard cells (9,588.2 um2), of which 570 are spares, with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
 
 ## Releases
 
@@ -69,6 +71,7 @@ A release is named by its commit in this table; the repository carries no tags.
 | 1.1 | 01c4e37 | route-13: one make of e19b6d7 from an empty build folder (runs/route-13.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 168a4de | `make release` on a clean checkout of 01c4e37, route-13's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` (21 of 21 faults, the release's `spares_moved`, `spares_removed` and `digest_moved_filler` among them); digest release/frl_decoder-1.1.placement.tsv.gz |
 | 1.2 | none | eco1: release 1.1's base rebuilt (route-15) and the metal-only ECO of eco/eco1/ (runs/eco1.rst) | a trial run only, on route-13's build | none | not signed off; replaced by 1.3 |
 | 1.3 | 721e0fb | route-16: one make of df248f1 from an empty build folder through the ECO stage, then the swap and view stages of 7d41a84 on the same build (runs/route-16.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of d27aab3 | `make release` on a clean checkout of 721e0fb, route-16's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` (21 of 21 faults); digest release/frl_decoder-1.3.placement.tsv.gz |
+| none | f3cfa1c | route-17: one make of the deskew mend's RTL (55d0bc8), every stage run (runs/route-17.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of f3cfa1c | none | `SIGNOFF FAIL frl_decoder (not signed off): 29 passed; failed: clocks`; own checks fail on clock-pin slew, scan_clk spread and the `scan_en` port |
 
 ## Use
 
@@ -78,6 +81,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 |---|---|
 | `make ci` | the test command (`.ci/run`): lock, design, bench, coverage and mutants through `signoff` and the four-state reset check, beside the flow through placement; then `signoff run --early` in both modes, the floorplan and chain checks and the faults that need at most the placed database, side by side |
 | `make bench` | `signoff run signoff/frl_decoder.toml --only lock,design,bench` |
+| `make lock-rate` | the lock-rate sweep of the deskew and framer (tests/lock_rate/): 72,000 RTL runs at 50% to 100% valid with 16 characters of skew, about 2 minutes on four cores, outside CI; its table goes to build/lock_rate/summary.txt |
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching and scan port buffers under build/flow/ |
 | `make cts` | the clock tree (flow/clock_tree.tcl) and hold repair at the fast corner alone, with the short SE pins delayed on nets of their own and the `scan_en` tree kept from the repair (flow/hold_fast.tcl, flow/scan_enable.tcl) |
 | `make route`, `make final` | global routing, then slew at SS (35% margin), hold at FF alone and hold in scan shift at FF (constraints/shift.sdc) repaired on the global route (flow/grt_repair.tcl), detailed routing, filler cells, the final database, SPEF and GDS |
@@ -107,7 +111,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; rtl/models/ holds the macro models |
 | tb/ | reference model package and the self-checking top-level testbench |
-| tests/ | known-answer cases, the scan shift bench, the four-state reset bench and the deliberate faults |
+| tests/ | known-answer cases, the scan shift bench, the four-state reset bench, the lock-rate sweep and the deliberate faults |
 | model/ | generator of the known-answer cases in tests/cases/ |
 | constraints/ | one SDC per mode (func, shift) |
 | eco/ | eco/eco1/: release 1.2's metal-only ECO of the Audio Metadata match on release 1.1 (patch, spare connections, edit, scratch route and splice scripts, its sign-off configuration and faults), outside the build and CI; they run at commit 2b68199, where make includes eco/eco1/eco1.mk |
