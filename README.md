@@ -101,7 +101,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
-`make ci` (`.ci/run` with an empty HOME) printed `ci: 45 passed, 0 failed` on a clean clone of 1d88025, in 11 min 32 s.
+`make ci` (`.ci/run` with an empty HOME) printed `ci: 45 passed, 0 failed` on a clean clone of 9ea3f27, in 20 min 38 s beside a 12-thread layout run (11 min 32 s alone, on 1d88025).
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
