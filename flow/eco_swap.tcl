@@ -92,6 +92,36 @@ foreach violator [eco_slew_violators [expr {0.95 * 320.0}]] {
   lappend swapped [$inst getName]
   puts "SWAP $name ($slew ps): [$inst getName] from $master to $faster"
 }
+swap_report slew
+
+# SETUP
+# The route pass can also leave setup a few ps short of what the edit passes estimated
+# (route-18: +5.1 ps estimated, -3.2 ps routed at SS). The logic cells of the worst paths
+# within 2 ps of a miss go to their SLVT flavour, round by round, up to 20 rounds; registers
+# and clock cells keep theirs, so the clock trees and hold at the registers are unchanged.
+for {set round 1} {$round <= 20 && [worst_slack -max] < 2.0} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -slack_max 2.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] || [string match *clk* [$inst getName]] || [string match ICG* $master]} continue
+      if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
+      set faster_master [[ord::get_db] findMaster $faster]
+      if {$faster_master eq "NULL" || [$inst getName] in $swapped} continue
+      $inst swapMaster $faster_master
+      lappend swapped [$inst getName]
+      incr changed
+      puts "SWAP setup: [$inst getName] from $master to $faster"
+    }
+  }
+  puts [format "SWAP setup round %d: %d cells, setup WNS %.1f ps" $round $changed [worst_slack -max]]
+  if {$changed == 0} break
+}
 swap_report after
 if {[sta::max_slew_violation_count] > 0} { report_check_types -max_slew -violators }
 puts [format "SWAP %d cells to SLVT, %.1f min" [llength $swapped] [expr {([clock seconds] - $started) / 60.0}]]
