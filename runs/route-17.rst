@@ -160,4 +160,4 @@ The ECO stage's setup pass now puts a BUFx12f half way to each register clock pi
 net more than 60 um from the buffer that drives it (flow/eco.tcl, b4bb866). On route-17's
 final database that selects ``div2_toggle`` (109.4 um), ``div4_toggle`` (89.2 um) and
 ``apb_rst_stage_1`` (73.8 um). ``make views`` of b4bb866 on a copy of route-17's build
-redoes the ECO stage and everything after it (route-18).
+redoes the ECO stage and everything after it: route-18 (runs/route-18.rst).

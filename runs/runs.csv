@@ -91,3 +91,9 @@ route-17,f3cfa1c,eco 6_final (sign-off),func,FF,195.1,0.0,5.2,0,0,9588.2,62822
 route-17,f3cfa1c,eco 6_final (sign-off),shift,SS,4429.6,0.0,24.6,0,0,9588.2,62822
 route-17,f3cfa1c,eco 6_final (sign-off),shift,TT,4512.1,0.0,12.8,0,0,9588.2,62822
 route-17,f3cfa1c,eco 6_final (sign-off),shift,FF,4558.9,0.0,5.2,0,0,9588.2,62822
+route-18,ae97a83,eco 6_final (sign-off),func,SS,3.2,0.0,24.3,0,0,9589.3,62829
+route-18,ae97a83,eco 6_final (sign-off),func,TT,140.7,0.0,12.5,0,0,9589.3,62829
+route-18,ae97a83,eco 6_final (sign-off),func,FF,195.0,0.0,4.8,0,0,9589.3,62829
+route-18,ae97a83,eco 6_final (sign-off),shift,SS,4425.0,0.0,24.3,0,0,9589.3,62829
+route-18,ae97a83,eco 6_final (sign-off),shift,TT,4504.8,0.0,12.5,0,0,9589.3,62829
+route-18,ae97a83,eco 6_final (sign-off),shift,FF,4546.1,0.0,4.8,0,0,9589.3,62829
