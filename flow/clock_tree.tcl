@@ -123,7 +123,11 @@ proc clock_tree_prepare {} {
   # Every root drives a buffer beside it for the registers and macros, and the builder
   # makes the tree below that. The bank gates are clocked earlier, by about their own delay
   # to their registers. A second buffer at the root feeds one buffer for each ninth of the
-  # core (three columns by three rows), which drives the gates standing in it.
+  # core (three columns by three rows), which stands at the centre of the gates in its ninth
+  # and drives them. Left at the root, such a buffer drove up to 14 gates over 50 to 80 um of
+  # net: once routed, the far gates saw 215 ps of slew and 67 ps of wire delay at SS, and their
+  # branches, balanced at the tree on the placement estimate, came out up to 70 ps later than
+  # the others (route-18, clk_div4, pattern banks 0, 1 and 8).
   set core [$block getCoreArea]
   set built_nets {}
   set root_buffers {}
@@ -149,8 +153,16 @@ proc clock_tree_prepare {} {
       set gate_buffer [clock_buffer $clock_gate_buffer ${clock}_gates $root_net {} $x $y]
       lappend root_buffers $gate_buffer
       dict for {region loads} $gates {
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+          lassign [[$load getInst] getLocation] load_x load_y
+          incr sum_x $load_x
+          incr sum_y $load_y
+        }
         lappend root_buffers [clock_buffer $clock_gate_buffer ${clock}_gates_$region \
-          [[$gate_buffer findITerm Y] getNet] $loads $x $y]
+          [[$gate_buffer findITerm Y] getNet] $loads \
+          [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
       }
     }
     set registers_buffer [clock_buffer $clock_root_buffer ${clock}_registers $root_net $registers $x $y]

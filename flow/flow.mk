@@ -63,7 +63,7 @@ flow_hash = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/frl_decoder.sdc constraints/func.sdc flow/pins.tcl flow/scan_flops.tcl flow/macros.tcl flow/pdn.tcl flow/bands.tcl
-PLACE_INPUTS     = flow/place.mk flow/regions.tcl flow/release_regions.tcl flow/macro_registers.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl
+PLACE_INPUTS     = flow/place.mk flow/regions.tcl flow/release_regions.tcl flow/macro_registers.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/port_chain.tcl flow/spares.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/hold_fast.tcl flow/scan_enable.tcl flow/frl_decoder.sdc constraints/func.sdc
 ROUTE_INPUTS     = flow/route.mk flow/route_pre.tcl flow/grt_repair.tcl flow/scan_enable.tcl flow/libraries.tcl flow/frl_decoder.sdc constraints/func.sdc constraints/shift.sdc
 

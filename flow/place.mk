@@ -5,6 +5,8 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # Each port buffer to its pin before the resizing step (runs/place-8.rst).
 export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
+# A buffer that the resizing step puts alone behind a port buffer is folded into it.
+export POST_RESIZE_TCL = $(FLOW_DIR)/port_chain.tcl
 export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.tsv
 export PLACE_DENSITY   = 0.62
 # Inside the unit regions the placer diverged with cell inflation for routability and with
