@@ -1,8 +1,9 @@
 # SPARE GROUPS
 # Each group stands in free row space near a point of a fixed grid, and is fixed before the
 # last legalization, which then moves the logic around it. Its place is computed from the
-# rows, the fixed cells and the blockages alone, never from where the placer put the logic,
-# so that every build of this floorplan gives the same spare map (flow/spare_map.tsv).
+# rows, the fixed cells and the blockages alone, never from where the placer put the logic.
+# Builds of different netlists have still put most groups one site apart, so the map of each
+# build is held to the committed one (flow/spare_map.tsv, make spare-check).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
