@@ -119,18 +119,77 @@ proc clock_tree_prepare {} {
     }
   }
 
+  set core [$block getCoreArea]
+  set built_nets {}
+  set root_buffers {}
+
+  # BANK GATES
+  # The builder moves the driver of every net that it builds to the middle of the net's
+  # sinks, so each register bank's gate is put there here, and the split at the roots below
+  # groups the gates where they will stand. Placement leaves them beside their enable logic,
+  # up to 90 um from their registers.
+  set macro_gates 0
+  foreach inst [$block getInsts] {
+    if {![clock_is_gate $inst] || [$inst getName] in $dividers} continue
+    set output_net [[$inst findITerm GCLK] getNet]
+    set pins {}
+    set others 0
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm } else { incr others }
+    }
+    if {$others || ![llength $pins]} {
+      lappend built_nets [$output_net getName]
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$output_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+        incr count
+      }
+      if {$count} {
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
+      }
+      continue
+    }
+
+    # MACRO CLOCK GATES
+    # A gate that clocks macro pins alone would drive them without a buffer (the builder
+    # skips a net of one sink), and a pin's 25 fF took 260 ps from an ICGx1. The packet
+    # buffers' write gate clocks five pins down a 140 um column, and the builder's two buffers
+    # left the far pin at 105 ps of slew at TT (limit 60). Each pin gets a buffer beside it,
+    # outside the macro, and the gate stands at the middle of its pins.
+    set gap [expr {2 * [[$inst getMaster] getWidth]}]
+    set buffer_width [[[ord::get_db] findMaster $clock_root_buffer] getWidth]
+    set total_y 0
+    foreach pin $pins {
+      set box [$pin getBBox]
+      set macro_box [[$pin getInst] getBBox]
+      if {[$box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMax] + $gap}]
+      } else {
+        set x [expr {[$macro_box xMin] - $gap - $buffer_width}]
+      }
+      clock_buffer $clock_root_buffer clock_macro_[incr macro_gates] $output_net [list $pin] $x [$box yMin]
+      incr total_y [$box yMin]
+    }
+    $inst setLocation $x [expr {$total_y / [llength $pins]}]
+    $inst setPlacementStatus PLACED
+  }
+
   # SPLIT AT THE ROOTS
   # Every root drives a buffer beside it for the registers and macros, and the builder
   # makes the tree below that. The bank gates are clocked earlier, by about their own delay
   # to their registers. A second buffer at the root feeds one buffer for each ninth of the
-  # core (three columns by three rows), which stands at the centre of the gates in its ninth
-  # and drives them. Left at the root, such a buffer drove up to 14 gates over 50 to 80 um of
-  # net: once routed, the far gates saw 215 ps of slew and 67 ps of wire delay at SS, and their
-  # branches, balanced at the tree on the placement estimate, came out up to 70 ps later than
-  # the others (route-18, clk_div4, pattern banks 0, 1 and 8).
-  set core [$block getCoreArea]
-  set built_nets {}
-  set root_buffers {}
+  # core (three columns by three rows), also at the root, and that buffer drives a single
+  # buffer at the centre of the ninth's gates, which drives the gates. When the ninth's buffer
+  # drove its gates directly, up to 14 of them at the end of 50 to 80 um of net, the far gates
+  # saw 215 ps of slew once routed, and their branches, balanced on the placement estimate,
+  # came out up to 70 ps later than the others at SS (route-18, clk_div4).
   foreach {clock name term} $clock_roots {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { utl::error FLW 81 "clock root $name not found" }
@@ -160,53 +219,17 @@ proc clock_tree_prepare {} {
           incr sum_x $load_x
           incr sum_y $load_y
         }
-        lappend root_buffers [clock_buffer $clock_gate_buffer ${clock}_gates_$region \
+        set local_buffer [clock_buffer $clock_gate_buffer ${clock}_gates_${region}_local \
           [[$gate_buffer findITerm Y] getNet] $loads \
           [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+        lappend root_buffers $local_buffer [clock_buffer $clock_gate_buffer ${clock}_gates_$region \
+          [[$gate_buffer findITerm Y] getNet] [list [$local_buffer findITerm A]] $x $y]
       }
     }
     set registers_buffer [clock_buffer $clock_root_buffer ${clock}_registers $root_net $registers $x $y]
     lappend root_buffers $registers_buffer
     lappend built_nets [[[$registers_buffer findITerm Y] getNet] getName]
     utl::info FLW 82 "$clock: [llength [concat {*}[dict values $gates]]] bank gates in [dict size $gates] groups, [llength $registers] registers and macros"
-  }
-
-  # MACRO CLOCK GATES
-  # A gate that clocks macro pins alone would drive them without a buffer (the builder skips
-  # a net of one sink), and a pin's 25 fF took 260 ps from an ICGx1. The packet buffers' write
-  # gate clocks five pins down a 140 um column, and the builder's two buffers left the far
-  # pin at 105 ps of slew at TT (limit 60). Each pin gets a buffer beside it, outside the
-  # macro, and the gate stands at the middle of its pins.
-  set macro_gates 0
-  foreach inst [$block getInsts] {
-    if {![clock_is_gate $inst] || [$inst getName] in $dividers} continue
-    set output_net [[$inst findITerm GCLK] getNet]
-    set pins {}
-    set others 0
-    foreach iterm [$output_net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm } else { incr others }
-    }
-    if {$others || ![llength $pins]} {
-      lappend built_nets [$output_net getName]
-      continue
-    }
-    set gap [expr {2 * [[$inst getMaster] getWidth]}]
-    set buffer_width [[[ord::get_db] findMaster $clock_root_buffer] getWidth]
-    set total_y 0
-    foreach pin $pins {
-      set box [$pin getBBox]
-      set macro_box [[$pin getInst] getBBox]
-      if {[$box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-        set x [expr {[$macro_box xMax] + $gap}]
-      } else {
-        set x [expr {[$macro_box xMin] - $gap - $buffer_width}]
-      }
-      clock_buffer $clock_root_buffer clock_macro_[incr macro_gates] $output_net [list $pin] $x [$box yMin]
-      incr total_y [$box yMin]
-    }
-    $inst setLocation $x [expr {$total_y / [llength $pins]}]
-    $inst setPlacementStatus PLACED
   }
 
   # The root buffers are legalized and then fixed, since the builder otherwise moves a
