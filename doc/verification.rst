@@ -265,7 +265,7 @@ Six figures of the interface notes come from simulations outside the bench. The 
      - simulation
    * - lock certain up to this valid rate
      - 75%
-     - ``make lock-rate`` (tests/lock_rate/), 72,000 runs: 16 characters of skew with each lane leading, evenly spaced valids at 24 rates from 50% to 100% with equal, shared random and independent lane phases, 50 seeds each, in five cases: clean, a stray start character on one lane, start characters in payload, one wrong character in the first start group, and a lock loss whose second missing start group is wrong on the leading lane alone. Every captured item is checked to hold the four characters of one sent group. No run locked with the lanes on different groups. Every run up to 87% locked within the bound (delivery from the third super-block after the first clean start group, one later with a stray or payload start character). At 90% and above the damaged and the lock-loss runs lock late or not within the run's ten clean super-blocks; the clean, stray and payload runs lock within the bound at every rate.
+     - ``make lock-rate`` (tests/lock_rate/), 86,400 runs: 16 characters of skew with each lane leading, evenly spaced valids at 24 rates from 50% to 100% with equal, shared random and independent lane phases, 50 seeds each, in six cases: clean, a stray start character on one lane, start characters in payload, one wrong character in the first start group, a lock loss whose second missing start group is wrong on the leading lane alone, and a dropout, in which one lane loses 60 characters while locked and the others drop characters at their full FIFOs. Every captured item is checked to hold the four characters of one sent group, except the mixed items that the frozen lane offsets deliver from the super-block hit by the dropout. No run locked with the lanes on different groups. Every run up to 87% locked within the bound (delivery from the third super-block after the first clean start group, one later with a stray or payload start character). At 90% and above the damaged and the lock-loss runs lock late or not within the run's ten clean super-blocks; the clean, stray and payload runs lock within the bound at every rate. In ``make lock-rate`` every dropout run dropped characters (``LANE_OVERFLOW``), and every one up to 90% locked again, up to 75% within 3 to 6 super-blocks of the first start group after the lock loss, against a bound of 5 to 8 that allows two drains of a full FIFO. At 93% and above no dropout run locked again within the stream's 16 clean super-blocks after the dropout.
    * - PSLVERR after ``rst_core_n`` rises
      - 7 pclk cycles
      - 104,000 runs over the reset phase, 22 reset lengths and back-to-back or spaced accesses: the last access with PSLVERR was sampled at the 7th pclk edge.

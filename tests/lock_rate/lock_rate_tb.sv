@@ -71,6 +71,8 @@ module lock_rate_tb;
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_CTRL = 12'h008;
   localparam bit [11:0] ADDR_STATUS = 12'h00C;
+  localparam bit [11:0] ADDR_SNAPSHOT = 12'h010;
+  localparam bit [11:0] ADDR_LANE_OVERFLOW = 12'h02C;
   localparam bit [31:0] ID_VALUE = 32'h4652_4C44;
 
   localparam int KIND_FILLER = 0;
@@ -85,12 +87,13 @@ module lock_rate_tb;
   localparam int CASE_PAYLOAD = 2;   // a start group in payload before them, start characters in payload after lock
   localparam int CASE_DAMAGED = 3;   // one wrong character in the first start group
   localparam int CASE_LOSS = 4;      // locked, then two start groups missing, the second on the leading lane alone
+  localparam int CASE_DROPOUT = 5;   // locked, then one lane silent until the others drop characters
 
   localparam int PHASES_EQUAL = 0;
   localparam int PHASES_SHARED = 1;
   localparam int PHASES_INDEPENDENT = 2;
 
-  string case_names[5] = '{"clean", "stray", "payload", "damaged", "loss"};
+  string case_names[6] = '{"clean", "stray", "payload", "damaged", "loss", "dropout"};
   string phase_names[3] = '{"equal", "shared", "independent"};
 
   // Super-blocks counted from the first clean start group, and the specification's lock:
@@ -99,6 +102,17 @@ module lock_rate_tb;
   localparam int LOCK_BLOCKS = 2;
   localparam int LOCK_RATE_LIMIT = 75;
   localparam int LOSS_BLOCK = 4;     // first missing start group of the loss case
+
+  // Dropout case
+  // The silent lane loses 60 characters of its source. The other lanes receive 44 to 76 in that
+  // time, 16 either way, so each fills its 32 entries and drops. 60 is no multiple of 34, so the
+  // silent lane never shows a start character where the framer expects one. The silence starts
+  // at payload group 10 to 19, so the other lanes still hold the rest of that super-block and the
+  // next start group.
+  localparam int DROPOUT_BLOCK = 4;
+  localparam int DROPOUT_CHARS = 60;
+  localparam int DROPOUT_AFTER = 16;  // clean super-blocks after the one hit
+  localparam int FIFO_DEPTH = 32;
 
   // RUN SETTINGS
 
@@ -168,6 +182,7 @@ module lock_rate_tb;
   int header_slots = 24;          // slots of header data
   int data_slots = 28;            // slots of subpacket data
   int packet_chars = 18;
+  int data_chars = 13;            // characters 0 to 12 hold data alone
 
   function automatic bit [63:0] bch_encode(bit [55:0] data, int n);
     bit [63:0] code;
@@ -367,6 +382,9 @@ module lock_rate_tb;
   // group in a gap group, then the super-blocks of the case.
   bit [3:0] damage[$];
   bit        marks[$];
+  int        dropout_lane;
+  int        dropout_group;       // group of the silent lane's first lost character
+  int        dropout_end;         // start group after it
 
   function automatic void build_stream();
     int filler;
@@ -421,6 +439,13 @@ module lock_rate_tb;
         damage.push_back(4'b1111);
         damage.push_back(4'(1 << leading));
       end
+      CASE_DROPOUT: begin
+        dropout_lane = below(2) == 0 ? leading : (leading + 1 + below(3)) % 4;
+        dropout_group = first_start + BLOCK_GROUPS * DROPOUT_BLOCK + 12 + below(10);
+        dropout_end = first_start + BLOCK_GROUPS * (DROPOUT_BLOCK + 1);
+        for (int b = 0; b < DROPOUT_BLOCK + 1 + DROPOUT_AFTER - CLEAN_BLOCKS; b++)
+          damage.push_back(4'b0000);
+      end
       default: ;
     endcase
     for (int b = 0; b < CLEAN_BLOCKS; b++)
@@ -472,9 +497,16 @@ module lock_rate_tb;
     return ((position + 1) * rate) / 100 != (position * rate) / 100;
   endfunction
 
+  // The silent lane's source goes on: its characters of the silence are lost, not delayed.
+  function automatic bit silent(int lane, int position);
+    return test_case == CASE_DROPOUT && lane == dropout_lane && position >= dropout_group
+           && position < dropout_group + DROPOUT_CHARS;
+  endfunction
+
   function automatic void drive_lanes();
     bit [63:0] data;
     bit [3:0] send;
+    bit [3:0] valid;
     int position[4];
     int lowest;
     bit [63:0] noise;
@@ -493,15 +525,22 @@ module lock_rate_tb;
     for (int n = 0; n < 4; n++)
       if (send[n] && position[n] + 1 - lowest > skew)
         send[n] = 1'b0;
+    valid = send;
     for (int n = 0; n < 4; n++)
-      if (send[n]) begin
+      if (send[n] && silent(n, position[n])) begin
+        void'(lane_queue[n].pop_front());
+        lane_sent[n]++;
+        arrival[n].push_back(-1);
+        valid[n] = 1'b0;
+      end
+      else if (send[n]) begin
         data[16 * n +: 16] = lane_queue[n].pop_front();
         lane_sent[n]++;
         if (lane_sent[n] > lane_junk[n])
           arrival[n].push_back(cycle + 1);
       end
     frl_data <= data;
-    frl_valid <= send;
+    frl_valid <= valid;
     if (stream_on && lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && lane_queue[2].size() == 0
         && lane_queue[3].size() == 0) begin
       stream_on = 1'b0;
@@ -687,6 +726,71 @@ module lock_rate_tb;
     return latest;
   endfunction
 
+  // DROPOUT WINDOW
+  // While locked the lane offsets stay frozen, so after the silence the framer goes on with the
+  // super-block hit. The other lanes give their own characters of its groups from the silent
+  // lane's first lost one on, which their full FIFOs still hold, and the silent lane gives
+  // characters 60 groups later. An item of those groups whose characters all come from the other
+  // lanes is delivered whole and is expected. Every other item of them is mixed by that rule, so
+  // it is neither expected nor a false lock. The next start group is then missing, so its
+  // super-block is dropped whole, and the second missing one loses lock.
+
+  function automatic bit kept(int group, int lane);
+    return test_case != CASE_DROPOUT || group < dropout_group || (lane != dropout_lane && group < dropout_end);
+  endfunction
+
+  function automatic bit packet_kept(int key);
+    for (int c = 0; c < packet_chars; c++)
+      if (!kept(key / 4 + (key % 4 + c) / 4, (key % 4 + c) % 4))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The other lanes' characters of one sent group of the window, the silent lane's anything
+  function automatic bit window_group(bit [63:0] content, int kind);
+    bit [15:0] character;
+    int group;
+    if (test_case != CASE_DROPOUT)
+      return 1'b0;
+    group = -1;
+    for (int n = 0; n < 4; n++) begin
+      if (n == dropout_lane)
+        continue;
+      character = content[16 * n +: 16];
+      if (character[15:14] != 2'(n) || (group >= 0 && int'(character[13:0]) != group))
+        return 1'b0;
+      group = int'(character[13:0]);
+    end
+    return group >= dropout_group && group < dropout_end && kinds[group] == kind;
+  endfunction
+
+  // A mixed packet whose data characters of the other lanes place it on a sent packet of the
+  // window. Correction of a mixed packet can change some of them.
+  function automatic bit window_packet(bit [4:0][63:0] words);
+    bit [3:0][55:0] subpacket;
+    bit [287:0] packet;
+    bit [15:0] character;
+    int group;
+    int lane;
+    int key;
+    if (test_case != CASE_DROPOUT)
+      return 1'b0;
+    for (int k = 0; k < codes; k++)
+      subpacket[k] = words[k + 1][55:0];
+    packet = encode_packet(words[0][23:0], subpacket);
+    for (int c = 0; c < data_chars; c++) begin
+      character = packet[16 * c +: 16];
+      group = int'(character[13:0]);
+      lane = int'(character[15:14]);
+      if (lane == dropout_lane || group >= groups.size() || groups[group][16 * lane +: 16] != character)
+        continue;
+      key = 4 * group + lane - c;
+      if (packet_known.exists(key) && key / 4 < dropout_end && !packet_kept(key))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // RUN
 
   int runs_failed = 0;
@@ -704,7 +808,15 @@ module lock_rate_tb;
     int expected_videos[$];
     int expected_packets[$];
     int mixed;
+    int window;
     int order_errors;
+    int after;
+    int loss_group;
+    int early_block;
+    int drain;
+    int reference_block;
+    int relock_bound;
+    longint overflow;
     int lock_block;
     int relock_block;
     int first_delivered;
@@ -761,14 +873,27 @@ module lock_rate_tb;
         first_locked_cycle = cycle;
     end
 
-    // Every captured item whole, or a false lock
+    // Characters dropped at full FIFOs
+    apb_access(1'b1, ADDR_SNAPSHOT, 32'd1, data, error);
+    if (error)
+      apb_errors++;
+    apb_access(1'b0, ADDR_LANE_OVERFLOW, 32'd0, data, error);
+    if (error)
+      apb_errors++;
+    overflow = longint'(data);
+
+    // Every captured item whole, or a false lock, but for the mixed items of the dropout window
     mixed = 0;
+    window = 0;
     foreach (videos[i]) begin
       int first;
       int second;
       first = group_of(videos[i][63:0], KIND_VIDEO);
       second = group_of(videos[i][127:64], KIND_VIDEO);
-      if (first < 0 || second < 0) begin
+      if ((first < 0 || second < 0) && (first >= 0 || window_group(videos[i][63:0], KIND_VIDEO))
+          && (second >= 0 || window_group(videos[i][127:64], KIND_VIDEO)))
+        window++;
+      else if (first < 0 || second < 0) begin
         if (verbose && mixed < 4)
           $display("mixed video word %0d: %016x %016x", i, videos[i][127:64], videos[i][63:0]);
         mixed++;
@@ -781,7 +906,9 @@ module lock_rate_tb;
     foreach (packets[i]) begin
       int key;
       key = packet_of(packets[i]);
-      if (key < 0) begin
+      if (key < 0 && window_packet(packets[i]))
+        window++;
+      else if (key < 0) begin
         if (verbose && mixed < 4)
           $display("mixed packet %0d: %080x", i, packets[i]);
         mixed++;
@@ -797,31 +924,35 @@ module lock_rate_tb;
       lock_block = block_of(video_groups[0]);
     if (packet_keys.size() > 0 && (lock_block < 0 || block_of(packet_keys[0] / 4) < lock_block))
       lock_block = block_of(packet_keys[0] / 4);
-    if (test_case == CASE_LOSS) begin
+    after = (test_case == CASE_LOSS) ? LOSS_BLOCK : DROPOUT_BLOCK + 1;
+    if (test_case == CASE_LOSS || test_case == CASE_DROPOUT) begin
       foreach (video_groups[i])
-        if (block_of(video_groups[i]) >= LOSS_BLOCK && (relock_block < 0 || block_of(video_groups[i]) < relock_block))
+        if (block_of(video_groups[i]) >= after && (relock_block < 0 || block_of(video_groups[i]) < relock_block))
           relock_block = block_of(video_groups[i]);
       foreach (packet_keys[i])
-        if (block_of(packet_keys[i] / 4) >= LOSS_BLOCK && (relock_block < 0 || block_of(packet_keys[i] / 4) < relock_block))
+        if (block_of(packet_keys[i] / 4) >= after && (relock_block < 0 || block_of(packet_keys[i] / 4) < relock_block))
           relock_block = block_of(packet_keys[i] / 4);
-      if (lock_block >= LOSS_BLOCK)
+      if (lock_block >= after)
         lock_block = -1;
     end
 
     // Expected items: every video word and packet of the super-blocks from each lock on. A loss
-    // of lock discards a half-filled word.
+    // of lock discards a half-filled word. Of the super-block hit by the dropout, only the items
+    // whose characters all reach the framer as sent.
     for (int range = 0; range < 2; range++) begin
       int from;
       int to;
       int pending;
       from = (range == 0) ? lock_block : relock_block;
-      to = (range == 0 && test_case == CASE_LOSS) ? LOSS_BLOCK - 1 : block_count - 1;
+      to = (range == 0 && (test_case == CASE_LOSS || test_case == CASE_DROPOUT)) ? after - 1 : block_count - 1;
       if (from < 0)
         continue;
       pending = -1;
       foreach (video_list[i]) begin
         int block;
         block = block_of(video_list[i]);
+        if (range == 0 && !kept(video_list[i], dropout_lane))
+          break;
         if (block < from || block > to)
           continue;
         if (pending < 0)
@@ -835,7 +966,7 @@ module lock_rate_tb;
       foreach (packet_list[i]) begin
         int block;
         block = block_of(packet_list[i] / 4);
-        if (block >= from && block <= to)
+        if (block >= from && block <= to && (range == 1 || packet_kept(packet_list[i])))
           expected_packets.push_back(packet_list[i]);
       end
     end
@@ -861,15 +992,36 @@ module lock_rate_tb;
       early = 1'b1;
     if (lock_block >= 0 && lock_block - first_clean < LOCK_BLOCKS)
       early = 1'b1;
-    if (relock_block >= 0 && relock_block - (LOSS_BLOCK + 2) < LOCK_BLOCKS)
+    if (test_case == CASE_LOSS && relock_block >= 0 && relock_block - (LOSS_BLOCK + 2) < LOCK_BLOCKS)
+      early = 1'b1;
+
+    // Relock after the dropout
+    // Lock is lost where the framer expects the second start group after the silence, and each
+    // lane hunts on from its character of that group: on the silent lane, the sent group 60 later.
+    // No aligned start group comes before that character, so relock counts from the first start
+    // group after it. The lanes that dropped characters wait on no start character until their
+    // FIFOs are empty: up to 32 characters, drained at 100 - rate percent a cycle while the source
+    // sends rate percent. The silent lane waits on its start character meanwhile, so above 50% it
+    // can fill up and drop before they are empty, and then drain in turn. The bound adds to the
+    // two checks the super-blocks up to the first start group after both drains, with the run's
+    // skew between the lanes. At 100% valid the FIFOs never drain, so the bound reaches past the
+    // stream.
+    loss_group = dropout_end + BLOCK_GROUPS + DROPOUT_CHARS;
+    early_block = (loss_group - first_start + BLOCK_GROUPS - 1) / BLOCK_GROUPS;
+    drain = (rate < 100) ? (FIFO_DEPTH * rate + 99 - rate) / (100 - rate) : groups.size();
+    reference_block = (loss_group + 2 * drain + skew - first_start + BLOCK_GROUPS - 1) / BLOCK_GROUPS;
+    if (test_case == CASE_DROPOUT && relock_block >= 0 && relock_block - early_block < LOCK_BLOCKS)
       early = 1'b1;
 
     // Super-blocks to lock, against the specification's bound
     bound = LOCK_BLOCKS + ((test_case == CASE_STRAY || test_case == CASE_PAYLOAD) ? 1 : 0);
+    relock_bound = (test_case == CASE_DROPOUT) ? LOCK_BLOCKS + reference_block - early_block : bound;
     lock_blocks = (lock_block >= 0) ? lock_block - first_clean : -1;
-    relock_blocks = (relock_block >= 0) ? relock_block - (LOSS_BLOCK + 2) : -1;
-    if (test_case == CASE_LOSS)
-      late = lock_block < 0 || relock_block < 0 || lock_blocks > bound || relock_blocks > bound;
+    relock_blocks = -1;
+    if (relock_block >= 0)
+      relock_blocks = relock_block - ((test_case == CASE_DROPOUT) ? early_block : LOSS_BLOCK + 2);
+    if (test_case == CASE_LOSS || test_case == CASE_DROPOUT)
+      late = lock_block < 0 || relock_block < 0 || lock_blocks > bound || relock_blocks > relock_bound;
     else
       late = lock_block < 0 || lock_blocks > bound;
 
@@ -881,8 +1033,10 @@ module lock_rate_tb;
       reasons = {reasons, ",early"};
     if (order_errors > 0)
       reasons = {reasons, ",order"};
-    if (((test_case == CASE_LOSS) ? relock_block >= 0 : lock_block >= 0) != status_locked)
+    if (((test_case == CASE_LOSS || test_case == CASE_DROPOUT) ? relock_block >= 0 : lock_block >= 0) != status_locked)
       reasons = {reasons, ",status"};
+    if (test_case == CASE_DROPOUT && overflow == 0)
+      reasons = {reasons, ",nodrop"};
     if (capture_errors > 0)
       reasons = {reasons, ",capture"};
     if (apb_errors > 0)
@@ -896,10 +1050,10 @@ module lock_rate_tb;
     if (failed)
       runs_failed++;
     runs_done++;
-    $display("LOCKRATE run rate=%0d phases=%s case=%s leading=%0d skew=%0d seed=%0d locked=%0d lock=%0d relock=%0d bound=%0d videos=%0d packets=%0d mixed=%0d order=%0d early=%0d status_reads=%0d verdict=%s reasons=%s",
+    $display("LOCKRATE run rate=%0d phases=%s case=%s leading=%0d skew=%0d seed=%0d locked=%0d lock=%0d relock=%0d bound=%0d relock_bound=%0d videos=%0d packets=%0d mixed=%0d window=%0d order=%0d early=%0d overflow=%0d status_reads=%0d verdict=%s reasons=%s",
              rate, phase_names[phase_mode], case_names[test_case], leading, skew, run_seed, status_locked, lock_blocks,
-             relock_blocks, bound, videos.size(), packets.size(), mixed, order_errors, early, status_reads, verdict,
-             failed ? reasons.substr(1, reasons.len() - 1) : "none");
+             relock_blocks, bound, relock_bound, videos.size(), packets.size(), mixed, window, order_errors, early,
+             overflow, status_reads, verdict, failed ? reasons.substr(1, reasons.len() - 1) : "none");
 
     // Quiet lanes before the next run's reset
     stream_on = 1'b0;

@@ -9,7 +9,7 @@ set settings [dict create \
   skew 16 \
   rates {50 52 54 56 58 60 62 63 64 66 68 70 72 74 75 76 78 81 84 87 90 93 96 100} \
   phases {equal shared independent} \
-  cases {clean stray payload damaged loss} \
+  cases {clean stray payload damaged loss dropout} \
   leading_lanes {0 1 2 3} \
   out build/lock_rate \
   minutes 5]
@@ -174,7 +174,8 @@ proc read_job {channel} {
 # A job counts only when it exits normally and prints one parsed line for each of its runs and
 # its end line. Anything else, a simulator error or assertion included, fails the sweep.
 
-set run_keys {rate phases case leading skew seed locked lock relock bound videos packets mixed order early verdict reasons}
+set run_keys {rate phases case leading skew seed locked lock relock bound relock_bound videos packets mixed window order early
+  overflow verdict reasons}
 
 proc check_job {job text status} {
   global count run_keys
@@ -202,9 +203,10 @@ proc check_job {job text status} {
         return
       }
       set beyond [expr {[dict get $run lock] < 0 || [dict get $run lock] > [dict get $run bound]
-        || ($case eq "loss" && ([dict get $run relock] < 0 || [dict get $run relock] > [dict get $run bound]))}]
+        || ($case in {loss dropout} && ([dict get $run relock] < 0 || [dict get $run relock] > [dict get $run relock_bound]))}]
       if {([dict get $run mixed] > 0 || [dict get $run early] || [dict get $run order] > 0
-           || ($beyond && $rate <= $::LOCK_RATE_LIMIT)) && [dict get $run verdict] ne "fail"} {
+           || ($beyond && $rate <= $::LOCK_RATE_LIMIT) || ($case eq "dropout" && [dict get $run overflow] == 0))
+          && [dict get $run verdict] ne "fail"} {
         lappend ::job_errors "$name: run line whose verdict does not follow from its figures: $line"
         return
       }
@@ -237,31 +239,41 @@ close $run_log
 # SUMMARY
 # One row per rate, phase mode and case, over the four leading lanes: runs, runs with
 # STATUS.LOCKED read 1 at their end, runs whose delivery did not start within the bound (for
-# the loss case, lock or relock), the most super-blocks from the first clean start group to the
-# first super-block delivered (for the loss case, from the first clean start group after the
-# loss to the first super-block delivered again), false locks and failed runs.
+# the loss and dropout cases, lock or relock), the most super-blocks from the first clean start
+# group to the first super-block delivered (for the loss case, from the first clean start group
+# after the loss to the first super-block delivered again, for the dropout case from the first
+# start group after the silent lane's character where lock is lost), the bound of that figure,
+# runs that dropped characters at full FIFOs, false locks and failed runs.
 
 set table [dict create]
 set failures {}
 foreach run $runs {
   set key [list [dict get $run rate] [dict get $run phases] [dict get $run case]]
   if {![dict exists $table $key]} {
-    dict set table $key [dict create runs 0 locked 0 beyond 0 worst -1 false 0 failed 0]
+    dict set table $key [dict create runs 0 locked 0 beyond 0 worst -1 bound 0 dropped 0 false 0 failed 0]
   }
   set row [dict get $table $key]
   dict incr row runs
   set lock [dict get $run lock]
   set relock [dict get $run relock]
   set bound [dict get $run bound]
-  set reach [expr {[dict get $run case] eq "loss" ? $relock : $lock}]
+  set again [expr {[dict get $run case] in {loss dropout}}]
+  set reach [expr {$again ? $relock : $lock}]
+  set reach_bound [expr {$again ? [dict get $run relock_bound] : $bound}]
   if {[dict get $run locked]} {
     dict incr row locked
   }
   if {$reach > [dict get $row worst]} {
     dict set row worst $reach
   }
-  if {$reach < 0 || $reach > $bound || $lock < 0 || $lock > $bound} {
+  if {$reach_bound > [dict get $row bound]} {
+    dict set row bound $reach_bound
+  }
+  if {$reach < 0 || $reach > $reach_bound || $lock < 0 || $lock > $bound} {
     dict incr row beyond
+  }
+  if {[dict get $run overflow] > 0} {
+    dict incr row dropped
   }
   if {[dict get $run mixed] > 0 || [dict get $run early]} {
     dict incr row false
@@ -284,7 +296,8 @@ foreach entry [lsort -index 0 $sorted] {
 }
 
 set lines {}
-lappend lines [format "%-5s %-12s %-8s %6s %7s %7s %6s %6s %7s" rate phases case runs locked beyond worst false failed]
+lappend lines [format "%-5s %-12s %-8s %6s %7s %7s %6s %6s %7s %6s %7s" rate phases case runs locked beyond worst bound dropped \
+  false failed]
 foreach rate $rates {
   foreach mode $phases {
     foreach case $cases {
@@ -295,8 +308,9 @@ foreach rate $rates {
       }
       set row [dict get $table $key]
       set worst [expr {[dict get $row worst] < 0 ? "none" : [dict get $row worst]}]
-      lappend lines [format "%-5s %-12s %-8s %6d %7d %7d %6s %6d %7d" $rate $mode $case [dict get $row runs] \
-        [dict get $row locked] [dict get $row beyond] $worst [dict get $row false] [dict get $row failed]]
+      lappend lines [format "%-5s %-12s %-8s %6d %7d %7d %6s %6d %7d %6d %7d" $rate $mode $case [dict get $row runs] \
+        [dict get $row locked] [dict get $row beyond] $worst [dict get $row bound] [dict get $row dropped] \
+        [dict get $row false] [dict get $row failed]]
     }
   }
 }
@@ -318,11 +332,13 @@ foreach run $runs {
 
 lappend lines ""
 lappend lines "bound: lock on the third super-block from the first clean start group (relock on the third after the"
-lappend lines "loss), one later for the stray and payload cases; beyond the bound fails at a valid rate of $::LOCK_RATE_LIMIT% or less"
+lappend lines "loss), one later for the stray and payload cases; after a dropout, relock on the third super-block from the"
+lappend lines "first start group after two drains of a full FIFO (past the stream's end from 84% up);"
+lappend lines "beyond the bound fails at a valid rate of $::LOCK_RATE_LIMIT% or less"
 foreach run [lrange $failures 0 19] {
   lappend lines "failed: rate [dict get $run rate] [dict get $run phases] [dict get $run case] leading [dict get $run leading]\
 seed [dict get $run seed]: lock [dict get $run lock] relock [dict get $run relock] mixed [dict get $run mixed]\
-order [dict get $run order] early [dict get $run early] ([dict get $run reasons])"
+order [dict get $run order] early [dict get $run early] overflow [dict get $run overflow] ([dict get $run reasons])"
 }
 if {[llength $failures] > 20} {
   lappend lines "failed: [expr {[llength $failures] - 20}] more runs in $out/runs.log"
