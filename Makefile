@@ -30,7 +30,7 @@ coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # Lock and false-lock sweep of the deskew and framer over valid rate, lane phases, leading lane
-# and start-group damage, on the RTL; outside all, ci and the bench. About two minutes on four
+# and start-group damage, on the RTL; outside all, ci and the bench. About three minutes on four
 # processes. LOCK_RATE_FLAGS takes the script's settings, for example -count 10 -rates "63 75".
 LOCK_RATE_FLAGS ?=
 

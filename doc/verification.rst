@@ -246,7 +246,7 @@ What the ports do not show
 - The rule that a counter event at the snapshot edge goes into the new count is checked only as no event lost or counted twice across a ``TAKE`` with ``CLEAR`` under traffic, not at the edge itself.
 - A core reset clears every register that an overlapping APB access could write, so "effect at most once" cannot be seen. Only "never after the reset" is checked.
 - ``apb_core_reset`` sweeps the reset over reads of ``ID`` and of an unmapped address only. A read of a register that the core reset clears, and a write, are covered by ``reset_core`` at a few points, not swept.
-- ``LANE_OVERFLOW`` is checked with one silent lane while hunting. The figure of 3 rests on the head leaving at the edge that drops the character, as the specification states. Overflow while locked, a drop while locked followed by a lock loss, and lane 3 resuming while the others still hold a backlog are not checked.
+- ``LANE_OVERFLOW`` is checked with one silent lane while hunting. The figure of 3 rests on the head leaving at the edge that drops the character, as the specification states. A drop while locked followed by a lock loss is checked only by the dropout case of the lock-rate sweep (Figures outside the bench), which reads ``LANE_OVERFLOW`` for being above zero. Lane 3 resuming while the others still hold a backlog is not checked.
 - Configuration is changed only while no packet is in flight, except for the rewrite of a disabled pattern and the writes of METADATA under traffic in the ``metadata`` run. There each packet is held only to the values written before and during its match window, so the exact packet boundary at which a change takes effect is not checked.
 - The latency runs use 63% valid, the specified line rate. At 100% valid a deskew FIFO backlog left by a hunt never drains, and the trigger latency grows by that backlog. This was seen on release 1.1's RTL after a core reset released with characters already arriving: 41 to 43 cycles, by the bench's count of then, one short of the specification's, against that release's bound of 28. The island assertion does not see such a backlog, because the timestamp is taken when the group leaves the FIFOs.
 - Scan shift is not exercised. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
@@ -282,7 +282,7 @@ Six figures of the interface notes come from simulations outside the bench. The 
      - between the setup phase and PREADY
      - 22,800 writes of ``CTRL``, ``SEQ_CTRL`` and pattern words, each at least 26.8 ns before PREADY was sampled.
 
-The lock-rate sweep runs outside CI, in about 2 minutes on four cores (``make lock-rate``; its table goes to build/lock_rate/summary.txt). It ended with ``LOCK RATE PASS: 72000 runs of 72000 in 1440 jobs, 0 failed, 0 false locks, 3420 not locked in time above 75%, 0 job errors`` on the RTL of commit 55d0bc8. On release 1.3's RTL the same sweep fails with 13,439 false locks, in the damaged and the lock-loss cases. It covers evenly spaced valids only, skew of exactly 16 on three lanes, ``cap_tready`` always high, fixed loss positions and no lane slip, and it checks neither counters, timestamps nor ``trig_out``. It runs on RTL only, with the kit's cell models for the clock gates.
+The lock-rate sweep runs outside CI, in about 3 minutes on four cores (``make lock-rate``; its table goes to build/lock_rate/summary.txt). It ended with ``LOCK RATE PASS: 86400 runs of 86400 in 1728 jobs, 0 failed, 0 false locks, 5231 not locked in time above 75%, 0 job errors, 171 s`` on the RTL of commit 49e40dc, which is that of 55d0bc8. On release 1.3's RTL the sweep of commit 2fbd3e6, before the dropout case, fails with 13,439 false locks, in the damaged and the lock-loss cases. Scratch copies of the RTL, not kept, show that the dropout case fails when ``lane_gap`` is never cleared or never set (no relock) and when the head order never marks a lane (594 false locks). The relock bound of the dropout case allows the lanes to overflow in turn twice, which the rules do not bound. The sweep covers evenly spaced valids only, skew of exactly 16 on three lanes, ``cap_tready`` always high, fixed loss positions, one dropout of 60 characters at one place on one lane and no lane slip, and it checks neither timestamps, ``trig_out`` nor any counter but ``LANE_OVERFLOW``. It runs on RTL only, with the kit's cell models for the clock gates.
 
 Mutants
 =======

@@ -23,7 +23,7 @@ Both need a new placement and tree, which this session did not run. runs/signoff
 Release 1.2 (METADATA as a metal-only ECO on release 1.1) was built and passed a trial sign-off but was never signed off, and release 1.3 replaces it. Its patch, scripts, configuration and faults stay in eco/eco1/, outside the build and CI, and run at commit 2b68199 (runs/eco1.rst).
 
 Open and known weaknesses:
-- Lock is promised up to 75% valid. In the lock-rate sweep (`make lock-rate`, doc/verification.rst, Figures outside the bench) every run locked within the bound up to 87%; at 90% and above, a damaged first start group or a lock loss can leave the block unlocked beyond the run's ten clean super-blocks. At 100% valid a lane that has dropped a character waits on no start character until its FIFO empties, which then never happens, so the block may not lock again. A drop while locked keeps that rule on for the lane after a later lock loss until its FIFO empties; no run checks that case. The sweep covers evenly spaced valids only, skew of exactly 16, fixed loss positions and no lane slip, on RTL only.
+- Lock is promised up to 75% valid. In the lock-rate sweep (`make lock-rate`, doc/verification.rst, Figures outside the bench) every run locked within the bound up to 87%; at 90% and above, a damaged first start group or a lock loss can leave the block unlocked beyond the run's ten clean super-blocks. At 100% valid a lane that has dropped a character waits on no start character until its FIFO empties, which then never happens, so the block may not lock again. A drop while locked keeps that rule on for the lane after a later lock loss until its FIFO empties. The sweep's dropout case (one lane silent for 60 characters while locked) relocks every run up to 90%, and none at 93% and above within its stream; its relock bound allows the lanes to overflow in turn twice, which the rules do not bound. The sweep covers evenly spaced valids only, skew of exactly 16, fixed loss and dropout positions and no lane slip, on RTL only.
 - `LANE_OVERFLOW` counts the characters dropped at full FIFOs, one per lane when a silent lane holds the others; the characters that a hunt discards are not counted.
 - route-18 meets setup at SS by 3.2 ps (to `u_trigger/g_pattern[3].mask[22]`) and hold at FF by 4.8 ps (`u_classifier/stage_data[62]`, scan input, in both modes). Detailed routing took 68 ps of the setup that global routing had estimated (+14.4 ps). The ECO stage's swaps and repairs gave it back, the route pass that its new cells required took 8.3 ps, and 25 setup swaps on the routed block gave +3.2 ps. Release 1.3's route-16 met setup by 7.8 ps and hold by 6.9 ps.
 - When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (runs/eco-2.rst, runs/eco-4.rst, runs/eco-5.rst; the scripts stand outside the flow in flow/eco_trial/). route-17's and route-18's ECO added and resized cells, so their route passes routed every signal net again (46 min).
@@ -86,7 +86,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 |---|---|
 | `make ci` | the test command (`.ci/run`): lock, design, bench, coverage and mutants through `signoff` and the four-state reset check, beside the flow through placement; then `signoff run --early` in both modes, the floorplan and chain checks and the faults that need at most the placed database, side by side |
 | `make bench` | `signoff run signoff/frl_decoder.toml --only lock,design,bench` |
-| `make lock-rate` | the lock-rate sweep of the deskew and framer (tests/lock_rate/): 72,000 RTL runs at 50% to 100% valid with 16 characters of skew, about 2 minutes on four cores, outside CI; its table goes to build/lock_rate/summary.txt |
+| `make lock-rate` | the lock-rate sweep of the deskew and framer (tests/lock_rate/): 86,400 RTL runs at 50% to 100% valid with 16 characters of skew, about 3 minutes on four cores, outside CI; its table goes to build/lock_rate/summary.txt |
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching and scan port buffers under build/flow/ |
 | `make cts` | the clock tree (flow/clock_tree.tcl) and hold repair at the fast corner alone, with the short SE pins delayed on nets of their own and the `scan_en` tree kept from the repair (flow/hold_fast.tcl, flow/scan_enable.tcl) |
 | `make route`, `make final` | global routing, then slew at SS (35% margin), hold at FF alone and hold in scan shift at FF (constraints/shift.sdc) repaired on the global route (flow/grt_repair.tcl), detailed routing, filler cells, the final database, SPEF and GDS |
