@@ -306,6 +306,8 @@ offset of the means, clk_core against a divided tree       15 ps
 skew at crossing flops (offset plus half of each spread)   65 ps   80 ps
 =========================================================  ======  =========================
 
+Each root drives one buffer for its registers and macros, below which the tree builder makes the tree, and one for its bank gates. The bank gates stand at the middle of their registers and are grouped by ninths of the core. Each ninth has a buffer at the root, which drives one buffer at the centre of the ninth's gates, so the long net from the root to each ninth carries a single load. Delay pads ahead of the early branches then bring every branch of every tree to the mean arrival of the latest (flow/clock_tree.tcl).
+
 All trees, pclk's included, share one insertion target, so that the crossing flops and the single scan_clk domain of shift mode both stay within the skew limit. The specification limits insertion only on clk_core and on the divided clocks, in functional mode. pclk and scan_clk have no insertion limit, so their figures are held to the project's own target of 320 ps and reported, not judged. The own clock report (scripts/clock_report.tcl) gives a verdict on the specification's limits alone. Every cell of the tree is SLVT except the delay pads, because the insertion is almost all cell delay (runs/cts-8.rst).
 
 RTL freeze
