@@ -421,8 +421,11 @@ if {!$clean} {
 # repair_design judges a net by its own estimate of the wire, so a long routed wire whose far
 # pin misses the slew limit on the extracted parasitics can stay: in route-5 a BUFx16f SLVT
 # drove 165 um up the east side to u_clock_reset/wire1678/A at 338.1 ps (the estimate gave
-# 206.6). In the setup pass, every input pin that still comes within 5% of Liberty's limit
-# gets a buffer half way between its driver and itself, and the two halves are timed again.
+# 206.6). In the setup pass, the input pins that still come within 10% of Liberty's limit and
+# stand 40 um or more from their driver get one buffer for each net, half way between the
+# driver and the middle of those pins, and the two halves are timed again. The route pass
+# routes every net again and can add more than 5%: in route-19 it took a pin 103 um from its
+# BUFx16f driver from under 304 ps to 337.1 ps.
 proc eco_slew_pins {limit_fraction} {
   set pins {}
   foreach violator [eco_slew_violators [expr {320.0 * $limit_fraction}]] {
@@ -433,8 +436,8 @@ proc eco_slew_pins {limit_fraction} {
   return [lsort -unique $pins]
 }
 if {$pass eq "setup"} {
-  set wire_buffers 0
-  foreach name [eco_slew_pins 0.95] {
+  set far_pins [dict create]
+  foreach name [eco_slew_pins 0.90] {
     set iterm [$block findITerm $name]
     set net [$iterm getNet]
     set driver NULL
@@ -452,11 +455,28 @@ if {$pass eq "setup"} {
       puts [format "ECO slew at %s: %.1f um from its driver, no buffer" $name $distance]
       continue
     }
-    set location [inside_core [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]]
-    insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx12f_ASAP7_75t_R \
+    dict lappend far_pins [$net getName] $name
+  }
+  set wire_buffers 0
+  dict for {net_name names} $far_pins {
+    set driver NULL
+    foreach pin [[$block findNet $net_name] getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $names {
+      lassign [pin_location [$block findITerm $name]] load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    set count [llength $names]
+    set location [inside_core [expr {($driver_x + $sum_x / $count) / 2.0}] [expr {($driver_y + $sum_y / $count) / 2.0}]]
+    insert_buffer -load_pins [get_pins $names] -buffer_cell BUFx12f_ASAP7_75t_R \
       -location $location -buffer_name eco_wire_[incr wire_buffers]
-    puts [format "ECO slew at %s: %.1f um from [[$driver getInst] getName], buffer eco_wire_%d at (%.1f, %.1f) um" \
-      $name $distance $wire_buffers {*}$location]
+    puts [format "ECO slew on %s: %d pins from [[$driver getInst] getName], buffer eco_wire_%d at (%.1f, %.1f) um: %s" \
+      $net_name $count $wire_buffers {*}$location [join $names {, }]]
   }
   puts "ECO buffers part way along wires: $wire_buffers"
   if {$wire_buffers > 0} {
