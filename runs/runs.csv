@@ -97,3 +97,12 @@ route-18,ae97a83,eco 6_final (sign-off),func,FF,195.0,0.0,4.8,0,0,9589.3,62829
 route-18,ae97a83,eco 6_final (sign-off),shift,SS,4425.0,0.0,24.3,0,0,9589.3,62829
 route-18,ae97a83,eco 6_final (sign-off),shift,TT,4504.8,0.0,12.5,0,0,9589.3,62829
 route-18,ae97a83,eco 6_final (sign-off),shift,FF,4546.1,0.0,4.8,0,0,9589.3,62829
+route-19,307b7c2,4_1_cts (stopped: tree target 352.1 ps),func,SS,,,,,,,
+route-19,b9b0eb0,5_route (flow's final),func,SS,-46.6,-923.7,-0.4,0,0,,
+route-19,b9b0eb0,eco 5_3_eco_routed (swap check failed: 4 slew violations),func,SS,2.6,0.0,12.1,0,0,,
+route-19,11fba18,eco 6_final (sign-off),func,SS,2.8,0.0,29.5,0,0,9559.2,62329
+route-19,11fba18,eco 6_final (sign-off),func,TT,138.4,0.0,13.9,0,0,9559.2,62329
+route-19,11fba18,eco 6_final (sign-off),func,FF,210.6,0.0,5.6,0,0,9559.2,62329
+route-19,11fba18,eco 6_final (sign-off),shift,SS,4428.9,0.0,14.8,0,0,9559.2,62329
+route-19,11fba18,eco 6_final (sign-off),shift,TT,4506.9,0.0,12.2,0,0,9559.2,62329
+route-19,11fba18,eco 6_final (sign-off),shift,FF,4546.6,0.0,5.6,0,0,9559.2,62329
