@@ -6,13 +6,16 @@ monitored port. These notes give the top-level owner what is needed to place, co
 time and power the copies. Ports and registers are specified in doc/interface.rst, and
 the function, clocking and floorplan in the specification.
 
-Every figure below names the run that produced it. Figures marked (route-16) come from the
-present hand-off of release 1.3, the final database of the ECO and swap stages of run
-route-16 (runs/route-16.rst), and its own checks and recorded sign-off run. Figures marked
-(route-13) come from release 1.1's block and were not measured again. route-16's abstract has
-the same pins and supply straps as route-5's, so the pin map and the straps marked (route-5)
-stand for it too. A few figures were measured on the
-earlier blocks of route-8 (runs/route-8.rst) and route-3 (runs/route-3.rst) and are marked
+Every figure below names the run that produced it. Figures marked (route-19) come from the
+present hand-off of release 1.4, the final database of the ECO and swap stages of run
+route-19, and its own checks and recorded sign-off run on commit 11fba18. That run gave the
+M7 track count, the reference registers of the standalone SDCs, the clock insertion, the
+models' clock tree paths, the abstract check with BUFx4, the OCV margins, the scan chains,
+the power and the IR drop again, so no figure below is still marked (route-16). route-19's
+abstract has the same supply straps as route-5's, and its pins on the same edges and
+layers. Of its signal pins, 218 lie at other places along their edges than in route-16's
+abstract, so the pin positions marked (route-5) are only approximate for route-19. A few
+figures were measured on the earlier blocks of route-8 (runs/route-8.rst) and route-3 (runs/route-3.rst) and are marked
 so.
 
 Hand-off views
@@ -93,8 +96,8 @@ extraction adds via resistance.
 The two SDCs stand alone. They source no installed tool, and each port budget is written
 as a number against a named register clock pin (``-reference_pin``), the register whose
 clock arrival was nearest the mean of its tree at SS when the views were written (on
-route-16, ``u_capture_drain/g_capture[3].data[52]`` for clk_core and
-``u_apb_regs/hold_wdata[4]`` for pclk). On the route-3 database at SS, each gave the same
+route-19, ``u_lane_deskew/group_data[53]`` for clk_core and ``u_apb_regs/hold_wdata[8]``
+for pclk). On the route-3 database at SS, each gave the same
 slack at every port that we compared as the project's own SDC of its mode, and the same
 worst setup and hold (-13.1 and +19.3 ps in func). This comparison was not repeated on a
 later build. The generated clocks, case analysis and exceptions keep their reasons as
@@ -135,7 +138,7 @@ Host bands on M7
 A third of the M7 tracks over the block stays free for the analyzer's host-interface
 buses: three vertical bands of 12.87 um, centred at one, three and five sixths of the die
 width, over the whole height of the die. The block has no wire, strap or pin on M7 there
-(scripts/check_routed.tcl, route-16: 603 of 1,810 M7 tracks, 33.3%).
+(scripts/check_routed.tcl, route-19: 603 of 1,810 M7 tracks, 33.3%).
 
 ====  =================  ============================================
 band  x (um)             may carry
@@ -174,7 +177,7 @@ Clocks
 ``clk_core`` is the root of the block's clk_core, clk_div2 and clk_div4 trees, and ``pclk``
 of the APB tree. ``scan_clk`` reaches every register through the clock muxes in test mode.
 The insertion from the port to the registers is what the top balances against. The table
-gives it from the clock report (scripts/clock_report.tcl, own checks of route-16), without
+gives it from the clock report (scripts/clock_report.tcl, own checks of route-19), without
 derates and with the SDC's BUFx4 driver at the port. The driver adds about 27 ps at SS
 (route-8, measured in a session with the driver taken off the clock ports). The figures are
 the min, mean and max over the registers of each tree, in ps.
@@ -182,27 +185,27 @@ the min, mean and max over the registers of each tree, in ps.
 ========  =====  =====================  =====================  =====================
 tree      mode   SS                     TT                     FF
 ========  =====  =====================  =====================  =====================
-clk_core  func   233.5 / 271.5 / 293.6  181.8 / 206.0 / 222.9  149.3 / 170.4 / 187.0
-clk_div2  func   267.9 / 284.8 / 290.7  194.8 / 213.5 / 220.1  154.3 / 173.6 / 180.3
-clk_div4  func   256.2 / 276.2 / 304.8  182.0 / 207.1 / 235.2  141.5 / 169.5 / 197.6
-pclk      func   267.1 / 283.5 / 294.4  196.9 / 212.9 / 221.6  158.1 / 173.6 / 181.0
+clk_core  func   269.7 / 295.8 / 320.1  198.4 / 222.7 / 241.3  159.3 / 182.8 / 197.7
+clk_div2  func   287.4 / 300.5 / 348.0  215.2 / 226.1 / 257.9  175.8 / 185.2 / 206.8
+clk_div4  func   286.1 / 302.4 / 321.1  208.1 / 228.1 / 242.5  162.0 / 187.4 / 202.1
+pclk      func   316.5 / 320.9 / 354.9  232.8 / 240.6 / 261.3  186.3 / 196.6 / 208.8
 ========  =====  =====================  =====================  =====================
 
-In shift the four trees carry ``scan_clk`` through the clock muxes, which adds about 28 ps
-to the core trees and about 2 ps to the APB tree at SS. clk_core's registers are then at
-262.0 / 300.1 / 322.2 ps, and all four trees span 262.0 to 333.4 ps at SS (164.8 to 221.4 ps
-at FF; route-16).
+In shift the four trees carry ``scan_clk`` through the clock muxes, which adds about 31 ps
+to the core trees at SS and leaves the APB tree's mean within 0.5 ps. clk_core's registers
+are then at 301.2 / 327.2 / 351.5 ps, and all four trees span 301.2 to 379.4 ps at SS (185.6
+to 233.1 ps at FF; route-19).
 
 The timing models give the nominal insertion without a port driver, as the clock pins'
 ``min_clock_tree_path`` and ``max_clock_tree_path``. Each is the earliest and the latest
 arrival over every register that the port clocks, the divided clocks' registers included
-(rise edge, ps, written from route-16):
+(rise edge, ps, written from route-19):
 
 ========  =============  =============  =============
 port      SS             TT             FF
 ========  =============  =============  =============
-clk_core  193.9 / 281.3  156.2 / 221.4  133.3 / 188.5
-pclk      223.6 / 259.7  171.7 / 202.2  141.7 / 168.8
+clk_core  230.7 / 323.5  174.4 / 243.4  143.0 / 197.4
+pclk      268.1 / 316.8  204.6 / 240.1  167.9 / 195.5
 ========  =============  =============  =============
 
 The divided clocks exist only inside the block. ``trig_phase`` shows their phase at the
@@ -242,12 +245,12 @@ session sets none. Both have the same clocks and uncertainty, the SDC's BUFx4 dr
 data inputs, an undriven clock port, 4 fF on the outputs, and the budgets above. A port
 fails when the two slacks differ by more than 5 ps.
 
-On route-16's final database, with the models in views/, the check passes at SS, TT and FF
-(own checks of route-16). The table gives the largest difference of the model's slack from
+On route-19's final database, with the models in views/, the check passes at SS, TT and FF
+(own checks of route-19). The table gives the largest difference of the model's slack from
 the block's, and the number of the 434 figures of a corner that differ by more than 5 ps.
 The rows for BUFx2_ASAP7_75t_R and BUFx12_ASAP7_75t_R were measured on route-3's ECO
 database, with models of the same writer, in both sessions of the check run with that
-driving cell in place of BUFx4. The BUFx4 rows agreed on route-3 as on route-16.
+driving cell in place of BUFx4. The BUFx4 rows agreed on route-3 as on route-19.
 
 ==========  ===============================  =====  =====  =====
 driver      figure                           SS     TT     FF
@@ -324,22 +327,22 @@ OCV margin at the ports
 The check also notes the block's slack with the SDC's 5% derates (10% on the macros) minus
 its nominal slack, per class of port. It is the margin that a top must add at the block's
 ports when it times with the nominal models. The figures are in ps over every timed port
-of the class (own checks of route-16).
+of the class (own checks of route-19).
 
 =============  =====  ===============  ===============  ===============
 ports          check  SS               TT               FF
 =============  =====  ===============  ===============  ===============
-inputs         setup  -42.6 to -26.0   -31.6 to -19.8   -25.7 to -16.4
-inputs         hold   -32.5 to -25.6   -24.7 to -19.6   -20.3 to -16.2
-outputs        setup  -13.1 to -5.8    -9.0 to -3.7     -6.5 to -2.5
-outputs        hold   -12.7 to -5.5    -8.8 to -3.6     -6.3 to -2.5
+inputs         setup  -44.4 to -30.0   -33.4 to -22.5   -27.2 to -18.2
+inputs         hold   -34.9 to -29.9   -26.3 to -22.4   -21.6 to -18.2
+outputs        setup  -14.7 to -5.3    -10.2 to -3.4    -7.6 to -2.4
+outputs        hold   -14.2 to -4.9    -10.0 to -3.3    -7.5 to -2.3
 =============  =====  ===============  ===============  ===============
 
 A top that times with the models must take the OCV margin from the model's slack. With a
 BUFx4 driver the model adds no error of its own, so the margin is the block's derated slack
-against the model's at the worst port of each class. That is 43 ps of setup and 33 ps of
-hold margin at the inputs at SS (32 and 25 ps at TT, 26 and 21 ps at FF), and 14 ps of
-setup and 13 ps of hold margin at the outputs (9 and 9 ps at TT, 7 and 7 ps at FF).
+against the model's at the worst port of each class. That is 45 ps of setup and 35 ps of
+hold margin at the inputs at SS (34 and 27 ps at TT, 28 and 22 ps at FF), and 15 ps of
+setup and 15 ps of hold margin at the outputs (11 and 10 ps at TT, 8 and 8 ps at FF).
 With another driver the difference given above comes on top at the inputs.
 
 Resets
@@ -368,8 +371,8 @@ Test
 ``test_mode`` selects ``scan_clk`` at every clock root, opens every clock gate and
 bypasses the reset synchronizers, so all registers shift on ``scan_clk`` with the
 dividers bypassed. ``scan_en`` selects the scan inputs. Eight chains run from
-``scan_in[k]`` to ``scan_out[k]``, of 1,401 flops each, with three lockup latches where a
-chain changes clock tree (scripts/check_scan.tcl, own checks of route-16). The 40 spare flops and 10 spare latches are on no chain. ASAP7's
+``scan_in[k]`` to ``scan_out[k]``, of 1,404 flops each, with three lockup latches where a
+chain changes clock tree (scripts/check_scan.tcl, own checks of route-19). The 40 spare flops and 10 spare latches are on no chain. ASAP7's
 scan flop has only an inverted output, so a chain inverts or not as the stitching's chain
 description gives (build/flow/scan_chains.tsv). ``scan_out`` is 0 while ``test_mode``
 is 0. The shift constraints time every data port against ``scan_clk`` with a 2 ns budget.
@@ -385,18 +388,18 @@ Power and IR drop
 
 The specification's 3% static drop per rail is shared between the levels, since their
 drops add. The block's own share is its drop with the supply held ideal at its M7 straps,
-on the workload's activity at TT (sign-off of route-16):
+on the workload's activity at TT (sign-off of route-19):
 
 ======================  ========================================
-figure                  route-16
+figure                  route-19
 ======================  ========================================
-power on the workload   30.23 mW
-worst drop, VDD         0.66% (4.61 mV, at ``clk_core_gates_0_1``)
-worst drop, VSS         0.58% (4.06 mV, at ``clk_core_gates_0_2``)
+power on the workload   30.49 mW
+worst drop, VDD         0.74% (5.18 mV, at ``clk_core_gates_0_0``)
+worst drop, VSS         0.67% (4.69 mV, at ``clk_core_gates_0_2``)
 ======================  ========================================
 
 The top's own drop, from its bumps to the block's M7 straps, must therefore stay under
-2.3% per rail.
+2.2% per rail.
 
 Two copies
 ----------

@@ -214,11 +214,11 @@ in its gatesim, from three random starts and from all ones. Each of these runs c
 releases, the first reset and 40 more of 0 to 29 clk_core edges released at random points of
 the clk_core and pclk periods. In every one, ``trig_phase[0]`` first changed 5 cycles and
 ``trig_phase[1]`` 7 cycles after the release. The last whole sign-off run with gatesim was
-route-16's (runs/route-16.rst, the recorded run on commit d27aab3), whose gatesim passed 24 of
-24 items. In it ``divider_phase``, which shares a run with ``reset_core``, passed on the
-synthesized and on the final netlist from seed1, seed2, seed3 and all ones, 8 of 8 netlist
-runs, each with the 5 and 7 cycles above at all 41 releases (route-13, route-10, route-8,
-route-6, route-5 and route-3 gave the same 8 of 8).
+route-19's (the recorded run on commit 11fba18), whose gatesim passed 24 of 24 items. In it
+``divider_phase``, which shares a run with ``reset_core``, passed on the synthesized and on
+the final netlist from seed1, seed2, seed3 and all ones, 8 of 8 netlist runs, each with the
+5 and 7 cycles above at all 41 releases (route-16, route-13, route-10, route-8, route-6,
+route-5 and route-3 gave the same 8 of 8).
 
 Two assertions in the RTL hold the latency limits in every RTL bench run. They do not survive synthesis, so gatesim does not repeat them.
 
@@ -287,7 +287,7 @@ The lock-rate sweep runs outside CI, in about 3 minutes on four cores (``make lo
 Mutants
 =======
 
-The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. In the draw of the recorded sign-off run of route-16 (commit d27aab3) the bench catches 30 of the 30 (one more was proved equivalent) and 18 of the 20 (one more set aside by rule). Two earlier survivors, bit 26 of a pattern 6 value write stuck at 1 and a pattern 3 value word that was never written, are caught by the read-back of every pattern word in the ``apb`` run. The two that survive change nothing that the interface defines:
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. In the draw of the recorded sign-off run of route-19 (commit 11fba18) the bench catches 30 of the 30 (one more was proved equivalent) and 18 of the 20 (one more set aside by rule). Two earlier survivors, bit 26 of a pattern 6 value write stuck at 1 and a pattern 3 value word that was never written, are caught by the read-back of every pattern word in the ``apb`` run. The two that survive change nothing that the interface defines:
 
 .. list-table::
    :header-rows: 1
