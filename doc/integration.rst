@@ -14,7 +14,7 @@ models' clock tree paths, the abstract check with BUFx4, the OCV margins, the sc
 the power and the IR drop again, so no figure below is still marked (route-16). route-19's
 abstract has the same supply straps as route-5's, and its pins on the same edges and
 layers. Of its signal pins, 218 lie at other places along their edges than in route-16's
-abstract, so the pin positions marked (route-5) are only approximate for route-19. A few
+abstract, so the pin positions marked (route-5) are only approximate for route-19. The run is recorded in runs/route-19.rst. A few
 figures were measured on the earlier blocks of route-8 (runs/route-8.rst) and route-3 (runs/route-3.rst) and are marked
 so.
 
@@ -111,7 +111,8 @@ The die is 115.834 um east-west by 185.49 um north-south, the core 1.08 to 111.8
 1.08 to 184.41 um. A 4 um strip east of the core holds no cells, only the drops of the
 capture and trigger nets to their pins. Pin positions below are the pin centres, in um
 from the die's south-west corner (route-5). The flow places the pins on their sides against
-the placement, so their positions along an edge may move from one build to the next.
+the placement, so their positions along an edge may move from one build to the next, and
+views/frl_decoder.lef gives those of the present build.
 
 =====  =====  ===================================================  =================
 edge   layer  ports                                                along the edge

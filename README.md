@@ -4,65 +4,67 @@
 
 ![frl_decoder, routed](doc/layout.png)
 
-The routed block of the present RTL after the ECO and swap stages (route-18, runs/route-18.rst; the command passes it, two own checks fail): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
+The routed block of release 1.4 after the ECO and swap stages (route-19, runs/route-19.rst): cells by threshold voltage (blue LVT, green RVT, red SLVT), the two register-file columns in grey on the east side, M7 supply straps in orange, and the three M7 bands kept free for the host buses hatched. doc/layout_routed.png adds the signal routing of M2 to M7. Both pictures are drawn by `make picture` (`PICTURE_ODB=build/flow/results/asap7/frl_decoder/eco/6_final.odb`, and `PICTURE_ROUTING=1` with `PICTURE_PNG=doc/layout_routed.png` for the second).
 
 ## Status
 
-Release 1.3 (commit 721e0fb) is the last signed-off release, and its layout is route-16. The present RTL differs from it in `lane_deskew`: with one lane 16 characters ahead of the others and its start character damaged, release 1.3 locks with the lanes a super-block apart and delivers every item wrong (bench runs `skew_false_lock` and `skew_lock_loss`, and 13,439 false locks in the 72,000 runs of `make lock-rate`). The present hunting rules never align lanes on different super-blocks while the skew is within 16 characters (doc/specification.rst, Deskew and framing), and on the present RTL all twelve bench runs and the lock-rate sweep pass. The bench also counts every latency as the specification counts it now, so its bound of 26 for `trig_out` fails at 27 (fault tests/faults/handoff_delay.patch).
+Release 1.4 is signed off on the layout route-19 (runs/route-19.rst). Its RTL differs from release 1.3's in `lane_deskew`: with one lane 16 characters ahead of the others and its start character damaged, release 1.3 locks with the lanes a super-block apart and delivers every item wrong (bench runs `skew_false_lock` and `skew_lock_loss`, and 13,439 false locks in the 72,000 runs that `make lock-rate` had at commit 2fbd3e6). The present hunting rules never align lanes on different super-blocks while the skew is within 16 characters (doc/specification.rst, Deskew and framing). On the present RTL all twelve bench runs pass, and so does the lock-rate sweep, now 86,400 runs with a lane dropout case. The bench also counts every latency as the specification counts it now, so its bound of 26 for `trig_out` fails at 27 (fault tests/faults/handoff_delay.patch).
 
-The present RTL's layout is route-18 (runs/route-17.rst, runs/route-18.rst). The signoff command passes it, but two own checks fail, so it is not a release. route-17, one make of the RTL in which every stage ran (147 min on 12 threads), failed the command's clocks check: the tree hung three register clock pins on long wires (`u_clock_reset/div2_toggle` 161.6 ps of slew at TT against 60). route-18 redid the ECO stage of that build with a buffer half way to each register clock pin more than 60 um from its tree buffer (b4bb866). The swap stage then also takes the worst paths' logic cells to SLVT, since the route pass had left setup at -3.2 ps (990428f). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of ae97a83 (route-18's views, pictures and digest) gave
+route-19 lays that RTL out again from placement. Two own checks had failed on route-18, and both causes are mended in the flow:
+- Placement's repair had put a second repeater behind the `scan_en` port buffer. flow/port_chain.tcl now folds a buffer that stands alone behind an input port buffer into it.
+- The scan_clk spread over all four trees in shift at SS was 81.2 ps against 80. Three pattern banks' gates hung at the end of an 80 um net from a ninth's buffer at the root, which routing made 50 to 70 ps later than the tree's estimate. Each ninth's buffer now drives a single buffer at the centre of its gates, and the bank gates stand at their registers before the ninths are formed (flow/clock_tree.tcl).
+
+The first ECO stage of route-19 left four pins at up to 337.1 ps of slew at SS after its route pass. The setup pass now buffers long wires whose far pins come within 10% of the limit, where it took 5% before (flow/eco.tcl, 6fcc28c).
+
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 11fba18 (route-19's views, pictures and digest) gave the following, and every own check passed:
 
     SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record
 
-Setup at SS is met by 3.2 ps and hold at FF by 4.8 ps. The own checks failed on two items:
-- The spread of scan_clk over all four trees in shift at SS (81.2 ps against 80).
-- The `scan_en` port: placement's repair put a second repeater (`wire2423`, BUFx24) behind the port buffer.
+Its record is runs/signoff.csv (91b586c). RELEASE_LINE
 
-Both need a new placement and tree, which this session did not run. runs/signoff.csv stays release 1.3's record, and no release names route-18.
-
-Release 1.2 (METADATA as a metal-only ECO on release 1.1) was built and passed a trial sign-off but was never signed off, and release 1.3 replaces it. Its patch, scripts, configuration and faults stay in eco/eco1/, outside the build and CI, and run at commit 2b68199 (runs/eco1.rst).
+Release 1.2 (METADATA as a metal-only ECO on release 1.1) was built and passed a trial sign-off but was never signed off, and release 1.3 replaces it. Its patch, scripts, configuration and faults stay in eco/eco1/, outside the build and CI, and run at commit 2b68199 (runs/eco1.rst). route-17 and route-18 (runs/route-17.rst, runs/route-18.rst) are earlier layouts of the present RTL, which release 1.4 replaces.
 
 Open and known weaknesses:
 - Lock is promised up to 75% valid. In the lock-rate sweep (`make lock-rate`, doc/verification.rst, Figures outside the bench) every run locked within the bound up to 87%; at 90% and above, a damaged first start group or a lock loss can leave the block unlocked beyond the run's ten clean super-blocks. At 100% valid a lane that has dropped a character waits on no start character until its FIFO empties, which then never happens, so the block may not lock again. A drop while locked keeps that rule on for the lane after a later lock loss until its FIFO empties. The sweep's dropout case (one lane silent for 60 characters while locked) relocks every run up to 90%, and none at 93% and above within its stream; its relock bound allows the lanes to overflow in turn twice, which the rules do not bound. The sweep covers evenly spaced valids only, skew of exactly 16, fixed loss and dropout positions and no lane slip, on RTL only.
 - `LANE_OVERFLOW` counts the characters dropped at full FIFOs, one per lane when a silent lane holds the others; the characters that a hunt discards are not counted.
-- route-18 meets setup at SS by 3.2 ps (to `u_trigger/g_pattern[3].mask[22]`) and hold at FF by 4.8 ps (`u_classifier/stage_data[62]`, scan input, in both modes). Detailed routing took 68 ps of the setup that global routing had estimated (+14.4 ps). The ECO stage's swaps and repairs gave it back, the route pass that its new cells required took 8.3 ps, and 25 setup swaps on the routed block gave +3.2 ps. Release 1.3's route-16 met setup by 7.8 ps and hold by 6.9 ps.
-- When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (runs/eco-2.rst, runs/eco-4.rst, runs/eco-5.rst; the scripts stand outside the flow in flow/eco_trial/). route-17's and route-18's ECO added and resized cells, so their route passes routed every signal net again (46 min).
-- route-18's own checks fail on the scan_clk spread in shift at SS (81.2 ps against 80) and on a second repeater behind the `scan_en` port buffer, which placement's repair put there (Status). Its three clock-pin buffers were added after the tree, by the ECO stage.
+- route-19 meets setup at SS by 2.8 ps (from the core reset synchronizer to `u_trigger/g_pattern[3].value[77]`) and hold at FF by 5.6 ps (`u_apb_regs/response_error`, scan input, in both modes). The ECO stage's swaps and repairs took setup from -46.6 ps after detailed routing to +5.1 ps estimated, and its route pass left +2.8 ps, within the swap stage's 2 ps threshold, so no setup swap followed. Release 1.3's route-16 met setup by 7.8 ps and hold by 6.9 ps.
+- When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (runs/eco-2.rst, runs/eco-4.rst, runs/eco-5.rst; the scripts stand outside the flow in flow/eco_trial/). route-19's ECO added and resized cells, so its route pass routed every signal net again (57 min).
+- The scan_clk spread over all four trees in shift at SS is 78.3 ps against 80, and the skew at the clk_core to clk_div2 crossing flops 70.1 ps at SS. The latest sink in both is `u_clock_reset/div2_toggle` (379.4 ps in shift), which the tree builder hung on a clk_div2 leaf 109 um away; the ECO stage puts a buffer half way along that wire for the slew limit, which adds delay. On the flow's final database, before the ECO, the spread was 67.0 ps. Two more register clock pins (`div2_toggle` and `apb_rst_stage_1`) take their clock through such ECO buffers.
 - The island assertion in `packet_writer` counts from the timestamp, which is two cycles after the packet's own last-arriving character, or three when that character is in the group before the packet's last group, so its bound is 23 against the limit of 24. The bench holds every timestamp to that rule at the ports. `apb_core_reset` sweeps the core reset over reads of `ID` and of an unmapped address only.
 - The interface figures for PSLVERR after a core reset, PREADY, the port delay and counter events come from RTL simulations of scratch benches that are not kept (doc/verification.rst). A scratch bench there saw APB inputs driven by nonblocking assignment at the pclk edge taken at that same edge, through the clock mux, under Verilator. The project's bench drives the same way, and its register read-back of every register passes, but it was not checked for such a race.
-- flow/spares.tcl's header still says that every build of the floorplan gives the same spare map. Builds of different netlists have put 36 of the 40 groups one site apart (route-16 east of release 1.1's places, route-17 back on them), for a cause not traced. The comment is left, since a change there redoes every stage from placement.
+- Builds of different netlists have put 36 of the 40 spare groups one site apart (route-16 east of release 1.1's places, route-17 and route-19 back on them), for a cause not traced. The map of each build is held to the committed one by `make spare-check`.
 - The spare groups hold 0.8% of the standard-cell area, below the plan's 1.5%, since ASAP7's gates are small and the mix is fixed.
 - The crossing report keeps only the worst path into each endpoint; the timing models' inputs are exact only for the specification's BUFx4 driver (up to 9 ps off with BUFx2 or BUFx12, doc/integration.rst). The duplicates tool still finds the verdict procedure and database opening at the head of each check script (scripts/), the library list of flow/views.tcl in scripts/check_abstract.tcl and the chain tracing of flow/scan_stitch.tcl in scripts/check_scan.tcl, which the checks keep as their own so as not to share code with what they check, and lines of the same shape in flow/macros.tcl and flow/regions.tcl, flow/cts.mk and flow/place.mk, flow/spares.tcl and flow/regions.tcl, and the heads of flow/hold_fast.tcl, flow/grt_repair.tcl and flow/report_cts.tcl, left so because a change there redoes every stage from the floorplan or the clock tree on.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
-| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-18 sign-off run) |
+| line rate (bench_line_gbps) | at least 42.67 Gb/s | 42.80 Gb/s | bench, workload (route-19 sign-off run) |
 | lost items (bench_lost_items) | 0 | 0 | bench, workload |
-| island latency, last character to packet-buffer write | at most 24 clk_core cycles | every write within 23 cycles of its timestamp (assertion in `packet_writer`), and every timestamp two cycles after the packet's own last-arriving character, or three after one of the group before its last group (bench, at the ports); `trig_out` 22 to 26 cycles after that character, counted as the specification counts (the character's cycle at `frl_data` to the cycle in which `trig_out` is high), in `latency` and in `lane1_latency` (lanes 2 and 3 of the last group 0 to 13 cycles late), against the specification's 26 | RTL bench runs, all twelve (route-18 sign-off run) |
+| island latency, last character to packet-buffer write | at most 24 clk_core cycles | every write within 23 cycles of its timestamp (assertion in `packet_writer`), and every timestamp two cycles after the packet's own last-arriving character, or three after one of the group before its last group (bench, at the ports); `trig_out` 22 to 26 cycles after that character, counted as the specification counts (the character's cycle at `frl_data` to the cycle in which `trig_out` is high), in `latency` and in `lane1_latency` (lanes 2 and 3 of the last group 0 to 13 cycles late), against the specification's 26 | RTL bench runs, all twelve (route-19 sign-off run) |
 | trigger latency, corrected packet to `trig_out` | at most 16 clk_core cycles | 10 at every pulse, by an assertion in `trigger` | RTL bench runs, all twelve |
-| setup WNS, routed (func SS / TT / FF) | 0 | pass: +3.2 / +140.7 / +195.0 ps | route-18, sign-off |
-| hold WNS, routed (func SS / TT / FF) | 0 | pass: +24.3 / +12.5 / +4.8 ps | route-18, sign-off |
-| shift mode, routed (SS / TT / FF) | 0 | pass: hold +24.3 / +12.5 / +4.8 ps; setup +4,425.0 / +4,504.8 / +4,546.1 ps; recovery and removal met | route-18, sign-off |
-| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 300.9 ps at SS (limit 320); every output port at most 44.0 ps at SS (own port-slew check) | route-18, sign-off electrical and own port-slew check |
-| skew within a domain (SS, routed) | at most 80 ps | clk_core 37.2, clk_div2 48.7, clk_div4 70.3, pclk 46.4 ps; **fail**: 81.2 ps over all four trees on scan_clk | route-18, own clock report |
-| skew at crossing flops (SS / FF, routed) | at most 80 ps | 40.4 / 23.6 ps to clk_div2, 61.1 / 58.8 ps to clk_div4 | route-18, own clock report |
-| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 311.5 ps, clk_div2 329.8, clk_div4 350.4 ps | route-18, own clock report |
-| clock-pin slew at TT, routed | at most 60 ps | pass: clk_core 46.6, clk_div2 35.4, clk_div4 29.7, pclk 21.9 ps | route-18, sign-off clocks and own clock report |
-| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints at SS and FF, no negative slack; doc/crossing_report.rst and doc/crossings.rst are route-16's | route-18, own crossing checks |
-| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-18 sign-off gatesim |
-| SLVT share | at most 25% of cells | 19.8% of 62,829 cells (spares included) | route-18, own cell check |
-| utilization, region density | 52% start, 60% per region | 59.0% routed with taps, macros and spares; regions 31.2% to 58.6% | route-18, own floorplan check |
-| routing | no violation, M7 bands free | pass: 0 router violations, no open, 663,920 um of wire; no signal wire or strap in the M7 bands | route-18, sign-off routing and own M7 check |
-| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (23,125 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck); the spares are no finding | route-18, sign-off |
-| static IR drop | at most 3% per rail | 0.85% (VDD; VSS 0.73%) at 30.32 mW | route-18, sign-off |
-| scan | eight balanced chains, full scan | 8 chains of 1,404 flops, 3 lockup latches; 40 spare flops and 10 spare latches outside the chains, as the map lists; **fail**: `scan_en` drives two repeaters in series at the port (input734, wire2423); worst SE slew 208.2 ps at SS | route-18, own checks |
-| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-18, own abstract check |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | route-18 sign-off run |
-| coverage | 90% of lines and of branches | pass | route-18 sign-off run |
-| logic checks of the final netlist | pass | equiv, rtl, structure (spare latches listed), crossings and gatesim pass | route-18, sign-off |
-| four-state reset check (own script) | no control output unknown after reset | none unknown (RTL) | route-18, own checks |
+| setup WNS, routed (func SS / TT / FF) | 0 | pass: +2.8 / +138.4 / +210.6 ps | route-19, sign-off |
+| hold WNS, routed (func SS / TT / FF) | 0 | pass: +29.5 / +13.9 / +5.6 ps | route-19, sign-off |
+| shift mode, routed (SS / TT / FF) | 0 | pass: hold +14.8 / +12.2 / +5.6 ps; setup +4,428.9 / +4,506.9 / +4,546.6 ps; recovery and removal met | route-19, sign-off |
+| slew and capacitance | Liberty's limits | pass at every cell pin in both modes at SS, TT and FF, worst slew 291.4 ps at SS (limit 320); every output port at most 47.0 ps at SS (own port-slew check) | route-19, sign-off electrical and own port-slew check |
+| skew within a domain (SS, routed) | at most 80 ps | clk_core 50.4, clk_div2 60.6, clk_div4 35.0, pclk 38.4 ps; 78.3 ps over all four trees on scan_clk in shift | route-19, own clock report |
+| skew at crossing flops (SS / FF, routed) | at most 80 ps | 70.1 / 39.7 ps to clk_div2, 43.1 / 35.0 ps to clk_div4 | route-19, own clock report |
+| insertion delay at SS (func) | 350 ps clk_core, 420 ps divided; pclk and scan_clk none | pass: clk_core 320.1 ps, clk_div2 348.0, clk_div4 321.1 ps | route-19, own clock report |
+| clock-pin slew at TT, routed | at most 60 ps | pass: clk_core 42.4, clk_div2 41.8, clk_div4 29.2, pclk 25.9 ps | route-19, sign-off clocks and own clock report |
+| crossings among clk_core, clk_div2, clk_div4 | report every path (requirement 9) | 6,015 endpoints at SS and FF, no negative slack (doc/crossing_report.rst, doc/crossings.rst) | route-19, own crossing checks |
+| divider phase (requirement 9) | both dividers leave every reset in one phase to clk_core | 41 core releases a run, `trig_phase[0]` first changes 5 and `trig_phase[1]` 7 cycles after each; on the RTL in every bench run, and on the synthesized and final netlists from four starts each (8 of 8 pass) | bench `divider_phase`; route-19 sign-off gatesim |
+| SLVT share | at most 25% of cells | 19.8% of 62,329 cells (spares included) | route-19, own cell check |
+| utilization, region density | 52% start, 60% per region | 58.9% routed with taps, macros and spares; regions 31.2% to 58.5% | route-19, own floorplan check |
+| routing | no violation, M7 bands free | pass: 0 router violations, no open, 663,251 um of wire; no signal wire or strap in the M7 bands | route-19, sign-off routing and own M7 check |
+| DRC, LVS | pass (ASAP7: no class of error beyond a stock block's) | pass: 0 judged markers (23,226 in rules that stock blocks break too); lvs traces metal and vias to the cells' pins (the kit has no LVS deck); the spares are no finding | route-19, sign-off |
+| static IR drop | at most 3% per rail | 0.74% (VDD; VSS 0.67%) at 30.49 mW | route-19, sign-off |
+| scan | eight balanced chains, full scan | 8 chains of 1,404 flops, 3 lockup latches; 40 spare flops and 10 spare latches outside the chains, as the map lists; one repeater at the `scan_en` port; worst SE slew 204.8 ps at SS | route-19, own checks |
+| timing models against the block | within a few ps at every port | 434 port figures at SS, TT and FF, none over 5 ps | route-19, own abstract check |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | route-19 sign-off run |
+| coverage | 90% of lines and of branches | pass: 100% of lines, 99.1% of branches | route-19 sign-off run |
+| logic checks of the final netlist | pass | equiv, rtl, structure (spare latches listed), crossings and gatesim pass | route-19, sign-off |
+| four-state reset check (own script) | no control output unknown after reset | none unknown (RTL) | route-19, own checks |
 
-The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the present RTL gives 52,028 at 9. Routed after the ECO, route-18 has 62,829 standard cells (9,589.3 um2), of which 570 are spares, with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
+The block has TRIG_PATTERNS = 9, the count that comes nearest the planned 50,000 cells: the first synthesis gave 47,415 cells at 8 patterns, and the present RTL gives 52,028 at 9. Routed after the ECO, route-19 has 62,329 standard cells (9,559.2 um2), of which 570 are spares, with 2,294 um2 of macros. The outline is 115.83 by 185.49 um (1.6:1), sized at 52% utilization from the first synthesis.
 
 ## Releases
 
@@ -77,6 +79,7 @@ A release is named by its commit in this table; the repository carries no tags.
 | 1.3 | 721e0fb | route-16: one make of df248f1 from an empty build folder through the ECO stage, then the swap and view stages of 7d41a84 on the same build (runs/route-16.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of d27aab3 | `make release` on a clean checkout of 721e0fb, route-16's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` (21 of 21 faults); digest release/frl_decoder-1.3.placement.tsv.gz |
 | none | f3cfa1c | route-17: one make of the deskew mend's RTL (55d0bc8), every stage run (runs/route-17.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of f3cfa1c | none | `SIGNOFF FAIL frl_decoder (not signed off): 29 passed; failed: clocks`; own checks fail on clock-pin slew, scan_clk spread and the `scan_en` port |
 | none | ae97a83 | route-18: route-17's build with the ECO stage of b4bb866 and the swap stage of 990428f (runs/route-18.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of ae97a83 | none | `SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record`; own checks fail on the scan_clk spread and the `scan_en` port |
+| 1.4 | RELEASE_COMMIT | route-19: `make views` of b9b0eb0 from placement on (synthesis and floorplan unchanged from route-17), then the ECO stage and all after it again with 6fcc28c's flow/eco.tcl (runs/route-19.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 11fba18 | RELEASE_RUN | `SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record` (14 of 14 faults); every own check passes; digest release/frl_decoder-1.4.placement.tsv.gz |
 
 ## Use
 
@@ -87,7 +90,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make ci` | the test command (`.ci/run`): lock, design, bench, coverage and mutants through `signoff` and the four-state reset check, beside the flow through placement; then `signoff run --early` in both modes, the floorplan and chain checks and the faults that need at most the placed database, side by side |
 | `make bench` | `signoff run signoff/frl_decoder.toml --only lock,design,bench` |
 | `make lock-rate` | the lock-rate sweep of the deskew and framer (tests/lock_rate/): 86,400 RTL runs at 50% to 100% valid with 16 characters of skew, about 3 minutes on four cores, outside CI; its table goes to build/lock_rate/summary.txt |
-| `make place` | synthesis, floorplan, power grid, placement, scan stitching and scan port buffers under build/flow/ |
+| `make place` | synthesis, floorplan, power grid, placement (with a buffer that stands alone behind an input port buffer folded into it, flow/port_chain.tcl), scan stitching and scan port buffers under build/flow/ |
 | `make cts` | the clock tree (flow/clock_tree.tcl) and hold repair at the fast corner alone, with the short SE pins delayed on nets of their own and the `scan_en` tree kept from the repair (flow/hold_fast.tcl, flow/scan_enable.tcl) |
 | `make route`, `make final` | global routing, then slew at SS (35% margin), hold at FF alone and hold in scan shift at FF (constraints/shift.sdc) repaired on the global route (flow/grt_repair.tcl), detailed routing, filler cells, the final database, SPEF and GDS |
 | `make eco` | the ECO stage on the routed block (flow/eco.tcl): threshold-voltage swaps for setup, which keep their wires, and where misses remain, repair at SS and at FF on extracted parasitics, a buffer part way along a wire still near the slew limit, and then a new route of every signal net; with swaps alone the flow's routing is kept |
@@ -106,7 +109,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make` | every stage, through the sign-off |
 | `make picture` | doc/layout.png from the placed database, or from `PICTURE_ODB`; `PICTURE_PNG` names another file and `PICTURE_ROUTING=1` draws the signal routing |
 
-`make ci` (`.ci/run` with an empty HOME) printed `ci: 45 passed, 0 failed` on a clean clone of 9ea3f27, in 20 min 38 s beside a 12-thread layout run (11 min 32 s alone, on 1d88025).
+`make ci` (`.ci/run` with an empty HOME) printed `ci: 45 passed, 0 failed` on a clean clone of 11fba18, in 16 min 34 s beside the recorded sign-off run (11 min 32 s alone, on 1d88025).
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
