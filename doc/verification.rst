@@ -211,7 +211,7 @@ The trigger and phase checks of the bench table run in every run, so a clk_div4 
 The divider-phase result of requirement 9 comes from the run ``divider_phase``. It passes on
 the RTL in every bench run of the sign-off command, and on the synthesized and final netlists
 in its gatesim, from three random starts and from all ones. Each of these runs covers 41 core
-releases, the first reset and 40 more of 0 to 29 clk_core edges released at random points of
+releases, the first reset and 40 more of 0 to 30 clk_core edges released at random points of
 the clk_core and pclk periods. In every one, ``trig_phase[0]`` first changed 5 cycles and
 ``trig_phase[1]`` 7 cycles after the release. The last whole sign-off run with gatesim was
 route-19's (the recorded run on commit 11fba18), whose gatesim passed 24 of 24 items. In it
