@@ -134,7 +134,9 @@ The scan_clk spread grew from 67.0 ps on the flow's final database to 78.3 ps af
 stage: its latest sink is ``u_clock_reset/div2_toggle`` (379.4 ps at SS in shift), which the
 builder hung on a clk_div2 leaf 109 um away and which now takes its clock through the ECO's
 buffer half way along that wire. Its earliest is a clk_core register at 301.2 ps. The record
-that the command wrote is runs/signoff.csv (91b586c).
+that the command wrote is runs/signoff.csv (91b586c). ``make release`` on a clean checkout of
+91b586c, with build/ a link to the same build, gave ``SIGNOFF PASS frl_decoder: 31 passed; not
+applicable: frozen, antenna, levels`` with 22 of 22 faults, and every own check passed again.
 
 =======================================  ================  ================
 figure (sign-off run)                    route-18          route-19

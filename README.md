@@ -20,7 +20,7 @@ The first ECO stage of route-19 left four pins at up to 337.1 ps of slew at SS a
 
     SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record
 
-Its record is runs/signoff.csv (91b586c). RELEASE_LINE
+Its record is runs/signoff.csv (91b586c). `make release` on a clean checkout of 91b586c, with build/ a link to route-19's build, then gave `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels`, with 22 of 22 faults, and every own check passed again. Release 1.4 is commit 91b586c.
 
 Release 1.2 (METADATA as a metal-only ECO on release 1.1) was built and passed a trial sign-off but was never signed off, and release 1.3 replaces it. Its patch, scripts, configuration and faults stay in eco/eco1/, outside the build and CI, and run at commit 2b68199 (runs/eco1.rst). route-17 and route-18 (runs/route-17.rst, runs/route-18.rst) are earlier layouts of the present RTL, which release 1.4 replaces.
 
@@ -29,7 +29,7 @@ Open and known weaknesses:
 - `LANE_OVERFLOW` counts the characters dropped at full FIFOs, one per lane when a silent lane holds the others; the characters that a hunt discards are not counted.
 - route-19 meets setup at SS by 2.8 ps (from the core reset synchronizer to `u_trigger/g_pattern[3].value[77]`) and hold at FF by 5.6 ps (`u_apb_regs/response_error`, scan input, in both modes). The ECO stage's swaps and repairs took setup from -46.6 ps after detailed routing to +5.1 ps estimated, and its route pass left +2.8 ps, within the swap stage's 2 ps threshold, so no setup swap followed. Release 1.3's route-16 met setup by 7.8 ps and hold by 6.9 ps.
 - When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (runs/eco-2.rst, runs/eco-4.rst, runs/eco-5.rst; the scripts stand outside the flow in flow/eco_trial/). route-19's ECO added and resized cells, so its route pass routed every signal net again (57 min).
-- The scan_clk spread over all four trees in shift at SS is 78.3 ps against 80, and the skew at the clk_core to clk_div2 crossing flops 70.1 ps at SS. The latest sink in both is `u_clock_reset/div2_toggle` (379.4 ps in shift), which the tree builder hung on a clk_div2 leaf 109 um away; the ECO stage puts a buffer half way along that wire for the slew limit, which adds delay. On the flow's final database, before the ECO, the spread was 67.0 ps. Two more register clock pins (`div2_toggle` and `apb_rst_stage_1`) take their clock through such ECO buffers.
+- The scan_clk spread over all four trees in shift at SS is 78.3 ps against 80, and the skew at the clk_core to clk_div2 crossing flops 70.1 ps at SS. The latest sink in both is `u_clock_reset/div2_toggle` (379.4 ps in shift), which the tree builder hung on a clk_div2 leaf 109 um away; the ECO stage puts a buffer half way along that wire for the slew limit, which adds delay. On the flow's final database, before the ECO, the spread was 67.0 ps. The ECO stage buffers two register clock pins this way (`div2_toggle`, `apb_rst_stage_1`).
 - The island assertion in `packet_writer` counts from the timestamp, which is two cycles after the packet's own last-arriving character, or three when that character is in the group before the packet's last group, so its bound is 23 against the limit of 24. The bench holds every timestamp to that rule at the ports. `apb_core_reset` sweeps the core reset over reads of `ID` and of an unmapped address only.
 - The interface figures for PSLVERR after a core reset, PREADY, the port delay and counter events come from RTL simulations of scratch benches that are not kept (doc/verification.rst). A scratch bench there saw APB inputs driven by nonblocking assignment at the pclk edge taken at that same edge, through the clock mux, under Verilator. The project's bench drives the same way, and its register read-back of every register passes, but it was not checked for such a race.
 - Builds of different netlists have put 36 of the 40 spare groups one site apart (route-16 east of release 1.1's places, route-17 and route-19 back on them), for a cause not traced. The map of each build is held to the committed one by `make spare-check`.
@@ -79,7 +79,7 @@ A release is named by its commit in this table; the repository carries no tags.
 | 1.3 | 721e0fb | route-16: one make of df248f1 from an empty build folder through the ECO stage, then the swap and view stages of 7d41a84 on the same build (runs/route-16.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of d27aab3 | `make release` on a clean checkout of 721e0fb, route-16's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` (21 of 21 faults); digest release/frl_decoder-1.3.placement.tsv.gz |
 | none | f3cfa1c | route-17: one make of the deskew mend's RTL (55d0bc8), every stage run (runs/route-17.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of f3cfa1c | none | `SIGNOFF FAIL frl_decoder (not signed off): 29 passed; failed: clocks`; own checks fail on clock-pin slew, scan_clk spread and the `scan_en` port |
 | none | ae97a83 | route-18: route-17's build with the ECO stage of b4bb866 and the swap stage of 990428f (runs/route-18.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of ae97a83 | none | `SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record`; own checks fail on the scan_clk spread and the `scan_en` port |
-| 1.4 | RELEASE_COMMIT | route-19: `make views` of b9b0eb0 from placement on (synthesis and floorplan unchanged from route-17), then the ECO stage and all after it again with 6fcc28c's flow/eco.tcl (runs/route-19.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 11fba18 | RELEASE_RUN | `SIGNOFF PASS frl_decoder: 30 passed; not applicable: frozen, antenna, levels, record` (14 of 14 faults); every own check passes; digest release/frl_decoder-1.4.placement.tsv.gz |
+| 1.4 | 91b586c | route-19: `make views` of b9b0eb0 from placement on (synthesis and floorplan unchanged from route-17), then the ECO stage and all after it again with 6fcc28c's flow/eco.tcl (runs/route-19.rst) | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 11fba18 | `make release` on a clean checkout of 91b586c, route-19's build | `SIGNOFF PASS frl_decoder: 31 passed; not applicable: frozen, antenna, levels` (22 of 22 faults); every own check passes; digest release/frl_decoder-1.4.placement.tsv.gz |
 
 ## Use
 
