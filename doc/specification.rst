@@ -76,7 +76,7 @@ Deskew and framing
 
 Each lane has a 32-entry FIFO behind its input register. A character that arrives at a full FIFO is dropped and counted in ``LANE_OVERFLOW``. A FIFO that holds 32 characters at an edge drops the character written at that edge, even if its head leaves at the same edge.
 
-While the framer is not locked, each lane whose FIFO head is not the start character discards that head, one per cycle, and a lane whose head is the start character waits. A waiting lane also discards its start character when it holds more than 16 characters more than another lane that is not empty, because that lane's head has already passed the same group: with up to 16 characters of skew, heads on the start characters of one group differ in fill by at most 16, and heads on start characters one super-block apart by at least 34 - 16 = 18. The 16-character rule compares the fill levels of the same cycle, so it holds in the cycle in which a lane's start character reaches its head, however empty that lane was before, and a lane that it marks discards its start character even in a cycle in which all four heads are start characters. A dropped character (above) leaves a lane's fill short of its head's distance from its newest character, so a lane that drops one does not wait on a start character from the cycle of the drop, whose edge already takes its head, until its FIFO has been empty while the lanes hunt. With skew within 16 characters the lanes therefore never align on start characters of different super-blocks, at any valid rate. When all four heads are the start character, the four lanes are aligned and leave their FIFOs together from then on, one group per cycle when all four FIFOs hold a character. The aligned offsets absorb up to 16 characters of skew between any two lanes, and an empty lane is never passed over, so a silent lane holds the others until their FIFOs overflow, and a lane that overflows then hunts on.
+While the framer is not locked, each lane whose FIFO head is not the start character discards that head, one per cycle, and a lane whose head is the start character waits. A waiting lane also discards its start character when it holds more than 16 characters more than another lane that is not empty, because that lane's head has already passed the same group: with up to 16 characters of skew, heads on the start characters of one group differ in fill by at most 16, and heads on start characters one super-block apart by at least 34 - 16 = 18. The 16-character rule compares the fill levels of the same cycle, so it holds in the cycle in which a lane's start character reaches its head, however empty that lane was before, and a lane that it marks discards its start character even in a cycle in which all four heads are start characters. A dropped character (above) leaves a lane's fill short of its head's distance from its newest character, so a lane that drops one does not wait on a start character from the cycle of the drop, whose edge already takes its head, until its FIFO has been empty while the lanes hunt. With skew within 16 characters the lanes therefore never align on start characters of different super-blocks, at any valid rate. When all four heads are the start character, the four lanes are aligned and leave their FIFOs together from then on, one group per cycle when all four FIFOs hold a character. The aligned offsets absorb up to 16 characters of skew between any two lanes, and an empty lane is never passed over, so a silent lane holds the others until their FIFOs overflow; while aligned, every character that arrives at a full FIFO is dropped, and once the lanes hunt, a lane that has overflowed hunts on.
 
 While aligned, a group whose lanes 0 and 1 are in their FIFOs and whose lane 2 or 3 is not yet is also passed on as a front half, lanes 0 and 1 alone, in each such cycle, without leaving the FIFOs. A packet at offset 0 ends on lane 1, so it completes on the front half of its last group and does not wait for lanes 2 and 3, which may come up to 16 characters later. The group leaves whole once all four lanes hold it, and its lanes 2 and 3 then start the next packet or are the padding. Front halves change no framer state and are used only to complete such a packet.
 
@@ -233,7 +233,7 @@ reset                   what it resets
 
 Each reset passes a synchronizer with asynchronous assertion and release on its own clock, bypassed in test mode. All other registers have synchronous reset, because no ASAP7 scan flop has an asynchronous one. A bank clock gate is opened while its domain's reset is asserted.
 
-A core reset alone clears the lane FIFOs, lock, both buffers and their pointers, the counters, the patterns, the sequencer and the control registers, and drops the item in flight on the capture port. ``cap_tvalid`` is low from the first clk_core edge after ``rst_core_n`` asserts, and the first beat after release starts a new item. The capture consumer must therefore be reset with ``rst_core_n``. The APB bridge answers every access during a core reset, and for at most 7 pclk cycles after ``rst_core_n`` rises, with PSLVERR.
+A core reset alone clears the lane FIFOs, lock, both buffers and their pointers, the counters, the patterns, the sequencer and the control registers, and drops the item in flight on the capture port. ``cap_tvalid`` is low from the first clk_core edge after ``rst_core_n`` asserts, and the first beat after release starts a new item. The capture consumer must therefore be reset with ``rst_core_n``. The APB bridge answers every access during a core reset, and for at most 8 pclk cycles after ``rst_core_n`` rises, with PSLVERR.
 
 An APB reset alone returns the bridge to idle. The core side sees the request fall and returns to idle as well. An access in flight is either completed by the core once or not at all, and no new access is started by the reset.
 

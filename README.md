@@ -26,7 +26,7 @@ Release 1.2 (METADATA as a metal-only ECO on release 1.1) was built and passed a
 
 Open and known weaknesses:
 - Lock is promised up to 75% valid. In the lock-rate sweep (`make lock-rate`, doc/verification.rst, Figures outside the bench) every run locked within the bound up to 87%; at 90% and above, a damaged first start group or a lock loss can leave the block unlocked beyond the run's ten clean super-blocks. At 100% valid a lane that has dropped a character waits on no start character until its FIFO empties, which then never happens, so the block may not lock again. A drop while locked keeps that rule on for the lane after a later lock loss until its FIFO empties. The sweep's dropout case (one lane silent for 60 characters while locked) relocks every run up to 90%, and none at 93% and above within its stream; its relock bound allows the lanes to overflow in turn twice, which the rules do not bound. The sweep covers evenly spaced valids only, skew of exactly 16, fixed loss and dropout positions and no lane slip, on RTL only.
-- `LANE_OVERFLOW` counts the characters dropped at full FIFOs, one per lane when a silent lane holds the others; the characters that a hunt discards are not counted.
+- `LANE_OVERFLOW` counts the characters dropped at full FIFOs; the characters that a hunt discards are not counted.
 - route-19 meets setup at SS by 2.8 ps (from the core reset synchronizer to `u_trigger/g_pattern[3].value[77]`) and hold at FF by 5.6 ps (`u_apb_regs/response_error`, scan input, in both modes). The ECO stage's swaps and repairs took setup from -46.6 ps after detailed routing to +5.1 ps estimated, and its route pass left +2.8 ps, within the swap stage's 2 ps threshold, so no setup swap followed. Release 1.3's route-16 met setup by 7.8 ps and hold by 6.9 ps.
 - When the ECO's edit passes add or resize cells, its route pass still routes every signal net again (runs/eco-2.rst, runs/eco-4.rst, runs/eco-5.rst; the scripts stand outside the flow in flow/eco_trial/). route-19's ECO added and resized cells, so its route pass routed every signal net again (57 min).
 - The scan_clk spread over all four trees in shift at SS is 78.3 ps against 80, and the skew at the clk_core to clk_div2 crossing flops 70.1 ps at SS. The latest sink in both is `u_clock_reset/div2_toggle` (379.4 ps in shift), which the tree builder hung on a clk_div2 leaf 109 um away; the ECO stage puts a buffer half way along that wire for the slew limit, which adds delay. On the flow's final database, before the ECO, the spread was 67.0 ps. The ECO stage buffers two register clock pins this way (`div2_toggle`, `apb_rst_stage_1`).
