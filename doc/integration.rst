@@ -357,7 +357,7 @@ test mode both synchronizers are bypassed.
   the patterns, the sequencer and the control registers, and drops the item in flight on
   the capture port. ``cap_tvalid`` is low from the first clk_core edge after assertion,
   and the first beat after release starts a new item, so the capture consumer must be
-  reset with ``rst_core_n``. APB accesses during a core reset, and for at most 7 pclk
+  reset with ``rst_core_n``. APB accesses during a core reset, and for at most 8 pclk
   cycles after ``rst_core_n`` rises, end with PSLVERR.
 - ``presetn`` resets the APB bridge on pclk. An APB reset alone returns the bridge to idle,
   and the core side follows. An access in flight is completed by the core once or not at

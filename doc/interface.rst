@@ -100,7 +100,7 @@ An access ends with PSLVERR:
 - at an address that maps no register, or a pattern index of ``TRIG_PATTERNS`` or more (a read then returns 0, a write has no effect);
 - a write to a read-only register (no effect);
 - a write to the value or mask of an enabled pattern (no effect);
-- while the core is in reset, and for at most 7 pclk cycles after ``rst_core_n`` rises, until the bridge has seen that the core left reset (a read returns 0, a write has no effect).
+- while the core is in reset, and for at most 8 pclk cycles after ``rst_core_n`` rises, until the bridge has seen that the core left reset (a read returns 0, a write has no effect).
 
 An access that is in flight when the core reset asserts takes effect at most once, and never after the reset. It ends with PSLVERR if the bridge sees the core reset flag before the core's answer, which holds whenever the reset asserts at least 40 ns before the access would otherwise complete. Closer to the end of the access, the core may already have performed it, and it can then end without PSLVERR. A read then returns what the register held, and a write has taken effect before the reset, which clears it.
 

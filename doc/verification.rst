@@ -254,7 +254,7 @@ What the ports do not show
 Figures outside the bench
 =========================
 
-Six figures of the interface notes come from simulations outside the bench. The lock figure comes from the kept lock-rate sweep (below), the other five from RTL simulations of scratch benches that are not kept, run on commit 254025e (release 1.3's RTL but for the bound of the island assertion). The bench does not check them.
+Six figures of the interface notes come from simulations outside the bench. The lock figure comes from the kept lock-rate sweep (below), the other five from RTL simulations of scratch benches that are not kept, run on commit 254025e (release 1.3's RTL but for the bound of the island assertion), and for PSLVERR after a core reset also on commit 4406d1e (release 1.4's RTL, whose APB bridge, register block and reset synchronizers are those of 254025e). The bench does not check them.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +267,8 @@ Six figures of the interface notes come from simulations outside the bench. The 
      - 75%
      - ``make lock-rate`` (tests/lock_rate/), 86,400 runs: 16 characters of skew with each lane leading, evenly spaced valids at 24 rates from 50% to 100% with equal, shared random and independent lane phases, 50 seeds each, in six cases: clean, a stray start character on one lane, start characters in payload, one wrong character in the first start group, a lock loss whose second missing start group is wrong on the leading lane alone, and a dropout, in which one lane loses 60 characters while locked and the others drop characters at their full FIFOs. Every captured item is checked to hold the four characters of one sent group, except the mixed items that the frozen lane offsets deliver from the super-block hit by the dropout. No run locked with the lanes on different groups. Every run up to 87% locked within the bound (delivery from the third super-block after the first clean start group, one later with a stray or payload start character). At 90% and above the damaged and the lock-loss runs lock late or not within the run's ten clean super-blocks; the clean, stray and payload runs lock within the bound at every rate. In ``make lock-rate`` every dropout run dropped characters (``LANE_OVERFLOW``), and every one up to 90% locked again, up to 75% within 3 to 6 super-blocks of the first start group after the lock loss, against a bound of 5 to 8 that allows two drains of a full FIFO. At 93% and above no dropout run locked again within the stream's 16 clean super-blocks after the dropout.
    * - PSLVERR after ``rst_core_n`` rises
-     - 7 pclk cycles
-     - 104,000 runs over the reset phase, 22 reset lengths and back-to-back or spaced accesses: the last access with PSLVERR was sampled at the 7th pclk edge.
+     - 8 pclk cycles
+     - On 254025e, 104,000 runs over the reset phase, 22 reset lengths and back-to-back or spaced accesses: the last access with PSLVERR was sampled at the 7th pclk edge. No run there gave the 8th edge, which a core reset shorter than one clk_core cycle gives when it is released less than one clk_core period before a pclk edge (below). On 4406d1e, under Icarus Verilog with the kit's cell models, a pclk period of 10.13 ns and, from the first pclk edge after the rise, reads of ``CTRL`` and writes of 3 to ``CTRL`` in turn, back to back or one pclk cycle apart: 1,600 core resets of 50 to 890 ps with no clk_core edge inside, released 6 to 939 ps before a pclk edge, and 1,600 core resets of 1 to 30 clk_core cycles, released 6 ps to 8.974 ns before a pclk edge. With the short resets the last access with PSLVERR completed at the 8th pclk edge in 155 runs, all with accesses one cycle apart, up to 7.076 pclk periods after the rise; with the long ones at the 7th at most, up to 6.853 periods after it. The 8th edge comes from ``core_in_reset`` (rtl/apb_regs.sv), which is set at a clk_core edge while the internal core reset is asserted: after a pulse with no clk_core edge inside, that edge comes up to one clk_core period after the rise, so a pclk edge in that time does not yet see the flag, and the handshake that clears it ends one pclk edge later.
    * - PREADY after the setup phase
      - 5, and 7 after ``presetn``
      - 171,000 accesses of every register kind: 4 after an idle cycle, 5 back to back; 6 for the first access after ``presetn``.
